@@ -1,0 +1,164 @@
+Design review findings
+======================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and mode changes, and budgets. Each finding
+below is a fault that was shown with a failing case. The table gives the fix
+that the specification now carries and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``) unless they name a
+model or a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With reads restricted to odd cycles of a bank, four reads of one
+       super-block return one every two cycles, and a lone read on an even
+       cycle answers in 11 cycles.
+     - high
+     - Reads take the bank port in any cycle. A row write books its write
+       cycle at issue, and only a read landing on it waits one cycle.
+     - ``same_row`` (back-to-back reads of one super-block, a lone read at
+       each phase), ``workload`` (latency and interval figures)
+   * - DR-2
+     - Fills to rows A, B and A at the two-cycle rate: the third reads row A
+       before the first writes it and, with only the last row write kept,
+       writes back the row as it was before the first.
+     - high
+     - Every row write not yet in the macros is kept with its row number,
+       and the newest match is forwarded at A1.
+     - pipeline model, ``same_row``
+   * - DR-3
+     - Two new super-blocks filled into one empty row two cycles apart both
+       find super-tag 0 free at RD.
+     - high
+     - A1 redoes the super-tag match, line state, free super-tag and
+       eviction choice on the forwarded tag row.
+     - pipeline model, ``same_row``
+   * - DR-4
+     - A one-segment line in a row with unwritten segments reads as an
+       uncorrectable error from the seven segments that are not its own.
+     - high
+     - Error flags and counts are taken only for segments below the line's
+       size, on the read and victim paths.
+     - ``ecc`` (errors inside and beyond a line's size), gate-level runs from
+       random SRAM content
+   * - DR-5
+     - A fill that needs an eviction, found at A1, meets the next fill at A1
+       while the allocator still serves the first, and a whole-pipeline stall
+       would freeze the read side that carries the victims.
+     - high
+     - The row-write side holds on its own while the read side carries the
+       victims, new requests wait at RQ, and every response leaves at its
+       fixed slot.
+     - message and pipeline models, ``evict``
+   * - DR-6
+     - A slice that raises ``rsp_ready`` only after it sees ``rsp_valid``
+       never gets a response if the stages stall on a registered ready.
+     - high
+     - Output registers hold through a clock gate enabled from the ready
+       pin. The pipeline stalls on the output buffer's registered occupancy.
+     - ``backpressure``
+   * - DR-7
+     - An invalidate accepted one cycle after a fill of the same line reads
+       the stale row and the line survives.
+     - high
+     - Invalidates are row writes through the allocator, and every other
+       access to a row with a write pending waits.
+     - pipeline model, ``same_row``
+   * - DR-8
+     - A request offered at the first edge of a core reset is taken and lost.
+       An AXI read of a counter is accepted while the core is in reset.
+     - high
+     - Ready outputs are cleared from the first synchronizer stage, one cycle
+       before the logic behind them. The AXI readies stay low while either
+       reset is asserted.
+     - ``resets``
+   * - DR-9
+     - If the output budget counted from the clock pin, the response
+       register's clock latency would use most of the 230 ps left inside.
+     - medium
+     - Port budgets count from the mean clock arrival, and the port registers
+       sit on the balanced tree.
+     - sign-off timing on the routed layout (not yet run)
+   * - DR-10
+     - A compaction shifter spread along the spine needs about 3,650 wires at
+       the centre against about 1,170 tracks.
+     - high
+     - Compaction runs in the central region on the full row that stage AL
+       brings. The finished row goes back out on M6 over the tiers and M4 in
+       the spine.
+     - global route at the spine and central region (not yet run), bus plan
+   * - DR-11
+     - The cell ceiling of the limits is above what this machine can sign off
+       in one level.
+     - medium
+     - The sizing parameter is chosen only among values whose netlist stays
+       within about 110,000 cells.
+     - first synthesis counts in the runs record
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Each was checked against
+the specification and the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Fills at edges 0 (row R), 2 (row S) and 4 (row R) in one bank: the
+       third reads row R before the first writes it, and a copy dropped at
+       its write edge is gone by the third fill's A1.
+     - high
+     - Each copy is kept until every row write that read its row before the
+       copy's write has passed A1.
+     - pipeline model (failing variant with the short lifetime),
+       ``same_row``
+   * - DR-13
+     - A read of a dirty line whose victim waits at a blocked victim channel
+       misses, and the slice fetches stale data from memory.
+     - high
+     - A request waits at RQ while a dirty victim of its row has not been
+       accepted. Victim acceptance must not depend on later responses.
+     - message model, ``evict``
+   * - DR-14
+     - A posted LRU write of the tag word that also holds super-tag 3 bits,
+       made after a fill of the same row, restores the old super-tag bits.
+     - high
+     - A posted update is discarded when a row write to its row issues, and
+       none is made from a tag row read while a row write was pending.
+     - pipeline model (failing variant without the discard), ``same_row``
+   * - DR-15
+     - A full row with a super-tag of 8, 8, 8 and 5 segments and three of one
+       segment each needs four evictions for a raw line of a new super-block.
+     - high
+     - Evictions repeat until the line fits, up to four when the super-block
+       is new.
+     - ``evict``
+   * - DR-16
+     - An asynchronous reset assertion reaches synchronous-reset registers and
+       cross-domain copies in the middle of their setup window.
+     - high
+     - Assertion and release both pass two flip-flops. The ready outputs are
+       cleared from the first stage, one cycle before the logic.
+     - ``resets``, crossing check at sign-off (not yet run)
+   * - DR-17
+     - A response stalled with ``rsp_ready`` low through a core reset keeps
+       its register, because the output clock gate stays closed.
+     - high
+     - The synchronized reset is ORed into the enable of every stage clock
+       gate, the output gates included.
+     - ``resets`` (reset with both ready pins held low)

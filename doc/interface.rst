@@ -1,0 +1,338 @@
+Interface of the LLC data sub-bank
+==================================
+
+The sub-bank takes line requests from the slice pipeline on its south edge,
+answers each on the response channel in request order, sends dirty lines that
+leave it on the victim channel at the north edge, and has an AXI4-Lite slave
+on the west edge for control and counters. Every output comes straight from a
+register. This page gives what you need to drive and check the block at its
+pins.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - request offered
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - request taken when both are high at a rising edge
+   * - ``req_opcode``
+     - in
+     - 2
+     - ``clk``
+     - 0 read, 1 fill, 2 write, 3 invalidate
+   * - ``req_addr``
+     - in
+     - 46
+     - ``clk``
+     - byte address of the line; bits 5:0 are ignored
+   * - ``req_id``
+     - in
+     - 12
+     - ``clk``
+     - returned with the response
+   * - ``req_data``
+     - in
+     - 512
+     - ``clk``
+     - line for fill and write; word i in bits 32i+31:32i
+   * - ``rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - response offered
+   * - ``rsp_ready``
+     - in
+     - 1
+     - ``clk``
+     - response taken when both are high at a rising edge
+   * - ``rsp_data``
+     - out
+     - 512
+     - ``clk``
+     - the line for a read hit, else zero
+   * - ``rsp_hit``
+     - out
+     - 1
+     - ``clk``
+     - read: the line was present; other opcodes: always 1
+   * - ``rsp_id``
+     - out
+     - 12
+     - ``clk``
+     - ``req_id`` of the request
+   * - ``vic_valid``
+     - out
+     - 1
+     - ``clk``
+     - dirty line offered
+   * - ``vic_ready``
+     - in
+     - 1
+     - ``clk``
+     - line taken when both are high at a rising edge
+   * - ``vic_data``
+     - out
+     - 512
+     - ``clk``
+     - the line
+   * - ``vic_addr``
+     - out
+     - 46
+     - ``clk``
+     - its byte address, bits 5:0 zero
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - AXI clock, 1418 ps, rising with every second rising edge of ``clk``
+   * - ``axi_rst_n``
+     - in
+     - 1
+     -
+     - AXI reset, active low
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+       ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_clk``
+     - write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_clk``
+     - write response
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[11:0]``
+     - in, out, in
+     -
+     - ``axi_clk``
+     - read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``,
+       ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_clk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; tie low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs; low until scan is inserted
+
+Handshakes
+----------
+
+A transfer happens at a rising edge at which valid and ready are both high. A
+valid, once raised, stays high with its payload stable until the transfer.
+The block never waits for ``rsp_ready`` or ``vic_ready`` before it raises
+valid, and the slice may hold either ready low until it sees valid. The slice
+must accept victims and responses independently: it must be able to take a
+victim while responses wait, and a response while victims wait. A slice that
+makes either acceptance wait for the other channel can deadlock the
+sub-bank.
+
+Requests
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Effect
+     - Response
+   * - 0 read
+     - none on the data; a hit makes the super-block the most recently used
+       one of its row
+     - ``rsp_hit`` and the line if present, else ``rsp_hit`` low and zero data
+   * - 1 fill
+     - stores the line; a new line is clean, a present line keeps its dirty
+       state
+     - ``rsp_hit`` high
+   * - 2 write
+     - stores the line as dirty
+     - ``rsp_hit`` high
+   * - 3 invalidate
+     - removes the line; a dirty line is sent on the victim channel
+     - ``rsp_hit`` high
+
+A fill or write may evict other super-blocks of its row, chosen least
+recently used first; each of their dirty lines is sent on the victim channel,
+and clean lines leave silently. Each response carries the ``req_id`` of its
+request, and responses come in request order, one for each request. An
+uncontended read answers in ten cycles: a request taken at edge E is answered
+by a response that the slice takes at edge E+10 when ``rsp_ready`` is high.
+The sub-bank takes one read per cycle and one fill or write every two cycles.
+
+A line that is present but has an uncorrectable ECC error reads as a miss and
+is removed. If it was dirty its data is lost, the sticky bit
+``STATUS.DIRTY_LOST`` is set and nothing is sent on the victim channel.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two requests to the same line
+     - taken in request order: a read after a fill or write returns the new
+       data, a read after an invalidate misses
+   * - Requests to the same row, other lines
+     - each sees the row as all earlier requests left it; a read waits until
+       an earlier row write to its row is done
+   * - Requests to the same bank, other rows
+     - no effect on results; a read may wait one cycle for a booked write
+   * - Fill or write meeting a read in flight
+     - the read returns the data from before the fill if it was taken before
+       it, and after it if taken after it
+   * - Invalidate after a fill of the same line
+     - the line is absent afterwards
+   * - Fill after an invalidate of the same line
+     - the line is present with the fill's data
+   * - Eviction and a request behind it
+     - the request sees the row after the eviction; a dirty victim reaches
+       the victim channel before any later request to its row is answered
+   * - Read of a line whose victim is waiting at a blocked victim channel
+     - the read waits until the victim is taken, then misses
+   * - Victim and response channels
+     - their order between the two channels is free; a victim may wait for
+       room in the response buffer while the read stages it shares are
+       stalled
+   * - Core reset during traffic
+     - requests and responses in flight are dropped, the cache is empty
+       afterwards, and no victim is sent for lines that were dirty
+   * - AXI access during a core reset
+     - the AXI ready outputs are low until the core's reset has ended
+   * - AXI reset during traffic
+     - requests, responses and stored lines are kept; control bits return
+       to their reset values from the next request
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Hold each low for at
+least ten cycles of its own clock, with the clock running. ``req_ready`` goes
+low at the first ``clk`` edge after ``rst_n`` is sampled low and stays low
+after release while the tag store is cleared (256 cycles). A request in the
+first cycle that ``req_ready`` is high is served normally. The AXI ready
+outputs go low at the first ``axi_clk`` edge after either reset is sampled
+low, and come back at the second ``axi_clk`` edge after both are high.
+
+Registers
+---------
+
+The AXI4-Lite slave has 32-bit registers at word addresses; ``awaddr`` and
+``araddr`` bits 1:0 are ignored and ``wstrb`` selects the bytes written.
+Addresses that are not listed read as zero and answer with SLVERR (2); all
+others answer OKAY (0). A write to a read-only register is ignored and
+answers OKAY. Counters count up, saturate at their top value, and are cleared
+by a write of any value to them or by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x53420110
+     - bits 31:16 0x5342, bits 15:8 version 1, bits 7:0 ``WORDS_PER_CYCLE``
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000003
+     - bit 0 COMPRESS_EN: new lines are compressed; bit 1 COUNT_EN: event
+       counters count
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x00000000
+     - bit 0 DIRTY_LOST (write 1 to clear); bit 1 INIT_BUSY, the tag store
+       is being cleared (read only)
+   * - 0x010
+     - CORRECTED
+     - RO, clear
+     - 0
+     - single-bit errors corrected in lines read or evicted
+   * - 0x014
+     - UNCORRECTABLE
+     - RO, clear
+     - 0
+     - lines with an uncorrectable error
+   * - 0x018
+     - READ_HITS
+     - RO, clear
+     - 0
+     - read hits
+   * - 0x01C
+     - READ_MISSES
+     - RO, clear
+     - 0
+     - read misses, those from errors included
+   * - 0x020
+     - LINES_STORED
+     - RO, clear
+     - 0
+     - fills and writes
+   * - 0x024
+     - EVICTIONS
+     - RO, clear
+     - 0
+     - super-tags evicted
+   * - 0x028
+     - VICTIMS
+     - RO, clear
+     - 0
+     - lines sent on the victim channel
+   * - 0x02C
+     - OCCUPANCY
+     - RO
+     - 0
+     - bits 15:0 segments in use, bits 31:16 valid lines, over all rows
+
+CORRECTED counts each segment corrected. The occupancy register follows
+every row write and is cleared only by a core reset. COUNT_EN stops the
+event counters but not OCCUPANCY.

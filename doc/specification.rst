@@ -1,0 +1,455 @@
+Compressed LLC data sub-bank
+============================
+
+The sub-bank ``llc_subbank`` stores compressed 64-byte lines for one
+last-level-cache slice. It is built flat in ASAP7 and placed 512 times on the
+chip with one outline and one pin order. It returns one read hit per clock at
+1.41 GHz (709 ps) and takes one fill that evicts nothing every two clocks. What
+you see at the ports and registers is specified in the interface
+specification; this document is the implementation plan behind it.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Level and top module
+     - ``llc_subbank``
+   * - Clocks
+     - ``clk`` (core, 709 ps), ``axi_clk`` (1418 ps, divided from ``clk``
+       outside the block, rising with every second rising edge of ``clk``)
+   * - Resets
+     - ``rst_n`` (core), ``axi_rst_n`` (AXI), both active low
+   * - Modes
+     - ``func`` and ``shift`` (``scan_en`` high, both clocks at 10 ns)
+   * - Sizing parameter
+     - ``WORDS_PER_CYCLE`` (w), words coded per cycle; built for 16
+   * - Macros
+     - 36 ``fakeram_256x128`` and 10 ``fakeram_256x64``
+   * - Scan chains
+     - 16 (``scan_in[15:0]``, ``scan_out[15:0]``), chains 0 to 14 in the core
+       domain and chain 15 in the AXI domain
+
+The two clocks are synchronous and timed together. Every transfer between them
+is a single-cycle path of ``clk``, so there is no synchronizer between them.
+
+Data organization
+-----------------
+
+Address fields
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - Byte in line
+     - ``addr[5:0]``
+     - ignored
+   * - Line in super-block
+     - ``addr[7:6]``
+     - line slot of the super-tag
+   * - Bank
+     - ``addr[8]``
+     - bank 0 holds even rows, bank 1 odd rows
+   * - Macro address
+     - ``addr[16:9]``
+     - 256 rows a bank
+   * - Tag
+     - ``addr[45:17]``
+     - 29 bits
+
+The row index ``addr[16:8]`` selects one of 512 rows. A super-block is the four
+lines that differ only in ``addr[7:6]``; they always share a row and a super-tag.
+
+Data row
+~~~~~~~~
+
+A row holds 32 segments of 64 data bits. Each segment has its own check byte,
+so a row is 2,304 bits. In each bank, data macro k (k = 0 to 15) holds segment
+2k in bits 63:0 and segment 2k+1 in bits 127:64. Check macro 0 holds the check
+bytes of segments 0 to 15 and check macro 1 those of segments 16 to 31; the
+check byte of segment s sits in bits 8(s mod 16)+7 to 8(s mod 16).
+
+Tag row
+~~~~~~~
+
+A tag row is 320 bits over five 256x64 macros; tag macro k holds bits
+64k+63 to 64k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 69i+68 to 69i (i = 0 to 3)
+     - super-tag i
+   * - 281 to 276
+     - LRU order
+   * - 319 to 282
+     - reserved, written as zero
+
+A super-tag holds, from its lowest bit: the 29-bit tag, then for line l = 0 to 3
+a 10-bit field at bit 29+10l: valid (bit 0), dirty (bit 1), start segment (bits
+6:2) and size minus one (bits 9:7). A super-tag is free when none of its four
+lines is valid. Fields of an invalid line are written as zero.
+
+The LRU order is a 6-bit matrix over the four super-tags. Bit p of the pairs
+(0,1), (0,2), (0,3), (1,2), (1,3), (2,3), in that order, is 1 when the first of
+the pair was used more recently than the second. Using super-tag i sets i newer
+than each other. The least recently used super-tag among a set is the one that
+is older than every other member of the set.
+
+Line packing
+~~~~~~~~~~~~
+
+The 16 line slots of a row are numbered 4i + l for super-tag i and line l.
+Valid lines are kept packed in slot order from segment 0 upwards, so a line's
+start is the sum of the sizes of the valid lines in lower slots, and the free
+segments are at the top. The start is stored anyway, so that the read path
+needs no sum. Every row write keeps this invariant.
+
+Compressed line format
+----------------------
+
+A line is sixteen 32-bit words; word i is bits 32i+31 to 32i of the line. The
+compressor gives each word one code. The dictionary holds the first four words,
+in word order, that no fixed pattern covers; these four words are coded raw. A
+later word that no fixed pattern covers is coded as a full match with the
+lowest dictionary entry equal to it, else as a high-half match with the lowest
+entry whose bits 31:16 equal its own, else raw. The fixed patterns are tried
+in the order of the table, and the first that covers the word is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Class
+     - Covers word x when
+     - Payload (bits, from its lowest)
+   * - 0
+     - zero
+     - x = 0
+     - none
+   * - 1
+     - sign-extended 4 bits
+     - x equals x[3:0] sign-extended
+     - x[3:0] (4)
+   * - 2
+     - sign-extended 8 bits
+     - x equals x[7:0] sign-extended
+     - x[7:0] (8)
+   * - 6
+     - repeated byte
+     - all four bytes equal
+     - x[7:0] (8)
+   * - 3
+     - sign-extended 16 bits
+     - x equals x[15:0] sign-extended
+     - x[15:0] (16)
+   * - 4
+     - zero-padded halfword
+     - x[15:0] = 0
+     - x[31:16] (16)
+   * - 5
+     - two sign-extended halfwords
+     - x[15:0] is x[7:0] sign-extended and x[31:16] is x[23:16]
+       sign-extended
+     - x[7:0], then x[23:16] (16)
+   * - 7
+     - full dictionary match
+     - (dictionary rule)
+     - index in bits 1:0, bits 3:2 zero (4)
+   * - 8
+     - high-half match
+     - (dictionary rule)
+     - index nibble as for code 7, then x[15:0] (20)
+   * - 9
+     - raw
+     - (dictionary rule)
+     - x (32)
+
+Codes 10 to 15 are never written; the decompressor returns zero for them.
+
+The coded line is a bit string whose segment j is bits 64j+63 to 64j. Segment
+0 holds the codes, word i's code in bits 4i+3 to 4i. The payloads follow from
+bit 64 in word order, each starting where the previous one ended. The size is
+the number of segments that the codes and payloads reach, at least one. A
+line whose coded size would exceed seven segments is stored raw in eight
+segments, exactly as it arrived, without codes. A stored size of eight always
+means raw. When compression is turned off in the control register, every new
+line is stored raw. Unused bits of a line's last segment are zero.
+
+Error correction
+----------------
+
+Each 64-bit segment d has a check byte c, a (72,64) extended Hamming code.
+Number the code positions 1 to 71 and place data bits d[0] to d[63] in
+increasing order on the positions that are not powers of two (3, 5, 6, 7, 9,
+...). For j = 0 to 6, c[j] is the XOR of the data bits whose position has bit j
+set. c[7] is the XOR of all 64 data bits and c[6:0]. An all-zero segment has an
+all-zero check byte.
+
+On a read, the syndrome s[6:0] is the recomputed c[6:0] XOR the stored one,
+and p is the XOR of all 72 stored bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - s
+     - Outcome
+   * - 0
+     - 0
+     - no error
+   * - 1
+     - 0
+     - single error in c[7], data unchanged
+   * - 1
+     - a power of two
+     - single error in a check bit, data unchanged
+   * - 1
+     - another position up to 71
+     - single error, the data bit at position s is inverted
+   * - 1
+     - above 71
+     - uncorrectable
+   * - 0
+     - not 0
+     - uncorrectable
+
+Only the segments whose index in the line is below its size are judged; the
+rest of the eight segments that the aligner keeps belong to other lines or were
+never written, and their flags are dropped.
+
+Pipeline
+--------
+
+Read hit
+~~~~~~~~
+
+A request accepted at rising edge E of ``clk`` moves through these stages at
+w = 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - E
+     - RQ
+     - request held in the two-entry input buffer at the south edge
+   * - E+1
+     - TA
+     - row address captured by the five tag and 18 data macros of the bank
+   * - E+2
+     - RD
+     - tag compare gives hit, start and size; bank select into the row
+       register in the spine
+   * - E+3
+     - AL
+     - row carried to the central region and rotated; eight segments kept
+   * - E+4
+     - EC
+     - eight segments checked and corrected
+   * - E+5
+     - D1
+     - codes decoded, payload offsets summed, dictionary positions found
+   * - E+6
+     - D2
+     - payloads extracted and expanded
+   * - E+7
+     - D3
+     - dictionary words substituted, raw bypass; line register
+   * - E+8
+     - ST
+     - station towards the south edge
+   * - E+9
+     - RS
+     - response register drives ``rsp_*``
+
+The slice samples the response at edge E+10, so an uncontended read answers
+in exactly ten cycles. A read miss answers at the same latency with
+``rsp_hit`` low. The aligner rotates the row down by the line's start, so
+segment i of its output is row segment (start + i) mod 32.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+Fills, writes and invalidates change a row. The row and tag row are read at TA
+like a read and reach the central region at AL, while the compressor and the
+ECC encoder work on the new line beside them (C1 to C3). The allocator then
+computes the new layout (A1) and splices the row (A2) in the central region,
+and the finished row goes back to the column write registers in the spine. The
+bank writes the row and the tag row at TA plus five.
+
+A1 matches the super-tags, finds the line's state and decides what the request
+does to the row. A2 applies one splice. A splice removes a run of segments
+from a start point and inserts up to eight new ones there, moving the segments
+above it up or down; the starts of the later lines move with it. A fill or
+write of a line replaces the line's old segments by the new ones, an
+invalidate removes them, and the eviction of a super-tag removes the run of
+its four lines.
+
+Bank port
+~~~~~~~~~
+
+Each bank has one port. Reads take their bank's port in any cycle. When a
+row write issues, it books its bank's write cycle (its TA plus five) in a
+per-bank booking register, and a read whose TA would land on a booked cycle
+waits one cycle at RQ. A row write issues at most every second cycle, whatever
+its bank. Posted LRU writes take cycles that nothing uses.
+
+Same-row order
+~~~~~~~~~~~~~~
+
+The allocator keeps a copy of the data row and tag row of each row write, with
+its row number, from its A2 until every row write that read the row before
+the copy's write has passed A1. At one row write every two cycles this is at
+most two copies. At A1 the newest copy of the same row that the macros did not
+hold at the request's TA is forwarded in place of the row that was read, and
+A1 redoes the super-tag match, line state, free super-tag and eviction choice
+on it.
+
+Reads and every other access that reads the macros for data of a row with a
+write pending wait at RQ until the row is written. A request of any kind also
+waits at RQ while a dirty line of the same row has left the tag row for the
+victim channel and has not yet been accepted there. The invalidate that
+follows an uncorrectable error is an internal request, issued ahead of new
+requests, that takes the row write path.
+
+Posted LRU updates
+~~~~~~~~~~~~~~~~~~
+
+A read hit makes super-tag i the most recently used one of its row. Each bank
+has a one-entry posted buffer that holds the row number and the new word of
+tag macro 4, which holds the LRU bits. A later hit to the same row merges into
+it; a hit to another row while the buffer is full is dropped. The buffer is
+written on a cycle in which its bank's port is free, and it is discarded when
+a row write to its row issues. No update is made from a tag row that was read
+while a row write to it was pending. The LRU order may therefore lag under
+load; it only chooses victims, and never changes data or hit results of lines
+that are present.
+
+Evictions
+~~~~~~~~~
+
+A fill or write of a line that is absent needs a line slot. If its super-block
+is present, the slot is in that super-tag (the target). If not, the target is
+the lowest free super-tag. When no super-tag is free, or when the row lacks
+space for the new size, A1 evicts the least recently used super-tag other than
+the target, one super-tag a pass. After each pass the request goes through A1
+again on the row that A2 left, until the line fits. When the super-block is
+present this takes at most three passes; when it is new, at most four, and
+the last pass leaves the row empty for the new super-tag.
+
+Each valid dirty line of an evicted super-tag, and the line of an invalidate
+when it is dirty, is read out of the row copy through the aligner, the ECC
+decoder and the decompressor, and sent on the victim channel with its address.
+Clean lines are dropped. While a row write carries victims, the row write side
+(C1 to A2 and its copies) holds, new requests wait at RQ, and requests that
+already issued finish. The response of every request leaves at its fixed slot,
+so responses stay in request order. The responses of fills, writes and
+invalidates carry ``rsp_hit`` high, which only acknowledges them.
+
+ECC errors
+~~~~~~~~~~
+
+A single-bit error in a line's own segments is corrected and counted. An
+uncorrectable error in a read returns a miss, is counted and invalidates the
+line through an internal invalidate; for a dirty line it also sets a sticky
+status bit, and the line is not sent to the victim channel. An uncorrectable
+error in a victim line drops it, is counted and sets the same bit. Corrected
+data is never written back.
+
+Backpressure
+~~~~~~~~~~~~
+
+The pipeline never stalls on a ready pin. The response and victim outputs
+each have a two-entry buffer whose output register holds through its clock
+gate, enabled from the ready pin (load when empty or accepted). The pipeline
+stalls one cycle after a buffer's registered occupancy reaches the level that
+leaves room only for what is already in flight. A blocked victim channel stops
+new requests only while a row write still has victims to read out of its row
+copy. Once the last victim of a row write is in the victim buffer, requests go
+on, and only a request to the row of a victim that is still waiting is held.
+The victim readout shares stages AL to D3 with reads, which stall while the
+response buffer is full, so a victim can also wait for the response channel.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by two flip-flops, for assertion
+as well as release. The logic of the domain takes a synchronous reset from the
+second flip-flop. ``req_ready`` and the AXI ready outputs are cleared from the
+first flip-flop, one cycle before the logic behind them, so no port accepts a
+transfer while the logic behind it is in reset. The synchronized reset is also
+ORed into the enable of every stage clock gate, the output buffers' gates
+included, so a stalled response or victim is cleared even with its ready pin
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` alone
+     - pipeline, buffers, counters, tag store (by a walk after release)
+     - AXI registers
+   * - ``axi_rst_n`` alone
+     - AXI slave state, control register, sticky bit
+     - core pipeline, tag and data stores, counters
+   * - both
+     - everything above
+     - data macros' content (unreachable once the tags are cleared)
+
+After ``rst_n`` is released, the tag store is cleared by a walk of the 256
+macro addresses in both banks, and ``req_ready`` stays low until the walk has
+ended. A core reset empties the cache: dirty lines are lost and the slice must
+write them back before it resets the sub-bank. Requests and responses in flight
+are dropped. An AXI reset returns the control bits to their reset values, and
+the core uses them from the next request that issues. The core's first
+synchronizer flip-flop is registered into the AXI domain, and the AXI ready
+outputs stay low while either domain is in reset, because AXI reads of the
+counters reach core logic.
+
+Each reset must be asserted for at least ten cycles of its own clock. That
+covers the two synchronizer stages, the output buffers and every handshake
+that the reset clears.
+
+Clocks, scan and gating
+-----------------------
+
+Every register of the core pipeline stands behind a stage clock gate, the
+``clock_gate`` wrapper over the kit's integrated clock gate with its test
+enable tied to ``scan_en``. Registers take a synchronous reset, because the
+kit's scan flip-flops have none asynchronous. Every flip-flop but those of the
+reset synchronizers is scanned; the AXI domain has its own chain. The AXI clock
+tree is balanced to the mean insertion delay of the core tree at the registers
+that exchange data with it. SRAM clock pins are hung on the register tree.
+
+Floorplan
+---------
+
+The block is a 3:1 rectangle, long side east-west, sized for 56% utilization
+at the first synthesis. A central region about 100 um wide holds the request
+and response registers (south), the victim registers (north), the compressor,
+tag lookup, pipeline control, aligner, ECC and decompressor. Bank 0 forms a
+tier of macros along the north edge and bank 1 one along the south edge, each
+split into a west half (segments 0 to 15) and an east half (segments 16 to
+31). Column k of bank 0 stands above column k of bank 1, and the spine
+between the tiers holds each column's bank select and row read and write
+registers. Check and tag macros stand next to the central region. Macros are
+mirrored in pairs so that their pin edges face a shared channel. The AXI
+register file and counters sit at the west end of the spine, beside their
+pins.
+
+Signals are routed on M1 to M7, and M8 and M9 carry power. The row buses run
+on M6 over the tiers and on M4 in the spine; the bus plan lists each bus.
