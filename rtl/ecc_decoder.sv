@@ -1,0 +1,137 @@
+// ECC decoder
+
+module ecc_decoder
+  import llc_pkg::*;
+#(
+  parameter int SIDE_BITS = 1
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic advance,
+  input  logic in_valid,
+  input  logic [CODED_SEG_BITS-1:0] in_segments,
+  input  logic [3:0] in_size,
+  input  logic [SIDE_BITS-1:0] in_side,
+  output logic out_valid,
+  output logic [LINE_BITS-1:0] out_data,
+  output logic [3:0] out_corrected,
+  output logic out_uncorrectable,
+  output logic [3:0] out_size,
+  output logic [SIDE_BITS-1:0] out_side
+);
+
+  // Place data and check bits on code positions
+  function automatic logic [SEG_BITS-1:0] code_word(input logic [SEG_DATA_BITS-1:0] data, input logic [SEG_CHECK_BITS-1:0] check);
+    logic [SEG_BITS-1:0] word;
+    int data_index;
+    int check_index;
+    word[0] = check[SEG_CHECK_BITS-1];
+    data_index = 0;
+    check_index = 0;
+    for (int position = 1; position < SEG_BITS; position++) begin
+      if ((position & (position - 1)) == 0) begin
+        word[position] = check[check_index];
+        check_index++;
+      end
+      else begin
+        word[position] = data[data_index];
+        data_index++;
+      end
+    end
+    return word;
+  endfunction
+
+  // Take the data bits off their positions
+  function automatic logic [SEG_DATA_BITS-1:0] word_data(input logic [SEG_BITS-1:0] word);
+    logic [SEG_DATA_BITS-1:0] data;
+    int data_index;
+    data_index = 0;
+    for (int position = 1; position < SEG_BITS; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        data[data_index] = word[position];
+        data_index++;
+      end
+    end
+    return data;
+  endfunction
+
+  // Sum the positions of set bits
+  function automatic logic [6:0] position_sum(input logic [SEG_BITS-1:0] word);
+    logic [6:0] sum;
+    sum = '0;
+    for (int position = 1; position < SEG_BITS; position++) begin
+      for (int j = 0; j < 7; j++) begin
+        if (position[j]) begin
+          sum[j] ^= word[position];
+        end
+      end
+    end
+    return sum;
+  endfunction
+
+  logic [LINE_BITS-1:0] corrected_data;
+  logic [LINE_SEGS-1:0] single_error;
+  logic [LINE_SEGS-1:0] double_error;
+  logic [LINE_SEGS-1:0] judged;
+  logic [3:0] corrected_count;
+  logic stage_clk;
+
+  // Check and correct each segment
+  for (genvar segment = 0; segment < LINE_SEGS; segment++) begin : segment_check
+    logic [SEG_BITS-1:0] word;
+    logic [SEG_BITS-1:0] flip;
+    logic [6:0] syndrome;
+    logic parity;
+
+    assign word = code_word(in_segments[SEG_BITS*segment +: SEG_DATA_BITS], in_segments[SEG_BITS*segment + SEG_DATA_BITS +: SEG_CHECK_BITS]);
+    assign syndrome = position_sum(word);
+    assign parity = ^word;
+
+    // Invert the bit at the syndrome position
+    // Leave the parity out of this, as it is the deepest term. A segment with even parity and a
+    // syndrome that names a data bit is uncorrectable, so its data is not used.
+    for (genvar position = 0; position < SEG_BITS; position++) begin : position_flip
+      assign flip[position] = (syndrome == 7'(position));
+    end
+
+    assign corrected_data[SEG_DATA_BITS*segment +: SEG_DATA_BITS] = word_data(word ^ flip);
+    assign single_error[segment] = parity & (syndrome < 7'(SEG_BITS));
+    assign double_error[segment] = parity ? (syndrome >= 7'(SEG_BITS)) : (syndrome != '0);
+    assign judged[segment] = (4'(segment) < in_size);
+  end
+
+  // Count corrected segments of the line
+  always_comb begin
+    corrected_count = '0;
+    for (int segment = 0; segment < LINE_SEGS; segment++) begin
+      corrected_count += 4'(single_error[segment] & judged[segment]);
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .scan_en(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // Stage registers
+  always_ff @(posedge stage_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end
+    else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    out_data <= corrected_data;
+    out_corrected <= corrected_count;
+    out_uncorrectable <= |(double_error & judged);
+    out_size <= in_size;
+    out_side <= in_side;
+  end
+
+endmodule
