@@ -1,0 +1,468 @@
+// Line compressor
+
+module compressor
+  import llc_pkg::*;
+#(
+  parameter int WORDS_PER_CYCLE = 16,
+  parameter int SIDE_BITS = 1
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic advance,
+  input  logic in_valid,
+  input  logic [LINE_BITS-1:0] in_line,
+  input  logic in_compress_en,
+  input  logic [SIDE_BITS-1:0] in_side,
+  output logic out_valid,
+  output logic [LINE_BITS-1:0] out_coded,
+  output logic [3:0] out_size,
+  output logic [SIDE_BITS-1:0] out_side
+);
+
+  localparam int ENTRIES = 4;
+  localparam int PAIRS = LINE_WORDS / 2;
+  localparam int PAIR_BITS = 2 * WORD_BITS;
+  localparam int CHUNK_BITS = 64;
+  localparam int CHUNKS = LINE_SEGS - 2;
+  localparam int WINDOW_BITS = PAIR_BITS + CHUNK_BITS - 4;
+  localparam int PAYLOAD_NIBBLES = CHUNKS * CHUNK_BITS / 4;
+
+  // Refuse other widths
+  if (WORDS_PER_CYCLE != LINE_WORDS) begin : width_check
+    $error("compressor supports WORDS_PER_CYCLE = 16 only");
+  end
+
+  // Join two range counts
+  // A count is kept as flags that say "at least m words" for m = 1 to 4, which joins in two gate levels.
+  function automatic logic [ENTRIES:1] join_counts(input logic [ENTRIES:1] lower, input logic [ENTRIES:1] upper);
+    logic [ENTRIES:1] joined;
+    for (int m = 1; m <= ENTRIES; m++) begin
+      joined[m] = lower[m] | upper[m];
+      for (int x = 1; x < m; x++) begin
+        joined[m] = joined[m] | (lower[x] & upper[m-x]);
+      end
+    end
+    return joined;
+  endfunction
+
+  // Stage C1
+
+  logic [WORD_BITS-1:0] word [LINE_WORDS];
+  logic [3:0] fixed_code [LINE_WORDS];
+  logic [LINE_WORDS-1:0] uncovered;
+  logic [ENTRIES:1] count [5][LINE_WORDS];
+  logic [ENTRIES:0] at_least [LINE_WORDS];
+  logic [LINE_WORDS-1:ENTRIES] later;
+  logic [LINE_WORDS-1:0] candidate [ENTRIES];
+  logic [LINE_WORDS-1:0] high_equal [LINE_WORDS];
+  logic [LINE_WORDS-1:0] full_equal [LINE_WORDS];
+  logic [ENTRIES-1:0] high_hit [LINE_WORDS];
+  logic [ENTRIES-1:0] full_hit [LINE_WORDS];
+
+  // Split the line into words
+  always_comb begin
+    for (int i = 0; i < LINE_WORDS; i++) begin
+      word[i] = in_line[WORD_BITS*i +: WORD_BITS];
+    end
+  end
+
+  // Classify by fixed patterns
+  always_comb begin
+    for (int i = 0; i < LINE_WORDS; i++) begin
+      uncovered[i] = 1'b0;
+      if (word[i] == '0) begin
+        fixed_code[i] = CODE_ZERO;
+      end
+      else if (word[i] == {{28{word[i][3]}}, word[i][3:0]}) begin
+        fixed_code[i] = CODE_SEXT4;
+      end
+      else if (word[i] == {{24{word[i][7]}}, word[i][7:0]}) begin
+        fixed_code[i] = CODE_SEXT8;
+      end
+      else if (word[i] == {4{word[i][7:0]}}) begin
+        fixed_code[i] = CODE_REPEATED_BYTE;
+      end
+      else if (word[i] == {{16{word[i][15]}}, word[i][15:0]}) begin
+        fixed_code[i] = CODE_SEXT16;
+      end
+      else if (word[i][15:0] == '0) begin
+        fixed_code[i] = CODE_HIGH_HALF;
+      end
+      else if (word[i] == {{8{word[i][23]}}, word[i][23:16], {8{word[i][7]}}, word[i][7:0]}) begin
+        fixed_code[i] = CODE_TWO_HALVES;
+      end
+      else begin
+        fixed_code[i] = CODE_RAW;
+        uncovered[i] = 1'b1;
+      end
+    end
+  end
+
+  // Count uncovered words
+  always_comb begin
+    for (int i = 0; i < LINE_WORDS; i++) begin
+      count[0][i] = {{(ENTRIES-1){1'b0}}, uncovered[i]};
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < LINE_WORDS; i++) begin
+        if (i >= (1 << level)) begin
+          count[level+1][i] = join_counts(count[level][i-(1<<level)], count[level][i]);
+        end
+        else begin
+          count[level+1][i] = count[level][i];
+        end
+      end
+    end
+  end
+
+  // Rank uncovered words
+  // The first four uncovered words form the dictionary. Entry k can only serve a later word if it sits
+  // at word 11 + k or below, so candidates above that are left out.
+  always_comb begin
+    at_least[0] = {{ENTRIES{1'b0}}, 1'b1};
+    for (int i = 1; i < LINE_WORDS; i++) begin
+      at_least[i] = {count[4][i-1], 1'b1};
+    end
+    for (int i = ENTRIES; i < LINE_WORDS; i++) begin
+      later[i] = uncovered[i] && at_least[i][ENTRIES];
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      candidate[k] = '0;
+      for (int i = k; i <= LINE_WORDS - ENTRIES - 1 + k; i++) begin
+        candidate[k][i] = uncovered[i] && at_least[i][k] && !at_least[i][k+1];
+      end
+    end
+  end
+
+  // Compare with earlier words
+  // Comparing with all earlier words in parallel with the rank keeps the dictionary off the critical path.
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      high_equal[j] = '0;
+      full_equal[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        high_equal[j][i] = word[j][31:16] == word[i][31:16];
+        full_equal[j][i] = high_equal[j][i] && word[j][15:0] == word[i][15:0];
+      end
+    end
+  end
+
+  // Match dictionary entries
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        high_hit[j][k] = 1'b0;
+        full_hit[j][k] = 1'b0;
+        for (int i = k; i <= j - ENTRIES + k; i++) begin
+          high_hit[j][k] = high_hit[j][k] | (candidate[k][i] & high_equal[j][i]);
+          full_hit[j][k] = full_hit[j][k] | (candidate[k][i] & full_equal[j][i]);
+        end
+      end
+    end
+  end
+
+  // Register stage C1
+
+  logic c1_control_clk;
+  logic c1_data_clk;
+  logic c1_valid;
+  logic [SIDE_BITS-1:0] c1_side;
+  logic [LINE_BITS-1:0] c1_line;
+  logic [3:0] c1_fixed_code [LINE_WORDS];
+  logic [LINE_WORDS-1:ENTRIES] c1_later;
+  logic [ENTRIES-1:0] c1_high_hit [ENTRIES:LINE_WORDS-1];
+  logic [ENTRIES-1:0] c1_full_hit [ENTRIES:LINE_WORDS-1];
+  logic c1_compress_en;
+
+  clock_gate u_c1_control_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .scan_en(scan_en),
+    .gated_clk(c1_control_clk)
+  );
+
+  clock_gate u_c1_data_gate (
+    .clk(clk),
+    .enable((advance & in_valid) | reset),
+    .scan_en(scan_en),
+    .gated_clk(c1_data_clk)
+  );
+
+  always_ff @(posedge c1_control_clk) begin
+    if (reset) begin
+      c1_valid <= 1'b0;
+    end
+    else begin
+      c1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge c1_control_clk) begin
+    c1_side <= in_side;
+  end
+
+  always_ff @(posedge c1_data_clk) begin
+    c1_line <= in_line;
+    c1_fixed_code <= fixed_code;
+    c1_later <= later;
+    c1_high_hit <= high_hit[ENTRIES:LINE_WORDS-1];
+    c1_full_hit <= full_hit[ENTRIES:LINE_WORDS-1];
+    c1_compress_en <= in_compress_en;
+  end
+
+  // Stage C2
+
+  logic [3:0] code [LINE_WORDS];
+  logic [1:0] index [LINE_WORDS];
+  logic [3:0] length [LINE_WORDS];
+  logic [6:0] offset [PAIRS];
+  logic [4:0] last_length;
+
+  // Code dictionary matches
+  // The lowest full match wins, then the lowest high-half match.
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      code[j] = c1_fixed_code[j];
+      index[j] = '0;
+      if (j >= ENTRIES && c1_later[j]) begin
+        for (int k = ENTRIES - 1; k >= 0; k--) begin
+          if (c1_high_hit[j][k]) begin
+            code[j] = CODE_DICT_HIGH;
+            index[j] = 2'(k);
+          end
+        end
+        for (int k = ENTRIES - 1; k >= 0; k--) begin
+          if (c1_full_hit[j][k]) begin
+            code[j] = CODE_DICT_FULL;
+            index[j] = 2'(k);
+          end
+        end
+      end
+    end
+  end
+
+  // Look up payload lengths
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      case (code[j])
+        CODE_SEXT4: length[j] = 4'd1;
+        CODE_SEXT8: length[j] = 4'd2;
+        CODE_SEXT16: length[j] = 4'd4;
+        CODE_HIGH_HALF: length[j] = 4'd4;
+        CODE_TWO_HALVES: length[j] = 4'd4;
+        CODE_REPEATED_BYTE: length[j] = 4'd2;
+        CODE_DICT_FULL: length[j] = 4'd1;
+        CODE_DICT_HIGH: length[j] = 4'd5;
+        CODE_RAW: length[j] = 4'd8;
+        default: length[j] = 4'd0;
+      endcase
+    end
+  end
+
+  // Sum offsets of pairs
+  always_comb begin : offset_sums
+    logic [6:0] sum;
+    for (int p = 0; p < PAIRS; p++) begin
+      sum = '0;
+      for (int i = 0; i < 2 * p; i++) begin
+        sum = sum + 7'(length[i]);
+      end
+      offset[p] = sum;
+    end
+  end
+
+  // Sum the last pair
+  // C3 adds it to the last pair offset for the total, which keeps the longest sum out of C2.
+  always_comb begin
+    last_length = 5'(length[LINE_WORDS-2]) + 5'(length[LINE_WORDS-1]);
+  end
+
+  // Register stage C2
+
+  logic c2_control_clk;
+  logic c2_data_clk;
+  logic c2_valid;
+  logic [SIDE_BITS-1:0] c2_side;
+  logic [LINE_BITS-1:0] c2_line;
+  logic [3:0] c2_code [LINE_WORDS];
+  logic [1:0] c2_index [ENTRIES:LINE_WORDS-1];
+  logic [6:0] c2_offset [1:PAIRS-1];
+  logic [4:0] c2_last_length;
+  logic c2_compress_en;
+
+  clock_gate u_c2_control_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .scan_en(scan_en),
+    .gated_clk(c2_control_clk)
+  );
+
+  clock_gate u_c2_data_gate (
+    .clk(clk),
+    .enable((advance & c1_valid) | reset),
+    .scan_en(scan_en),
+    .gated_clk(c2_data_clk)
+  );
+
+  always_ff @(posedge c2_control_clk) begin
+    if (reset) begin
+      c2_valid <= 1'b0;
+    end
+    else begin
+      c2_valid <= c1_valid;
+    end
+  end
+
+  always_ff @(posedge c2_control_clk) begin
+    c2_side <= c1_side;
+  end
+
+  always_ff @(posedge c2_data_clk) begin
+    c2_line <= c1_line;
+    c2_code <= code;
+    c2_index <= index[ENTRIES:LINE_WORDS-1];
+    c2_offset <= offset[1:PAIRS-1];
+    c2_last_length <= last_length;
+    c2_compress_en <= c1_compress_en;
+  end
+
+  // Stage C3
+
+  logic [WORD_BITS-1:0] line_word [LINE_WORDS];
+  logic [1:0] word_index [LINE_WORDS];
+  logic [WORD_BITS-1:0] payload [LINE_WORDS];
+  logic [PAIR_BITS-1:0] second [PAIRS];
+  logic [6:0] pair_offset [PAIRS];
+  logic [WINDOW_BITS-1:0] window [PAIRS];
+  logic [CHUNK_BITS-1:0] chunk [CHUNKS];
+  logic [7:0] total_length;
+  logic raw;
+  logic [3:0] size;
+  logic [LINE_BITS-1:0] coded;
+
+  // Decide size and raw
+  always_comb begin
+    total_length = 8'(c2_offset[PAIRS-1]) + 8'(c2_last_length);
+    raw = !c2_compress_en || total_length > 8'(PAYLOAD_NIBBLES);
+    if (raw) begin
+      size = 4'(LINE_SEGS);
+    end
+    else begin
+      size = 4'((total_length + 8'd31) >> 4);
+    end
+  end
+
+  // Select payloads
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      line_word[j] = c2_line[WORD_BITS*j +: WORD_BITS];
+      word_index[j] = (j >= ENTRIES) ? c2_index[j] : 2'd0;
+      case (c2_code[j])
+        CODE_SEXT4: payload[j] = {28'b0, line_word[j][3:0]};
+        CODE_SEXT8: payload[j] = {24'b0, line_word[j][7:0]};
+        CODE_SEXT16: payload[j] = {16'b0, line_word[j][15:0]};
+        CODE_HIGH_HALF: payload[j] = {16'b0, line_word[j][31:16]};
+        CODE_TWO_HALVES: payload[j] = {16'b0, line_word[j][23:16], line_word[j][7:0]};
+        CODE_REPEATED_BYTE: payload[j] = {24'b0, line_word[j][7:0]};
+        CODE_DICT_FULL: payload[j] = {30'b0, word_index[j]};
+        CODE_DICT_HIGH: payload[j] = {12'b0, line_word[j][15:0], 2'b0, word_index[j]};
+        CODE_RAW: payload[j] = line_word[j];
+        default: payload[j] = '0;
+      endcase
+    end
+  end
+
+  // Join payload pairs
+  // Placing pairs rather than single payloads halves the shifters that follow.
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      case (c2_code[2*p])
+        CODE_SEXT4, CODE_DICT_FULL: second[p] = {28'b0, payload[2*p+1], 4'b0};
+        CODE_SEXT8, CODE_REPEATED_BYTE: second[p] = {24'b0, payload[2*p+1], 8'b0};
+        CODE_SEXT16, CODE_HIGH_HALF, CODE_TWO_HALVES: second[p] = {16'b0, payload[2*p+1], 16'b0};
+        CODE_DICT_HIGH: second[p] = {12'b0, payload[2*p+1], 20'b0};
+        CODE_RAW: second[p] = {payload[2*p+1], 32'b0};
+        default: second[p] = {32'b0, payload[2*p+1]};
+      endcase
+    end
+  end
+
+  // Shift pairs within chunks
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_offset[p] = (p >= 1) ? c2_offset[p] : 7'd0;
+      window[p] = WINDOW_BITS'(second[p] | {32'b0, payload[2*p]}) << {pair_offset[p][3:0], 2'b00};
+    end
+  end
+
+  // Gather windows into chunks
+  // Pair p starts at nibble 16p or below, so only pairs with p >= s reach chunk s.
+  always_comb begin
+    for (int s = 0; s < CHUNKS; s++) begin
+      chunk[s] = '0;
+      for (int p = s; p < PAIRS; p++) begin
+        chunk[s] = chunk[s] | ({CHUNK_BITS{pair_offset[p][6:4] == 3'(s)}} & window[p][CHUNK_BITS-1:0]);
+      end
+      if (s >= 1) begin
+        for (int p = s - 1; p < PAIRS; p++) begin
+          chunk[s] = chunk[s] | ({CHUNK_BITS{pair_offset[p][6:4] == 3'(s - 1)}} & CHUNK_BITS'(window[p][WINDOW_BITS-1:CHUNK_BITS]));
+        end
+      end
+    end
+  end
+
+  // Assemble the coded line
+  always_comb begin
+    if (raw) begin
+      coded = c2_line;
+    end
+    else begin
+      coded = '0;
+      for (int j = 0; j < LINE_WORDS; j++) begin
+        coded[4*j +: 4] = c2_code[j];
+      end
+      for (int s = 0; s < CHUNKS; s++) begin
+        coded[CHUNK_BITS*(s+1) +: CHUNK_BITS] = chunk[s];
+      end
+    end
+  end
+
+  // Register stage C3
+
+  logic c3_control_clk;
+  logic c3_data_clk;
+
+  clock_gate u_c3_control_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .scan_en(scan_en),
+    .gated_clk(c3_control_clk)
+  );
+
+  clock_gate u_c3_data_gate (
+    .clk(clk),
+    .enable((advance & c2_valid) | reset),
+    .scan_en(scan_en),
+    .gated_clk(c3_data_clk)
+  );
+
+  always_ff @(posedge c3_control_clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end
+    else begin
+      out_valid <= c2_valid;
+    end
+  end
+
+  always_ff @(posedge c3_control_clk) begin
+    out_side <= c2_side;
+  end
+
+  always_ff @(posedge c3_data_clk) begin
+    out_coded <= coded;
+    out_size <= size;
+  end
+
+endmodule
