@@ -1,0 +1,212 @@
+// Tag compare and posted LRU updates
+
+module tag_lookup
+  import llc_pkg::*;
+#(
+  parameter int PENDING = 5
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+  input  logic advance,
+
+  // stage TA
+  input  logic ta_valid,
+  input  logic ta_read,
+  input  logic ta_store,
+  input  logic [LINE_ADDR_BITS-1:0] ta_line_address,
+  input  logic [TAG_ROW_BITS-1:0] tag_row,
+
+  // stage RD
+  output logic rd_hit,
+  output logic rd_may_victim,
+  output logic rd_dirty,
+  output logic [4:0] rd_start,
+  output logic [3:0] rd_size,
+  output logic [TAG_ROW_BITS-1:0] rd_tag_row,
+
+  // posted LRU words
+  input  logic [1:0] port_busy,
+  input  logic walking,
+  input  logic [PENDING-1:0] pending_valid,
+  input  logic [ROW_INDEX_BITS-1:0] pending_row [PENDING],
+  output logic [1:0] lru_write,
+  output logic [MACRO_ADDR_BITS-1:0] lru_address [2],
+  output logic [63:0] lru_word [2]
+);
+
+  localparam int LRU_WORD_LSB = (TAG_MACROS - 1) * 64;
+
+  // Make one super-tag newer than each other
+  function automatic logic [LRU_BITS-1:0] make_newest(input logic [LRU_BITS-1:0] order, input logic [1:0] used);
+    logic [LRU_BITS-1:0] result;
+    int pair;
+    result = order;
+    pair = 0;
+    for (int first = 0; first < SUPER_TAGS; first++) begin
+      for (int second = first + 1; second < SUPER_TAGS; second++) begin
+        if (used == 2'(first)) begin
+          result[pair] = 1'b1;
+        end
+        if (used == 2'(second)) begin
+          result[pair] = 1'b0;
+        end
+        pair++;
+      end
+    end
+    return result;
+  endfunction
+
+  logic [TAG_BITS-1:0] request_tag;
+  logic [1:0] request_line;
+  logic [SUPER_TAGS-1:0] match;
+  logic [LINE_STATE_BITS-1:0] field [SUPER_TAGS];
+  logic [LINE_STATE_BITS-1:1] hit_field;
+  logic [1:0] hit_index;
+  logic lookup_hit;
+  logic rd_read_hit;
+  logic [1:0] rd_index;
+  logic [ROW_INDEX_BITS-1:0] rd_row;
+  logic rd_clk;
+
+  // Compare the four super-tags
+  assign request_tag = ta_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
+  assign request_line = ta_line_address[1:0];
+
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_compare
+    assign field[index] = tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*request_line +: LINE_STATE_BITS];
+    assign match[index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag) & field[index][0];
+  end
+
+  always_comb begin
+    hit_index = '0;
+    hit_field = field[0][LINE_STATE_BITS-1:1];
+    for (int index = 0; index < SUPER_TAGS; index++) begin
+      if (match[index]) begin
+        hit_index = 2'(index);
+        hit_field = field[index][LINE_STATE_BITS-1:1];
+      end
+    end
+  end
+
+  assign lookup_hit = |match;
+
+  // Tell early whether the row write may send a victim
+  // An invalidate of a dirty line sends one; a fill or write may evict any
+  // other super-tag holding a dirty line. Issue stops on this guess until A1
+  // knows, so that few responses get ahead of the victim.
+  logic [SUPER_TAGS-1:0] owner;
+  logic [SUPER_TAGS-1:0] dirty_lines;
+  logic may_victim;
+
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
+    logic [3:0] dirty_valid;
+
+    for (genvar line = 0; line < 4; line++) begin : line_check
+      assign dirty_valid[line] = tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*line] & tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*line + 1];
+    end
+
+    assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
+    assign dirty_lines[index] = |dirty_valid;
+  end
+
+  assign may_victim = ta_store ? |(dirty_lines & ~owner) : (lookup_hit & hit_field[1]);
+
+  // Stage RD registers
+  clock_gate u_rd_gate (
+    .clk(clk),
+    .enable(advance | reset),
+    .scan_en(scan_en),
+    .gated_clk(rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (reset) begin
+      rd_read_hit <= 1'b0;
+    end
+    else begin
+      rd_read_hit <= ta_valid & ta_read & lookup_hit;
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_hit <= lookup_hit;
+    rd_may_victim <= may_victim;
+    rd_dirty <= hit_field[1];
+    rd_start <= hit_field[6:2];
+    rd_size <= {1'b0, hit_field[9:7]} + 4'd1;
+    rd_index <= hit_index;
+    rd_row <= ta_line_address[2 +: ROW_INDEX_BITS];
+    rd_tag_row <= tag_row;
+  end
+
+  // Posted LRU buffer of each bank
+  // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
+  // a row write to its row is in flight, or it would restore old tag bits.
+  for (genvar bank = 0; bank < 2; bank++) begin : posted
+    logic entry_valid;
+    logic [MACRO_ADDR_BITS-1:0] entry_address;
+    logic [63:0] entry_word;
+    logic [25:0] base_word;
+    logic [63:0] merged_word;
+    logic this_bank;
+    logic same_row;
+    logic discard;
+    logic new_conflict;
+    logic take;
+    logic entry_clk;
+
+    assign this_bank = rd_row[0] == 1'(bank);
+    assign same_row = entry_valid & (entry_address == rd_row[ROW_INDEX_BITS-1:1]);
+
+    // Look for row writes in flight to either row
+    always_comb begin
+      discard = 1'b0;
+      new_conflict = 1'b0;
+      for (int stage = 0; stage < PENDING; stage++) begin
+        if (pending_valid[stage] && pending_row[stage] == {entry_address, 1'(bank)}) begin
+          discard = entry_valid;
+        end
+        if (pending_valid[stage] && pending_row[stage] == rd_row) begin
+          new_conflict = 1'b1;
+        end
+      end
+    end
+
+    // Merge a hit into the word of its row
+    assign base_word = same_row ? entry_word[25:0] : rd_tag_row[LRU_WORD_LSB +: 26];
+    assign merged_word = {{(64 - 20 - LRU_BITS){1'b0}}, make_newest(base_word[20 +: LRU_BITS], rd_index), base_word[19:0]};
+
+    // Write on a free port cycle
+    assign lru_write[bank] = entry_valid & ~discard & ~port_busy[bank] & ~walking;
+    assign lru_address[bank] = entry_address;
+    assign lru_word[bank] = entry_word;
+
+    // Drop a hit to another row while full
+    assign take = advance & rd_read_hit & this_bank & ~new_conflict & (~entry_valid | same_row | lru_write[bank] | discard);
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(take | lru_write[bank] | discard | reset),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_valid <= 1'b0;
+      end
+      else begin
+        entry_valid <= take;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (take) begin
+        entry_address <= rd_row[ROW_INDEX_BITS-1:1];
+        entry_word <= merged_word;
+      end
+    end
+  end
+
+endmodule
