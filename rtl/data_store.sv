@@ -17,14 +17,17 @@ module data_store
 
   // row register RD, one load enable a column
   input  logic [DATA_MACROS+CHECK_MACROS-1:0] row_load,
-  input  logic row_bank,
+  input  logic [DATA_MACROS+CHECK_MACROS-1:0] row_bank,
   output logic [ROW_BITS-1:0] row,
 
   // column write registers
   input  logic write_load,
   input  logic [ROW_BITS-1:0] write_row,
   input  logic [MACRO_ADDR_BITS-1:0] write_address,
-  input  logic [1:0] write_enable
+  input  logic [1:0] write_enable,
+
+  // banks whose port may be used at the next edge, from registers
+  input  logic [1:0] port_maybe
 );
 
   localparam int MACRO_BITS = 128;
@@ -47,10 +50,16 @@ module data_store
   // Map row segments onto macro columns
   // Data macro k holds segments 2k and 2k+1, check macro c the check bytes of segments 16c to 16c+15.
   for (genvar segment = 0; segment < ROW_SEGS; segment++) begin : segment_map
-    assign row[SEG_BITS*segment +: SEG_DATA_BITS] = row_data_column[segment / 2][SEG_DATA_BITS*(segment % 2) +: SEG_DATA_BITS];
-    assign row[SEG_BITS*segment + SEG_DATA_BITS +: SEG_CHECK_BITS] = row_check_column[segment / SEGS_PER_CHECK][SEG_CHECK_BITS*(segment % SEGS_PER_CHECK) +: SEG_CHECK_BITS];
-    assign next_data_column[segment / 2][SEG_DATA_BITS*(segment % 2) +: SEG_DATA_BITS] = write_row[SEG_BITS*segment +: SEG_DATA_BITS];
-    assign next_check_column[segment / SEGS_PER_CHECK][SEG_CHECK_BITS*(segment % SEGS_PER_CHECK) +: SEG_CHECK_BITS] = write_row[SEG_BITS*segment + SEG_DATA_BITS +: SEG_CHECK_BITS];
+    localparam int DATA_COLUMN = segment / 2;
+    localparam int DATA_LSB = SEG_DATA_BITS * (segment % 2);
+    localparam int CHECK_COLUMN = segment / SEGS_PER_CHECK;
+    localparam int CHECK_LSB = SEG_CHECK_BITS * (segment % SEGS_PER_CHECK);
+    localparam int ROW_LSB = SEG_BITS * segment;
+
+    assign row[ROW_LSB +: SEG_DATA_BITS] = row_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS];
+    assign row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS] = row_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS];
+    assign next_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS] = write_row[ROW_LSB +: SEG_DATA_BITS];
+    assign next_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS] = write_row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS];
   end
 
   // Data columns in the spine
@@ -69,7 +78,7 @@ module data_store
 
     // Select the bank into the row register
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank ? bank_data_column[1][column] : bank_data_column[0][column];
+      row_register <= row_bank[column] ? bank_data_column[1][column] : bank_data_column[0][column];
     end
 
     assign row_data_column[column] = row_register;
@@ -103,7 +112,7 @@ module data_store
     );
 
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank ? bank_check_column[1][column] : bank_check_column[0][column];
+      row_register <= row_bank[DATA_MACROS + column] ? bank_check_column[1][column] : bank_check_column[0][column];
     end
 
     assign row_check_column[column] = row_register;
@@ -137,13 +146,15 @@ module data_store
   // Share each bank's port between row reads and row writes
   // The macro clocks hang on the gated register tree like every other
   // register, so that the macros and the row registers take the same edge.
+  // The gate opens on a guess from registers that covers every use of the
+  // port, which keeps the issue logic off the gate's early enable pin.
   for (genvar bank = 0; bank < 2; bank++) begin : bank_port
     assign macro_enable[bank] = read_enable[bank] | write_enable[bank];
     assign macro_address[bank] = write_enable[bank] ? write_address_held : read_address;
 
     clock_gate u_macro_gate (
       .clk(clk),
-      .enable(macro_enable[bank] | reset),
+      .enable(port_maybe[bank] | reset),
       .scan_en(scan_en),
       .gated_clk(macro_clk[bank])
     );

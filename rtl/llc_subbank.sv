@@ -75,7 +75,6 @@ module llc_subbank
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
-  // ---------------------------------------------------------------------
   // Resets
 
   logic reset_early;
@@ -97,7 +96,6 @@ module llc_subbank
     .reset(axi_reset)
   );
 
-  // ---------------------------------------------------------------------
   // Nets between the units
 
   logic [ADVANCE_COPIES-1:0] advance;
@@ -116,7 +114,7 @@ module llc_subbank
   logic ta_read;
   logic ta_store;
   logic rd_may_victim;
-  logic ta_bank;
+  logic [COLUMNS:0] ta_bank;
   logic [LINE_ADDR_BITS-1:0] ta_line_address;
   logic [COLUMNS-1:0] row_load;
   logic [ROW_BITS-1:0] rd_row;
@@ -199,6 +197,7 @@ module llc_subbank
   logic [PENDING-1:0] pending_valid;
   logic [ROW_INDEX_BITS-1:0] pending_row [PENDING];
   logic [1:0] lru_write;
+  logic [1:0] lru_pending;
   logic [MACRO_ADDR_BITS-1:0] lru_address [2];
   logic [63:0] lru_word [2];
   logic walking;
@@ -241,7 +240,6 @@ module llc_subbank
   logic encoded_side;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // ---------------------------------------------------------------------
   // Stage RQ
 
   request_stage u_request_stage (
@@ -264,7 +262,6 @@ module llc_subbank
     .head_data(head_data)
   );
 
-  // ---------------------------------------------------------------------
   // Issue and stage control
 
   pipeline_control #(
@@ -289,7 +286,7 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
-    .ta_bank(ta_bank),
+    .ta_bank_copies(ta_bank),
     .ta_line_address(ta_line_address),
     .row_load(row_load),
     .rd_hit(rd_hit),
@@ -370,7 +367,6 @@ module llc_subbank
     .lines_delta_event(lines_delta)
   );
 
-  // ---------------------------------------------------------------------
   // Stages TA and RD: macros, row register and tag compare
 
   tag_store u_tag_store (
@@ -379,7 +375,7 @@ module llc_subbank
     .scan_en(scan_en),
     .read_enable(read_enable),
     .read_address(read_address),
-    .read_bank(ta_bank),
+    .read_bank(ta_bank[COLUMNS]),
     .tag_row(tag_row),
     .write_load(write_load),
     .write_tag_row(write_tag_row),
@@ -390,7 +386,9 @@ module llc_subbank
     .lru_address(lru_address),
     .lru_word(lru_word),
     .clear_enable(clear_enable),
-    .clear_address(clear_address)
+    .clear_address(clear_address),
+    .port_maybe(port_busy),
+    .lru_pending(lru_pending)
   );
 
   data_store #(
@@ -402,12 +400,13 @@ module llc_subbank
     .read_enable(read_enable),
     .read_address(read_address),
     .row_load(row_load),
-    .row_bank(ta_bank),
+    .row_bank(ta_bank[COLUMNS-1:0]),
     .row(rd_row),
     .write_load(write_load),
     .write_row(write_row),
     .write_address(write_address),
-    .write_enable(write_enable)
+    .write_enable(write_enable),
+    .port_maybe(port_busy)
   );
 
   tag_lookup #(
@@ -433,11 +432,11 @@ module llc_subbank
     .pending_valid(pending_valid),
     .pending_row(pending_row),
     .lru_write(lru_write),
+    .lru_pending(lru_pending),
     .lru_address(lru_address),
     .lru_word(lru_word)
   );
 
-  // ---------------------------------------------------------------------
   // Row write side: C1 to C3, EN, AL, A1, A2
 
   compressor #(
@@ -519,7 +518,6 @@ module llc_subbank
     .lines_delta(pass_lines_delta)
   );
 
-  // ---------------------------------------------------------------------
   // Read side: AL, EC, D1 to D3
 
   row_aligner #(
@@ -576,7 +574,6 @@ module llc_subbank
     .out_side(line_side)
   );
 
-  // ---------------------------------------------------------------------
   // Stages ST and RS
 
   response_stage #(
@@ -616,7 +613,6 @@ module llc_subbank
     .vic_addr(vic_addr)
   );
 
-  // ---------------------------------------------------------------------
   // Counters and control registers
 
   event_counters u_event_counters (

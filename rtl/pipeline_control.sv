@@ -30,7 +30,7 @@ module pipeline_control
   output logic ta_valid,
   output logic ta_read,
   output logic ta_store,
-  output logic ta_bank,
+  output logic [COLUMNS:0] ta_bank_copies,
   output logic [LINE_ADDR_BITS-1:0] ta_line_address,
   output logic [COLUMNS-1:0] row_load,
 
@@ -145,7 +145,6 @@ module pipeline_control
   localparam int ERROR_ENTRIES = 4;
   localparam int READS_IN_FLIGHT = 4;
 
-  // ---------------------------------------------------------------------
   // Stall on the response buffer
   // The pipeline stops while the buffer holds two responses, the station a
   // third and D3 a fourth, all registered. Entries without a response
@@ -187,7 +186,6 @@ module pipeline_control
   assign advance_copies = ~stall_copies[2 +: ADVANCE_COPIES];
   assign row_load = ~stall_copies[2 + ADVANCE_COPIES +: COLUMNS] & {COLUMNS{ta_valid}};
 
-  // ---------------------------------------------------------------------
   // Internal invalidates after uncorrectable reads
 
   logic [ERROR_ENTRIES-1:0] error_valid;
@@ -217,9 +215,9 @@ module pipeline_control
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage registers TA and RD
 
+  logic ta_bank;
   logic ta_write;
   logic ta_internal;
   logic ta_respond;
@@ -233,7 +231,6 @@ module pipeline_control
   logic rd_respond;
   logic [ID_BITS-1:0] rd_id;
 
-  // ---------------------------------------------------------------------
   // Victim slots
   // A victim takes a slot from its injection until the slice takes it, so
   // at most two victims are in flight and the victim buffer never fills up.
@@ -246,7 +243,6 @@ module pipeline_control
   assign any_free_slot = ~&slot_valid;
   assign free_slot = slot_valid[0];
 
-  // ---------------------------------------------------------------------
   // Issue from RQ
 
   logic candidate_valid;
@@ -420,10 +416,12 @@ module pipeline_control
     ta_opcode <= candidate_opcode;
     ta_id <= head_id;
     ta_line_address <= candidate_line;
+    ta_bank_copies <= {(COLUMNS + 1){candidate_line[2]}};
     ta_write_count <= write_count;
     ta_error_index <= internal_index;
   end
 
+  // Give the row and tag bank selects their own copies of the bank bit
   assign ta_bank = ta_line_address[2];
 
   logic rd_clk;
@@ -458,7 +456,6 @@ module pipeline_control
 
   assign al_load = advance & rd_valid & rd_write;
 
-  // ---------------------------------------------------------------------
   // Aligner input: the RD entry, or a victim once TA and RD have drained
 
   // Steer the aligner input from registers only; the stage gate does the holding
@@ -489,7 +486,6 @@ module pipeline_control
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage EC: judge the checked line
 
   logic checked_read_hit;
@@ -654,7 +650,6 @@ module pipeline_control
     end
   end
 
-  // ---------------------------------------------------------------------
   // Stage D3 into the stations
 
   assign response_valid = line_valid & line_side[SIDE_RESPOND];
@@ -698,7 +693,6 @@ module pipeline_control
     end
   end
 
-  // ---------------------------------------------------------------------
   // Clear the tag store after reset
 
   logic walk_clk;

@@ -61,7 +61,10 @@ module segment_allocator
 );
 
   localparam int SLOTS = SUPER_TAGS * 4;
-  localparam int EXTENDED_SEGS = 80;
+  localparam int EXTENDED_SEGS = 2 * ROW_SEGS + 31;
+  localparam int SHIFT_COPIES = 8;
+  localparam int SELECT_COPIES = 10;
+  localparam int ROW_GROUP_BITS = ROW_BITS / (SELECT_COPIES - 2);
 
   // Pair bit of the LRU matrix for first < second
   function automatic int pair_index(input int first, input int second);
@@ -129,7 +132,7 @@ module segment_allocator
   logic [5:0] a1_removed;
   logic [3:0] a1_inserted_count;
   logic [3:0] a1_boundary;
-  logic [5:0] a1_shift;
+  logic [5:0] a1_shift [SHIFT_COPIES];
   logic a1_clear_super_tag;
   logic a1_clear_slot;
   logic a1_set_slot;
@@ -172,7 +175,6 @@ module segment_allocator
   assign write_now = advance & a2_valid & a2_final;
   assign hold = (a1_valid & (|a1_victim_mask | victim_pending | ~a1_final)) | (a2_valid & ~a2_final);
 
-  // ---------------------------------------------------------------------
   // Stage AL
 
   logic al_control_clk;
@@ -213,7 +215,6 @@ module segment_allocator
 
   assign al_row_index = al_line_address[2 +: ROW_INDEX_BITS];
 
-  // ---------------------------------------------------------------------
   // Stage A1: forward, match and decide
 
   logic [1:0] request_opcode;
@@ -224,7 +225,6 @@ module segment_allocator
   logic [3:0] request_size;
   logic [TAG_BITS-1:0] request_tag;
   logic [1:0] request_line;
-  logic forward [2];
   logic looping;
   logic [ROW_BITS-1:0] source_row;
   logic [TAG_ROW_BITS-1:0] source_tag_row;
@@ -232,7 +232,6 @@ module segment_allocator
   // Take the request from AL, or from A2 for another pass
   always_comb begin
     if (looping) begin
-      request_opcode = a2_opcode;
       request_internal = a2_internal;
       request_error_index = a2_error_index;
       request_line_address = a2_line_address;
@@ -240,7 +239,6 @@ module segment_allocator
       request_size = a2_size;
     end
     else begin
-      request_opcode = al_opcode;
       request_internal = al_internal;
       request_error_index = al_error_index;
       request_line_address = al_line_address;
@@ -249,132 +247,184 @@ module segment_allocator
     end
   end
 
-  assign request_tag = request_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
-  assign request_line = request_line_address[1:0];
-
   // Forward the newest copy that the macros did not hold at TA
-  // A further pass always takes the newest copy, which its own last pass left.
-  logic take_newest;
-  logic take_older;
+  // A further pass always takes the newest copy, which its own last pass
+  // left. The selects are registers: one copy picks the decoded fields,
+  // one the tag row and one each eighth of the data row.
+  logic [SELECT_COPIES-1:0] take_newest;
+  logic [SELECT_COPIES-1:0] take_older;
 
   assign looping = a2_valid & ~a2_final;
-  assign take_newest = looping | forward[0];
-  assign take_older = ~looping & ~forward[0] & forward[1];
 
   always_comb begin
-    if (take_newest) begin
-      source_row = newest_row;
+    if (take_newest[1]) begin
       source_tag_row = newest_tag_row;
     end
-    else if (take_older) begin
-      source_row = older_row;
+    else if (take_older[1]) begin
       source_tag_row = older_tag_row;
     end
     else begin
-      source_row = al_row;
       source_tag_row = al_tag_row;
     end
   end
 
-  // Read the line fields of the source tag row
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0] slot_dirty;
-  logic [3:0] slot_size [SLOTS];
-  logic [4:0] slot_start [SLOTS];
-  logic [5:0] slot_end [SLOTS];
-  logic [5:0] point [SLOTS + 1];
-  logic [5:0] row_end;
-  logic [5:0] super_tag_size [SUPER_TAGS];
-  logic [SUPER_TAGS-1:0] present;
-  logic [SUPER_TAGS-1:0] match;
-  logic [LRU_BITS-1:0] source_order;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
-    logic [2:0] size_field;
-
-    assign slot_valid[slot] = source_tag_row[field_lsb(slot)];
-    assign slot_dirty[slot] = source_tag_row[field_lsb(slot) + 1];
-    assign slot_start[slot] = source_tag_row[field_lsb(slot) + 2 +: 5];
-    assign size_field = source_tag_row[field_lsb(slot) + 7 +: 3];
-    assign slot_size[slot] = slot_valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
-    assign slot_end[slot] = 6'(slot_start[slot]) + 6'(slot_size[slot]);
-  end
-
-  // Find where each slot's line begins or would be inserted
-  // Lines are packed in slot order and their stored starts are kept exact, so
-  // a slot's point is the start of the lowest valid slot at or above it, or
-  // the end of the last line. A priority select of stored starts is far
-  // shallower than summing the sizes below.
-  // Pick starts and ends through one-hot masks, so that each select is a
-  // shallow AND-OR tree rather than a chain of sixteen muxes
-  logic [SLOTS-1:0] last_valid;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : last_mark
-    if (slot == SLOTS - 1) begin : top_slot
-      assign last_valid[slot] = slot_valid[slot];
-    end
-    else begin : lower_slot
-      assign last_valid[slot] = slot_valid[slot] & ~|slot_valid[SLOTS-1:slot+1];
-    end
-  end
-
-  always_comb begin
-    row_end = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      row_end = row_end | (slot_end[slot] & {6{last_valid[slot]}});
-    end
-  end
-
-  assign point[SLOTS] = row_end;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
-    logic [SLOTS-1:0] first_valid;
-    logic [5:0] first_start;
-
-    for (genvar above = 0; above < SLOTS; above++) begin : first_mark
-      if (above < slot) begin : below_slot
-        assign first_valid[above] = 1'b0;
+  for (genvar group = 0; group < SELECT_COPIES - 2; group++) begin : source_group
+    always_comb begin
+      if (take_newest[group + 2]) begin
+        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
       end
-      else if (above == slot) begin : same_slot
-        assign first_valid[above] = slot_valid[above];
+      else if (take_older[group + 2]) begin
+        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = older_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
       end
-      else begin : higher_slot
-        assign first_valid[above] = slot_valid[above] & ~|slot_valid[above-1:slot];
+      else begin
+        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
+      end
+    end
+  end
+
+  // Decode the three possible source tag rows side by side
+  // Each candidate (the AL row, the newest and the older copy) is decoded in
+  // parallel and the registered source select picks the results, so the wide
+  // select is off the decision path.
+  localparam int SOURCES = 3;
+
+  logic [TAG_ROW_BITS-1:0] candidate_tag_row [SOURCES];
+  logic [SLOTS-1:0] each_valid [SOURCES];
+  logic [SLOTS-1:0] each_dirty [SOURCES];
+  logic [3:0] each_size [SOURCES][SLOTS];
+  logic [5:0] each_point [SOURCES][SLOTS + 1];
+  logic [5:0] each_run [SOURCES][SUPER_TAGS];
+  logic [SUPER_TAGS-1:0] each_match [SOURCES];
+  logic [SLOTS-1:0] each_slot_fits [SOURCES];
+  logic each_new_fits [SOURCES];
+
+  assign candidate_tag_row[0] = al_tag_row;
+  assign candidate_tag_row[1] = newest_tag_row;
+  assign candidate_tag_row[2] = older_tag_row;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : source_decode
+    logic [SLOTS-1:0] valid;
+    logic [4:0] start [SLOTS];
+    logic [5:0] line_end [SLOTS];
+    logic [SLOTS-1:0] last_valid;
+    logic [5:0] row_end;
+    logic [SUPER_TAGS-1:0] present;
+
+    // Read the line fields
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
+      logic [2:0] size_field;
+
+      assign valid[slot] = candidate_tag_row[source][field_lsb(slot)];
+      assign each_dirty[source][slot] = candidate_tag_row[source][field_lsb(slot) + 1];
+      assign start[slot] = candidate_tag_row[source][field_lsb(slot) + 2 +: 5];
+      assign size_field = candidate_tag_row[source][field_lsb(slot) + 7 +: 3];
+      assign each_size[source][slot] = valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
+      assign line_end[slot] = 6'(start[slot]) + 6'(each_size[source][slot]);
+    end
+
+    assign each_valid[source] = valid;
+
+    // Find where each slot's line begins or would be inserted
+    // Lines are packed in slot order and their stored starts are kept exact,
+    // so a slot's point is the start of the lowest valid slot at or above it,
+    // or the end of the last line. One-hot masks keep each select a shallow
+    // AND-OR tree.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : last_mark
+      if (slot == SLOTS - 1) begin : top_slot
+        assign last_valid[slot] = valid[slot];
+      end
+      else begin : lower_slot
+        assign last_valid[slot] = valid[slot] & ~|valid[SLOTS-1:slot+1];
       end
     end
 
     always_comb begin
-      first_start = '0;
-      for (int above = 0; above < SLOTS; above++) begin
-        first_start = first_start | (6'(slot_start[above]) & {6{first_valid[above]}});
+      row_end = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        row_end = row_end | (line_end[slot] & {6{last_valid[slot]}});
       end
     end
 
-    assign point[slot] = |slot_valid[SLOTS-1:slot] ? first_start : row_end;
+    assign each_point[source][SLOTS] = row_end;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
+      logic [SLOTS-1:0] first_valid;
+      logic [5:0] first_start;
+
+      for (genvar above = 0; above < SLOTS; above++) begin : first_mark
+        if (above < slot) begin : below_slot
+          assign first_valid[above] = 1'b0;
+        end
+        else if (above == slot) begin : same_slot
+          assign first_valid[above] = valid[above];
+        end
+        else begin : higher_slot
+          assign first_valid[above] = valid[above] & ~|valid[above-1:slot];
+        end
+      end
+
+      always_comb begin
+        first_start = '0;
+        for (int above = 0; above < SLOTS; above++) begin
+          first_start = first_start | (6'(start[above]) & {6{first_valid[above]}});
+        end
+      end
+
+      assign each_point[source][slot] = |valid[SLOTS-1:slot] ? first_start : row_end;
+    end
+
+    // Add up the run of each super-tag and match the tags
+    for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
+      assign each_run[source][index] = (6'(each_size[source][4*index]) + 6'(each_size[source][4*index+1]))
+                                       + (6'(each_size[source][4*index+2]) + 6'(each_size[source][4*index+3]));
+      assign present[index] = |valid[4*index +: 4];
+      assign each_match[source][index] = present[index] & (candidate_tag_row[source][SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
+    end
+
+    // Check the room for the new size at every possible target slot
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : room_check
+      assign each_slot_fits[source][slot] = (7'(row_end) - 7'(each_size[source][slot]) + 7'(request_size)) <= 7'(ROW_SEGS);
+    end
+
+    assign each_new_fits[source] = ~&present & ((7'(row_end) + 7'(request_size)) <= 7'(ROW_SEGS));
   end
 
-  // Add up the run of each super-tag
-  for (genvar index = 0; index < SUPER_TAGS; index++) begin : run_size
-    assign super_tag_size[index] = (6'(slot_size[4*index]) + 6'(slot_size[4*index+1])) + (6'(slot_size[4*index+2]) + 6'(slot_size[4*index+3]));
-  end
+  // Pick the decoded source
+  logic [SLOTS-1:0] slot_valid;
+  logic [SLOTS-1:0] slot_dirty;
+  logic [3:0] slot_size [SLOTS];
+  logic [5:0] point [SLOTS + 1];
+  logic [5:0] super_tag_size [SUPER_TAGS];
+  logic [SUPER_TAGS-1:0] present;
+  logic [SUPER_TAGS-1:0] match;
+  logic [SLOTS-1:0] slot_fits;
+  logic new_fits;
+  logic [LRU_BITS-1:0] source_order;
+  logic [1:0] source;
 
-  for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
+  assign source = take_newest[0] ? 2'd1 : (take_older[0] ? 2'd2 : 2'd0);
+  assign slot_valid = each_valid[source];
+  assign slot_dirty = each_dirty[source];
+  assign slot_size = each_size[source];
+  assign point = each_point[source];
+  assign super_tag_size = each_run[source];
+  assign match = each_match[source];
+  assign slot_fits = each_slot_fits[source];
+  assign new_fits = each_new_fits[source];
+  assign source_order = candidate_tag_row[source][LRU_LSB +: LRU_BITS];
+
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : present_pick
     assign present[index] = |slot_valid[4*index +: 4];
-    assign match[index] = present[index] & (source_tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
   end
-
-  assign source_order = source_tag_row[LRU_LSB +: LRU_BITS];
 
   // Decide what this pass does to the row
   logic present_hit;
   logic [1:0] match_index;
-  logic any_free;
   logic [1:0] free_index;
   logic [1:0] target;
   logic [3:0] target_slot;
   logic line_valid;
   logic [3:0] old_size;
-  logic [5:0] used;
   logic store;
   logic invalidate;
   logic fits;
@@ -419,33 +469,32 @@ module segment_allocator
   end
 
   assign present_hit = |match;
-  assign any_free = ~&present;
   assign target = present_hit ? match_index : free_index;
   assign target_slot = {target, request_line};
   assign line_valid = present_hit & slot_valid[target_slot];
   assign old_size = line_valid ? slot_size[target_slot] : 4'd0;
-  assign used = point[SLOTS];
   assign store = (request_opcode == OP_FILL) | (request_opcode == OP_WRITE);
   assign invalidate = request_opcode == OP_INVALIDATE;
 
-  // Check the room for the new size
-  always_comb begin
-    if (present_hit) begin
-      fits = (7'(used) - 7'(old_size) + 7'(request_size)) <= 7'(ROW_SEGS);
-    end
-    else begin
-      fits = any_free & ((7'(used) + 7'(request_size)) <= 7'(ROW_SEGS));
-    end
-  end
+  // Take the room check of the target slot
+  assign fits = present_hit ? slot_fits[target_slot] : new_fits;
 
   // Evict the oldest other than the target
   assign candidates = present & ~((present_hit ? 4'b0001 : 4'b0000) << match_index);
   assign evict_index = oldest(source_order, candidates);
 
   // Work out the shift of every kind of pass beside the decision
-  assign store_shift = 6'(old_size) - 6'(request_size) + 6'd8;
+  logic [5:0] slot_store_shift [SLOTS];
+  logic [5:0] slot_invalidate_shift [SLOTS];
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_shift
+    assign slot_store_shift[slot] = 6'(slot_size[slot]) - 6'(request_size) + 6'd8;
+    assign slot_invalidate_shift[slot] = 6'(slot_size[slot]) + 6'd8;
+  end
+
+  assign store_shift = present_hit ? slot_store_shift[target_slot] : (6'd8 - 6'(request_size));
   assign evict_shift = super_tag_size[evict_index] + 6'd8;
-  assign invalidate_shift = 6'(old_size) + 6'd8;
+  assign invalidate_shift = slot_invalidate_shift[target_slot];
 
   always_comb begin
     decide_final = 1'b1;
@@ -499,7 +548,6 @@ module segment_allocator
     end
   end
 
-
   // Stage A1 registers
   logic a1_control_clk;
   logic a1_data_clk;
@@ -551,7 +599,9 @@ module segment_allocator
     a1_removed <= removed;
     a1_inserted_count <= inserted;
     a1_boundary <= decide_boundary;
-    a1_shift <= decide_shift;
+    for (int copy = 0; copy < SHIFT_COPIES; copy++) begin
+      a1_shift[copy] <= decide_shift;
+    end
     a1_clear_super_tag <= decide_clear_super_tag;
     a1_clear_slot <= decide_clear_slot;
     a1_set_slot <= decide_set_slot;
@@ -565,7 +615,6 @@ module segment_allocator
 
   assign a1_row_index = a1_line_address[2 +: ROW_INDEX_BITS];
 
-  // ---------------------------------------------------------------------
   // Victim readout from the A1 row
   // Register the next victim's start, size and address first, so that the
   // victims mask never reaches the aligner's rotation in the same cycle.
@@ -610,18 +659,17 @@ module segment_allocator
   // Inject the row copy into the aligner
   assign aligner_row = victim_take ? a1_row : rd_row;
 
-  // ---------------------------------------------------------------------
   // Stage A2: one splice
 
   logic [SEG_BITS-1:0] old_segment [ROW_SEGS];
   logic [SEG_BITS-1:0] new_segment [LINE_SEGS];
   logic [SEG_BITS-1:0] extended [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_32 [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_16 [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_8 [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_4 [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_2 [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_1 [EXTENDED_SEGS];
+  logic [SEG_BITS-1:0] shifted_32 [ROW_SEGS + 31];
+  logic [SEG_BITS-1:0] shifted_16 [ROW_SEGS + 15];
+  logic [SEG_BITS-1:0] shifted_8 [ROW_SEGS + 7];
+  logic [SEG_BITS-1:0] shifted_4 [ROW_SEGS + 3];
+  logic [SEG_BITS-1:0] shifted_2 [ROW_SEGS + 1];
+  logic [SEG_BITS-1:0] shifted_1 [ROW_SEGS];
   logic [SEG_BITS-1:0] rotated_4 [LINE_SEGS];
   logic [SEG_BITS-1:0] rotated_2 [LINE_SEGS];
   logic [SEG_BITS-1:0] rotated_1 [LINE_SEGS];
@@ -663,24 +711,27 @@ module segment_allocator
   end
 
   // Take each step over the whole frame before the next step reads it
+  // Each step keeps only the segments that the later steps still read. Each
+  // run of eight segments has its own copy of the shift register, so that no
+  // select drives more than about 600 mux inputs.
   always_comb begin
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_32[segment] = a1_shift[5] ? ((segment + 32 < EXTENDED_SEGS) ? extended[(segment + 32) % EXTENDED_SEGS] : '0) : extended[segment];
+    for (int segment = 0; segment < ROW_SEGS + 31; segment++) begin
+      shifted_32[segment] = a1_shift[segment / 8][5] ? extended[segment + 32] : extended[segment];
     end
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_16[segment] = a1_shift[4] ? ((segment + 16 < EXTENDED_SEGS) ? shifted_32[(segment + 16) % EXTENDED_SEGS] : '0) : shifted_32[segment];
+    for (int segment = 0; segment < ROW_SEGS + 15; segment++) begin
+      shifted_16[segment] = a1_shift[segment / 8][4] ? shifted_32[segment + 16] : shifted_32[segment];
     end
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_8[segment] = a1_shift[3] ? ((segment + 8 < EXTENDED_SEGS) ? shifted_16[(segment + 8) % EXTENDED_SEGS] : '0) : shifted_16[segment];
+    for (int segment = 0; segment < ROW_SEGS + 7; segment++) begin
+      shifted_8[segment] = a1_shift[segment / 8][3] ? shifted_16[segment + 8] : shifted_16[segment];
     end
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_4[segment] = a1_shift[2] ? ((segment + 4 < EXTENDED_SEGS) ? shifted_8[(segment + 4) % EXTENDED_SEGS] : '0) : shifted_8[segment];
+    for (int segment = 0; segment < ROW_SEGS + 3; segment++) begin
+      shifted_4[segment] = a1_shift[segment / 8][2] ? shifted_8[segment + 4] : shifted_8[segment];
     end
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_2[segment] = a1_shift[1] ? ((segment + 2 < EXTENDED_SEGS) ? shifted_4[(segment + 2) % EXTENDED_SEGS] : '0) : shifted_4[segment];
+    for (int segment = 0; segment < ROW_SEGS + 1; segment++) begin
+      shifted_2[segment] = a1_shift[segment / 8][1] ? shifted_4[segment + 2] : shifted_4[segment];
     end
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      shifted_1[segment] = a1_shift[0] ? ((segment + 1 < EXTENDED_SEGS) ? shifted_2[(segment + 1) % EXTENDED_SEGS] : '0) : shifted_2[segment];
+    for (int segment = 0; segment < ROW_SEGS; segment++) begin
+      shifted_1[segment] = a1_shift[segment / 8][0] ? shifted_2[segment + 1] : shifted_2[segment];
     end
   end
 
@@ -729,7 +780,8 @@ module segment_allocator
       edited_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line +: LINE_STATE_BITS] = '0;
     end
     if (a1_set_slot) begin
-      edited_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line +: LINE_STATE_BITS] = {a1_size[2:0] - 3'd1, 5'd0, a1_new_dirty, 1'b1};
+      edited_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line +: LINE_STATE_BITS] =
+          {a1_size[2:0] - 3'd1, 5'd0, a1_new_dirty, 1'b1};
     end
     if (a1_set_tag) begin
       edited_tag_row[SUPER_TAG_BITS*a1_target +: TAG_BITS] = a1_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
@@ -861,8 +913,8 @@ module segment_allocator
   // Decide the forwarding a cycle ahead
   // A copy not yet written is always newer than the AL request's read; a
   // written one is newer when its write index is at or above the count that
-  // the request took at TA. The flags are registers, so the 2,624-bit source
-  // select starts A1 at once.
+  // the request took at TA. The source selects built from these flags are
+  // registers, so the 2,624-bit source select starts A1 at once.
   for (genvar copy = 0; copy < 2; copy++) begin : copy_match
     logic [3:0] distance;
 
@@ -871,9 +923,46 @@ module segment_allocator
                                 & (~copy_written_next[copy] | (distance < 4'd8));
   end
 
+  // Work out the source selects of the next A1 decision
+  logic a2_valid_next;
+  logic a2_final_next;
+  logic looping_next;
+  logic take_newest_next;
+  logic take_older_next;
+
+  assign a2_valid_next = (a1_to_a2 | write_now | loop) ? a1_to_a2 : a2_valid;
+  assign a2_final_next = a1_to_a2 ? a1_final : a2_final;
+  assign looping_next = a2_valid_next & ~a2_final_next;
+  assign take_newest_next = looping_next | forward_next[0];
+  assign take_older_next = ~looping_next & ~forward_next[0] & forward_next[1];
+
+  // Work out the request of the next A1 decision
+  // The tag, line and opcode that steer the decision are registers, so the
+  // super-tag compare starts at once.
+  logic [1:0] a2_opcode_next;
+  logic [1:0] al_opcode_next;
+  logic [TAG_BITS-1:0] decision_tag_next;
+  logic [1:0] decision_line_next;
+  logic [1:0] decision_opcode_next;
+
+  assign a2_opcode_next = a1_to_a2 ? a1_opcode : a2_opcode;
+  assign al_opcode_next = al_load ? rd_opcode : al_opcode;
+  assign decision_opcode_next = looping_next ? a2_opcode_next : al_opcode_next;
+
+  always_comb begin
+    if (looping_next) begin
+      decision_tag_next = a1_to_a2 ? a1_line_address[LINE_ADDR_BITS-1 -: TAG_BITS] : a2_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
+      decision_line_next = a1_to_a2 ? a1_line_address[1:0] : a2_line_address[1:0];
+    end
+    else begin
+      decision_tag_next = al_load ? rd_line_address[LINE_ADDR_BITS-1 -: TAG_BITS] : al_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
+      decision_line_next = al_load ? rd_line_address[1:0] : al_line_address[1:0];
+    end
+  end
+
   clock_gate u_copy_control_gate (
     .clk(clk),
-    .enable(a1_to_a2 | write_now | al_load | reset),
+    .enable(a1_to_a2 | write_now | loop | al_load | reset),
     .scan_en(scan_en),
     .gated_clk(copy_control_clk)
   );
@@ -889,8 +978,12 @@ module segment_allocator
         copy_row_index[copy] <= '0;
         copy_written[copy] <= 1'b0;
         copy_index[copy] <= '0;
-        forward[copy] <= 1'b0;
       end
+      take_newest <= '0;
+      take_older <= '0;
+      request_tag <= '0;
+      request_line <= '0;
+      request_opcode <= '0;
     end
     else begin
       for (int copy = 0; copy < 2; copy++) begin
@@ -898,8 +991,12 @@ module segment_allocator
         copy_row_index[copy] <= copy_row_index_next[copy];
         copy_written[copy] <= copy_written_next[copy];
         copy_index[copy] <= copy_index_next[copy];
-        forward[copy] <= forward_next[copy];
       end
+      take_newest <= {SELECT_COPIES{take_newest_next}};
+      take_older <= {SELECT_COPIES{take_older_next}};
+      request_tag <= decision_tag_next;
+      request_line <= decision_line_next;
+      request_opcode <= decision_opcode_next;
     end
   end
 

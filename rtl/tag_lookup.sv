@@ -31,6 +31,7 @@ module tag_lookup
   input  logic [PENDING-1:0] pending_valid,
   input  logic [ROW_INDEX_BITS-1:0] pending_row [PENDING],
   output logic [1:0] lru_write,
+  output logic [1:0] lru_pending,
   output logic [MACRO_ADDR_BITS-1:0] lru_address [2],
   output logic [63:0] lru_word [2]
 );
@@ -103,7 +104,9 @@ module tag_lookup
     logic [3:0] dirty_valid;
 
     for (genvar line = 0; line < 4; line++) begin : line_check
-      assign dirty_valid[line] = tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*line] & tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*line + 1];
+      localparam int FIELD_LSB = SUPER_TAG_BITS * index + TAG_BITS + LINE_STATE_BITS * line;
+
+      assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
     end
 
     assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
@@ -179,6 +182,7 @@ module tag_lookup
 
     // Write on a free port cycle
     assign lru_write[bank] = entry_valid & ~discard & ~port_busy[bank] & ~walking;
+    assign lru_pending[bank] = entry_valid;
     assign lru_address[bank] = entry_address;
     assign lru_word[bank] = entry_word;
 

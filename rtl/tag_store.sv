@@ -27,7 +27,11 @@ module tag_store
 
   // clear walk
   input  logic clear_enable,
-  input  logic [MACRO_ADDR_BITS-1:0] clear_address
+  input  logic [MACRO_ADDR_BITS-1:0] clear_address,
+
+  // banks whose port may be used at the next edge, from registers
+  input  logic [1:0] port_maybe,
+  input  logic [1:0] lru_pending
 );
 
   localparam int MACRO_BITS = 64;
@@ -73,9 +77,10 @@ module tag_store
       assign macro_write[bank][column] = write_enable[bank] | clear_enable | lru_here;
 
       // Hang the macro clock on the gated register tree
+      // The gate opens on a guess from registers that covers every use.
       clock_gate u_macro_gate (
         .clk(clk),
-        .enable(macro_enable[bank][column] | reset),
+        .enable(port_maybe[bank] | lru_pending[bank] | reset),
         .scan_en(scan_en),
         .gated_clk(macro_clk[bank][column])
       );
