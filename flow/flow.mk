@@ -1,0 +1,80 @@
+# Layout flow
+
+include flow/config.mk
+
+FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+
+.PHONY: floorplan place early check-floorplan check-floorplan-selftest
+
+$(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR):
+	@mkdir -p $@/reports
+
+# Floorplan
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/regions.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl | $(FLOW_DIR)
+	@if $(call fresh,$@,$^); then echo "floorplan: inputs unchanged"; touch $@; else \
+	  $(call run_stage,floorplan,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log,) && \
+	  grep -h "^Core\|^Macro columns\|^Swapped\|^Placement regions" $(FLOW_DIR)/floorplan.log && $(call record,$@,$^); fi
+
+# Placement
+place: $(PLACE_DEF)
+
+$(PLACE_DIR)/2_global.odb: $(FLOORPLAN_DB) $(FLOW_SCRIPTS) flow/place_global.tcl | $(PLACE_DIR)
+	@if $(call fresh,$@,$^); then echo "global placement: inputs unchanged"; touch $@; else \
+	  $(call run_stage,global placement,flow/place_global.tcl,$(PLACE_DIR)/2_global.log,$<) && \
+	  grep -h "GPL-1019\|GPL-1018" $(PLACE_DIR)/2_global.log && $(call record,$@,$^); fi
+
+$(PLACE_DIR)/2_scan.odb: $(PLACE_DIR)/2_global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl | $(PLACE_DIR)
+	@if $(call fresh,$@,$^); then echo "scan stitching: inputs unchanged"; touch $@; else \
+	  $(call run_stage,scan stitching,flow/scan_stitch.tcl,$(PLACE_DIR)/2_scan.log,$<) && \
+	  grep -h "^Scan flip-flops\|^Stitched" $(PLACE_DIR)/2_scan.log && $(call record,$@,$^); fi
+
+$(PLACE_DIR)/3_timing.odb: $(PLACE_DIR)/2_scan.odb $(FLOW_SCRIPTS) flow/place_timing.tcl | $(PLACE_DIR)
+	@if $(call fresh,$@,$^); then echo "timing placement: inputs unchanged"; touch $@; else \
+	  $(call run_stage,timing placement,flow/place_timing.tcl,$(PLACE_DIR)/3_timing.log,$<) && \
+	  grep -h "GPL-1019\|^worst slack\|^tns" $(PLACE_DIR)/3_timing.log && $(call record,$@,$^); fi
+
+$(PLACE_DEF): $(PLACE_DIR)/3_timing.odb $(FLOW_SCRIPTS) flow/place_detail.tcl | $(PLACE_DIR)
+	@if $(call fresh,$@,$^); then echo "detailed placement: inputs unchanged"; touch $@; else \
+	  $(call run_stage,detailed placement,flow/place_detail.tcl,$(PLACE_DIR)/4_place.log,$<) && \
+	  grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/4_place.log && $(call record,$@,$^); fi
+
+$(PLACE_NETLIST): $(PLACE_DEF)
+
+# Sign-off constraints and taps on the placed design
+early: build/signoff/early/report.json
+
+build/signoff/early/report.json: $(PLACE_DEF) $(FUNC_SDC) $(SHIFT_SDC) signoff/llc_subbank.toml signoff/llc_subbank.limits.toml
+	@if $(call fresh,$@,$^); then echo "early: inputs unchanged"; touch $@; else \
+	  mkdir -p build/signoff; echo "early: signoff on $(PLACE_DEF), out in build/signoff/early"; \
+	  signoff run signoff/llc_subbank.toml --early $(PLACE_DEF) --out build/signoff/early > build/signoff/early.log 2>&1; \
+	  status=$$?; tail -n 3 build/signoff/early.log; [ $$status -eq 0 ] || exit 1; \
+	  $(call record,$@,$^); fi
+
+# Placed design against the floorplan
+check-floorplan: $(FLOW_DIR)/reports/check_floorplan.txt
+
+$(FLOW_DIR)/reports/check_floorplan.txt: $(PLACE_DEF) $(FLOW_SCRIPTS) scripts/check_floorplan.tcl signoff/llc_subbank.limits.toml | $(FLOW_DIR)
+	@if $(call fresh,$@,$^); then echo "check-floorplan: inputs unchanged"; cat $@; touch $@; else \
+	  CHECK_DEF=$(PLACE_DEF) CHECK_REPORT=$@.new LIMITS=signoff/llc_subbank.limits.toml \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -h "^check\|^FAIL\|^PASS\|^ok\|^fail" $(FLOW_DIR)/check_floorplan.log; \
+	  [ $$status -eq 0 ] && grep -q "^PASS" $@.new || { echo "check-floorplan: FAIL"; exit 1; }; \
+	  mv $@.new $@; $(call record,$@,$^); fi
+
+# Show the floorplan check failing on bad input
+# Two placements that must fail: the first global placement, whose chains are not stitched yet,
+# and the final one with a data macro of bank 0 turned the wrong way.
+SELFTEST_DIR := $(FLOW_DIR)/selftest
+
+check-floorplan-selftest: $(PLACE_DEF) $(PLACE_DIR)/2_global.odb | $(FLOW_DIR)
+	@mkdir -p $(SELFTEST_DIR)
+	@sed -e 's/^\(    - u_data_store.u_bank0_data3.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) [A-Z]* ;/\1 N ;/' \
+	  $(PLACE_DEF) > $(SELFTEST_DIR)/turned_macro.def
+	@for def in $(PLACE_DIR)/2_global.def $(SELFTEST_DIR)/turned_macro.def; do \
+	  CHECK_DEF=$$def CHECK_REPORT=$(SELFTEST_DIR)/$$(basename $$def .def).txt LIMITS=signoff/llc_subbank.limits.toml \
+	  $(PNR) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/$$(basename $$def .def).log 2>&1; status=$$?; \
+	  grep -h "FAIL" $(SELFTEST_DIR)/$$(basename $$def .def).txt | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ]; then echo "check-floorplan-selftest: the check passed $$def, which is bad"; exit 1; fi; \
+	done; echo "check-floorplan-selftest: the check failed both bad placements, as it should"

@@ -1,0 +1,28 @@
+# Read libraries and design
+
+source flow/settings.tcl
+set_thread_count $thread_count
+
+# Read views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+
+# Read design
+if {[info exists load_netlist]} {
+  read_verilog $load_netlist
+  link_design $design_top
+} else {
+  read_db $load_db
+}
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc $::env(SDC_FILE)
+source $::env(LAYOUT_HOOKS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform leaves M8 and M9 without resistance, which stops drop analysis; give them the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

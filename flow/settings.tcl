@@ -1,0 +1,93 @@
+# Flow settings
+
+# Design
+set design_top llc_subbank
+set site_name asap7sc7p5t
+set thread_count 8
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+
+# Floorplan
+set utilization 0.56
+set aspect_ratio 3.0
+set core_margin 1.08
+set central_width 100.0
+set macro_halo 1.0
+set stack_gap 1.0
+# Each tier's columns run from the west edge, each listing the side that its pins face, then the macro next to
+# the spine and the one at the edge. Two 256x64 macros stack in one 84 um slot, apart by a gap that keeps their grids apart.
+set west_columns {
+  {east data0} {west data1} {east data2} {west data3} {east data4} {west data5} {east data6} {west data7}
+  {east check0} {west tag0 tag1}
+}
+set east_columns {
+  {west tag4} {east tag2 tag3} {west check1}
+  {east data8} {west data9} {east data10} {west data11} {east data12} {west data13} {east data14} {west data15}
+}
+# Pins lie on the macro's west edge as drawn, so facing east takes a mirror about the y axis, and the north tier
+# turns over as well to bring the control pins next to the spine.
+array set tier_orientation {
+  south,west R0
+  south,east MY
+  north,west MX
+  north,east R180
+}
+
+# Regions
+# Flip-flops go by the first part of their instance names. Regions for each column's row and write registers in
+# the spine under it, and for the registers next to the south and north channel pins, are left off: on the same
+# 111k-cell netlist, placement reached -35 ps without them, -67 ps with the port regions and -148 ps with both,
+# since the allocator's splice and the ports' budgets then carry the long wires. Placement by timing still puts
+# the row registers under their columns, and the write registers gather beside the central region.
+set column_regions 0
+set port_regions 0
+set axi_units {u_axi_register_file u_event_counters u_axi_reset}
+set axi_width 60.0
+set axi_height 14.0
+set port_depth 24.0
+
+# Pins
+set pin_horizontal_layers {M4 M6}
+set pin_vertical_layers {M5 M7}
+set pin_distance 0.128
+set pin_span(south) 100.0
+set pin_span(north) 100.0
+set pin_groups(south_west) {req_valid req_ready req_opcode* req_addr* req_id* req_data* rst_n}
+set pin_groups(south_east) {rsp_valid rsp_ready rsp_data* rsp_hit rsp_id*}
+set pin_groups(north) {vic_valid vic_ready vic_data* vic_addr*}
+set pin_groups(west) {axi_clk axi_rst_n s_axi_*}
+set pin_groups(east) {scan_en scan_in* scan_out*}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 8.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap5_width 0.12
+set strap5_pitch 10.8
+set strap6_width 0.288
+set strap6_pitch 10.8
+set macro_strap5_pitch 4.32
+set macro_strap6_pitch 21.6
+set strap7_width 0.544
+set mesh_width 1.6
+set mesh_pitch 40.0
+set cut_pitch_67 {0.34 0.08}
+set cut_pitch_89 0.114
+
+# Scan
+set scan_chains 16
+set scan_axi_chain 15
+set scan_exclude {*sync_first* *sync_second*}
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+# Cell area counts for little in a core that is mostly SRAM, so repair may spend more of it for speed.
+set place_density 0.60
+set area_per_period 20
+set repair_slew_margin 10
+set repair_cap_margin 10
+set setup_margin 0
