@@ -766,25 +766,32 @@ module segment_allocator
   // Update the tag row
   logic [TAG_ROW_BITS-1:0] edited_tag_row;
   logic [1:0] a1_target;
-  logic [1:0] a1_line;
 
   assign a1_target = a1_slot[3:2];
-  assign a1_line = a1_slot[1:0];
 
+  // Write each field through a decoded constant select
+  // A variable part-select write becomes a shift from a negative offset in
+  // the flattened netlist, and the netlist simulation reads that as zero.
   always_comb begin
     edited_tag_row = a1_tag_row;
-    if (a1_clear_super_tag) begin
-      edited_tag_row[SUPER_TAG_BITS*a1_victim_tag +: SUPER_TAG_BITS] = '0;
+    for (int index = 0; index < SUPER_TAGS; index++) begin
+      if (a1_clear_super_tag && a1_victim_tag == 2'(index)) begin
+        edited_tag_row[SUPER_TAG_BITS*index +: SUPER_TAG_BITS] = '0;
+      end
     end
-    if (a1_clear_slot) begin
-      edited_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line +: LINE_STATE_BITS] = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (a1_clear_slot && a1_slot == 4'(slot)) begin
+        edited_tag_row[field_lsb(slot) +: LINE_STATE_BITS] = '0;
+      end
+      if (a1_set_slot && a1_slot == 4'(slot)) begin
+        edited_tag_row[field_lsb(slot) +: LINE_STATE_BITS] =
+            {a1_size[2:0] - 3'd1, 5'd0, a1_new_dirty, 1'b1};
+      end
     end
-    if (a1_set_slot) begin
-      edited_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line +: LINE_STATE_BITS] =
-          {a1_size[2:0] - 3'd1, 5'd0, a1_new_dirty, 1'b1};
-    end
-    if (a1_set_tag) begin
-      edited_tag_row[SUPER_TAG_BITS*a1_target +: TAG_BITS] = a1_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
+    for (int index = 0; index < SUPER_TAGS; index++) begin
+      if (a1_set_tag && a1_target == 2'(index)) begin
+        edited_tag_row[SUPER_TAG_BITS*index +: TAG_BITS] = a1_line_address[LINE_ADDR_BITS-1 -: TAG_BITS];
+      end
     end
   end
 
@@ -800,8 +807,10 @@ module segment_allocator
         write_tag_row[field_lsb(slot) + 2 +: 5] = edited_tag_row[field_lsb(slot) + 2 +: 5] + start_delta;
       end
     end
-    if (a1_set_slot) begin
-      write_tag_row[field_lsb(0) + SUPER_TAG_BITS*a1_target + LINE_STATE_BITS*a1_line + 2 +: 5] = a1_splice_point[4:0];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (a1_set_slot && a1_slot == 4'(slot)) begin
+        write_tag_row[field_lsb(slot) + 2 +: 5] = a1_splice_point[4:0];
+      end
     end
 
     // Free the super-tags left without a valid line
