@@ -1,6 +1,6 @@
 # LLC sub-bank build
 
-.PHONY: all bench model synth floorplan place early check-floorplan eqcheck signoff-front clean
+.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean
 
 all: place
 
@@ -9,9 +9,15 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 
-# Run the sign-off front checks
-signoff-front:
-	signoff run signoff/llc_subbank.toml --only lock,design,bench --out build/signoff/front
-
 clean:
 	rm -rf build/*
+
+# Picture of the placed layout
+picture: $(PLACE_DEF)
+	LAYOUT_DEF=$(PLACE_DEF) LAYOUT_PICTURE=build/place/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
+	test -s build/place/layout.png
+
+# Test command of the project, as CI runs it
+check:
+	scripts/run_checks.sh

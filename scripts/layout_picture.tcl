@@ -1,0 +1,14 @@
+# Layout picture
+
+set platform $env(FLOW_HOME)/platforms/asap7/lef
+
+# Read the views and the layout
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef} {
+  read_lef $platform/$lef
+}
+read_def $env(LAYOUT_DEF)
+
+# Write the picture
+puts "picture: writing $env(LAYOUT_PICTURE)"
+save_image -width 1400 $env(LAYOUT_PICTURE)
