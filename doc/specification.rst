@@ -332,8 +332,9 @@ has a one-entry posted buffer that holds the row number and the new word of
 tag macro 4, which holds the LRU bits. A later hit to the same row merges into
 it; a hit to another row while the buffer is full is dropped. The buffer is
 written on a cycle in which its bank's port is free, and it is discarded when
-a row write to its row issues. No update is made from a tag row that was read
-while a row write to it was pending. The LRU order may therefore lag under
+a row write to its row issues. A hit posts no update when a row write to its
+row has issued at or before the hit's RD edge and is not yet written, and a
+discard takes priority over a post in the same cycle. The LRU order may therefore lag under
 load; it only chooses victims, and never changes data or hit results of lines
 that are present.
 

@@ -1,0 +1,51 @@
+Placement of the session's last RTL
+===================================
+
+Run place-6 is ``make synth synth-units floorplan place early check-floorplan
+equiv picture`` on commit 7ef8b2e, which holds the RTL of the fourth round of
+core timing changes and the flow as committed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis
+     - 116,577 cells, 26,952 registers, 73,400 um2 of cells and macros
+   * - floorplan
+     - core 632.3 x 210.6 um (3.002:1), 26,948 flip-flops swapped for scan
+       flip-flops, 4 synchronizer flip-flops left out
+   * - global placement and stitching
+     - overflow 0.099; 16 chains, 15 of 1,792 flip-flops on ``clk`` and one
+       of 68 on ``axi_clk``
+   * - timing-driven placement and repair
+     - WNS -522.6 ps before repair; after detailed placement WNS -44.2 ps,
+       TNS -2.0 ns, cell area 79,419 um2 (60%)
+   * - early sign-off
+     - SIGNOFF PARTIAL: lock, taps, sdc (21 of 21, 677 s), constrained and
+       exceptions pass
+   * - floorplan and scan check
+     - PASS; SLVT 24.5% of 145,185 placed cells
+   * - equivalence
+     - EQUIVALENT (exit 0), 46 macros compared at their pins, scan_en held
+       low, 17,205 tap and filler instances dropped from the placed netlist
+
+The failing endpoints after placement, worst first:
+
+::
+
+  u_compressor.c2_offset[7][6]             -44.22  from u_pipeline_control.error_valid[2]
+  u_data_store.u_bank0_data15.u_macro      -41.43  from u_pipeline_control.error_valid[2]
+  u_data_store.u_bank0_data14.u_macro      -38.54  from u_compressor.c1_fixed_code[1][1]
+  u_compressor.c2_offset[7][5]             -34.41
+  u_decompressor.d1_offset[7][5]           -34.25  from u_ecc_decoder.out_data[7]
+  u_segment_allocator.a1_new_dirty         -32.94
+  u_segment_allocator.a1_shift[4][5]       -28.93  from u_request_stage.data_pointer[1]
+
+Twenty endpoints fail. The internal-invalidate flags of the pipeline control
+reach the compressor's stage clock gate enables and the data macros' write
+enables in one cycle, and the ECC decoder's corrected data feeds the
+decompressor's offset sums directly. The next RTL round registers the issue
+decision for the compressor and the macro write enables, and moves the code
+decode of D1 ahead of the offset sums. Clock tree, hold, global route and
+overflow were not run.
