@@ -303,8 +303,10 @@ Bank port
 Each bank has one port. Reads take their bank's port in any cycle. When a
 row write issues, it books its bank's write cycle (its TA plus five) in a
 per-bank booking register, and a read whose TA would land on a booked cycle
-waits one cycle at RQ. A row write issues at most every second cycle, whatever
-its bank. Posted LRU writes take cycles that nothing uses.
+waits one cycle at RQ. The booking follows the row write, so while the
+row-write side holds, its booked cycle moves with it. A row write issues at
+most every second cycle, whatever its bank. Posted LRU writes take cycles that
+nothing uses.
 
 Same-row order
 ~~~~~~~~~~~~~~

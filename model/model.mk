@@ -1,5 +1,7 @@
 # Murphi model checks
 
+model_saved_goal := $(.DEFAULT_GOAL)
+
 MODEL_SOURCE := model
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
@@ -114,3 +116,6 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 
 .SECONDARY: $(MODEL_BUILD)/llc_messages.m $(MODEL_BUILD)/llc_pipeline.m
 .PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
+
+# Leave the including makefile's default goal alone
+.DEFAULT_GOAL := $(model_saved_goal)

@@ -1,0 +1,406 @@
+Model checking of the sub-bank
+==============================
+
+Two small Murphi models check the protocols of the sub-bank that no unit
+test reaches. One covers the message channels between the slice and the
+sub-bank, the other the read-modify-write pipeline cycle by cycle. The explicit-state checker
+Rumur explores every state of each model. This page tells you how to run
+the checks, what each model covers, and what the runs found.
+
+Running the checks
+------------------
+
+Install the checker from its Debian package and run the make target from
+the top of the repository::
+
+    apt-get install -y rumur
+    make model
+
+The target is not part of CI. It generates C from each model, compiles it
+with ``cc -O2 -mcx16``, runs both models on 4 threads and then four failing
+variants on one thread, so that their counterexamples are the shortest. It
+fails if a property fails in either model, if a model gives no verdict, if a
+scenario that the model covers is no longer reached, or if a failing variant
+passes or fails with another error. Everything goes to ``build/model``,
+with the log of each run and, for each failing variant, a ``.trace`` file
+with its counterexample. For the pipeline variants that file is a table of clock
+edges, made by ``model/trace_table.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make variable
+     - Default
+     - Use
+   * - ``MODEL_THREADS``
+     - 4
+     - threads of the two real runs
+   * - ``MODEL_VARIANT_BUDGET``
+     - 2
+     - requests that a failing variant may send
+   * - ``MODEL_SET_BYTES``
+     - 2000000000
+     - initial size of the seen-state set
+
+Each failing variant is the real model with one constant changed, so you
+can also check it by hand. Set ``VICTIM_WAIT``, ``SLICE_WAITS_FOR_RESPONSE``,
+``COPY_LIFETIME`` or ``LRU_DISCARD`` at the top of the model file.
+
+Results
+-------
+
+The figures come from one ``make model`` run on the 15-core build machine
+with Rumur v2025.02.02, while other jobs shared the machine, so times vary
+by a minute or so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+     - States
+     - Rules fired
+     - Time
+   * - ``llc_messages``
+     - no error
+     - 11,206,871
+     - 39,739,892
+     - 101 s
+   * - ``llc_pipeline``
+     - no error
+     - 6,269,097
+     - 18,755,319
+     - 175 s
+   * - ``messages_victim_passes``
+     - fails as expected
+     - 13,399
+     - 34,349
+     - 1 s
+   * - ``messages_slice_waits``
+     - fails as expected
+     - 9,212
+     - 20,436
+     - 0 s
+   * - ``pipeline_copy_write_edge``
+     - fails as expected
+     - 5,480
+     - 8,454
+     - 0 s
+   * - ``pipeline_no_lru_discard``
+     - fails as expected
+     - 7,377
+     - 12,313
+     - 0 s
+
+The whole target took 9 minutes 18 seconds, most of it compiling the
+generated C. Every cover statement of both models was reached, so the
+scenarios below really occur in the explored states.
+
+Message model
+-------------
+
+``model/llc_messages.m`` models the request, response and victim channels
+at the level of messages. Each step of the slice or of the sub-bank is a
+rule, and the checker tries every order of them, so every relative timing
+of ready pins, responses and victims is covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - Rows
+     - one, holding at most two lines
+   * - Lines
+     - three, which are lines 0 and 1 of super-block 0 and line 0 of
+       super-block 1
+   * - Data values
+     - two
+   * - Input buffer (RQ)
+     - two entries, with ``req_ready`` low while it is full
+   * - Requests in the pipeline
+     - three
+   * - Response buffer, victim buffer
+     - two entries each, with ``rsp_ready`` and ``vic_ready`` free to stay
+       low
+   * - Requests sent
+     - four in all, from an empty row or from a row full of dirty lines
+
+The slice sends reads, writes and invalidates of any line. It sends a fill
+only for a line whose read missed and that it has not written since, with
+the data that it fetched from memory after the miss. A victim that the
+slice takes is written to its memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How the model checks it
+   * - Unexpected messages
+     - a response without a request, a victim of a line that owes no
+       write-back, and a row write answered without ``rsp_hit`` are errors
+   * - Ownership
+     - the cache holds the last executed write of every valid line, and the
+       youngest victim in flight or the memory holds it for every line
+       that is not valid and dirty. Each dirty episode is owed exactly one
+       victim.
+   * - Data
+     - a read hit returns the last value that the slice wrote, a read after
+       an invalidate misses, and the memory holds that value when the slice
+       fetches after a miss
+   * - Order
+     - responses arrive in request order
+   * - Deadlock freedom
+     - every state without an enabled rule has drained all traffic
+
+Pipeline model
+--------------
+
+``model/llc_pipeline.m`` models the read-modify-write pipeline cycle by
+cycle. One rule is one rising edge of ``clk``. At each edge the slice may
+send one request from a menu, may raise ``vic_ready``, and the model may
+write a posted LRU word if its bank's port is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size in the model
+   * - Rows
+     - rows 0 and 1 in bank 0, row 2 in bank 1
+   * - Row 0
+     - two super-tags, three super-blocks of two lines each and room for
+       four units, where a line of value 0 takes one unit and a line of
+       value 1 two
+   * - Tag macro 4
+     - the LRU bit and the state of line 1 of super-tag 1, standing for
+       lines 2 and 3 of super-tag 3
+   * - Start state
+     - row 0 full, with a dirty one-unit line in super-block 0 (least
+       recent) and two lines of super-block 1 in super-tag 1. Rows 1 and 2
+       hold one clean line.
+   * - Request menu
+     - read, fill 0, write 1 and invalidate of five lines of row 0, reads
+       of rows 1 and 2, a write of row 1
+   * - Requests sent
+     - four in all, at any cycles
+   * - Stages
+     - RQ (two entries), TA, RD, AL, A1, A2, write at TA plus five, the
+       booking register of each bank, the copy store, the posted LRU buffer
+       of each bank, the victim readout and a two-entry victim buffer
+
+A fill of super-block 2 into the full row needs two eviction passes, which
+is how the model reaches repeated evictions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How the model checks it
+   * - No lost row write
+     - at every A1 pass the row that A1 works on, forwarded or read, equals
+       the reference, which applies every earlier request in order. A row
+       with no row write in flight holds the reference in its macros.
+   * - Read data
+     - a read hits exactly the lines that the reference holds, with their
+       last written value
+   * - Write-back
+     - a victim is made only from a line that the reference holds dirty,
+       which it then marks clean
+   * - Order
+     - requests reach TA in request order, one an edge. Every response
+       leaves a fixed number of edges after its TA, so this fixes the
+       response order.
+   * - No deadlock
+     - an edge without a new request and with ``vic_ready`` high always
+       moves some work, unless everything has drained
+   * - Bank port
+     - the booking register names exactly the row writes in flight, and no
+       edge both reads and writes one bank
+   * - Copies
+     - row writes stay two stages apart, and at most two copies are live
+
+Decisions the specification left open
+-------------------------------------
+
+The models had to decide the following. The specification should state
+each of them.
+
+* A stage name in the pipeline table is the edge at which that stage's
+  result is registered. A row write with its TA at edge t runs A1 in the
+  cycle after edge t+2, has its A2 result at edge t+4, and writes the macros
+  at edge t+5. A read with its TA at edge t+6 or later sees the write.
+* A read waits at RQ while any row write to its row is between TA and the
+  write. A request of any kind waits while a dirty victim of its row is
+  between A1 and its transfer on the victim channel.
+* The booking applies to every request, since a row write reads the row at
+  its TA too. It shifts only in cycles in which the row write side advances.
+* A row write issues only when the TA stage holds no row write, so row
+  writes stay two stages apart after a hold.
+* Every extra eviction pass holds the row write side for its A1 and A2,
+  with or without victims. No request issues while the side holds.
+* Victims leave the row copy one a cycle when the victim buffer has room.
+  The readout latency through AL to D3 is not modelled.
+* A hit posts its LRU word at its RD edge. It posts nothing when a row
+  write to its row issues at that edge or before, and a discard wins over a
+  post in the same cycle. The word is written on any free port cycle, which
+  covers every RTL policy.
+* Fills and writes make their super-tag the most recently used one, and
+  invalidates leave the LRU order alone.
+* In the message model a full response buffer also stops the victim
+  readout, because the readout shares the read path with requests that
+  wait for the response buffer.
+* The pipeline model keeps ``rsp_ready`` high, since the message model
+  covers response backpressure.
+
+Counterexamples
+---------------
+
+The real configuration of both models passes. The four failing variants
+below show why the specification's rules are needed. Repeat each sequence
+in the top-level testbench. In the pipeline tables E is the edge at which the
+slice's first request is taken.
+
+Victim passing a read
+~~~~~~~~~~~~~~~~~~~~~
+
+``messages_victim_passes`` lets requests pass an unaccepted victim of their
+row. Start with line 0 dirty in the sub-bank and an older value in the
+slice's memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 1
+     - invalidate of line 0 taken, then a read of line 0 taken
+   * - 2
+     - the invalidate sends line 0 to the victim buffer, ``vic_ready`` low
+   * - 3
+     - the read issues, misses and is answered
+   * - 4
+     - the slice fetches line 0 from memory and gets the old value
+
+The specification makes the read wait at RQ until the victim is taken. In
+the testbench, hold ``vic_ready`` low, invalidate a dirty line and read it
+at once. Check that the read is answered only after the victim transfer,
+and that it misses.
+
+Slice that waits for responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``messages_slice_waits`` is a slice that takes a victim only when every
+request it sent before seeing the victim has been answered. The same two
+requests deadlock. The read waits at RQ for the victim and the slice waits
+for the read's response. The interface rule that victim acceptance must not
+depend on later responses is therefore necessary. The testbench must keep
+``vic_ready`` independent of responses.
+
+Copy dropped at its write edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pipeline_copy_write_edge`` drops a forwarding copy when its row write
+writes the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - fill of row 0, super-block 1 line 0, with new data, taken
+   * - E+1
+     - the fill reaches TA and books bank 0 for E+6
+   * - E+3
+     - fill of row 0, super-block 0 line 0, taken
+   * - E+4
+     - the second fill reaches TA and reads the row without the first fill
+   * - E+6
+     - the first fill writes row 0 and its copy is dropped, while the
+       second fill is at AL
+   * - after E+6
+     - the second fill's A1 finds no copy, works on the row it read, and
+       its write at E+9 restores the old line
+
+With the specification's lifetime the copy stays until the second fill has
+passed A1. In the testbench, send two fills to the same row three and four
+cycles apart, then read the first fill's line. The read must return the
+first fill's data. Send them two cycles apart as well, where the copy comes
+from A2 before the write.
+
+Posted LRU word not discarded
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pipeline_no_lru_discard`` keeps a posted LRU word when a row write to its
+row issues. The invalidated line is the one whose state sits in tag macro 4,
+which in the real row is line 2 or 3 of super-tag 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - read of row 0, super-block 0 line 0, taken (a hit)
+   * - E+1
+     - the read reaches TA
+   * - E+2
+     - the hit posts its LRU word with the old macro 4 fields, and an
+       invalidate of row 0, super-block 1 line 1, is taken
+   * - E+3
+     - the invalidate reaches TA, where the discard should drop the word
+   * - E+8
+     - the invalidate writes row 0
+   * - E+9
+     - the stale word is written on a free port cycle and the line is
+       valid again
+
+An RTL that writes the word at the first free cycle needs bank 0's port to
+be busy until the row write. In the testbench, fill the row so that the
+invalidated line is in super-tag 3, line 2 or 3, and send reads of another
+row of bank 0 from E+3 to E+6. Then read the invalidated line at
+E+10 or later. It must miss. Repeat with the invalidate taken at E+1, so
+that it issues at the hit's RD edge.
+
+Findings for the specification and the RTL
+------------------------------------------
+
+* The posted LRU rule "no update is made from a tag row that was read while
+  a row write to it was pending" never applies, because a read never reads
+  a row with a write pending. When the post and a discard fall on the same
+  edge and the post wins, the pipeline model finds the stale word in nine
+  cycles. The RTL must let the discard win, or post nothing when a row
+  write to the row issues at or before the hit's RD edge.
+* The specification says that new requests wait at RQ while a row write
+  carries victims, and also that a blocked victim channel lets hits to
+  other rows go on. A super-tag can carry four dirty lines and the victim
+  buffer has two entries, so both cannot hold. The models follow the first
+  rule.
+* A victim waits for the response channel, because its readout shares the
+  read path with requests that wait for response buffer room. The slice
+  must then not make response acceptance wait for a victim either.
+* The booking register must hold while the row write side holds, and a
+  pass without dirty victims must hold the side too. Without this a read
+  can take the port in the cycle that a held row write later uses.
+
+What the models leave out
+-------------------------
+
+The message model with six requests had explored 44 million states after
+four minutes, with millions more queued, so it runs with four. The pipeline model
+with nine response slots took more than five minutes with four requests, so
+it checks the response order at TA instead. Neither model covers ECC
+errors and the internal invalidate, resets, the AXI side, segment packing
+and compression sizes beyond one and two units, or more than two super-tags
+a row. The message model has three pipeline entries instead of ten stages.
+The pipeline model has no readout latency and keeps ``rsp_ready`` high.
+
+Each check of the models was seen to fail once on a broken copy of the
+model, outside the make target. A victim that is never read out breaks the
+ownership invariant, a missing write-back count breaks the exactly-once
+invariant, a response taken from the wrong buffer entry breaks the order
+check, reads without the same-row wait hit an absent line, reads without
+the booking take a port that a row write uses, row writes without the
+two-stage rule break that invariant, copies that are never dropped break
+the two-copy limit, and a read that never issues trips the deadlock check.
