@@ -57,7 +57,7 @@ model or a flow run.
      - The row-write side holds on its own while the read side carries the
        victims, new requests wait at RQ, and every response leaves at its
        fixed slot.
-     - message and pipeline models, ``evict``
+     - message and pipeline models, ``evictions``
    * - DR-6
      - A slice that raises ``rsp_ready`` only after it sees ``rsp_valid``
        never gets a response if the stages stall on a registered ready.
@@ -133,7 +133,7 @@ the specification and the design as it stood.
      - high
      - A request waits at RQ while a dirty victim of its row has not been
        accepted. Victim acceptance must not depend on later responses.
-     - message model, ``evict``
+     - message model, ``evictions``
    * - DR-14
      - A posted LRU write of the tag word that also holds super-tag 3 bits,
        made after a fill of the same row, restores the old super-tag bits.
@@ -147,7 +147,7 @@ the specification and the design as it stood.
      - high
      - Evictions repeat until the line fits, up to four when the super-block
        is new.
-     - ``evict``
+     - ``evictions``
    * - DR-16
      - An asynchronous reset assertion reaches synchronous-reset registers and
        cross-domain copies in the middle of their setup window.

@@ -824,6 +824,9 @@ module llc_subbank_tb;
       end
       data = access.read_data;
       response = access.response;
+      if (trace) begin
+        $display("trace %0d register %h read %h response %b", cycle, address, data, response);
+      end
     endtask
 
     // Note what a completed write does to the control bits and counters
