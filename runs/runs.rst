@@ -89,5 +89,17 @@ commit used the working tree of that time and have no commit.
      - 79,419, 60%
      - session_placement.rst
 
+   * - place-7
+     - 415f011
+     - detailed placement
+     - 116,331
+     - -88.2
+     - -13.3
+     - n/m
+     - n/m
+     - n/m
+     - 79,479, 60%
+     - session_placement.rst
+
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
-placement; routing overflow needs a global route, which no run has made.
+placement, and 0.097 in place-7; routing overflow needs a global route, which no run has made.

@@ -49,3 +49,25 @@ decompressor's offset sums directly. The next RTL round registers the issue
 decision for the compressor and the macro write enables, and moves the code
 decode of D1 ahead of the offset sums. Clock tree, hold, global route and
 overflow were not run.
+
+Run place-7 is the CI check of commit 415f011 from a clean checkout, whose
+only RTL change against place-6 is the allocator's constant-select tag write
+(commit b497ddc). The whole test command passed in 1,296 s. Synthesis gave
+116,331 cells; placement ended at WNS -88.2 ps, TNS -13.3 ns, cell area
+79,479 um2 (60%) and 25.2% SLVT. Its worst endpoints are the same groups as in
+place-6, the compressor's C2 offsets first:
+
+::
+
+  u_compressor.c2_offset[6][6]             -88.21
+  u_compressor.c2_offset[6][5]             -87.80
+  u_data_store.u_bank0_data15.u_macro      -86.99
+  u_compressor.c2_offset[7][4]             -85.78
+  u_segment_allocator.a1_splice_point[5]   -72.70
+  u_decompressor.d1_offset[7][6]           -70.51
+
+The change did not touch these paths, so the 44 ps between the two runs is
+the spread of placement on nearly equal netlists. The paths need RTL work
+(a parallel prefix for the compressor's pair offsets, the issue decision
+registered ahead of the compressor's clock gates and the macro write enables)
+rather than settings.
