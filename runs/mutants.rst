@@ -49,3 +49,38 @@ reset of the uncorrectable-event register stuck at 1; the allocator's loop
 flag in the A2 valid; the AL load term of the victim look-ahead; and the row
 compare of the reads-in-flight interlock. Each gets a better test in the
 testbench; the design is not changed for them.
+
+Run mutants-3, with three new directed sequences in the testbench and no
+design change, drew the same mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Result
+   * - all modules
+     - 27 of 30
+     - 26
+     - pass
+   * - control logic
+     - 20 of 20
+     - 14
+     - pass
+
+The new sequences: a clean row two segments short of room for a new
+super-block, reached so that the eviction decision uses the row read, the
+newest forwarding copy and the older copy in turn (the fit test); an evicting
+fill and a dirty invalidate each followed at once by a fill of the same quiet
+row, whose response must come after the victim (the store flag and the victim
+look-ahead); and a write right behind an uncorrectable read of the same line,
+which must read back with the new data (the reads-in-flight interlock).
+
+Three survivors remain, each unseen at the ports. The tag macro enable stuck
+at 1 only adds reads of an idle bank whose data nothing uses. The lost reset
+of the uncorrectable-event register only shows under a core reset shorter
+than the ten cycles that the interface requires, since the register clears
+itself by the second reset edge while the counters stay in reset. The
+inverted loop flag only rewrites forwarding selects that are always written
+again before the next A1 load.

@@ -1493,6 +1493,7 @@ module llc_subbank_tb;
       logic [45:0] target;
       logic [45:0] others [4];
       int probe_rows [4];
+      longint victims_before;
 
       watchdog_cycles = 60000;
 
@@ -1621,6 +1622,80 @@ module llc_subbank_tb;
       check_register(REG_VICTIMS);
       check_register(REG_OCCUPANCY);
 
+      // Store a new super-block in a row that lacks two segments for it
+      // Bring the row to 26 segments quietly, right before the fill, and two row writes before it, so that the
+      // fill decides on the row read, the newest copy and the older copy in turn. Keep the row clean, because a
+      // possible victim would hold the requests behind each row write apart.
+      progress("a new super-block two segments short of room");
+      for (int variant = 0; variant < 3; variant++) begin
+        row = fresh_row();
+        foreach (tags[index]) begin
+          tags[index] = fresh_tag();
+        end
+        fill_line(line_address(tags[0], row, 0), line_of_size(8));
+        fill_line(line_address(tags[0], row, 1), line_of_size(8));
+        fill_line(line_address(tags[1], row, 2), line_of_size(8));
+        if (variant == 0) begin
+          fill_line(line_address(tags[2], row, 3), line_of_size(2));
+        end
+        wait_idle();
+        if (variant == 0) begin
+          check_register(REG_OCCUPANCY);
+        end
+        else begin
+          fill_line(line_address(tags[2], row, 3), line_of_size(2));
+        end
+        if (variant == 2) begin
+          fill_line(line_address(tags[2], fresh_row(), 0), line_of_size(4));
+        end
+        write_line(line_address(tags[3], row, 0), line_of_size(8));
+        rows = '{row};
+        read_rows(rows);
+        for (int super_tag = 0; super_tag < 4; super_tag++) begin
+          read_super_block(tags[super_tag], row);
+        end
+        wait_idle();
+        check_register(REG_EVICTIONS);
+        check_register(REG_VICTIMS);
+        check_register(REG_OCCUPANCY);
+      end
+
+      // Send each victim before the response of the next row write to its row
+      progress("victims ahead of the next row write to their row");
+      row = fresh_row();
+      foreach (tags[index]) begin
+        tags[index] = fresh_tag();
+      end
+      write_line(line_address(tags[0], row, 0), line_of_size(6));
+      fill_line(line_address(tags[1], row, 1), line_of_size(6));
+      write_line(line_address(tags[2], row, 2), line_of_size(6));
+      fill_line(line_address(tags[3], row, 3), line_of_size(6));
+      wait_idle();
+      pin_order(row, tags, '{0, 1, 2, 3});
+      expect_lru(row, '{0, 1, 2, 3}, "quiet reads before the evicting fill");
+      clear_marks();
+      victims_before = victims_seen;
+      fill_line(line_address(fresh_tag(), row, 0), line_of_size(6));
+      push_request(OP_FILL, line_address(tags[3], row, 3), line_of_size(6), 0, 5);
+      wait_idle();
+      expect_marks(5, 1, "fill behind an evicting fill");
+      if (victims_seen != victims_before + 1 || last_victim_cycle >= mark_responses[5][0]) begin
+        fail($sformatf("fill behind an evicting fill answered at cycle %0d, its row's victim taken at %0d",
+                       mark_responses[5][0], last_victim_cycle));
+      end
+      victims_before = victims_seen;
+      invalidate_line(line_address(tags[2], row, 2));
+      push_request(OP_FILL, line_address(tags[1], row, 1), line_of_size(6), 0, 6);
+      wait_idle();
+      expect_marks(6, 1, "fill behind a dirty invalidate");
+      if (victims_seen != victims_before + 1 || last_victim_cycle >= mark_responses[6][0]) begin
+        fail($sformatf("fill behind a dirty invalidate answered at cycle %0d, its row's victim taken at %0d",
+                       mark_responses[6][0], last_victim_cycle));
+      end
+      rows = '{row};
+      read_rows(rows);
+      wait_idle();
+
       // Grow a present line until older super-tags must go
       progress("a present line grows and evicts others");
       row = fresh_row();
@@ -1715,6 +1790,7 @@ module llc_subbank_tb;
       logic [71:0] flips [$];
       logic [45:0] target;
       int rows [$];
+      longint accepted;
 
       watchdog_cycles = 60000;
       row = fresh_row(0);
@@ -1783,6 +1859,32 @@ module llc_subbank_tb;
       request_with_flips(OP_INVALIDATE, lines[3], '{1}, '{one_flip(30)});
       request_with_flips(OP_INVALIDATE, lines[5], '{0}, '{two_flips(64, 71)});
       expect_known(lines[5], 0, "invalidate of a line with an uncorrectable error");
+      check_error_counters();
+      write_register(REG_STATUS, 32'h1);
+
+      // Write a line right behind its uncorrectable read, which the internal invalidate must not undo
+      // Remove the flips once the read has read its row, so that later reads of the row see clean data.
+      progress("write right behind an uncorrectable read of the same line");
+      row = fresh_row();
+      target = line_address(tags[3], row, 1);
+      fill_line(line_address(tags[3], row, 0), line_of_size(3));
+      write_line(target, line_of_size(4));
+      wait_idle();
+      place_of(target, start, size);
+      inject_segment(row, (start + 1) % 32, two_flips(7, 40));
+      accepted = requests_accepted;
+      read_line(target);
+      write_line(target, line_of_size(5));
+      while (requests_accepted == accepted) begin
+        @(posedge pins.clk);
+      end
+      repeat (2) @(negedge pins.clk);
+      remove_flips();
+      wait_idle();
+      expect_known(target, 1, "write behind an uncorrectable read");
+      read_line(target);
+      read_line(line_address(tags[3], row, 0));
+      wait_idle();
       check_error_counters();
       write_register(REG_STATUS, 32'h1);
 

@@ -30,7 +30,8 @@ it has been placed, not yet given a clock tree or routed.
 | SLVT share | at most 32% of cells | 25.2% of placed cells | place-7 |
 | Signal layers | M1 to M7 | M1 to M7 set for the router | place-7 |
 | Static IR drop | 3% per rail | not measured | none |
-| Sign-off | SIGNOFF PASS | lock, design, bench pass; the rest not run | see below |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 20 of 20 | mutants-3 |
+| Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | see below |
 
 The picture is of run place-6, made on commit 7ef8b2e. The current figures come from run place-7, the CI check of commit 415f011 from a clean checkout. Both are recorded in [runs/session_placement.rst](runs/session_placement.rst), and [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -38,7 +39,8 @@ The picture is of run place-6, made on commit 7ef8b2e. The current figures come 
 
 Closed: the specification and interface, the design review table, the
 full-size RTL with all 46 macros, the reference model and self-checking
-testbench (twelve runs, all passing), synthesis, the floorplan, power grid,
+testbench (twelve runs, all passing, and the mutant check passing; see
+[runs/mutants.rst](runs/mutants.rst)), the Murphi models, synthesis, the floorplan, power grid,
 scan insertion with 16 chains, timing-driven placement, the floorplan and scan
 check, and equivalence of the placed netlist with the RTL.
 
@@ -52,9 +54,6 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The synthesized netlist has 116,331 cells, 6% over the machine's sign-off
   capacity. The allocator is more than twice its planned size; only
   `WORDS_PER_CYCLE` = 16 is built.
-- The mutant check catches 25 of 30 mutants in the draw over all modules,
-  one short of its bar (the control draw passes); see
-  [runs/mutants.rst](runs/mutants.rst).
 - Clock trees, routing, GDS, the whole sign-off run, coverage and the scan
   shift simulation are not done.
 
