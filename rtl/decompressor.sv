@@ -31,19 +31,6 @@ module decompressor
     $error("decompressor supports WORDS_PER_CYCLE = 16 only");
   end
 
-  // Join two range counts
-  // A count is kept as flags that say "at least m words" for m = 1 to 4, which joins in two gate levels.
-  function automatic logic [ENTRIES:1] join_counts(input logic [ENTRIES:1] lower, input logic [ENTRIES:1] upper);
-    logic [ENTRIES:1] joined;
-    for (int m = 1; m <= ENTRIES; m++) begin
-      joined[m] = lower[m] | upper[m];
-      for (int x = 1; x < m; x++) begin
-        joined[m] = joined[m] | (lower[x] & upper[m-x]);
-      end
-    end
-    return joined;
-  endfunction
-
   // Stage D1
 
   logic raw;
@@ -74,18 +61,7 @@ module decompressor
   always_comb begin
     for (int j = 0; j < LINE_WORDS; j++) begin
       code[j] = raw ? CODE_RAW : in_coded[4*j +: 4];
-      case (code[j])
-        CODE_SEXT4: length[j] = 4'd1;
-        CODE_SEXT8: length[j] = 4'd2;
-        CODE_SEXT16: length[j] = 4'd4;
-        CODE_HIGH_HALF: length[j] = 4'd4;
-        CODE_TWO_HALVES: length[j] = 4'd4;
-        CODE_REPEATED_BYTE: length[j] = 4'd2;
-        CODE_DICT_FULL: length[j] = 4'd1;
-        CODE_DICT_HIGH: length[j] = 4'd5;
-        CODE_RAW: length[j] = 4'd8;
-        default: length[j] = 4'd0;
-      endcase
+      length[j] = payload_nibbles(code[j]);
     end
   end
 

@@ -21,27 +21,6 @@ module ecc_decoder
   output logic [SIDE_BITS-1:0] out_side
 );
 
-  // Place data and check bits on code positions
-  function automatic logic [SEG_BITS-1:0] code_word(input logic [SEG_DATA_BITS-1:0] data, input logic [SEG_CHECK_BITS-1:0] check);
-    logic [SEG_BITS-1:0] word;
-    int data_index;
-    int check_index;
-    word[0] = check[SEG_CHECK_BITS-1];
-    data_index = 0;
-    check_index = 0;
-    for (int position = 1; position < SEG_BITS; position++) begin
-      if ((position & (position - 1)) == 0) begin
-        word[position] = check[check_index];
-        check_index++;
-      end
-      else begin
-        word[position] = data[data_index];
-        data_index++;
-      end
-    end
-    return word;
-  endfunction
-
   // Take the data bits off their positions
   function automatic logic [SEG_DATA_BITS-1:0] word_data(input logic [SEG_BITS-1:0] word);
     logic [SEG_DATA_BITS-1:0] data;
@@ -54,20 +33,6 @@ module ecc_decoder
       end
     end
     return data;
-  endfunction
-
-  // Sum the positions of set bits
-  function automatic logic [6:0] position_sum(input logic [SEG_BITS-1:0] word);
-    logic [6:0] sum;
-    sum = '0;
-    for (int position = 1; position < SEG_BITS; position++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (position[j]) begin
-          sum[j] ^= word[position];
-        end
-      end
-    end
-    return sum;
   endfunction
 
   logic [LINE_BITS-1:0] corrected_data;

@@ -54,4 +54,71 @@ package llc_pkg;
   // scan chains
   localparam int SCAN_CHAINS = 16;
 
+  // dictionary size
+  localparam int DICTIONARY_ENTRIES = 4;
+
+  // Payload nibbles of each word code
+  function automatic logic [3:0] payload_nibbles(input logic [3:0] code);
+    case (code)
+      CODE_SEXT4: return 4'd1;
+      CODE_SEXT8: return 4'd2;
+      CODE_SEXT16: return 4'd4;
+      CODE_HIGH_HALF: return 4'd4;
+      CODE_TWO_HALVES: return 4'd4;
+      CODE_REPEATED_BYTE: return 4'd2;
+      CODE_DICT_FULL: return 4'd1;
+      CODE_DICT_HIGH: return 4'd5;
+      CODE_RAW: return 4'd8;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  // Join two range counts
+  // A count is kept as flags that say "at least m words" for m = 1 to 4, which joins in two gate levels.
+  function automatic logic [DICTIONARY_ENTRIES:1] join_counts(input logic [DICTIONARY_ENTRIES:1] lower, input logic [DICTIONARY_ENTRIES:1] upper);
+    logic [DICTIONARY_ENTRIES:1] joined;
+    for (int m = 1; m <= DICTIONARY_ENTRIES; m++) begin
+      joined[m] = lower[m] | upper[m];
+      for (int x = 1; x < m; x++) begin
+        joined[m] = joined[m] | (lower[x] & upper[m-x]);
+      end
+    end
+    return joined;
+  endfunction
+
+  // Place data and check bits on code positions
+  function automatic logic [SEG_BITS-1:0] code_word(input logic [SEG_DATA_BITS-1:0] data, input logic [SEG_CHECK_BITS-1:0] check);
+    logic [SEG_BITS-1:0] word;
+    int data_index;
+    int check_index;
+    word[0] = check[SEG_CHECK_BITS-1];
+    data_index = 0;
+    check_index = 0;
+    for (int position = 1; position < SEG_BITS; position++) begin
+      if ((position & (position - 1)) == 0) begin
+        word[position] = check[check_index];
+        check_index++;
+      end
+      else begin
+        word[position] = data[data_index];
+        data_index++;
+      end
+    end
+    return word;
+  endfunction
+
+  // Sum the positions of set bits
+  function automatic logic [6:0] position_sum(input logic [SEG_BITS-1:0] word);
+    logic [6:0] sum;
+    sum = '0;
+    for (int position = 1; position < SEG_BITS; position++) begin
+      for (int j = 0; j < 7; j++) begin
+        if (position[j]) begin
+          sum[j] ^= word[position];
+        end
+      end
+    end
+    return sum;
+  endfunction
+
 endpackage
