@@ -101,5 +101,17 @@ commit used the working tree of that time and have no commit.
      - 79,479, 60%
      - session_placement.rst
 
+   * - place-8
+     - 59778fd
+     - detailed placement
+     - 116,653
+     - -43.4
+     - -4.4
+     - n/m
+     - n/m
+     - n/m
+     - 79,290, 60%
+     - session_placement.rst
+
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
-placement, and 0.097 in place-7; routing overflow needs a global route, which no run has made.
+placement, 0.097 in place-7 and 0.099 in place-8; routing overflow needs a global route, which no run has made.

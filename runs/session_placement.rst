@@ -71,3 +71,22 @@ the spread of placement on nearly equal netlists. The paths need RTL work
 (a parallel prefix for the compressor's pair offsets, the issue decision
 registered ahead of the compressor's clock gates and the macro write enables)
 rather than settings.
+
+Run place-8 is the CI check of commit 59778fd from a clean checkout, whose
+only RTL change against place-7 moves the shared code-length and ECC position
+functions into the package, with no change of function. The test command
+passed in 1,189 s, the mutant check included. Synthesis gave 116,653 cells;
+placement ended at WNS -43.4 ps, TNS -4.4 ns, cell area 79,290 um2 (60%) and
+23.7% SLVT, with 20 failing endpoints:
+
+::
+
+  u_compressor.c1_full_hit[15][0]          -43.36
+  u_data_store.u_bank0_data15.u_macro      -41.53
+  u_compressor.c1_full_hit[15][1]          -39.65
+  u_data_store.u_bank0_data14.u_macro      -38.66
+  u_compressor.c1_high_hit[14][1]          -37.66
+  u_compressor.out_coded[216]              -36.54
+
+Runs place-6 to place-8 span 45 ps on netlists of equal function, which is
+the spread to allow for when a setting or an RTL change is judged by one run.

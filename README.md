@@ -23,17 +23,17 @@ it has been placed, not yet given a clock tree or routed.
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 at sign-off; about -35 ps after placement | -88.2 ps after placement (-44.2 ps in place-6) | place-7 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 at sign-off; about -35 ps after placement | -43.4 ps after placement | place-8 |
 | Hold at SS and FF | 0 | not measured (no clock tree) | none |
-| Synthesized cells | about 80,000, at most about 110,000 on this machine | 116,331 | place-7 |
-| Outline | 3:1 at 56% utilization | core 632.4 x 210.6 um, 60% after placement | place-7 |
-| SLVT share | at most 32% of cells | 25.2% of placed cells | place-7 |
-| Signal layers | M1 to M7 | M1 to M7 set for the router | place-7 |
+| Synthesized cells | about 80,000, at most about 110,000 on this machine | 116,653 | place-8 |
+| Outline | 3:1 at 56% utilization | core 632.4 x 210.6 um, 60% after placement | place-8 |
+| SLVT share | at most 32% of cells | 23.7% of placed cells | place-8 |
+| Signal layers | M1 to M7 | M1 to M7 set for the router | place-8 |
 | Static IR drop | 3% per rail | not measured | none |
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 20 of 20 | mutants-3 |
 | Sign-off | SIGNOFF PASS | lock, design, bench and mutants pass; the rest not run | see below |
 
-The picture is of run place-6, made on commit 7ef8b2e. The current figures come from run place-7, the CI check of commit 415f011 from a clean checkout. Both are recorded in [runs/session_placement.rst](runs/session_placement.rst), and [runs/runs.rst](runs/runs.rst) has the table of all runs.
+The picture is of run place-6, made on commit 7ef8b2e. The current figures come from run place-8, the CI check of commit 59778fd from a clean checkout. Both are recorded in [runs/session_placement.rst](runs/session_placement.rst), and [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
 ## What is closed and what is open
 
@@ -46,12 +46,11 @@ check, and equivalence of the placed netlist with the RTL.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Placed worst slack is -88.2 ps on the current RTL (-44.2 ps on nearly the
-  same netlist in place-6) against the aim of about -35 ps. The worst paths
-  are the compressor's pair offsets, the issue flags into the compressor's
-  clock gates and the macro write enables, and the ECC decoder into the
-  decompressor.
-- The synthesized netlist has 116,331 cells, 6% over the machine's sign-off
+- Placed worst slack is -43.4 ps on the current RTL against the aim of about
+  -35 ps; runs of equal function have spread over 45 ps. The worst paths are
+  the compressor's dictionary match and pair offsets and the issue flags into
+  the macro write enables.
+- The synthesized netlist has 116,653 cells, 6% over the machine's sign-off
   capacity. The allocator is more than twice its planned size; only
   `WORDS_PER_CYCLE` = 16 is built.
 - Clock trees, routing, GDS, the whole sign-off run, coverage and the scan
@@ -81,7 +80,7 @@ The test command, which CI runs, is
 It runs `signoff run signoff/llc_subbank.toml --only lock,design,bench,mutants`, the
 flow at full size through placement, `signoff run --early` on the placed DEF,
 the floorplan and scan check with its self-test, and the equivalence proof of
-the placed netlist against the RTL. It took 1,296 s in run place-7. Other targets:
+the placed netlist against the RTL. It took 1,189 s in run place-8. Other targets:
 `make bench` (the twelve testbench runs), `make model` (the Murphi models,
 outside CI), `make synth`, `make floorplan`, `make place`, `make picture`.
 
