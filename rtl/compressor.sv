@@ -38,8 +38,7 @@ module compressor
   logic [WORD_BITS-1:0] word [LINE_WORDS];
   logic [3:0] fixed_code [LINE_WORDS];
   logic [LINE_WORDS-1:0] uncovered;
-  logic [ENTRIES:1] count [5][LINE_WORDS];
-  logic [ENTRIES:0] at_least [LINE_WORDS];
+  logic [LINE_WORDS-1:0][ENTRIES:0] at_least;
   logic [LINE_WORDS-1:ENTRIES] later;
   logic [LINE_WORDS-1:0] candidate [ENTRIES];
   logic [LINE_WORDS-1:0] high_equal [LINE_WORDS];
@@ -86,31 +85,13 @@ module compressor
     end
   end
 
-  // Count uncovered words
-  always_comb begin
-    for (int i = 0; i < LINE_WORDS; i++) begin
-      count[0][i] = {{(ENTRIES-1){1'b0}}, uncovered[i]};
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < LINE_WORDS; i++) begin
-        if (i >= (1 << level)) begin
-          count[level+1][i] = join_counts(count[level][i-(1<<level)], count[level][i]);
-        end
-        else begin
-          count[level+1][i] = count[level][i];
-        end
-      end
-    end
-  end
+  // Count uncovered words ahead of each word
+  assign at_least = words_ahead(uncovered);
 
   // Rank uncovered words
   // The first four uncovered words form the dictionary. Entry k can only serve a later word if it sits
   // at word 11 + k or below, so candidates above that are left out.
   always_comb begin
-    at_least[0] = {{ENTRIES{1'b0}}, 1'b1};
-    for (int i = 1; i < LINE_WORDS; i++) begin
-      at_least[i] = {count[4][i-1], 1'b1};
-    end
     for (int i = ENTRIES; i < LINE_WORDS; i++) begin
       later[i] = uncovered[i] && at_least[i][ENTRIES];
     end

@@ -128,8 +128,7 @@ module decompressor
   logic [PAIR_BITS-1:0] pair [PAIRS];
   logic [WORD_BITS-1:0] payload [LINE_WORDS];
   logic [LINE_WORDS-1:0] raw_word;
-  logic [ENTRIES:1] count [5][LINE_WORDS];
-  logic [ENTRIES:0] at_least [LINE_WORDS];
+  logic [LINE_WORDS-1:0][ENTRIES:0] at_least;
   logic [LINE_WORDS-1:0] entry_select [ENTRIES];
 
   // Take chunks of each pair
@@ -162,31 +161,18 @@ module decompressor
     end
   end
 
-  // Count raw words
+  // Count raw words ahead of each word
   always_comb begin
     for (int i = 0; i < LINE_WORDS; i++) begin
       raw_word[i] = d1_code[i] == CODE_RAW;
-      count[0][i] = {{(ENTRIES-1){1'b0}}, raw_word[i]};
-    end
-    for (int level = 0; level < 4; level++) begin
-      for (int i = 0; i < LINE_WORDS; i++) begin
-        if (i >= (1 << level)) begin
-          count[level+1][i] = join_counts(count[level][i-(1<<level)], count[level][i]);
-        end
-        else begin
-          count[level+1][i] = count[level][i];
-        end
-      end
     end
   end
+
+  assign at_least = words_ahead(raw_word);
 
   // Select dictionary words
   // The encoder codes its first four uncovered words raw, so they are the first four raw words.
   always_comb begin
-    at_least[0] = {{ENTRIES{1'b0}}, 1'b1};
-    for (int i = 1; i < LINE_WORDS; i++) begin
-      at_least[i] = {count[4][i-1], 1'b1};
-    end
     for (int k = 0; k < ENTRIES; k++) begin
       entry_select[k] = '0;
       for (int i = k; i <= LINE_WORDS - ENTRIES - 1 + k; i++) begin

@@ -86,6 +86,31 @@ package llc_pkg;
     return joined;
   endfunction
 
+  // Count flagged words ahead of each word
+  // Bit m of word i's result is set when at least m flagged words stand below word i.
+  function automatic logic [LINE_WORDS-1:0][DICTIONARY_ENTRIES:0] words_ahead(input logic [LINE_WORDS-1:0] flags);
+    logic [DICTIONARY_ENTRIES:1] count [5][LINE_WORDS];
+    logic [LINE_WORDS-1:0][DICTIONARY_ENTRIES:0] at_least;
+    for (int i = 0; i < LINE_WORDS; i++) begin
+      count[0][i] = {{(DICTIONARY_ENTRIES-1){1'b0}}, flags[i]};
+    end
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < LINE_WORDS; i++) begin
+        if (i >= (1 << level)) begin
+          count[level+1][i] = join_counts(count[level][i-(1<<level)], count[level][i]);
+        end
+        else begin
+          count[level+1][i] = count[level][i];
+        end
+      end
+    end
+    at_least[0] = {{DICTIONARY_ENTRIES{1'b0}}, 1'b1};
+    for (int i = 1; i < LINE_WORDS; i++) begin
+      at_least[i] = {count[4][i-1], 1'b1};
+    end
+    return at_least;
+  endfunction
+
   // Place data and check bits on code positions
   function automatic logic [SEG_BITS-1:0] code_word(input logic [SEG_DATA_BITS-1:0] data, input logic [SEG_CHECK_BITS-1:0] check);
     logic [SEG_BITS-1:0] word;
