@@ -3,7 +3,11 @@
 # Design
 set design_top llc_subbank
 set site_name asap7sc7p5t
+# Threads of the layout steps; results repeat at a fixed count
 set thread_count 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
