@@ -32,7 +32,7 @@ skip() {
 
 step "installed tools" make -s check-tools || exit 1
 
-step "sign-off lock, design, bench and mutants" signoff run signoff/llc_subbank.toml --only lock,design,bench,mutants --out build/signoff/front
+step "sign-off lock, design, bench, mutants and coverage" signoff run signoff/llc_subbank.toml --only lock,design,bench,mutants,coverage --out build/signoff/front
 
 if step "flow through placement" make synth synth-units floorplan place; then
   step "early sign-off on the placed DEF" make early

@@ -77,3 +77,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "event_counters"
+text = ["end else if (sum[32]) begin"]
+reason = "the saturation arm needs 2^32 counted events, more than 500 million clk cycles, which no bench run within the 40 s budget reaches and which the bench cannot preload without reaching inside the design"
