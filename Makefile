@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include scripts/own_checks.mk
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,7 @@
 // AXI register file and counters bench
 
 module axi_register_file_tb;
+  import unit_tb_pkg::*;
 
   localparam int WORDS_PER_CYCLE = 16;
   localparam int CLK_LOW = 354;
@@ -77,10 +78,9 @@ module axi_register_file_tb;
   logic [15:0] expected_lines = '0;
   logic [1:0] expected_control = 2'b11;
   logic expected_dirty_lost = 1'b0;
-  int errors = 0;
 
   // Drive both clocks from one process, so that axi_clk rises with every second rising edge of clk.
-  // Delays count in the default time unit, taken as picoseconds.
+  // Delays count in the default time unit, and only their ratios matter.
   initial begin
     forever begin
       #CLK_LOW;
@@ -181,13 +181,8 @@ module axi_register_file_tb;
     .dirty_lost_event(dirty_lost_event)
   );
 
-  // report a mismatch
-  task automatic fail(input string message);
-    errors++;
-    $display("[%0t] ERROR %s", $time, message);
-  endtask
-
   task automatic check_value(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    checks++;
     if (seen !== expected) begin
       fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, seen, expected));
     end
@@ -315,24 +310,49 @@ module axi_register_file_tb;
   int read_data_delays[$];
   logic [33:0] read_results[$];
 
+  // Offer an address after its delay, and hold it until the slave takes it
+  task automatic offer_address(ref logic valid, ref logic [11:0] address, ref logic ready, input address_request request);
+    repeat (request.delay) @(posedge axi_clk);
+    #DRIVE_DELAY;
+    valid = 1'b1;
+    address = request.address;
+    do begin
+      @(negedge axi_clk);
+    end while (!ready);
+    @(posedge axi_clk);
+    #DRIVE_DELAY;
+    valid = 1'b0;
+    address = 12'($urandom);
+  endtask
+
+  // Hold ready low for the given number of cycles after valid, or keep it high from the start for zero.
+  // The task returns in the middle of the cycle of the transfer, and the caller drops ready afterwards.
+  task automatic take_response(ref logic ready, ref logic valid, input int delay);
+    #DRIVE_DELAY;
+    ready = (delay == 0);
+    do begin
+      @(negedge axi_clk);
+    end while (!valid);
+    if (delay != 0) begin
+      repeat (delay) @(posedge axi_clk);
+      #DRIVE_DELAY;
+      ready = 1'b1;
+      @(negedge axi_clk);
+    end
+  endtask
+
+  task automatic drop_ready(ref logic ready);
+    @(posedge axi_clk);
+    #DRIVE_DELAY;
+    ready = 1'b0;
+  endtask
+
   // drive the write address channel
   initial begin
-    address_request request;
     forever begin
       @(posedge axi_clk);
       if (write_address_requests.size() != 0) begin
-        request = write_address_requests.pop_front();
-        repeat (request.delay) @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_awvalid = 1'b1;
-        s_axi_awaddr = request.address;
-        do begin
-          @(negedge axi_clk);
-        end while (!s_axi_awready);
-        @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_awvalid = 1'b0;
-        s_axi_awaddr = 12'($urandom);
+        offer_address(s_axi_awvalid, s_axi_awaddr, s_axi_awready, write_address_requests.pop_front());
       end
     end
   end
@@ -361,76 +381,36 @@ module axi_register_file_tb;
     end
   end
 
-  // Hold ready low for the given number of cycles after valid, or keep it high from the start for zero.
+  // take write responses
   initial begin
-    int delay;
     forever begin
       @(posedge axi_clk);
       if (write_response_delays.size() != 0) begin
-        delay = write_response_delays.pop_front();
-        #DRIVE_DELAY;
-        s_axi_bready = (delay == 0);
-        do begin
-          @(negedge axi_clk);
-        end while (!s_axi_bvalid);
-        if (delay != 0) begin
-          repeat (delay) @(posedge axi_clk);
-          #DRIVE_DELAY;
-          s_axi_bready = 1'b1;
-          @(negedge axi_clk);
-        end
+        take_response(s_axi_bready, s_axi_bvalid, write_response_delays.pop_front());
         write_responses.push_back(s_axi_bresp);
-        @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_bready = 1'b0;
+        drop_ready(s_axi_bready);
       end
     end
   end
 
   // drive the read address channel
   initial begin
-    address_request request;
     forever begin
       @(posedge axi_clk);
       if (read_address_requests.size() != 0) begin
-        request = read_address_requests.pop_front();
-        repeat (request.delay) @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_arvalid = 1'b1;
-        s_axi_araddr = request.address;
-        do begin
-          @(negedge axi_clk);
-        end while (!s_axi_arready);
-        @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_arvalid = 1'b0;
-        s_axi_araddr = 12'($urandom);
+        offer_address(s_axi_arvalid, s_axi_araddr, s_axi_arready, read_address_requests.pop_front());
       end
     end
   end
 
-  // take read data, with the same ready rule as for responses
+  // take read data
   initial begin
-    int delay;
     forever begin
       @(posedge axi_clk);
       if (read_data_delays.size() != 0) begin
-        delay = read_data_delays.pop_front();
-        #DRIVE_DELAY;
-        s_axi_rready = (delay == 0);
-        do begin
-          @(negedge axi_clk);
-        end while (!s_axi_rvalid);
-        if (delay != 0) begin
-          repeat (delay) @(posedge axi_clk);
-          #DRIVE_DELAY;
-          s_axi_rready = 1'b1;
-          @(negedge axi_clk);
-        end
+        take_response(s_axi_rready, s_axi_rvalid, read_data_delays.pop_front());
         read_results.push_back({s_axi_rresp, s_axi_rdata});
-        @(posedge axi_clk);
-        #DRIVE_DELAY;
-        s_axi_rready = 1'b0;
+        drop_ready(s_axi_rready);
       end
     end
   end
@@ -994,13 +974,7 @@ module axi_register_file_tb;
     check_all_registers("after random accesses");
   endtask
 
-  // watchdog
-  initial begin
-    #200_000_000;
-    fail("timeout");
-    $display("UNIT FAIL");
-    $fatal(1, "unit bench timed out");
-  end
+  initial watchdog(200ms);
 
   initial begin
     for (int index = 0; index < COUNTERS; index++) begin
@@ -1019,12 +993,7 @@ module axi_register_file_tb;
     test_resets();
     test_random();
     $display("[%0t] saturation not tested: a counter needs over 5e8 cycles to reach its top", $time);
-    if (errors != 0) begin
-      $display("UNIT FAIL: %0d errors", errors);
-      $fatal(1, "unit bench failed");
-    end
-    $display("UNIT PASS");
-    $finish;
+    finish_unit("axi_register_file_tb", "register values");
   end
 
 endmodule

@@ -2,12 +2,13 @@
 
 module compressor_tb;
   import llc_pkg::*;
+  import unit_tb_pkg::*;
 
   localparam int SIDE_BITS = 5;
   localparam int STAGES = 3;
   localparam int RANDOM_LINES = 4000;
 
-  logic clk;
+  logic clk = 1'b0;
   logic reset = 1'b1;
   logic scan_en = 1'b0;
   logic advance = 1'b0;
@@ -22,15 +23,15 @@ module compressor_tb;
   logic [SIDE_BITS-1:0] out_side;
 
   // expected pipeline contents
-  logic expected_valid [STAGES];
-  logic [511:0] expected_coded [STAGES];
-  logic [3:0] expected_size [STAGES];
-  logic [SIDE_BITS-1:0] expected_side [STAGES];
-  string expected_name [STAGES];
+  typedef struct {
+    logic [511:0] coded;
+    logic [3:0] size;
+    logic [SIDE_BITS-1:0] side;
+  } coded_entry;
+
+  stage_model #(coded_entry, STAGES) expected = new();
 
   int advance_percent = 100;
-  int errors = 0;
-  int checks = 0;
   int size_seen [9];
   int code_seen [16];
 
@@ -49,68 +50,9 @@ module compressor_tb;
     .out_side(out_side)
   );
 
-  // Run the clock
-  initial begin
-    clk = 1'b0;
-    forever begin
-      #5 clk = ~clk;
-    end
-  end
+  initial watchdog(20ms);
 
-  // Stop a hung run
-  initial begin
-    #20ms;
-    $display("watchdog expired");
-    $display("UNIT FAIL");
-    $finish;
-  end
-
-  // Tell whether a value fits a signed field of the given width
-  function automatic bit fits_signed(input logic [31:0] value, input int width);
-    int signed number;
-    number = signed'(value);
-    return number >= -(1 <<< (width - 1)) && number < (1 <<< (width - 1));
-  endfunction
-
-  // Classify a word by the fixed patterns, or return 9 when none covers it
-  function automatic logic [3:0] fixed_class(input logic [31:0] x, output logic [31:0] payload, output int bits);
-    payload = '0;
-    bits = 0;
-    if (x == 32'd0) begin
-      return 4'd0;
-    end
-    if (fits_signed(x, 4)) begin
-      payload = 32'(x[3:0]);
-      bits = 4;
-      return 4'd1;
-    end
-    if (fits_signed(x, 8)) begin
-      payload = 32'(x[7:0]);
-      bits = 8;
-      return 4'd2;
-    end
-    if (x[31:24] == x[7:0] && x[23:16] == x[7:0] && x[15:8] == x[7:0]) begin
-      payload = 32'(x[7:0]);
-      bits = 8;
-      return 4'd6;
-    end
-    if (fits_signed(x, 16)) begin
-      payload = 32'(x[15:0]);
-      bits = 16;
-      return 4'd3;
-    end
-    if (x[15:0] == 16'd0) begin
-      payload = 32'(x[31:16]);
-      bits = 16;
-      return 4'd4;
-    end
-    if (fits_signed(32'(signed'(x[15:0])), 8) && fits_signed(32'(signed'(x[31:16])), 8)) begin
-      payload = 32'({x[23:16], x[7:0]});
-      bits = 16;
-      return 4'd5;
-    end
-    return 4'd9;
-  endfunction
+  always #5 clk = ~clk;
 
   // Compress a line by appending codes and payloads bit by bit
   function automatic void reference_compress(input logic [511:0] line, input logic enable, output logic [511:0] coded, output logic [3:0] size);
@@ -177,17 +119,6 @@ module compressor_tb;
     end
   endfunction
 
-  // Draw a word that no fixed pattern covers
-  function automatic logic [31:0] uncovered_word();
-    logic [31:0] x;
-    logic [31:0] payload;
-    int bits;
-    do begin
-      x = $urandom();
-    end while (fixed_class(x, payload, bits) != 4'd9);
-    return x;
-  endfunction
-
   // Draw uncovered words with distinct high halves
   function automatic void distinct_words(input int count, output logic [31:0] words [16]);
     bit clash;
@@ -202,62 +133,16 @@ module compressor_tb;
     end
   endfunction
 
-  // Draw one word of the given kind
-  function automatic logic [31:0] kind_word(input int kind, input logic [31:0] pool [4]);
-    logic [7:0] byte_value;
-    case (kind)
-      0: return 32'd0;
-      1: return 32'(signed'(4'($urandom())));
-      2: return 32'(signed'(8'($urandom())));
-      3: begin
-        byte_value = 8'($urandom());
-        return {4{byte_value}};
-      end
-      4: return 32'(signed'(16'($urandom())));
-      5: return {16'($urandom()), 16'd0};
-      6: return {16'(signed'(8'($urandom()))), 16'(signed'(8'($urandom())))};
-      7: return pool[$urandom_range(3)];
-      8: return {pool[$urandom_range(3)][31:16], 16'($urandom())};
-      default: return $urandom();
-    endcase
-  endfunction
-
-  // Draw a line from a few kinds, so that sizes spread over the whole range
-  function automatic logic [511:0] random_line();
-    logic [511:0] line;
-    logic [31:0] pool [4];
-    int kinds [3];
-    for (int k = 0; k < 4; k++) begin
-      pool[k] = uncovered_word();
-    end
-    for (int k = 0; k < 3; k++) begin
-      kinds[k] = $urandom_range(9);
-    end
-    for (int i = 0; i < 16; i++) begin
-      line[32*i +: 32] = kind_word(kinds[$urandom_range(2)], pool);
-    end
-    return line;
-  endfunction
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR at %0t: %s", $time, message);
-    end
-  endfunction
-
   // Compare the outputs with the last expected stage
   function automatic void check_outputs();
-    checks++;
-    if (out_valid !== expected_valid[STAGES-1]) begin
-      fail($sformatf("out_valid %b, expected %b", out_valid, expected_valid[STAGES-1]));
-    end
-    if (expected_valid[STAGES-1] === 1'b1) begin
-      if (out_side !== expected_side[STAGES-1]) begin
-        fail($sformatf("%s: out_side %h, expected %h", expected_name[STAGES-1], out_side, expected_side[STAGES-1]));
+    coded_entry entry;
+    entry = expected.last_payload();
+    if (expected.judge_valid(out_valid)) begin
+      if (out_side !== entry.side) begin
+        fail($sformatf("%s: out_side %h, expected %h", expected.last_name(), out_side, entry.side));
       end
-      if (out_size !== expected_size[STAGES-1] || out_coded !== expected_coded[STAGES-1]) begin
-        fail($sformatf("%s: size %0d coded %h, expected size %0d coded %h", expected_name[STAGES-1], out_size, out_coded, expected_size[STAGES-1], expected_coded[STAGES-1]));
+      if (out_size !== entry.size || out_coded !== entry.coded) begin
+        fail($sformatf("%s: size %0d coded %h, expected size %0d coded %h", expected.last_name(), out_size, out_coded, entry.size, entry.coded));
       end
       size_seen[out_size]++;
       for (int i = 0; i < 16 && out_size != 4'd8; i++) begin
@@ -269,11 +154,10 @@ module compressor_tb;
   // Run one clock: check, drive, and follow the DUT at the edge
   // While advance is low the inputs carry garbage, which the unit must not take.
   task automatic cycle(input logic valid, input logic [511:0] line, input logic enable, input string name, output logic taken);
-    logic [511:0] coded;
-    logic [3:0] size;
+    coded_entry entry;
     @(negedge clk);
     check_outputs();
-    advance = ($urandom_range(99) < advance_percent);
+    advance = draw_advance(advance_percent);
     in_side = SIDE_BITS'($urandom());
     if (advance) begin
       in_valid = valid;
@@ -288,24 +172,12 @@ module compressor_tb;
     @(posedge clk);
     taken = advance && !reset;
     if (reset) begin
-      for (int s = 0; s < STAGES; s++) begin
-        expected_valid[s] = 1'b0;
-      end
+      expected.clear();
     end
     if (advance) begin
-      for (int s = STAGES - 1; s > 0; s--) begin
-        expected_valid[s] = reset ? 1'b0 : expected_valid[s-1];
-        expected_coded[s] = expected_coded[s-1];
-        expected_size[s] = expected_size[s-1];
-        expected_side[s] = expected_side[s-1];
-        expected_name[s] = expected_name[s-1];
-      end
-      reference_compress(line, enable, coded, size);
-      expected_valid[0] = reset ? 1'b0 : valid;
-      expected_coded[0] = coded;
-      expected_size[0] = size;
-      expected_side[0] = in_side;
-      expected_name[0] = name;
+      reference_compress(line, enable, entry.coded, entry.size);
+      entry.side = in_side;
+      expected.advance(reset, valid, entry, name);
     end
   endtask
 
@@ -355,10 +227,6 @@ module compressor_tb;
     int missing;
 
     $display("compressor_tb: start");
-    for (int s = 0; s < STAGES; s++) begin
-      expected_valid[s] = 1'b0;
-      expected_side[s] = '0;
-    end
     repeat (3) begin
       cycle(1'b0, '0, 1'b1, "reset", taken);
     end
@@ -441,14 +309,14 @@ module compressor_tb;
 
     // Compression turned off
     send_sized('0, 1'b0, 4'd8, "disabled zero line");
-    send(random_line(), 1'b0, "disabled random line");
+    send(mixed_line(), 1'b0, "disabled random line");
     drain();
 
     // Random lines with stalls, bubbles and garbage while held
     $display("compressor_tb: random lines");
     advance_percent = 70;
     for (int count = 0; count < RANDOM_LINES; count++) begin
-      line = random_line();
+      line = mixed_line();
       if ($urandom_range(9) == 0) begin
         cycle(1'b0, line, 1'b1, "bubble", taken);
       end
@@ -462,23 +330,14 @@ module compressor_tb;
     // Reset clears valid even while advance is low
     $display("compressor_tb: reset while held");
     advance_percent = 100;
-    send(random_line(), 1'b1, "before reset");
-    send(random_line(), 1'b1, "before reset");
+    send(mixed_line(), 1'b1, "before reset");
+    send(mixed_line(), 1'b1, "before reset");
     @(negedge clk);
     check_outputs();
-    advance = 1'b0;
-    reset = 1'b1;
-    @(posedge clk);
-    for (int s = 0; s < STAGES; s++) begin
-      expected_valid[s] = 1'b0;
-    end
-    @(negedge clk);
-    reset = 1'b0;
-    if (out_valid !== 1'b0) begin
-      fail("reset did not clear out_valid while advance was low");
-    end
+    reset_while_held(clk, reset, advance, out_valid);
+    expected.clear();
     drain();
-    send(random_line(), 1'b1, "after reset");
+    send(mixed_line(), 1'b1, "after reset");
     drain();
 
     // Make sure the random lines reached every size and code
@@ -497,14 +356,7 @@ module compressor_tb;
     end
     $display("compressor_tb: sizes 1..8 seen %0d %0d %0d %0d %0d %0d %0d %0d times", size_seen[1], size_seen[2], size_seen[3], size_seen[4], size_seen[5], size_seen[6], size_seen[7], size_seen[8]);
 
-    $display("compressor_tb: %0d cycles checked, %0d errors", checks, errors);
-    if (errors == 0) begin
-      $display("UNIT PASS");
-    end
-    else begin
-      $display("UNIT FAIL");
-    end
-    $finish;
+    finish_unit("compressor_tb", "cycles");
   end
 
 endmodule

@@ -2,13 +2,14 @@
 
 module decompressor_tb;
   import llc_pkg::*;
+  import unit_tb_pkg::*;
 
   localparam int SIDE_BITS = 5;
   localparam int STAGES = 3;
   localparam int ROUND_TRIPS = 4000;
   localparam int DIRECT_LINES = 3000;
 
-  logic clk;
+  logic clk = 1'b0;
   logic reset = 1'b1;
   logic scan_en = 1'b0;
   logic advance = 1'b0;
@@ -39,18 +40,15 @@ module decompressor_tb;
   logic [SIDE_BITS-1:0] out_side;
 
   // expected pipeline contents, compressor then decompressor
-  logic compressor_valid [STAGES];
-  logic [511:0] compressor_line [STAGES];
-  logic [SIDE_BITS-1:0] compressor_side [STAGES];
-  string compressor_name [STAGES];
-  logic expected_valid [STAGES];
-  logic [511:0] expected_line [STAGES];
-  logic [SIDE_BITS-1:0] expected_side [STAGES];
-  string expected_name [STAGES];
+  typedef struct {
+    logic [511:0] line;
+    logic [SIDE_BITS-1:0] side;
+  } line_entry;
+
+  stage_model #(line_entry, STAGES) compressor_model = new();
+  stage_model #(line_entry, STAGES) expected = new();
 
   int advance_percent = 100;
-  int errors = 0;
-  int checks = 0;
   int garbage_lines = 0;
 
   compressor #(.WORDS_PER_CYCLE(16), .SIDE_BITS(SIDE_BITS)) u_compressor (
@@ -103,21 +101,9 @@ module decompressor_tb;
     end
   end
 
-  // Run the clock
-  initial begin
-    clk = 1'b0;
-    forever begin
-      #5 clk = ~clk;
-    end
-  end
+  initial watchdog(20ms);
 
-  // Stop a hung run
-  initial begin
-    #20ms;
-    $display("watchdog expired");
-    $display("UNIT FAIL");
-    $finish;
-  end
+  always #5 clk = ~clk;
 
   // Give the payload length in bits of each code
   function automatic int payload_bits(input logic [3:0] code);
@@ -204,78 +190,16 @@ module decompressor_tb;
     size = 4'((position + 63) / 64);
   endfunction
 
-  // Tell whether a value fits a signed field of the given width
-  function automatic bit fits_signed(input logic [31:0] value, input int width);
-    int signed number;
-    number = signed'(value);
-    return number >= -(1 <<< (width - 1)) && number < (1 <<< (width - 1));
-  endfunction
-
-  // Draw a word that no fixed pattern covers
-  function automatic logic [31:0] uncovered_word();
-    logic [31:0] x;
-    do begin
-      x = $urandom();
-    end while (fits_signed(x, 16) || x[15:0] == 16'd0 || (x[31:24] == x[7:0] && x[23:16] == x[7:0] && x[15:8] == x[7:0]) || (fits_signed(32'(signed'(x[15:0])), 8) && fits_signed(32'(signed'(x[31:16])), 8)));
-    return x;
-  endfunction
-
-  // Draw one word of the given kind
-  function automatic logic [31:0] kind_word(input int kind, input logic [31:0] pool [4]);
-    logic [7:0] byte_value;
-    case (kind)
-      0: return 32'd0;
-      1: return 32'(signed'(4'($urandom())));
-      2: return 32'(signed'(8'($urandom())));
-      3: begin
-        byte_value = 8'($urandom());
-        return {4{byte_value}};
-      end
-      4: return 32'(signed'(16'($urandom())));
-      5: return {16'($urandom()), 16'd0};
-      6: return {16'(signed'(8'($urandom()))), 16'(signed'(8'($urandom())))};
-      7: return pool[$urandom_range(3)];
-      8: return {pool[$urandom_range(3)][31:16], 16'($urandom())};
-      default: return $urandom();
-    endcase
-  endfunction
-
-  // Draw a line from a few kinds, so that sizes spread over the whole range
-  function automatic logic [511:0] random_line();
-    logic [511:0] result;
-    logic [31:0] pool [4];
-    int kinds [3];
-    for (int k = 0; k < 4; k++) begin
-      pool[k] = uncovered_word();
-    end
-    for (int k = 0; k < 3; k++) begin
-      kinds[k] = $urandom_range(9);
-    end
-    for (int i = 0; i < 16; i++) begin
-      result[32*i +: 32] = kind_word(kinds[$urandom_range(2)], pool);
-    end
-    return result;
-  endfunction
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR at %0t: %s", $time, message);
-    end
-  endfunction
-
   // Compare the outputs with the last expected stage
   function automatic void check_outputs();
-    checks++;
-    if (out_valid !== expected_valid[STAGES-1]) begin
-      fail($sformatf("out_valid %b, expected %b", out_valid, expected_valid[STAGES-1]));
-    end
-    if (expected_valid[STAGES-1] === 1'b1) begin
-      if (out_side !== expected_side[STAGES-1]) begin
-        fail($sformatf("%s: out_side %h, expected %h", expected_name[STAGES-1], out_side, expected_side[STAGES-1]));
+    line_entry entry;
+    entry = expected.last_payload();
+    if (expected.judge_valid(out_valid)) begin
+      if (out_side !== entry.side) begin
+        fail($sformatf("%s: out_side %h, expected %h", expected.last_name(), out_side, entry.side));
       end
-      if (out_line !== expected_line[STAGES-1]) begin
-        fail($sformatf("%s: line %h, expected %h", expected_name[STAGES-1], out_line, expected_line[STAGES-1]));
+      if (out_line !== entry.line) begin
+        fail($sformatf("%s: line %h, expected %h", expected.last_name(), out_line, entry.line));
       end
     end
   endfunction
@@ -283,9 +207,10 @@ module decompressor_tb;
   // Run one clock: check, drive, and follow both units at the edge
   // While advance is low the inputs carry garbage, which the units must not take.
   task automatic cycle(input logic valid, input logic [511:0] new_line, input logic enable, input logic [511:0] new_coded, input logic [3:0] new_size, input string name, output logic taken);
+    line_entry entry;
     @(negedge clk);
     check_outputs();
-    advance = ($urandom_range(99) < advance_percent);
+    advance = draw_advance(advance_percent);
     garbage = {16{$urandom()}};
     line_side = SIDE_BITS'($urandom());
     direct_side = SIDE_BITS'($urandom());
@@ -308,41 +233,23 @@ module decompressor_tb;
     @(posedge clk);
     taken = advance && !reset;
     if (reset) begin
-      for (int s = 0; s < STAGES; s++) begin
-        compressor_valid[s] = 1'b0;
-        expected_valid[s] = 1'b0;
-      end
+      compressor_model.clear();
+      expected.clear();
     end
     if (advance) begin
-      for (int s = STAGES - 1; s > 0; s--) begin
-        expected_valid[s] = reset ? 1'b0 : expected_valid[s-1];
-        expected_line[s] = expected_line[s-1];
-        expected_side[s] = expected_side[s-1];
-        expected_name[s] = expected_name[s-1];
-      end
       if (direct) begin
-        expected_valid[0] = reset ? 1'b0 : direct_valid;
-        expected_line[0] = reference_decompress(new_coded, new_size);
-        expected_side[0] = direct_side;
-        expected_name[0] = name;
+        entry.line = reference_decompress(new_coded, new_size);
+        entry.side = direct_side;
+        expected.advance(reset, direct_valid, entry, name);
       end
       else begin
-        expected_valid[0] = reset ? 1'b0 : compressor_valid[STAGES-1];
-        expected_line[0] = compressor_line[STAGES-1];
-        expected_side[0] = compressor_side[STAGES-1];
-        expected_name[0] = compressor_name[STAGES-1];
-        garbage_lines += int'(compressor_valid[STAGES-1] && coded_size < 4'd7);
+        garbage_lines += int'(compressor_model.last_valid() && coded_size < 4'd7);
+        expected.advance(reset, compressor_model.last_valid(), compressor_model.last_payload(),
+                         compressor_model.last_name());
       end
-      for (int s = STAGES - 1; s > 0; s--) begin
-        compressor_valid[s] = reset ? 1'b0 : compressor_valid[s-1];
-        compressor_line[s] = compressor_line[s-1];
-        compressor_side[s] = compressor_side[s-1];
-        compressor_name[s] = compressor_name[s-1];
-      end
-      compressor_valid[0] = reset ? 1'b0 : line_valid;
-      compressor_line[0] = new_line;
-      compressor_side[0] = line_side;
-      compressor_name[0] = name;
+      entry.line = new_line;
+      entry.side = line_side;
+      compressor_model.advance(reset, line_valid, entry, name);
     end
   endtask
 
@@ -378,10 +285,6 @@ module decompressor_tb;
     logic taken;
 
     $display("decompressor_tb: start");
-    for (int s = 0; s < STAGES; s++) begin
-      compressor_valid[s] = 1'b0;
-      expected_valid[s] = 1'b0;
-    end
     repeat (3) begin
       cycle(1'b0, '0, 1'b1, '0, 4'd1, "reset", taken);
     end
@@ -393,15 +296,15 @@ module decompressor_tb;
     $display("decompressor_tb: directed round trips");
     send_line('0, 1'b1, "all zero");
     send_line({16{32'h8000_0001}}, 1'b1, "all raw");
-    send_line(random_line(), 1'b0, "compression off");
+    send_line(mixed_line(), 1'b0, "compression off");
     drain();
     $display("decompressor_tb: random round trips");
     advance_percent = 70;
     for (int count = 0; count < ROUND_TRIPS; count++) begin
       if ($urandom_range(9) == 0) begin
-        cycle(1'b0, random_line(), 1'b1, '0, 4'd1, "bubble", taken);
+        cycle(1'b0, mixed_line(), 1'b1, '0, 4'd1, "bubble", taken);
       end
-      send_line(random_line(), $urandom_range(19) != 0, $sformatf("round trip %0d", count));
+      send_line(mixed_line(), $urandom_range(19) != 0, $sformatf("round trip %0d", count));
       if (count % 1000 == 999) begin
         $display("decompressor_tb: %0d round trips", count + 1);
       end
@@ -444,18 +347,9 @@ module decompressor_tb;
     send_coded(coded_line, size, "before reset");
     @(negedge clk);
     check_outputs();
-    advance = 1'b0;
-    reset = 1'b1;
-    @(posedge clk);
-    for (int s = 0; s < STAGES; s++) begin
-      compressor_valid[s] = 1'b0;
-      expected_valid[s] = 1'b0;
-    end
-    @(negedge clk);
-    reset = 1'b0;
-    if (out_valid !== 1'b0) begin
-      fail("reset did not clear out_valid while advance was low");
-    end
+    reset_while_held(clk, reset, advance, out_valid);
+    compressor_model.clear();
+    expected.clear();
     drain();
     send_coded(coded_line, size, "after reset");
     drain();
@@ -464,14 +358,7 @@ module decompressor_tb;
       fail($sformatf("only %0d round trips carried garbage", garbage_lines));
     end
     $display("decompressor_tb: %0d round trips carried garbage beyond their size", garbage_lines);
-    $display("decompressor_tb: %0d cycles checked, %0d errors", checks, errors);
-    if (errors == 0) begin
-      $display("UNIT PASS");
-    end
-    else begin
-      $display("UNIT FAIL");
-    end
-    $finish;
+    finish_unit("decompressor_tb", "cycles");
   end
 
 endmodule

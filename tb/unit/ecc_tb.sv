@@ -1,6 +1,7 @@
 // ECC unit bench
 
 module ecc_tb;
+  import unit_tb_pkg::*;
 
   localparam int SIDE_BITS = 6;
   localparam int SEGMENTS = 8;
@@ -24,9 +25,10 @@ module ecc_tb;
   logic decoder_uncorrectable;
   logic [3:0] decoder_out_size;
   logic [SIDE_BITS-1:0] decoder_side;
+  logic any_valid;
 
-  int errors = 0;
-  int checks = 0;
+  assign any_valid = encoder_valid | decoder_valid;
+
 
   ecc_encoder #(.SIDE_BITS(SIDE_BITS)) u_encoder (
     .clk(clk),
@@ -60,13 +62,7 @@ module ecc_tb;
 
   always #5 clk = ~clk;
 
-  // Stop a hung run
-  initial begin
-    #50ms;
-    $display("watchdog expired");
-    $display("UNIT FAIL");
-    $finish;
-  end
+  initial watchdog(50ms);
 
   // Reference check byte, written from the code's definition
   function automatic logic [7:0] reference_check(input logic [63:0] data);
@@ -144,13 +140,6 @@ module ecc_tb;
     end
   endfunction
 
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR at %0t: %s", $time, message);
-    end
-  endfunction
-
   // Apply one vector to both units and check them after the edge
   // The decoder is checked against the reference decode and, where the test knows them, against the
   // injected outcome (known = 1), with the data of the segments in known_data.
@@ -198,22 +187,6 @@ module ecc_tb;
     end
   endtask
 
-  function automatic logic [511:0] random_line();
-    logic [511:0] line;
-    for (int word = 0; word < 16; word++) begin
-      line[32*word +: 32] = $urandom;
-    end
-    return line;
-  endfunction
-
-  function automatic logic [575:0] random_segments();
-    logic [575:0] segments;
-    for (int word = 0; word < 18; word++) begin
-      segments[32*word +: 32] = $urandom;
-    end
-    return segments;
-  endfunction
-
   logic [511:0] line;
   logic [7:0] known_data;
   logic [575:0] coded;
@@ -228,18 +201,7 @@ module ecc_tb;
     $display("ecc_tb: start");
 
     // Reset with valid input and the stage held
-    in_valid = 1'b1;
-    repeat (3) @(negedge clk);
-    if (encoder_valid !== 1'b0 || decoder_valid !== 1'b0) begin
-      fail("valid not cleared by reset");
-    end
-    reset = 1'b0;
-    in_valid = 1'b0;
-    advance = 1'b1;
-    @(negedge clk);
-    if (encoder_valid !== 1'b0 || decoder_valid !== 1'b0) begin
-      fail("valid set without valid input");
-    end
+    check_reset_start(clk, reset, advance, in_valid, any_valid);
 
     // Known check bytes
     $display("ecc_tb: known check bytes");
@@ -265,7 +227,7 @@ module ecc_tb;
       step(line, reference_line(line), 4'd8, 1'b1, 8'hFF, line, 4'd0, 1'b0);
     end
     for (int count = 0; count < 500; count++) begin
-      line = random_line();
+      line = 512'(random_words(16));
       step(line, reference_line(line), 4'((count % 8) + 1), 1'b1, 8'hFF, line, 4'd0, 1'b0);
     end
 
@@ -273,13 +235,13 @@ module ecc_tb;
     $display("ecc_tb: single errors, each of 72 positions in each segment");
     for (int position = 0; position < 72; position++) begin
       for (int segment = 0; segment < SEGMENTS; segment++) begin
-        line = random_line();
+        line = 512'(random_words(16));
         coded = reference_line(line);
         damaged = coded;
         damaged[72*segment + position] ^= 1'b1;
         step(line, damaged, 4'd8, 1'b1, 8'hFF, line, 4'd1, 1'b0);
       end
-      line = random_line();
+      line = 512'(random_words(16));
       damaged = reference_line(line);
       for (int segment = 0; segment < SEGMENTS; segment++) begin
         damaged[72*segment + position] ^= 1'b1;
@@ -290,7 +252,7 @@ module ecc_tb;
     // Random double errors
     $display("ecc_tb: random double errors");
     for (int count = 0; count < 3000; count++) begin
-      line = random_line();
+      line = 512'(random_words(16));
       damaged = reference_line(line);
       expected_uncorrectable = 1'b0;
       expected_corrected = '0;
@@ -325,7 +287,7 @@ module ecc_tb;
     $display("ecc_tb: errors beyond the size");
     for (size = 1; size <= 8; size++) begin
       for (int count = 0; count < 200; count++) begin
-        line = random_line();
+        line = 512'(random_words(16));
         damaged = reference_line(line);
         known_data = '1;
         for (int segment = size; segment < SEGMENTS; segment++) begin
@@ -344,46 +306,25 @@ module ecc_tb;
     // Arbitrary segments against the reference decode
     $display("ecc_tb: random segments against the reference");
     for (int count = 0; count < 3000; count++) begin
-      step('0, random_segments(), 4'($urandom_range(15)), 1'b0, '0, '0, '0, 1'b0);
+      step('0, 576'(random_words(18)), 4'($urandom_range(15)), 1'b0, '0, '0, '0, 1'b0);
     end
 
     // Hold while advance is low
     $display("ecc_tb: hold and valid");
-    line = random_line();
+    line = 512'(random_words(16));
     step(line, reference_line(line), 4'd5, 1'b1, 8'hFF, line, 4'd0, 1'b0);
     coded = encoder_segments;
     advance = 1'b0;
     in_valid = 1'b0;
-    encoder_data = random_line();
-    decoder_segments = random_segments();
+    encoder_data = 512'(random_words(16));
+    decoder_segments = 576'(random_words(18));
     repeat (4) @(negedge clk);
     if (encoder_valid !== 1'b1 || decoder_valid !== 1'b1 || encoder_segments !== coded || decoder_data !== line || decoder_out_size !== 4'd5) begin
       fail("outputs moved while advance was low");
     end
-    advance = 1'b1;
-    @(negedge clk);
-    if (encoder_valid !== 1'b0 || decoder_valid !== 1'b0) begin
-      fail("valid stayed high after an advance without valid input");
-    end
+    check_valid_clears(clk, reset, advance, in_valid, any_valid);
 
-    // Reset clears valid even while advance is low
-    in_valid = 1'b1;
-    @(negedge clk);
-    advance = 1'b0;
-    reset = 1'b1;
-    @(negedge clk);
-    if (encoder_valid !== 1'b0 || decoder_valid !== 1'b0) begin
-      fail("reset did not clear valid while advance was low");
-    end
-
-    $display("ecc_tb: %0d vectors checked, %0d errors", checks, errors);
-    if (errors == 0) begin
-      $display("UNIT PASS");
-    end
-    else begin
-      $display("UNIT FAIL");
-    end
-    $finish;
+    finish_unit("ecc_tb", "vectors");
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Row aligner unit bench
 
 module row_aligner_tb;
+  import unit_tb_pkg::*;
 
   localparam int SIDE_BITS = 5;
   localparam int ROW_SEGMENTS = 32;
@@ -21,8 +22,6 @@ module row_aligner_tb;
   logic [3:0] out_size;
   logic [SIDE_BITS-1:0] out_side;
 
-  int errors = 0;
-  int checks = 0;
 
   row_aligner #(.SIDE_BITS(SIDE_BITS)) u_aligner (
     .clk(clk),
@@ -42,13 +41,7 @@ module row_aligner_tb;
 
   always #5 clk = ~clk;
 
-  // Stop a hung run
-  initial begin
-    #50ms;
-    $display("watchdog expired");
-    $display("UNIT FAIL");
-    $finish;
-  end
+  initial watchdog(50ms);
 
   // Reference: output segment i is row segment (start + i) mod 32
   function automatic logic [575:0] reference_segments(input logic [2303:0] row, input int start);
@@ -59,14 +52,6 @@ module row_aligner_tb;
     return segments;
   endfunction
 
-  function automatic logic [2303:0] random_row();
-    logic [2303:0] row;
-    for (int word = 0; word < 72; word++) begin
-      row[32*word +: 32] = $urandom;
-    end
-    return row;
-  endfunction
-
   // Segment s holds its own index in every byte
   function automatic logic [2303:0] numbered_row();
     logic [2303:0] row;
@@ -74,13 +59,6 @@ module row_aligner_tb;
       row[72*segment +: 72] = {9{8'(segment)}};
     end
     return row;
-  endfunction
-
-  function automatic void fail(input string message);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR at %0t: %s", $time, message);
-    end
   endfunction
 
   // Apply one row and check the stage output after the edge
@@ -121,18 +99,7 @@ module row_aligner_tb;
     $display("row_aligner_tb: start");
 
     // Reset with valid input and the stage held
-    in_valid = 1'b1;
-    repeat (3) @(negedge clk);
-    if (out_valid !== 1'b0) begin
-      fail("valid not cleared by reset");
-    end
-    reset = 1'b0;
-    in_valid = 1'b0;
-    advance = 1'b1;
-    @(negedge clk);
-    if (out_valid !== 1'b0) begin
-      fail("valid set without valid input");
-    end
+    check_reset_start(clk, reset, advance, in_valid, out_valid);
 
     // Every start on a numbered row
     $display("row_aligner_tb: numbered row, every start");
@@ -143,7 +110,7 @@ module row_aligner_tb;
     // Every start on random rows
     $display("row_aligner_tb: random rows, every start");
     for (int count = 0; count < 100; count++) begin
-      row = random_row();
+      row = random_words(72);
       for (int start = 0; start < ROW_SEGMENTS; start++) begin
         step(row, start);
       end
@@ -152,45 +119,24 @@ module row_aligner_tb;
     // Random rows and starts
     $display("row_aligner_tb: random rows and starts");
     for (int count = 0; count < 2000; count++) begin
-      step(random_row(), $urandom_range(31));
+      step(random_words(72), $urandom_range(31));
     end
 
     // Hold while advance is low
     $display("row_aligner_tb: hold and valid");
-    step(random_row(), 29);
+    step(random_words(72), 29);
     held = out_segments;
     advance = 1'b0;
     in_valid = 1'b0;
-    in_row = random_row();
+    in_row = random_words(72);
     in_start = 5'd3;
     repeat (4) @(negedge clk);
     if (out_valid !== 1'b1 || out_segments !== held) begin
       fail("outputs moved while advance was low");
     end
-    advance = 1'b1;
-    @(negedge clk);
-    if (out_valid !== 1'b0) begin
-      fail("valid stayed high after an advance without valid input");
-    end
+    check_valid_clears(clk, reset, advance, in_valid, out_valid);
 
-    // Reset clears valid even while advance is low
-    in_valid = 1'b1;
-    @(negedge clk);
-    advance = 1'b0;
-    reset = 1'b1;
-    @(negedge clk);
-    if (out_valid !== 1'b0) begin
-      fail("reset did not clear valid while advance was low");
-    end
-
-    $display("row_aligner_tb: %0d vectors checked, %0d errors", checks, errors);
-    if (errors == 0) begin
-      $display("UNIT PASS");
-    end
-    else begin
-      $display("UNIT FAIL");
-    end
-    $finish;
+    finish_unit("row_aligner_tb", "vectors");
   end
 
 endmodule
