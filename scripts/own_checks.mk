@@ -2,7 +2,7 @@
 
 VERIFY_DIR ?= build/verify
 
-.PHONY: unit
+.PHONY: unit reset-check reset-check-selftest
 
 # Unit benches under Verilator, each with the RTL it tests
 UNIT_DIR := $(VERIFY_DIR)/unit
@@ -42,3 +42,48 @@ unit: $(UNIT_BINARIES)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "unit: FAIL, $$failed of $(words $(UNIT_BENCHES)) benches failed"; exit 1; fi; \
 	echo "unit: PASS, $(words $(UNIT_BENCHES)) benches"
+
+# Four-state simulator with its thread count, and its option that names the top
+# tools/tools.mk may set both; these defaults stand until it does.
+FOUR_STATE_THREADS ?= 3
+FOUR_STATE_SIM ?= poppy sim --threads $(FOUR_STATE_THREADS) --timescale 1ns/1ps -nospecify
+FOUR_STATE_TOP ?= --top
+export FOUR_STATE_SIM FOUR_STATE_TOP
+
+# Bench package, SRAM models and the clock gate model that gate and RTL runs share
+SIM_MODELS := tb/llc_tb_pkg.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+export SIM_MODELS
+
+# Cell models made from the kit's, one file for each threshold flavour
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(addprefix $(VERIFY_DIR)/cells/cells_,R.v L.v SL.v)
+
+$(CELL_MODELS) &: scripts/cell_models.sh
+	@scripts/cell_models.sh $(KIT_CELL_MODELS) $(VERIFY_DIR)/cells
+
+# Reset check
+# It runs the RTL, and the gate netlist that NETLIST names when given.
+NETLIST ?=
+RESET_HOLD_CYCLES ?= 10
+
+reset-check: $(if $(NETLIST),$(CELL_MODELS))
+	@RESET_CHECK_DIR=$(VERIFY_DIR)/reset_check RESET_CHECK_RTL="$(RTL_FILES)" RESET_HOLD_CYCLES=$(RESET_HOLD_CYCLES) \
+	  NETLIST=$(NETLIST) CELL_MODELS="$(CELL_MODELS)" scripts/reset_check.sh
+
+# Remove the reset from awready in a copy of the register file, and expect the check to find awready up in the reset
+RESET_SELFTEST_DIR := $(VERIFY_DIR)/reset_selftest
+RESET_SELFTEST_RTL := $(patsubst rtl/axi_register_file.sv,$(RESET_SELFTEST_DIR)/axi_register_file.sv,$(RTL_FILES))
+
+reset-check-selftest:
+	@mkdir -p $(RESET_SELFTEST_DIR)
+	@sed 's/s_axi_awready <= ~ports_blocked & /s_axi_awready <= /' rtl/axi_register_file.sv > $(RESET_SELFTEST_DIR)/axi_register_file.sv
+	@if [ "$$(diff rtl/axi_register_file.sv $(RESET_SELFTEST_DIR)/axi_register_file.sv | grep -c '^>')" -ne 1 ]; then \
+	  echo "reset-check-selftest: FAIL, the awready line was not found in rtl/axi_register_file.sv"; exit 1; fi
+	@echo "reset-check-selftest: awready without its reset in $(RESET_SELFTEST_DIR)/axi_register_file.sv"
+	@RESET_CHECK_DIR=$(RESET_SELFTEST_DIR) RESET_CHECK_RTL="$(RESET_SELFTEST_RTL)" RESET_HOLD_CYCLES=$(RESET_HOLD_CYCLES) \
+	  NETLIST= scripts/reset_check.sh > $(RESET_SELFTEST_DIR)/check.log 2>&1; \
+	  status=$$?; grep "FAIL" $(RESET_SELFTEST_DIR)/check.log | head -n 5; \
+	  if [ $$status -eq 0 ]; then echo "reset-check-selftest: FAIL, the check passed the broken copy"; exit 1; fi; \
+	  if ! grep -q "AXI readies awready, wready, arready = 1.. during the reset" $(RESET_SELFTEST_DIR)/check.log; then \
+	    echo "reset-check-selftest: FAIL, the check failed without naming awready high in the reset"; exit 1; fi; \
+	  echo "reset-check-selftest: PASS, the check failed on awready without its reset"

@@ -1,0 +1,42 @@
+// Pins of llc_subbank at rest
+
+// Hold every input at its idle value, valid low and ready high, and declare every output
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 1;
+  logic axi_rst_n = 1;
+  logic req_valid = 0;
+  wire req_ready;
+  logic [1:0] req_opcode = 0;
+  logic [45:0] req_addr = 0;
+  logic [11:0] req_id = 0;
+  logic [511:0] req_data = 0;
+  wire rsp_valid;
+  logic rsp_ready = 1;
+  wire [511:0] rsp_data;
+  wire rsp_hit;
+  wire [11:0] rsp_id;
+  wire vic_valid;
+  logic vic_ready = 1;
+  wire [511:0] vic_data;
+  wire [45:0] vic_addr;
+  logic s_axi_awvalid = 0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = 0;
+  logic s_axi_wvalid = 0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = 0;
+  logic [3:0] s_axi_wstrb = 0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = 0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
