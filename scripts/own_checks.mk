@@ -2,7 +2,7 @@
 
 VERIFY_DIR ?= build/verify
 
-.PHONY: unit reset-check reset-check-selftest
+.PHONY: unit reset-check reset-check-selftest scan-check scan-check-selftest
 
 # Unit benches under Verilator, each with the RTL it tests
 UNIT_DIR := $(VERIFY_DIR)/unit
@@ -87,3 +87,26 @@ reset-check-selftest:
 	  if ! grep -q "AXI readies awready, wready, arready = 1.. during the reset" $(RESET_SELFTEST_DIR)/check.log; then \
 	    echo "reset-check-selftest: FAIL, the check failed without naming awready high in the reset"; exit 1; fi; \
 	  echo "reset-check-selftest: PASS, the check failed on awready without its reset"
+
+# Scan shift check of the netlist that NETLIST names, against the flow's chain report
+SCAN_CHAINS ?= $(PLACE_DIR)/reports/scan_chains.txt
+
+scan-check: $(CELL_MODELS)
+	@if [ -z "$(NETLIST)" ]; then echo "scan check: FAIL, give the netlist as NETLIST=FILE"; exit 1; fi
+	@CELL_MODELS="$(CELL_MODELS)" scripts/scan_check.sh $(NETLIST) $(SCAN_CHAINS) $(VERIFY_DIR)/scan_check
+
+# Rewire one scan input in a copy of the netlist, and expect the shift to fail
+# Input 1000 in the netlist's order takes the net on input 20000, which lies in another part of the chains.
+SCAN_SELFTEST_DIR := $(VERIFY_DIR)/scan_selftest
+
+scan-check-selftest: $(CELL_MODELS)
+	@if [ -z "$(NETLIST)" ]; then echo "scan-check-selftest: FAIL, give the netlist as NETLIST=FILE"; exit 1; fi
+	@mkdir -p $(SCAN_SELFTEST_DIR)
+	@python3 scripts/rewire_scan_input.py $(NETLIST) $(SCAN_SELFTEST_DIR)/rewired.v 1000 20000
+	@CELL_MODELS="$(CELL_MODELS)" scripts/scan_check.sh $(SCAN_SELFTEST_DIR)/rewired.v $(SCAN_CHAINS) \
+	  $(SCAN_SELFTEST_DIR) > $(SCAN_SELFTEST_DIR)/check.log 2>&1; \
+	  status=$$?; grep "FAIL" $(SCAN_SELFTEST_DIR)/check.log | head -n 5; \
+	  if [ $$status -eq 0 ]; then echo "scan-check-selftest: FAIL, the check passed the rewired copy"; exit 1; fi; \
+	  if ! grep -q "chains differ" $(SCAN_SELFTEST_DIR)/check.log; then \
+	    echo "scan-check-selftest: FAIL, the check failed before the shift compared the chains"; exit 1; fi; \
+	  echo "scan-check-selftest: PASS, the shift found the rewired chain"
