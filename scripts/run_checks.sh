@@ -34,14 +34,19 @@ step "installed tools" make -s check-tools || exit 1
 
 step "sign-off lock, design, bench, mutants and coverage" signoff run signoff/llc_subbank.toml --only lock,design,bench,mutants,coverage --out build/signoff/front
 
+step "unit benches" make unit
+step "reset check self-test" make reset-check-selftest
+
 if step "flow through placement" make synth synth-units floorplan place; then
   step "early sign-off on the placed DEF" make early
   step "floorplan check" make check-floorplan check-floorplan-selftest
   step "equivalence of the placed netlist" make equiv
+  step "scan shift of the placed netlist" make scan-check scan-check-selftest NETLIST=build/place/4_place.v
 else
   skip "early sign-off on the placed DEF"
   skip "floorplan check"
   skip "equivalence of the placed netlist"
+  skip "scan shift of the placed netlist"
 fi
 
 echo "check: $(( $(date +%s) - start )) s in all, $passed passed, $failed failed"
