@@ -43,11 +43,7 @@ unit: $(UNIT_BINARIES)
 	if [ $$failed -ne 0 ]; then echo "unit: FAIL, $$failed of $(words $(UNIT_BENCHES)) benches failed"; exit 1; fi; \
 	echo "unit: PASS, $(words $(UNIT_BENCHES)) benches"
 
-# Four-state simulator with its thread count, and its option that names the top
-# tools/tools.mk may set both; these defaults stand until it does.
-FOUR_STATE_THREADS ?= 3
-FOUR_STATE_SIM ?= poppy sim --threads $(FOUR_STATE_THREADS) --timescale 1ns/1ps -nospecify
-FOUR_STATE_TOP ?= --top
+# Four-state simulator and its option that names the top, from tools/tools.mk
 export FOUR_STATE_SIM FOUR_STATE_TOP
 
 # Bench package, SRAM models and the clock gate model that gate and RTL runs share

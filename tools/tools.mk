@@ -8,6 +8,10 @@ EQUIV_TOOL := eqcheck
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 3600
+# Four-state simulator of the reset check
+FOUR_STATE_THREADS := 3
+FOUR_STATE_SIM := poppy sim --threads $(FOUR_STATE_THREADS) --timescale 1ns/1ps -nospecify
+FOUR_STATE_TOP := --top
 
 # Run a layout script
 PNR = $(PNR_TOOL) -exit
@@ -84,6 +88,6 @@ $(EQUIV_RESULT): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_sc
 # Installed tools
 .PHONY: check-tools
 check-tools:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) signoff verilator openroad; do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) poppy signoff verilator openroad; do \
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
