@@ -120,15 +120,26 @@ module response_stage
     end
   end
 
+  // Hit flag, cleared by reset so that no control output is unknown
+  always_ff @(posedge output_clk) begin
+    if (reset) begin
+      rsp_hit <= 1'b0;
+    end
+    else if (waiting) begin
+      rsp_hit <= skid_hit;
+    end
+    else begin
+      rsp_hit <= station_hit;
+    end
+  end
+
   always_ff @(posedge output_clk) begin
     if (waiting) begin
       rsp_id <= skid_id;
-      rsp_hit <= skid_hit;
       rsp_data <= skid_data;
     end
     else begin
       rsp_id <= station_id;
-      rsp_hit <= station_hit;
       rsp_data <= station_data;
     end
   end
