@@ -1,6 +1,6 @@
 # LLC sub-bank build
 
-.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean
+.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean signoff signoff-own
 
 all: place
 
@@ -22,3 +22,24 @@ picture: $(PLACE_DEF)
 # Test command of the project, as CI runs it
 check:
 	scripts/run_checks.sh
+
+# Whole sign-off of the final layout
+# The sign-off command runs every check on the final DEF and GDS; the project's own checks then run on the final
+# netlist and layout. Each writes its verdict, and the target fails if any failed.
+SIGNOFF_FULL := build/signoff/full
+
+signoff: final
+	@mkdir -p build/signoff
+	@echo "signoff: every check on $(FINAL_DEF) and $(FINAL_GDS), out in $(SIGNOFF_FULL)"
+	@signoff run signoff/llc_subbank.toml --out $(SIGNOFF_FULL) > build/signoff/full.log 2>&1; status=$$?; \
+	  tail -n 3 build/signoff/full.log; $(MAKE) -s signoff-own; own=$$?; \
+	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+signoff-own: final
+	@failed=0; \
+	for target in "reset-check NETLIST=$(FINAL_NETLIST)" "scan-check NETLIST=$(FINAL_NETLIST)" \
+	  "layout-figures DEF=$(FINAL_DEF)" "hit-latency"; do \
+	  echo "signoff-own: make $$target"; \
+	  $(MAKE) -s $$target || { failed=$$((failed + 1)); echo "signoff-own: $$target FAILED"; }; \
+	done; \
+	echo "signoff-own: $$failed failed"; [ $$failed -eq 0 ]

@@ -4,9 +4,9 @@ include flow/config.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl $(FUNC_SDC)
 
-.PHONY: floorplan place early check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts groute route final early check-floorplan check-floorplan-selftest
 
-$(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR):
+$(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR):
 	@mkdir -p $@/reports
 
 # Floorplan
@@ -41,6 +41,39 @@ $(PLACE_DEF): $(PLACE_DIR)/3_timing.odb $(FLOW_SCRIPTS) flow/place_detail.tcl | 
 	  grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/4_place.log && $(call record,$@,$^); fi
 
 $(PLACE_NETLIST): $(PLACE_DEF)
+
+# Clock trees
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACE_DEF) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/cts.tcl | $(CTS_DIR)
+	@if $(call fresh,$@,$^); then echo "clock trees: inputs unchanged"; touch $@; else \
+	  $(call run_stage,clock trees,flow/cts.tcl,$(CTS_DIR)/5_cts.log,$(PLACE_DIR)/4_place.odb) && \
+	  grep -h "CTS-0901\|^AXI clock\|^worst slack\|^tns\|^Design area" $(CTS_DIR)/5_cts.log && $(call record,$@,$^); fi
+
+# Routing
+groute: $(GROUTE_DB)
+
+$(GROUTE_DB): $(CTS_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/route_global.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "global routing: inputs unchanged"; touch $@; else \
+	  $(call run_stage,global routing,flow/route_global.tcl,$(ROUTE_DIR)/6_groute.log,$<) && \
+	  grep -h "GRT-0096\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/6_groute.log && $(call record,$@,$^); fi
+
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): $(GROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/route_detail.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "detailed routing: inputs unchanged"; touch $@; else \
+	  $(call run_stage,detailed routing,flow/route_detail.tcl,$(ROUTE_DIR)/7_route.log,$<) && \
+	  grep -h "^Antenna\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/7_route.log && $(call record,$@,$^); fi
+
+# Final views and GDS
+final: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTE_DB) $(FLOW_SCRIPTS) flow/finish.tcl | $(FINAL_DIR)
+	@if $(call fresh,$@,$^); then echo "final views: inputs unchanged"; touch $@; else \
+	  $(call run_stage,final views,flow/finish.tcl,$(FINAL_DIR)/finish.log,$<) && \
+	  grep -h "^GDS" $(FINAL_DIR)/finish.log && $(call record,$@,$^); fi
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
 # Sign-off constraints and taps on the placed design
 early: build/signoff/early/report.json

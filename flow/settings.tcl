@@ -95,3 +95,31 @@ set area_per_period 20
 set repair_slew_margin 10
 set repair_cap_margin 10
 set setup_margin 0
+
+# Clock trees
+set clock_layer M5
+# Fast buffers take a third off the insertion delay of regular ones.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_sink_slew 50
+set clock_max_skew 30
+set macro_clock_advance 80
+set signoff_aim 1
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set axi_delay_buffer BUFx4_ASAP7_75t_R
+set axi_delay_step 20
+# Timing that foretells sign-off already holds what switching neighbours take from hold.
+set hold_margin 0
+
+# Routing
+set route_layers {M2 M7}
+set clock_route_layers {M4 M7}
+set route_adjustment 0.25
+set route_allow_congestion 1
+set route_time_limit 3600
+set routed_repair_rounds 2
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Final views
+set netlist_removed_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}
+set gds_empty_cells {fakeram.*}

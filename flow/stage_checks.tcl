@@ -56,6 +56,14 @@ foreach line [split [read [open $::env(REPORTS_DIR)/check_setup_$stage_name.txt]
       set synchronizer 1
     }
   }
+  # From the clock tree on, the flow leaves scan_en free and untimed; shift mode times it at sign-off.
+  if {[info exists scan_enable_free] && [string match */SE $pin]} {
+    continue
+  }
+  # Inputs that drive nothing end nowhere
+  if {[llength [get_ports -quiet $pin]] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $pin]]]]} {
+    continue
+  }
   if {!$synchronizer && !($stage_name eq "floorplan" && [string match */SI $pin])} {
     lappend untimed $pin
   }

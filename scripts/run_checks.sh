@@ -35,7 +35,7 @@ step "installed tools" make -s check-tools || exit 1
 step "sign-off lock, design, bench, mutants and coverage" signoff run signoff/llc_subbank.toml --only lock,design,bench,mutants,coverage --out build/signoff/front
 
 step "unit benches" make unit
-step "reset check self-test" make reset-check-selftest
+step "four-state reset check" make reset-check reset-check-selftest
 
 if step "flow through placement" make synth synth-units floorplan place; then
   step "early sign-off on the placed DEF" make early

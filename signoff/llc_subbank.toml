@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/llc_subbank.v"
-def = "build/place/4_place.def"
+def = "build/final/llc_subbank.def"
+gds = "build/final/llc_subbank.gds"
 
 # Modes
 

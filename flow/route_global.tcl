@@ -1,0 +1,57 @@
+# Global routing
+
+set corners {slow fast}
+set load_db $::env(INPUT_DB)
+source flow/load.tcl
+source flow/clocked_constraints.tcl
+if {$signoff_aim} {
+  aim_at_signoff
+}
+set reports $::env(REPORTS_DIR)
+
+# Set the routing layers
+# M1 holds the cells' pins and rails, M8 and M9 the supply mesh. Clocks keep to the lower-resistance layers.
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+
+# Route
+# A layout that overflows goes on to detailed routing only where the settings allow it, to show every class of
+# violation at sign-off; the overflow is then reported and the stage says so.
+if {$route_allow_congestion} {
+  global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion
+} else {
+  global_route -congestion_report_file $reports/congestion.rpt -verbose
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global routes
+repair_design_all_ports $repair_slew_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Route the repaired nets again
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Report timing on global routes
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/groute_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/groute_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
+report_design_area > $reports/groute_area.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [string trim [read [open $reports/groute_area.txt]]]
+
+set block [ord::get_db_block]
+set stage_name groute
+source flow/stage_checks.tcl
+
+# Save the global routes
+write_db $::env(RESULTS_DIR)/6_groute.odb
+write_guides $::env(RESULTS_DIR)/6_groute.guide
