@@ -25,6 +25,7 @@ module data_store
   input  logic [ROW_BITS-1:0] write_row,
   input  logic [MACRO_ADDR_BITS-1:0] write_address,
   input  logic [1:0] write_enable,
+  output logic [ROW_BITS-1:0] written_row,
 
   // banks whose port may be used at the next edge, from registers
   input  logic [1:0] port_maybe
@@ -60,6 +61,8 @@ module data_store
     assign row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS] = row_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS];
     assign next_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS] = write_row[ROW_LSB +: SEG_DATA_BITS];
     assign next_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS] = write_row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS];
+    assign written_row[ROW_LSB +: SEG_DATA_BITS] = write_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS];
+    assign written_row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS] = write_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS];
   end
 
   // Data columns in the spine

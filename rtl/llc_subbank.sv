@@ -116,6 +116,7 @@ module llc_subbank
   logic rd_may_victim;
   logic [COLUMNS:0] ta_bank;
   logic [LINE_ADDR_BITS-1:0] ta_line_address;
+  logic [3:0] ta_write_count;
   logic [COLUMNS-1:0] row_load;
   logic [ROW_BITS-1:0] rd_row;
   logic [TAG_ROW_BITS-1:0] tag_row;
@@ -148,6 +149,8 @@ module llc_subbank
   logic [TAG_ROW_BITS-1:0] write_tag_row;
   logic [MACRO_ADDR_BITS-1:0] write_address;
   logic [1:0] write_enable;
+  logic [ROW_BITS-1:0] written_row;
+  logic [TAG_ROW_BITS-1:0] written_tag_row;
 
   logic compress_valid;
   logic compress_advance;
@@ -288,6 +291,7 @@ module llc_subbank
     .ta_store(ta_store),
     .ta_bank_copies(ta_bank),
     .ta_line_address(ta_line_address),
+    .ta_write_count(ta_write_count),
     .row_load(row_load),
     .rd_hit(rd_hit),
     .rd_may_victim(rd_may_victim),
@@ -382,6 +386,7 @@ module llc_subbank
     .write_address(write_address),
     .write_booked(booked),
     .write_enable(write_enable),
+    .written_tag_row(written_tag_row),
     .lru_write(lru_write),
     .lru_address(lru_address),
     .lru_word(lru_word),
@@ -406,6 +411,7 @@ module llc_subbank
     .write_row(write_row),
     .write_address(write_address),
     .write_enable(write_enable),
+    .written_row(written_row),
     .port_maybe(port_busy)
   );
 
@@ -485,6 +491,8 @@ module llc_subbank
     .rd_error_index(rd_error_index),
     .rd_line_address(rd_line_address),
     .rd_write_count(rd_write_count),
+    .ta_row_index(ta_line_address[2 +: ROW_INDEX_BITS]),
+    .ta_write_count(ta_write_count),
     .new_size(compressed_size),
     .new_segments(encoded_segments),
     .al_to_a1(al_to_a1),
@@ -509,6 +517,8 @@ module llc_subbank
     .write_tag_row(write_tag_row),
     .write_address(write_address),
     .write_enable(write_enable),
+    .written_row(written_row),
+    .written_tag_row(written_tag_row),
     .internal_done(internal_done),
     .internal_done_index(internal_done_index),
     .line_stored(pass_line_stored),

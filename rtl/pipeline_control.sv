@@ -32,6 +32,7 @@ module pipeline_control
   output logic ta_store,
   output logic [COLUMNS:0] ta_bank_copies,
   output logic [LINE_ADDR_BITS-1:0] ta_line_address,
+  output logic [3:0] ta_write_count,
   output logic [COLUMNS-1:0] row_load,
 
   // lookup results at RD
@@ -223,7 +224,6 @@ module pipeline_control
   logic ta_respond;
   logic [1:0] ta_opcode;
   logic [ID_BITS-1:0] ta_id;
-  logic [3:0] ta_write_count;
   logic [1:0] ta_error_index;
   logic rd_valid;
   logic rd_read;

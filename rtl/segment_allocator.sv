@@ -17,6 +17,8 @@ module segment_allocator
   input  logic [1:0] rd_error_index,
   input  logic [LINE_ADDR_BITS-1:0] rd_line_address,
   input  logic [3:0] rd_write_count,
+  input  logic [ROW_INDEX_BITS-1:0] ta_row_index,
+  input  logic [3:0] ta_write_count,
 
   // new line from the compressor (C3) and the encoder (EN)
   input  logic [3:0] new_size,
@@ -49,6 +51,8 @@ module segment_allocator
   output logic [TAG_ROW_BITS-1:0] write_tag_row,
   output logic [MACRO_ADDR_BITS-1:0] write_address,
   output logic [1:0] write_enable,
+  input  logic [ROW_BITS-1:0] written_row,
+  input  logic [TAG_ROW_BITS-1:0] written_tag_row,
   output logic internal_done,
   output logic [1:0] internal_done_index,
 
@@ -61,7 +65,6 @@ module segment_allocator
 );
 
   localparam int SLOTS = SUPER_TAGS * 4;
-  localparam int EXTENDED_SEGS = 2 * ROW_SEGS + 31;
   localparam int SHIFT_COPIES = 8;
   localparam int SELECT_COPIES = 10;
   localparam int ROW_GROUP_BITS = ROW_BITS / (SELECT_COPIES - 2);
@@ -124,7 +127,6 @@ module segment_allocator
   logic [LINE_ADDR_BITS-1:0] a1_line_address;
   logic [3:0] a1_write_count;
   logic [3:0] a1_size;
-  logic a1_from_loop;
   logic a1_final;
   logic [SUPER_TAGS-1:0] a1_victim_mask;
   logic [1:0] a1_victim_tag;
@@ -132,7 +134,7 @@ module segment_allocator
   logic [5:0] a1_removed;
   logic [3:0] a1_inserted_count;
   logic [3:0] a1_boundary;
-  logic [5:0] a1_shift [SHIFT_COPIES];
+  logic [4:0] a1_shift [SHIFT_COPIES];
   logic a1_clear_super_tag;
   logic a1_clear_slot;
   logic a1_set_slot;
@@ -145,7 +147,9 @@ module segment_allocator
   logic [1:0] victim_line;
   logic victim_next;
 
-  // Stage A2 registers and the row copies
+  // Stage A2 registers and the row copy
+  // The column write registers of the data and tag stores load the spliced
+  // rows at the A2 edge, so they hold the newest copy.
   logic a2_final;
   logic [1:0] a2_opcode;
   logic a2_internal;
@@ -153,14 +157,12 @@ module segment_allocator
   logic [LINE_ADDR_BITS-1:0] a2_line_address;
   logic [3:0] a2_write_count;
   logic [3:0] a2_size;
-  logic copy_valid [2];
-  logic [ROW_INDEX_BITS-1:0] copy_row_index [2];
-  logic copy_written [2];
-  logic [3:0] copy_index [2];
+  logic copy_valid;
+  logic [ROW_INDEX_BITS-1:0] copy_row_index;
+  logic copy_written;
+  logic [3:0] copy_index;
   logic [ROW_BITS-1:0] newest_row;
   logic [TAG_ROW_BITS-1:0] newest_tag_row;
-  logic [ROW_BITS-1:0] older_row;
-  logic [TAG_ROW_BITS-1:0] older_tag_row;
 
   // Stage moves
   logic loop;
@@ -203,14 +205,28 @@ module segment_allocator
     .gated_clk(al_data_clk)
   );
 
+  // Load the copy in place of the row that was read
+  // A copy that the read did not see and that is no longer the newest when
+  // the request reaches A1 is always the newest one at its AL edge, since
+  // copies are made at least two cycles apart. The request takes it here,
+  // so that one copy is enough. The selects are registers: one copy for the
+  // tag row and one each eighth of the data row.
+  logic [SELECT_COPIES-2:0] load_copy;
+
   always_ff @(posedge al_data_clk) begin
-    al_row <= rd_row;
-    al_tag_row <= rd_tag_row;
+    al_tag_row <= load_copy[0] ? newest_tag_row : rd_tag_row;
     al_opcode <= rd_opcode;
     al_internal <= rd_internal;
     al_error_index <= rd_error_index;
     al_line_address <= rd_line_address;
     al_write_count <= rd_write_count;
+  end
+
+  for (genvar group = 0; group < SELECT_COPIES - 2; group++) begin : load_group
+    always_ff @(posedge al_data_clk) begin
+      al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] <= load_copy[group + 1]
+          ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : rd_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
+    end
   end
 
   assign al_row_index = al_line_address[2 +: ROW_INDEX_BITS];
@@ -252,41 +268,21 @@ module segment_allocator
   // left. The selects are registers: one copy picks the decoded fields,
   // one the tag row and one each eighth of the data row.
   logic [SELECT_COPIES-1:0] take_newest;
-  logic [SELECT_COPIES-1:0] take_older;
 
   assign looping = a2_valid & ~a2_final;
 
-  always_comb begin
-    if (take_newest[1]) begin
-      source_tag_row = newest_tag_row;
-    end
-    else if (take_older[1]) begin
-      source_tag_row = older_tag_row;
-    end
-    else begin
-      source_tag_row = al_tag_row;
-    end
-  end
+  assign source_tag_row = take_newest[1] ? newest_tag_row : al_tag_row;
 
   for (genvar group = 0; group < SELECT_COPIES - 2; group++) begin : source_group
-    always_comb begin
-      if (take_newest[group + 2]) begin
-        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
-      end
-      else if (take_older[group + 2]) begin
-        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = older_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
-      end
-      else begin
-        source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
-      end
-    end
+    assign source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = take_newest[group + 2]
+        ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
   end
 
-  // Decode the three possible source tag rows side by side
-  // Each candidate (the AL row, the newest and the older copy) is decoded in
-  // parallel and the registered source select picks the results, so the wide
-  // select is off the decision path.
-  localparam int SOURCES = 3;
+  // Decode both possible source tag rows side by side
+  // Each candidate (the AL row and the copy) is decoded in parallel and the
+  // registered source select picks the results, so the wide select is off
+  // the decision path.
+  localparam int SOURCES = 2;
 
   logic [TAG_ROW_BITS-1:0] candidate_tag_row [SOURCES];
   logic [SLOTS-1:0] each_valid [SOURCES];
@@ -300,7 +296,6 @@ module segment_allocator
 
   assign candidate_tag_row[0] = al_tag_row;
   assign candidate_tag_row[1] = newest_tag_row;
-  assign candidate_tag_row[2] = older_tag_row;
 
   for (genvar source = 0; source < SOURCES; source++) begin : source_decode
     logic [SLOTS-1:0] valid;
@@ -400,9 +395,9 @@ module segment_allocator
   logic [SLOTS-1:0] slot_fits;
   logic new_fits;
   logic [LRU_BITS-1:0] source_order;
-  logic [1:0] source;
+  logic source;
 
-  assign source = take_newest[0] ? 2'd1 : (take_older[0] ? 2'd2 : 2'd0);
+  assign source = take_newest[0];
   assign slot_valid = each_valid[source];
   assign slot_dirty = each_dirty[source];
   assign slot_size = each_size[source];
@@ -445,10 +440,10 @@ module segment_allocator
   logic decide_eviction;
   logic signed [5:0] decide_lines_delta;
   logic [3:0] decide_boundary;
-  logic [5:0] decide_shift;
-  logic [5:0] store_shift;
-  logic [5:0] evict_shift;
-  logic [5:0] invalidate_shift;
+  logic [4:0] decide_shift;
+  logic [4:0] store_shift;
+  logic [4:0] evict_shift;
+  logic [4:0] invalidate_shift;
 
   always_comb begin
     match_index = '0;
@@ -483,24 +478,23 @@ module segment_allocator
   assign candidates = present & ~((present_hit ? 4'b0001 : 4'b0000) << match_index);
   assign evict_index = oldest(source_order, candidates);
 
-  // Work out the shift of every kind of pass beside the decision
-  logic [5:0] slot_store_shift [SLOTS];
-  logic [5:0] slot_invalidate_shift [SLOTS];
+  // Work out the rotation of every kind of pass beside the decision
+  // A rotation is removed minus inserted segments, modulo the row.
+  logic [4:0] slot_store_shift [SLOTS];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_shift
-    assign slot_store_shift[slot] = 6'(slot_size[slot]) - 6'(request_size) + 6'd8;
-    assign slot_invalidate_shift[slot] = 6'(slot_size[slot]) + 6'd8;
+    assign slot_store_shift[slot] = 5'(slot_size[slot]) - 5'(request_size);
   end
 
-  assign store_shift = present_hit ? slot_store_shift[target_slot] : (6'd8 - 6'(request_size));
-  assign evict_shift = super_tag_size[evict_index] + 6'd8;
-  assign invalidate_shift = slot_invalidate_shift[target_slot];
+  assign store_shift = present_hit ? slot_store_shift[target_slot] : (5'd0 - 5'(request_size));
+  assign evict_shift = super_tag_size[evict_index][4:0];
+  assign invalidate_shift = 5'(slot_size[target_slot]);
 
   always_comb begin
     decide_final = 1'b1;
     decide_victim_mask = '0;
     decide_boundary = target_slot;
-    decide_shift = 6'd8;
+    decide_shift = '0;
     decide_victim_tag = target;
     splice_point = '0;
     removed = '0;
@@ -592,7 +586,6 @@ module segment_allocator
     a1_line_address <= request_line_address;
     a1_write_count <= request_write_count;
     a1_size <= request_size;
-    a1_from_loop <= loop;
     a1_final <= decide_final;
     a1_victim_tag <= decide_victim_tag;
     a1_splice_point <= splice_point;
@@ -663,12 +656,10 @@ module segment_allocator
 
   logic [SEG_BITS-1:0] old_segment [ROW_SEGS];
   logic [SEG_BITS-1:0] new_segment [LINE_SEGS];
-  logic [SEG_BITS-1:0] extended [EXTENDED_SEGS];
-  logic [SEG_BITS-1:0] shifted_32 [ROW_SEGS + 31];
-  logic [SEG_BITS-1:0] shifted_16 [ROW_SEGS + 15];
-  logic [SEG_BITS-1:0] shifted_8 [ROW_SEGS + 7];
-  logic [SEG_BITS-1:0] shifted_4 [ROW_SEGS + 3];
-  logic [SEG_BITS-1:0] shifted_2 [ROW_SEGS + 1];
+  logic [SEG_BITS-1:0] shifted_16 [ROW_SEGS];
+  logic [SEG_BITS-1:0] shifted_8 [ROW_SEGS];
+  logic [SEG_BITS-1:0] shifted_4 [ROW_SEGS];
+  logic [SEG_BITS-1:0] shifted_2 [ROW_SEGS];
   logic [SEG_BITS-1:0] shifted_1 [ROW_SEGS];
   logic [SEG_BITS-1:0] rotated_4 [LINE_SEGS];
   logic [SEG_BITS-1:0] rotated_2 [LINE_SEGS];
@@ -697,41 +688,25 @@ module segment_allocator
   end
 
   // Move the segments above the splice by removed minus inserted
-  // The row sits eight segments up in a zero-filled frame, so that one
-  // unsigned shift moves segments both up and down.
+  // The row rotates rather than shifts. Segments that wrap around land above
+  // the new end of the row, in free space whose content no read judges. Each
+  // run of eight segments has its own copy of the rotation register, so that
+  // no select drives more than about 600 mux inputs.
   always_comb begin
-    for (int segment = 0; segment < EXTENDED_SEGS; segment++) begin
-      if (segment >= LINE_SEGS && segment < LINE_SEGS + ROW_SEGS) begin
-        extended[segment] = old_segment[segment - LINE_SEGS];
-      end
-      else begin
-        extended[segment] = '0;
-      end
-    end
-  end
-
-  // Take each step over the whole frame before the next step reads it
-  // Each step keeps only the segments that the later steps still read. Each
-  // run of eight segments has its own copy of the shift register, so that no
-  // select drives more than about 600 mux inputs.
-  always_comb begin
-    for (int segment = 0; segment < ROW_SEGS + 31; segment++) begin
-      shifted_32[segment] = a1_shift[segment / 8][5] ? extended[segment + 32] : extended[segment];
-    end
-    for (int segment = 0; segment < ROW_SEGS + 15; segment++) begin
-      shifted_16[segment] = a1_shift[segment / 8][4] ? shifted_32[segment + 16] : shifted_32[segment];
-    end
-    for (int segment = 0; segment < ROW_SEGS + 7; segment++) begin
-      shifted_8[segment] = a1_shift[segment / 8][3] ? shifted_16[segment + 8] : shifted_16[segment];
-    end
-    for (int segment = 0; segment < ROW_SEGS + 3; segment++) begin
-      shifted_4[segment] = a1_shift[segment / 8][2] ? shifted_8[segment + 4] : shifted_8[segment];
-    end
-    for (int segment = 0; segment < ROW_SEGS + 1; segment++) begin
-      shifted_2[segment] = a1_shift[segment / 8][1] ? shifted_4[segment + 2] : shifted_4[segment];
+    for (int segment = 0; segment < ROW_SEGS; segment++) begin
+      shifted_16[segment] = a1_shift[segment / 8][4] ? old_segment[(segment + 16) % ROW_SEGS] : old_segment[segment];
     end
     for (int segment = 0; segment < ROW_SEGS; segment++) begin
-      shifted_1[segment] = a1_shift[segment / 8][0] ? shifted_2[segment + 1] : shifted_2[segment];
+      shifted_8[segment] = a1_shift[segment / 8][3] ? shifted_16[(segment + 8) % ROW_SEGS] : shifted_16[segment];
+    end
+    for (int segment = 0; segment < ROW_SEGS; segment++) begin
+      shifted_4[segment] = a1_shift[segment / 8][2] ? shifted_8[(segment + 4) % ROW_SEGS] : shifted_8[segment];
+    end
+    for (int segment = 0; segment < ROW_SEGS; segment++) begin
+      shifted_2[segment] = a1_shift[segment / 8][1] ? shifted_4[(segment + 2) % ROW_SEGS] : shifted_4[segment];
+    end
+    for (int segment = 0; segment < ROW_SEGS; segment++) begin
+      shifted_1[segment] = a1_shift[segment / 8][0] ? shifted_2[(segment + 1) % ROW_SEGS] : shifted_2[segment];
     end
   end
 
@@ -830,12 +805,8 @@ module segment_allocator
   logic a2_control_clk;
   logic a2_data_clk;
   logic copy_control_clk;
-  logic copy_shift_clk;
-  logic copy_shift;
-  logic written_now [2];
-  logic [3:0] index_now [2];
-
-  assign copy_shift = a1_to_a2 & ~a1_from_loop;
+  logic written_now;
+  logic [3:0] index_now;
 
   clock_gate u_a2_control_gate (
     .clk(clk),
@@ -868,82 +839,61 @@ module segment_allocator
     a2_line_address <= a1_line_address;
     a2_write_count <= a1_write_count;
     a2_size <= a1_size;
-    newest_row <= write_row;
-    newest_tag_row <= write_tag_row;
   end
+
+  assign newest_row = written_row;
+  assign newest_tag_row = written_tag_row;
 
   assign a2_row_index = a2_line_address[2 +: ROW_INDEX_BITS];
 
   // Mark the copy in A2 written at its write edge
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      written_now[copy] = copy_written[copy];
-      index_now[copy] = copy_index[copy];
-    end
-    if (write_now) begin
-      written_now[0] = 1'b1;
-      index_now[0] = write_count;
-    end
-  end
+  assign written_now = write_now | copy_written;
+  assign index_now = write_now ? write_count : copy_index;
 
   // Work out the copy state after this edge
-  logic copy_valid_next [2];
-  logic [ROW_INDEX_BITS-1:0] copy_row_index_next [2];
-  logic copy_written_next [2];
-  logic [3:0] copy_index_next [2];
+  logic copy_valid_next;
+  logic [ROW_INDEX_BITS-1:0] copy_row_index_next;
+  logic copy_written_next;
+  logic [3:0] copy_index_next;
   logic [ROW_INDEX_BITS-1:0] al_row_index_next;
   logic [3:0] al_write_count_next;
-  logic forward_next [2];
+  logic forward_next;
+  logic load_copy_next;
 
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      copy_valid_next[copy] = copy_valid[copy];
-      copy_row_index_next[copy] = copy_row_index[copy];
-      copy_written_next[copy] = written_now[copy];
-      copy_index_next[copy] = index_now[copy];
-    end
-    if (a1_to_a2) begin
-      copy_valid_next[0] = 1'b1;
-      copy_row_index_next[0] = a1_row_index;
-      copy_written_next[0] = 1'b0;
-      copy_index_next[0] = '0;
-    end
-    if (copy_shift) begin
-      copy_valid_next[1] = copy_valid[0];
-      copy_row_index_next[1] = copy_row_index[0];
-      copy_written_next[1] = written_now[0];
-      copy_index_next[1] = index_now[0];
-    end
-  end
+  assign copy_valid_next = a1_to_a2 | copy_valid;
+  assign copy_row_index_next = a1_to_a2 ? a1_row_index : copy_row_index;
+  assign copy_written_next = ~a1_to_a2 & written_now;
+  assign copy_index_next = a1_to_a2 ? 4'd0 : index_now;
 
   assign al_row_index_next = al_load ? rd_line_address[2 +: ROW_INDEX_BITS] : al_row_index;
   assign al_write_count_next = al_load ? rd_write_count : al_write_count;
 
   // Decide the forwarding a cycle ahead
-  // A copy not yet written is always newer than the AL request's read; a
-  // written one is newer when its write index is at or above the count that
-  // the request took at TA. The source selects built from these flags are
-  // registers, so the 2,624-bit source select starts A1 at once.
-  for (genvar copy = 0; copy < 2; copy++) begin : copy_match
-    logic [3:0] distance;
+  // A copy not yet written is always newer than a request's read; a written
+  // one is newer when its write index is at or above the count that the
+  // request took at TA. The selects built from these flags are registers, so
+  // the 2,624-bit selects at AL and A1 start at once. The AL load decides on
+  // the request that RD takes at the same edge.
+  logic [3:0] forward_distance;
+  logic [3:0] load_distance;
 
-    assign distance = copy_index_next[copy] - al_write_count_next;
-    assign forward_next[copy] = copy_valid_next[copy] & (copy_row_index_next[copy] == al_row_index_next)
-                                & (~copy_written_next[copy] | (distance < 4'd8));
-  end
+  assign forward_distance = copy_index_next - al_write_count_next;
+  assign forward_next = copy_valid_next & (copy_row_index_next == al_row_index_next)
+                        & (~copy_written_next | (forward_distance < 4'd8));
+  assign load_distance = copy_index_next - ta_write_count;
+  assign load_copy_next = copy_valid_next & (copy_row_index_next == ta_row_index)
+                          & (~copy_written_next | (load_distance < 4'd8));
 
   // Work out the source selects of the next A1 decision
   logic a2_valid_next;
   logic a2_final_next;
   logic looping_next;
   logic take_newest_next;
-  logic take_older_next;
 
   assign a2_valid_next = (a1_to_a2 | write_now | loop) ? a1_to_a2 : a2_valid;
   assign a2_final_next = a1_to_a2 ? a1_final : a2_final;
   assign looping_next = a2_valid_next & ~a2_final_next;
-  assign take_newest_next = looping_next | forward_next[0];
-  assign take_older_next = ~looping_next & ~forward_next[0] & forward_next[1];
+  assign take_newest_next = looping_next | forward_next;
 
   // Work out the request of the next A1 decision
   // The tag, line and opcode that steer the decision are registers, so the
@@ -976,49 +926,48 @@ module segment_allocator
     .gated_clk(copy_control_clk)
   );
 
-  // Keep the two newest copies
-  // At one row write every two cycles no request needs an older one: a copy is
-  // pushed out only by the second row write after it, which passes A1 after
-  // every request that read the row before this copy was written.
+  // Keep the newest copy
   always_ff @(posedge copy_control_clk) begin
     if (reset) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        copy_valid[copy] <= 1'b0;
-        copy_row_index[copy] <= '0;
-        copy_written[copy] <= 1'b0;
-        copy_index[copy] <= '0;
-      end
+      copy_valid <= 1'b0;
+      copy_row_index <= '0;
+      copy_written <= 1'b0;
+      copy_index <= '0;
       take_newest <= '0;
-      take_older <= '0;
       request_tag <= '0;
       request_line <= '0;
       request_opcode <= '0;
     end
     else begin
-      for (int copy = 0; copy < 2; copy++) begin
-        copy_valid[copy] <= copy_valid_next[copy];
-        copy_row_index[copy] <= copy_row_index_next[copy];
-        copy_written[copy] <= copy_written_next[copy];
-        copy_index[copy] <= copy_index_next[copy];
-      end
+      copy_valid <= copy_valid_next;
+      copy_row_index <= copy_row_index_next;
+      copy_written <= copy_written_next;
+      copy_index <= copy_index_next;
       take_newest <= {SELECT_COPIES{take_newest_next}};
-      take_older <= {SELECT_COPIES{take_older_next}};
       request_tag <= decision_tag_next;
       request_line <= decision_line_next;
       request_opcode <= decision_opcode_next;
     end
   end
 
-  clock_gate u_copy_shift_gate (
+  // Register the copy select of the AL load
+  // RD takes a new request at every advance, so the select follows it there.
+  logic load_copy_clk;
+
+  clock_gate u_load_copy_gate (
     .clk(clk),
-    .enable(copy_shift | reset),
+    .enable(advance | reset),
     .scan_en(scan_en),
-    .gated_clk(copy_shift_clk)
+    .gated_clk(load_copy_clk)
   );
 
-  always_ff @(posedge copy_shift_clk) begin
-    older_row <= newest_row;
-    older_tag_row <= newest_tag_row;
+  always_ff @(posedge load_copy_clk) begin
+    if (reset) begin
+      load_copy <= '0;
+    end
+    else begin
+      load_copy <= {(SELECT_COPIES - 1){load_copy_next}};
+    end
   end
 
   // Count row writes

@@ -19,6 +19,7 @@ module tag_store
   input  logic [MACRO_ADDR_BITS-1:0] write_address,
   input  logic [1:0] write_booked,
   input  logic [1:0] write_enable,
+  output logic [TAG_ROW_BITS-1:0] written_tag_row,
 
   // posted LRU words
   input  logic [1:0] lru_write,
@@ -65,6 +66,11 @@ module tag_store
     for (int column = 0; column < TAG_MACROS; column++) begin
       write_tag_column[column] <= write_tag_row[MACRO_BITS*column +: MACRO_BITS];
     end
+  end
+
+  // Read back the column write register
+  for (genvar column = 0; column < TAG_MACROS; column++) begin : written_join
+    assign written_tag_row[MACRO_BITS*column +: MACRO_BITS] = write_tag_column[column];
   end
 
   // Share each port between reads, row writes, LRU words and the clear walk
