@@ -41,10 +41,7 @@ module compressor
   logic [LINE_WORDS-1:0][ENTRIES:0] at_least;
   logic [LINE_WORDS-1:ENTRIES] later;
   logic [LINE_WORDS-1:0] candidate [ENTRIES];
-  logic [LINE_WORDS-1:0] high_equal [LINE_WORDS];
-  logic [LINE_WORDS-1:0] full_equal [LINE_WORDS];
-  logic [ENTRIES-1:0] high_hit [LINE_WORDS];
-  logic [ENTRIES-1:0] full_hit [LINE_WORDS];
+  logic [WORD_BITS-1:0] entry [ENTRIES];
 
   // Split the line into words
   always_comb begin
@@ -103,29 +100,14 @@ module compressor
     end
   end
 
-  // Compare with earlier words
-  // Comparing with all earlier words in parallel with the rank keeps the dictionary off the critical path.
+  // Select the dictionary words
+  // A later word has at least four uncovered words ahead of it, so it sees
+  // all four entries, and C2 compares it with them.
   always_comb begin
-    for (int j = 0; j < LINE_WORDS; j++) begin
-      high_equal[j] = '0;
-      full_equal[j] = '0;
-      for (int i = 0; i < j; i++) begin
-        high_equal[j][i] = word[j][31:16] == word[i][31:16];
-        full_equal[j][i] = high_equal[j][i] && word[j][15:0] == word[i][15:0];
-      end
-    end
-  end
-
-  // Match dictionary entries
-  always_comb begin
-    for (int j = 0; j < LINE_WORDS; j++) begin
-      for (int k = 0; k < ENTRIES; k++) begin
-        high_hit[j][k] = 1'b0;
-        full_hit[j][k] = 1'b0;
-        for (int i = k; i <= j - ENTRIES + k; i++) begin
-          high_hit[j][k] = high_hit[j][k] | (candidate[k][i] & high_equal[j][i]);
-          full_hit[j][k] = full_hit[j][k] | (candidate[k][i] & full_equal[j][i]);
-        end
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry[k] = '0;
+      for (int i = k; i <= LINE_WORDS - ENTRIES - 1 + k; i++) begin
+        entry[k] = entry[k] | (word[i] & {WORD_BITS{candidate[k][i]}});
       end
     end
   end
@@ -139,8 +121,7 @@ module compressor
   logic [LINE_BITS-1:0] c1_line;
   logic [3:0] c1_fixed_code [LINE_WORDS];
   logic [LINE_WORDS-1:ENTRIES] c1_later;
-  logic [ENTRIES-1:0] c1_high_hit [ENTRIES:LINE_WORDS-1];
-  logic [ENTRIES-1:0] c1_full_hit [ENTRIES:LINE_WORDS-1];
+  logic [WORD_BITS-1:0] c1_entry [ENTRIES];
   logic c1_compress_en;
 
   clock_gate u_c1_control_gate (
@@ -150,9 +131,12 @@ module compressor
     .gated_clk(c1_control_clk)
   );
 
+  // Load the C1 data at every advance
+  // The issue decision behind in_valid comes too late for a gate enable, and
+  // c1_valid alone tells whether the stage holds a line.
   clock_gate u_c1_data_gate (
     .clk(clk),
-    .enable((advance & in_valid) | reset),
+    .enable(advance | reset),
     .scan_en(scan_en),
     .gated_clk(c1_data_clk)
   );
@@ -174,18 +158,35 @@ module compressor
     c1_line <= in_line;
     c1_fixed_code <= fixed_code;
     c1_later <= later;
-    c1_high_hit <= high_hit[ENTRIES:LINE_WORDS-1];
-    c1_full_hit <= full_hit[ENTRIES:LINE_WORDS-1];
+    c1_entry <= entry;
     c1_compress_en <= in_compress_en;
   end
 
   // Stage C2
 
+  logic [WORD_BITS-1:0] c1_word [LINE_WORDS];
+  logic [ENTRIES-1:0] high_hit [LINE_WORDS];
+  logic [ENTRIES-1:0] full_hit [LINE_WORDS];
   logic [3:0] code [LINE_WORDS];
   logic [1:0] index [LINE_WORDS];
-  logic [3:0] length [LINE_WORDS];
-  logic [6:0] offset [PAIRS];
+  logic [LINE_WORDS-1:0][3:0] length;
+  logic [PAIRS-1:0][6:0] offset;
   logic [4:0] last_length;
+
+  // Match later words with the dictionary
+  always_comb begin
+    for (int j = 0; j < LINE_WORDS; j++) begin
+      c1_word[j] = c1_line[WORD_BITS*j +: WORD_BITS];
+      for (int k = 0; k < ENTRIES; k++) begin
+        high_hit[j][k] = 1'b0;
+        full_hit[j][k] = 1'b0;
+        if (j >= ENTRIES) begin
+          high_hit[j][k] = c1_later[j] && c1_word[j][31:16] == c1_entry[k][31:16];
+          full_hit[j][k] = high_hit[j][k] && c1_word[j][15:0] == c1_entry[k][15:0];
+        end
+      end
+    end
+  end
 
   // Code dictionary matches
   // The lowest full match wins, then the lowest high-half match.
@@ -193,47 +194,44 @@ module compressor
     for (int j = 0; j < LINE_WORDS; j++) begin
       code[j] = c1_fixed_code[j];
       index[j] = '0;
-      if (j >= ENTRIES && c1_later[j]) begin
-        for (int k = ENTRIES - 1; k >= 0; k--) begin
-          if (c1_high_hit[j][k]) begin
-            code[j] = CODE_DICT_HIGH;
-            index[j] = 2'(k);
-          end
+      for (int k = ENTRIES - 1; k >= 0; k--) begin
+        if (high_hit[j][k]) begin
+          code[j] = CODE_DICT_HIGH;
+          index[j] = 2'(k);
         end
-        for (int k = ENTRIES - 1; k >= 0; k--) begin
-          if (c1_full_hit[j][k]) begin
-            code[j] = CODE_DICT_FULL;
-            index[j] = 2'(k);
-          end
+      end
+      for (int k = ENTRIES - 1; k >= 0; k--) begin
+        if (full_hit[j][k]) begin
+          code[j] = CODE_DICT_FULL;
+          index[j] = 2'(k);
         end
       end
     end
   end
 
-  // Look up payload lengths
+  // Take payload lengths from the match flags
+  // The fixed code's length comes from its register, and a later word's
+  // straight from its hits, so no length waits for the code select.
   always_comb begin
     for (int j = 0; j < LINE_WORDS; j++) begin
-      length[j] = payload_nibbles(code[j]);
+      if (|full_hit[j]) begin
+        length[j] = payload_nibbles(CODE_DICT_FULL);
+      end
+      else if (|high_hit[j]) begin
+        length[j] = payload_nibbles(CODE_DICT_HIGH);
+      end
+      else begin
+        length[j] = payload_nibbles(c1_fixed_code[j]);
+      end
     end
   end
 
   // Sum offsets of pairs
-  always_comb begin : offset_sums
-    logic [6:0] sum;
-    for (int p = 0; p < PAIRS; p++) begin
-      sum = '0;
-      for (int i = 0; i < 2 * p; i++) begin
-        sum = sum + 7'(length[i]);
-      end
-      offset[p] = sum;
-    end
-  end
+  assign offset = pair_offsets(length);
 
   // Sum the last pair
   // C3 adds it to the last pair offset for the total, which keeps the longest sum out of C2.
-  always_comb begin
-    last_length = 5'(length[LINE_WORDS-2]) + 5'(length[LINE_WORDS-1]);
-  end
+  assign last_length = 5'(length[LINE_WORDS-2]) + 5'(length[LINE_WORDS-1]);
 
   // Register stage C2
 
@@ -279,7 +277,9 @@ module compressor
     c2_line <= c1_line;
     c2_code <= code;
     c2_index <= index[ENTRIES:LINE_WORDS-1];
-    c2_offset <= offset[1:PAIRS-1];
+    for (int p = 1; p < PAIRS; p++) begin
+      c2_offset[p] <= offset[p];
+    end
     c2_last_length <= last_length;
     c2_compress_en <= c1_compress_en;
   end

@@ -12,7 +12,6 @@ module data_store
   input  logic scan_en,
 
   // row read at TA
-  input  logic [1:0] read_enable,
   input  logic [MACRO_ADDR_BITS-1:0] read_address,
 
   // row register RD, one load enable a column
@@ -150,9 +149,11 @@ module data_store
   // The macro clocks hang on the gated register tree like every other
   // register, so that the macros and the row registers take the same edge.
   // The gate opens on a guess from registers that covers every use of the
-  // port, which keeps the issue logic off the gate's early enable pin.
+  // port, which keeps the issue logic off the gate's early enable pin. The
+  // same guess enables the macros, which may therefore read a row that no
+  // stage takes.
   for (genvar bank = 0; bank < 2; bank++) begin : bank_port
-    assign macro_enable[bank] = read_enable[bank] | write_enable[bank];
+    assign macro_enable[bank] = port_maybe[bank];
     assign macro_address[bank] = write_enable[bank] ? write_address_held : read_address;
 
     clock_gate u_macro_gate (

@@ -36,7 +36,8 @@ module decompressor
   logic raw;
   logic [LINE_BITS-1:0] field;
   logic [3:0] code [LINE_WORDS];
-  logic [3:0] length [LINE_WORDS];
+  logic [LINE_WORDS-1:0][3:0] length;
+  logic [PAIRS-1:0][6:0] coded_offset;
   logic [6:0] offset [PAIRS];
 
   // Drop the code segment
@@ -58,22 +59,21 @@ module decompressor
   end
 
   // Look up payload lengths
+  // The lengths come from the code segment alone, and a raw line takes its
+  // fixed offsets only after the sums, so the size stays off the adders.
   always_comb begin
     for (int j = 0; j < LINE_WORDS; j++) begin
       code[j] = raw ? CODE_RAW : in_coded[4*j +: 4];
-      length[j] = payload_nibbles(code[j]);
+      length[j] = payload_nibbles(in_coded[4*j +: 4]);
     end
   end
 
   // Sum offsets of pairs
-  always_comb begin : offset_sums
-    logic [6:0] sum;
+  assign coded_offset = pair_offsets(length);
+
+  always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
-      sum = '0;
-      for (int i = 0; i < 2 * p; i++) begin
-        sum = sum + 7'(length[i]);
-      end
-      offset[p] = sum;
+      offset[p] = raw ? 7'(2 * p * payload_nibbles(CODE_RAW)) : coded_offset[p];
     end
   end
 

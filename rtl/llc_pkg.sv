@@ -111,6 +111,31 @@ package llc_pkg;
     return at_least;
   endfunction
 
+  // Sum the payload lengths ahead of each pair of words
+  // A parallel prefix over the pair lengths keeps each sum three adders deep.
+  function automatic logic [LINE_WORDS/2-1:0][6:0] pair_offsets(input logic [LINE_WORDS-1:0][3:0] lengths);
+    logic [6:0] span [4][LINE_WORDS/2];
+    logic [LINE_WORDS/2-1:0][6:0] offsets;
+    for (int p = 0; p < LINE_WORDS / 2; p++) begin
+      span[0][p] = 7'(lengths[2*p]) + 7'(lengths[2*p+1]);
+    end
+    for (int level = 0; level < 3; level++) begin
+      for (int p = 0; p < LINE_WORDS / 2; p++) begin
+        if (p >= (1 << level)) begin
+          span[level+1][p] = span[level][p] + span[level][p-(1<<level)];
+        end
+        else begin
+          span[level+1][p] = span[level][p];
+        end
+      end
+    end
+    offsets[0] = '0;
+    for (int p = 1; p < LINE_WORDS / 2; p++) begin
+      offsets[p] = span[3][p-1];
+    end
+    return offsets;
+  endfunction
+
   // Place data and check bits on code positions
   function automatic logic [SEG_BITS-1:0] code_word(input logic [SEG_DATA_BITS-1:0] data, input logic [SEG_CHECK_BITS-1:0] check);
     logic [SEG_BITS-1:0] word;

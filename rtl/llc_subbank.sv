@@ -108,7 +108,6 @@ module llc_subbank
   logic issue_head;
   logic accept_enable;
 
-  logic [1:0] read_enable;
   logic [MACRO_ADDR_BITS-1:0] read_address;
   logic ta_valid;
   logic ta_read;
@@ -284,7 +283,6 @@ module llc_subbank
     .accept_enable(accept_enable),
     .advance_copies(advance),
     .response_full(response_full),
-    .read_enable(read_enable),
     .read_address(read_address),
     .ta_valid(ta_valid),
     .ta_read(ta_read),
@@ -377,7 +375,6 @@ module llc_subbank
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .read_enable(read_enable),
     .read_address(read_address),
     .read_bank(ta_bank[COLUMNS]),
     .tag_row(tag_row),
@@ -402,7 +399,6 @@ module llc_subbank
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .read_enable(read_enable),
     .read_address(read_address),
     .row_load(row_load),
     .row_bank(ta_bank[COLUMNS-1:0]),

@@ -25,7 +25,6 @@ module pipeline_control
   input  logic [ADVANCE_COPIES+COLUMNS+1:0] response_full,
 
   // macro read port at TA
-  output logic [1:0] read_enable,
   output logic [MACRO_ADDR_BITS-1:0] read_address,
   output logic ta_valid,
   output logic ta_read,
@@ -194,18 +193,8 @@ module pipeline_control
   logic [LINE_ADDR_BITS-1:0] error_line [ERROR_ENTRIES];
   logic internal_pending;
   logic [1:0] internal_index;
+  logic [LINE_ADDR_BITS-1:0] internal_line;
   logic [1:0] error_free_index;
-
-  assign internal_pending = |(error_valid & ~error_issued);
-
-  always_comb begin
-    internal_index = '0;
-    for (int entry = ERROR_ENTRIES - 1; entry >= 0; entry--) begin
-      if (error_valid[entry] && !error_issued[entry]) begin
-        internal_index = 2'(entry);
-      end
-    end
-  end
 
   always_comb begin
     error_free_index = '0;
@@ -264,7 +253,7 @@ module pipeline_control
   assign candidate_internal = internal_pending;
   assign candidate_valid = internal_pending | head_valid;
   assign candidate_opcode = internal_pending ? OP_INVALIDATE : head_opcode;
-  assign candidate_line = internal_pending ? error_line[internal_index] : head_line_address;
+  assign candidate_line = internal_pending ? internal_line : head_line_address;
   assign candidate_row = candidate_line[2 +: ROW_INDEX_BITS];
   assign candidate_bank = candidate_row[0];
   assign candidate_write = internal_pending | (head_opcode != OP_READ);
@@ -363,18 +352,10 @@ module pipeline_control
 
   // Read the row at TA, again while the pipeline stalls
   // A stalled TA reads its row once more at every stalled edge, so that the
-  // macro output is valid at the edge at which RD finally loads.
-  always_comb begin
-    read_enable = '0;
-    if (advance) begin
-      read_enable[candidate_bank] = issue;
-      read_address = candidate_row[ROW_INDEX_BITS-1:1];
-    end
-    else begin
-      read_enable[ta_bank] = ta_valid;
-      read_address = ta_line_address[2 + 1 +: MACRO_ADDR_BITS];
-    end
-  end
+  // macro output is valid at the edge at which RD finally loads. The macros
+  // read whenever their bank's port may be used, so no read enable waits for
+  // the issue decision.
+  assign read_address = advance ? candidate_row[ROW_INDEX_BITS-1:1] : ta_line_address[2 + 1 +: MACRO_ADDR_BITS];
 
   // Tell from registers alone which bank ports may be taken at the next edge
   // A posted LRU word goes only where no request can issue, no stalled TA
@@ -382,7 +363,7 @@ module pipeline_control
   for (genvar bank = 0; bank < 2; bank++) begin : port_guess
     assign port_busy[bank] = booked[bank] | walking
                              | (head_valid & (head_line_address[2] == 1'(bank)))
-                             | (internal_pending & (error_line[internal_index][2] == 1'(bank)))
+                             | (internal_pending & (internal_line[2] == 1'(bank)))
                              | (ta_valid & (ta_bank == 1'(bank)));
   end
 
@@ -621,9 +602,58 @@ module pipeline_control
 
   assign error_enqueue = checked_step & read_error;
 
+  // Work out the queue after this edge
+  logic [ERROR_ENTRIES-1:0] error_valid_next;
+  logic [ERROR_ENTRIES-1:0] error_issued_next;
+  logic [LINE_ADDR_BITS-1:0] error_line_next [ERROR_ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < ERROR_ENTRIES; entry++) begin
+      error_valid_next[entry] = error_valid[entry];
+      error_issued_next[entry] = error_issued[entry];
+      error_line_next[entry] = error_line[entry];
+      if (internal_done && internal_done_index == 2'(entry)) begin
+        error_valid_next[entry] = 1'b0;
+      end
+      if (error_enqueue && error_free_index == 2'(entry)) begin
+        error_valid_next[entry] = 1'b1;
+        error_issued_next[entry] = 1'b0;
+        error_line_next[entry] = checked_side[SIDE_LINE +: LINE_ADDR_BITS];
+      end
+    end
+  end
+
+  // Pick the next internal invalidate both ways
+  // The head of the queue is a register, worked out here for an edge that
+  // issues the current head and for one that does not, so that the late
+  // issue decision only steers the last select.
+  logic [ERROR_ENTRIES-1:0] waiting_kept;
+  logic [ERROR_ENTRIES-1:0] waiting_taken;
+  logic [1:0] index_kept;
+  logic [1:0] index_taken;
+  logic internal_taken;
+
+  assign waiting_kept = error_valid_next & ~error_issued_next;
+  assign waiting_taken = waiting_kept & ~(4'b0001 << internal_index);
+  assign internal_taken = issue & candidate_internal;
+
+  always_comb begin
+    index_kept = '0;
+    index_taken = '0;
+    for (int entry = ERROR_ENTRIES - 1; entry >= 0; entry--) begin
+      if (waiting_kept[entry]) begin
+        index_kept = 2'(entry);
+      end
+      if (waiting_taken[entry]) begin
+        index_taken = 2'(entry);
+      end
+    end
+  end
+
+  // Issue the head only while it waits
   clock_gate u_error_gate (
     .clk(clk),
-    .enable(error_enqueue | issue | internal_done | reset),
+    .enable(error_enqueue | internal_pending | internal_done | reset),
     .scan_en(scan_en),
     .gated_clk(error_clk)
   );
@@ -632,22 +662,26 @@ module pipeline_control
     if (reset) begin
       error_valid <= '0;
       error_issued <= '0;
+      internal_pending <= 1'b0;
+      internal_index <= '0;
     end
     else begin
-      for (int entry = 0; entry < ERROR_ENTRIES; entry++) begin
-        if (internal_done && internal_done_index == 2'(entry)) begin
-          error_valid[entry] <= 1'b0;
-        end
-        if (issue && candidate_internal && internal_index == 2'(entry)) begin
-          error_issued[entry] <= 1'b1;
-        end
-        if (error_enqueue && error_free_index == 2'(entry)) begin
-          error_valid[entry] <= 1'b1;
-          error_issued[entry] <= 1'b0;
-          error_line[entry] <= checked_side[SIDE_LINE +: LINE_ADDR_BITS];
-        end
+      error_valid <= error_valid_next;
+      error_issued <= error_issued_next | ({ERROR_ENTRIES{internal_taken}} & (4'b0001 << internal_index));
+      if (internal_taken) begin
+        internal_pending <= |waiting_taken;
+        internal_index <= index_taken;
+      end
+      else begin
+        internal_pending <= |waiting_kept;
+        internal_index <= index_kept;
       end
     end
+  end
+
+  always_ff @(posedge error_clk) begin
+    error_line <= error_line_next;
+    internal_line <= internal_taken ? error_line_next[index_taken] : error_line_next[index_kept];
   end
 
   // Stage D3 into the stations

@@ -8,7 +8,6 @@ module tag_store
   input  logic scan_en,
 
   // row read at TA
-  input  logic [1:0] read_enable,
   input  logic [MACRO_ADDR_BITS-1:0] read_address,
   input  logic read_bank,
   output logic [TAG_ROW_BITS-1:0] tag_row,
@@ -79,7 +78,11 @@ module tag_store
       logic lru_here;
 
       assign lru_here = (column == LRU_MACRO) && lru_write[bank];
-      assign macro_enable[bank][column] = read_enable[bank] | write_enable[bank] | clear_enable | lru_here;
+
+      // Enable the macro by the gate's guess, so that no read waits for the issue decision
+      assign macro_enable[bank][column] = port_maybe[bank] | lru_pending[bank];
+
+      // Write rows, the clear walk and LRU words
       assign macro_write[bank][column] = write_enable[bank] | clear_enable | lru_here;
 
       // Hang the macro clock on the gated register tree
