@@ -66,8 +66,8 @@ module data_store
 
   // Data columns in the spine
   for (genvar column = 0; column < DATA_MACROS; column++) begin : data_column
-    logic [MACRO_BITS-1:0] row_register;
-    logic [MACRO_BITS-1:0] write_register;
+    logic [MACRO_BITS-1:0] row_inverted;
+    logic [MACRO_BITS-1:0] write_inverted;
     logic read_clk;
     logic write_clk;
 
@@ -80,10 +80,10 @@ module data_store
 
     // Select the bank into the row register
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank[column] ? bank_data_column[1][column] : bank_data_column[0][column];
+      row_inverted <= ~(row_bank[column] ? bank_data_column[1][column] : bank_data_column[0][column]);
     end
 
-    assign row_data_column[column] = row_register;
+    assign row_data_column[column] = ~row_inverted;
 
     clock_gate u_write_gate (
       .clk(clk),
@@ -93,16 +93,16 @@ module data_store
     );
 
     always_ff @(posedge write_clk) begin
-      write_register <= next_data_column[column];
+      write_inverted <= ~next_data_column[column];
     end
 
-    assign write_data_column[column] = write_register;
+    assign write_data_column[column] = ~write_inverted;
   end
 
   // Check columns beside the central region
   for (genvar column = 0; column < CHECK_MACROS; column++) begin : check_column
-    logic [MACRO_BITS-1:0] row_register;
-    logic [MACRO_BITS-1:0] write_register;
+    logic [MACRO_BITS-1:0] row_inverted;
+    logic [MACRO_BITS-1:0] write_inverted;
     logic read_clk;
     logic write_clk;
 
@@ -114,10 +114,10 @@ module data_store
     );
 
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank[DATA_MACROS + column] ? bank_check_column[1][column] : bank_check_column[0][column];
+      row_inverted <= ~(row_bank[DATA_MACROS + column] ? bank_check_column[1][column] : bank_check_column[0][column]);
     end
 
-    assign row_check_column[column] = row_register;
+    assign row_check_column[column] = ~row_inverted;
 
     clock_gate u_write_gate (
       .clk(clk),
@@ -127,10 +127,10 @@ module data_store
     );
 
     always_ff @(posedge write_clk) begin
-      write_register <= next_check_column[column];
+      write_inverted <= ~next_check_column[column];
     end
 
-    assign write_check_column[column] = write_register;
+    assign write_check_column[column] = ~write_inverted;
   end
 
   // Write address

@@ -293,10 +293,17 @@ module decompressor
     out_side <= d2_side;
   end
 
+  // Hold the line inverted
+  // The kit's flip-flops have an inverted output only, so a register that
+  // holds the complement drives its loads without an inverter on each bit.
+  logic [LINE_BITS-1:0] out_line_inverted;
+
   always_ff @(posedge d3_data_clk) begin
     for (int j = 0; j < LINE_WORDS; j++) begin
-      out_line[WORD_BITS*j +: WORD_BITS] <= line_word[j];
+      out_line_inverted[WORD_BITS*j +: WORD_BITS] <= ~line_word[j];
     end
   end
+
+  assign out_line = ~out_line_inverted;
 
 endmodule

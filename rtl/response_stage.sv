@@ -35,6 +35,7 @@ module response_stage
   logic [ID_BITS-1:0] skid_id;
   logic skid_hit;
   logic [LINE_BITS-1:0] skid_data;
+  logic [LINE_BITS-1:0] rsp_data_inverted;
   logic write_phase;
   logic read_phase;
   logic waiting;
@@ -124,14 +125,19 @@ module response_stage
     if (waiting) begin
       rsp_id <= skid_id;
       rsp_hit <= skid_hit;
-      rsp_data <= skid_data;
+      rsp_data_inverted <= ~skid_data;
     end
     else begin
       rsp_id <= station_id;
       rsp_hit <= station_hit;
-      rsp_data <= station_data;
+      rsp_data_inverted <= ~station_data;
     end
   end
+
+  // Hold the output line inverted
+  // The kit's flip-flops have an inverted output only, so a register that
+  // holds the complement drives the pins without an inverter on each bit.
+  assign rsp_data = ~rsp_data_inverted;
 
   // Skid entry
   clock_gate u_skid_gate (

@@ -65,7 +65,7 @@ module segment_allocator
 );
 
   localparam int SLOTS = SUPER_TAGS * 4;
-  localparam int SHIFT_COPIES = 8;
+  localparam int SHIFT_COPIES = 4;
   localparam int SELECT_COPIES = 10;
   localparam int ROW_GROUP_BITS = ROW_BITS / (SELECT_COPIES - 2);
 
@@ -111,6 +111,7 @@ module segment_allocator
 
   // Stage AL registers
   logic [ROW_BITS-1:0] al_row;
+  logic [ROW_BITS-1:0] al_row_inverted;
   logic [TAG_ROW_BITS-1:0] al_tag_row;
   logic [1:0] al_opcode;
   logic al_internal;
@@ -120,6 +121,7 @@ module segment_allocator
 
   // Stage A1 registers
   logic [ROW_BITS-1:0] a1_row;
+  logic [ROW_BITS-1:0] a1_row_inverted;
   logic [TAG_ROW_BITS-1:0] a1_tag_row;
   logic [1:0] a1_opcode;
   logic a1_internal;
@@ -224,11 +226,12 @@ module segment_allocator
 
   for (genvar group = 0; group < SELECT_COPIES - 2; group++) begin : load_group
     always_ff @(posedge al_data_clk) begin
-      al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] <= load_copy[group + 1]
-          ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : rd_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
+      al_row_inverted[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] <= ~(load_copy[group + 1]
+          ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : rd_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS]);
     end
   end
 
+  assign al_row = ~al_row_inverted;
   assign al_row_index = al_line_address[2 +: ROW_INDEX_BITS];
 
   // Stage A1: forward, match and decide
@@ -578,7 +581,7 @@ module segment_allocator
   );
 
   always_ff @(posedge a1_data_clk) begin
-    a1_row <= source_row;
+    a1_row_inverted <= ~source_row;
     a1_tag_row <= source_tag_row;
     a1_opcode <= request_opcode;
     a1_internal <= request_internal;
@@ -606,6 +609,7 @@ module segment_allocator
     a1_lines_delta <= decide_lines_delta;
   end
 
+  assign a1_row = ~a1_row_inverted;
   assign a1_row_index = a1_line_address[2 +: ROW_INDEX_BITS];
 
   // Victim readout from the A1 row

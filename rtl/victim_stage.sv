@@ -32,6 +32,7 @@ module victim_stage
   logic [LINE_ADDR_BITS-1:0] skid_line_address;
   logic skid_slot;
   logic [LINE_BITS-1:0] skid_data;
+  logic [LINE_BITS-1:0] vic_data_inverted;
   logic output_slot;
   logic write_phase;
   logic read_phase;
@@ -104,14 +105,19 @@ module victim_stage
     if (waiting) begin
       vic_addr <= {skid_line_address, 6'd0};
       output_slot <= skid_slot;
-      vic_data <= skid_data;
+      vic_data_inverted <= ~skid_data;
     end
     else begin
       vic_addr <= {station_line_address, 6'd0};
       output_slot <= station_slot;
-      vic_data <= station_data;
+      vic_data_inverted <= ~station_data;
     end
   end
+
+  // Hold the output line inverted
+  // The kit's flip-flops have an inverted output only, so a register that
+  // holds the complement drives the pins without an inverter on each bit.
+  assign vic_data = ~vic_data_inverted;
 
   // Report each taken victim one cycle later
   // The report comes from registers only, so vic_ready reaches nothing but
