@@ -12,7 +12,6 @@ module data_store
   input  logic scan_en,
 
   // row read at TA
-  input  logic [1:0] read_enable,
   input  logic [MACRO_ADDR_BITS-1:0] read_address,
 
   // row register RD, one load enable a column
@@ -25,6 +24,7 @@ module data_store
   input  logic [ROW_BITS-1:0] write_row,
   input  logic [MACRO_ADDR_BITS-1:0] write_address,
   input  logic [1:0] write_enable,
+  output logic [ROW_BITS-1:0] written_row,
 
   // banks whose port may be used at the next edge, from registers
   input  logic [1:0] port_maybe
@@ -60,12 +60,14 @@ module data_store
     assign row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS] = row_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS];
     assign next_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS] = write_row[ROW_LSB +: SEG_DATA_BITS];
     assign next_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS] = write_row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS];
+    assign written_row[ROW_LSB +: SEG_DATA_BITS] = write_data_column[DATA_COLUMN][DATA_LSB +: SEG_DATA_BITS];
+    assign written_row[ROW_LSB + SEG_DATA_BITS +: SEG_CHECK_BITS] = write_check_column[CHECK_COLUMN][CHECK_LSB +: SEG_CHECK_BITS];
   end
 
   // Data columns in the spine
   for (genvar column = 0; column < DATA_MACROS; column++) begin : data_column
-    logic [MACRO_BITS-1:0] row_register;
-    logic [MACRO_BITS-1:0] write_register;
+    logic [MACRO_BITS-1:0] row_inverted;
+    logic [MACRO_BITS-1:0] write_inverted;
     logic read_clk;
     logic write_clk;
 
@@ -78,10 +80,10 @@ module data_store
 
     // Select the bank into the row register
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank[column] ? bank_data_column[1][column] : bank_data_column[0][column];
+      row_inverted <= ~(row_bank[column] ? bank_data_column[1][column] : bank_data_column[0][column]);
     end
 
-    assign row_data_column[column] = row_register;
+    assign row_data_column[column] = ~row_inverted;
 
     clock_gate u_write_gate (
       .clk(clk),
@@ -91,16 +93,16 @@ module data_store
     );
 
     always_ff @(posedge write_clk) begin
-      write_register <= next_data_column[column];
+      write_inverted <= ~next_data_column[column];
     end
 
-    assign write_data_column[column] = write_register;
+    assign write_data_column[column] = ~write_inverted;
   end
 
   // Check columns beside the central region
   for (genvar column = 0; column < CHECK_MACROS; column++) begin : check_column
-    logic [MACRO_BITS-1:0] row_register;
-    logic [MACRO_BITS-1:0] write_register;
+    logic [MACRO_BITS-1:0] row_inverted;
+    logic [MACRO_BITS-1:0] write_inverted;
     logic read_clk;
     logic write_clk;
 
@@ -112,10 +114,10 @@ module data_store
     );
 
     always_ff @(posedge read_clk) begin
-      row_register <= row_bank[DATA_MACROS + column] ? bank_check_column[1][column] : bank_check_column[0][column];
+      row_inverted <= ~(row_bank[DATA_MACROS + column] ? bank_check_column[1][column] : bank_check_column[0][column]);
     end
 
-    assign row_check_column[column] = row_register;
+    assign row_check_column[column] = ~row_inverted;
 
     clock_gate u_write_gate (
       .clk(clk),
@@ -125,10 +127,10 @@ module data_store
     );
 
     always_ff @(posedge write_clk) begin
-      write_register <= next_check_column[column];
+      write_inverted <= ~next_check_column[column];
     end
 
-    assign write_check_column[column] = write_register;
+    assign write_check_column[column] = ~write_inverted;
   end
 
   // Write address
@@ -147,9 +149,11 @@ module data_store
   // The macro clocks hang on the gated register tree like every other
   // register, so that the macros and the row registers take the same edge.
   // The gate opens on a guess from registers that covers every use of the
-  // port, which keeps the issue logic off the gate's early enable pin.
+  // port, which keeps the issue logic off the gate's early enable pin. The
+  // same guess enables the macros, which may therefore read a row that no
+  // stage takes.
   for (genvar bank = 0; bank < 2; bank++) begin : bank_port
-    assign macro_enable[bank] = read_enable[bank] | write_enable[bank];
+    assign macro_enable[bank] = port_maybe[bank];
     assign macro_address[bank] = write_enable[bank] ? write_address_held : read_address;
 
     clock_gate u_macro_gate (

@@ -108,7 +108,6 @@ module llc_subbank
   logic issue_head;
   logic accept_enable;
 
-  logic [1:0] read_enable;
   logic [MACRO_ADDR_BITS-1:0] read_address;
   logic ta_valid;
   logic ta_read;
@@ -116,6 +115,7 @@ module llc_subbank
   logic rd_may_victim;
   logic [COLUMNS:0] ta_bank;
   logic [LINE_ADDR_BITS-1:0] ta_line_address;
+  logic [3:0] ta_write_count;
   logic [COLUMNS-1:0] row_load;
   logic [ROW_BITS-1:0] rd_row;
   logic [TAG_ROW_BITS-1:0] tag_row;
@@ -148,6 +148,8 @@ module llc_subbank
   logic [TAG_ROW_BITS-1:0] write_tag_row;
   logic [MACRO_ADDR_BITS-1:0] write_address;
   logic [1:0] write_enable;
+  logic [ROW_BITS-1:0] written_row;
+  logic [TAG_ROW_BITS-1:0] written_tag_row;
 
   logic compress_valid;
   logic compress_advance;
@@ -281,13 +283,13 @@ module llc_subbank
     .accept_enable(accept_enable),
     .advance_copies(advance),
     .response_full(response_full),
-    .read_enable(read_enable),
     .read_address(read_address),
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
     .ta_bank_copies(ta_bank),
     .ta_line_address(ta_line_address),
+    .ta_write_count(ta_write_count),
     .row_load(row_load),
     .rd_hit(rd_hit),
     .rd_may_victim(rd_may_victim),
@@ -373,7 +375,6 @@ module llc_subbank
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .read_enable(read_enable),
     .read_address(read_address),
     .read_bank(ta_bank[COLUMNS]),
     .tag_row(tag_row),
@@ -382,6 +383,7 @@ module llc_subbank
     .write_address(write_address),
     .write_booked(booked),
     .write_enable(write_enable),
+    .written_tag_row(written_tag_row),
     .lru_write(lru_write),
     .lru_address(lru_address),
     .lru_word(lru_word),
@@ -397,7 +399,6 @@ module llc_subbank
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .read_enable(read_enable),
     .read_address(read_address),
     .row_load(row_load),
     .row_bank(ta_bank[COLUMNS-1:0]),
@@ -406,6 +407,7 @@ module llc_subbank
     .write_row(write_row),
     .write_address(write_address),
     .write_enable(write_enable),
+    .written_row(written_row),
     .port_maybe(port_busy)
   );
 
@@ -485,6 +487,8 @@ module llc_subbank
     .rd_error_index(rd_error_index),
     .rd_line_address(rd_line_address),
     .rd_write_count(rd_write_count),
+    .ta_row_index(ta_line_address[2 +: ROW_INDEX_BITS]),
+    .ta_write_count(ta_write_count),
     .new_size(compressed_size),
     .new_segments(encoded_segments),
     .al_to_a1(al_to_a1),
@@ -509,6 +513,8 @@ module llc_subbank
     .write_tag_row(write_tag_row),
     .write_address(write_address),
     .write_enable(write_enable),
+    .written_row(written_row),
+    .written_tag_row(written_tag_row),
     .internal_done(internal_done),
     .internal_done_index(internal_done_index),
     .line_stored(pass_line_stored),

@@ -8,7 +8,6 @@ module tag_store
   input  logic scan_en,
 
   // row read at TA
-  input  logic [1:0] read_enable,
   input  logic [MACRO_ADDR_BITS-1:0] read_address,
   input  logic read_bank,
   output logic [TAG_ROW_BITS-1:0] tag_row,
@@ -19,6 +18,7 @@ module tag_store
   input  logic [MACRO_ADDR_BITS-1:0] write_address,
   input  logic [1:0] write_booked,
   input  logic [1:0] write_enable,
+  output logic [TAG_ROW_BITS-1:0] written_tag_row,
 
   // posted LRU words
   input  logic [1:0] lru_write,
@@ -67,13 +67,22 @@ module tag_store
     end
   end
 
+  // Read back the column write register
+  for (genvar column = 0; column < TAG_MACROS; column++) begin : written_join
+    assign written_tag_row[MACRO_BITS*column +: MACRO_BITS] = write_tag_column[column];
+  end
+
   // Share each port between reads, row writes, LRU words and the clear walk
   for (genvar bank = 0; bank < 2; bank++) begin : bank_port
     for (genvar column = 0; column < TAG_MACROS; column++) begin : column_port
       logic lru_here;
 
       assign lru_here = (column == LRU_MACRO) && lru_write[bank];
-      assign macro_enable[bank][column] = read_enable[bank] | write_enable[bank] | clear_enable | lru_here;
+
+      // Enable the macro by the gate's guess, so that no read waits for the issue decision
+      assign macro_enable[bank][column] = port_maybe[bank] | lru_pending[bank];
+
+      // Write rows, the clear walk and LRU words
       assign macro_write[bank][column] = write_enable[bank] | clear_enable | lru_here;
 
       // Hang the macro clock on the gated register tree
