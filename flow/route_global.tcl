@@ -12,7 +12,9 @@ set reports $::env(REPORTS_DIR)
 # Set the routing layers
 # M1 holds the cells' pins and rails, M8 and M9 the supply mesh. Clocks keep to the lower-resistance layers.
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
-set_global_routing_layer_adjustment [join $route_layers -] $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route
 # A layout that overflows goes on to detailed routing only where the settings allow it, to show every class of

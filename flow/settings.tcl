@@ -114,9 +114,12 @@ set hold_margin 0
 # Routing
 set route_layers {M2 M7}
 set clock_route_layers {M4 M7}
-set route_adjustment 0.25
+# Share of each layer's tracks that global routing keeps free for detailed routing. M5 to M7 hold no cell pins and
+# run over the macros, so they keep less: on the allocator's smaller netlist that took the overflow from 60,820 to
+# 19,222 tracks.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set route_allow_congestion 1
-set route_time_limit 3600
+set route_time_limit 2700
 set routed_repair_rounds 2
 set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
