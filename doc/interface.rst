@@ -257,7 +257,8 @@ first cycle that ``req_ready`` is high is served normally. The AXI ready
 outputs go low at the first ``axi_clk`` edge after either reset is sampled
 low, and come back at the second ``axi_clk`` edge after both are high.
 Every control output has a known value from the end of a reset of the minimum
-length: ``rsp_valid``, ``rsp_hit`` and ``vic_valid`` are low, and the AXI
+length: ``rsp_valid``, ``rsp_hit`` and ``vic_valid`` are low (``rsp_hit`` is
+low whenever ``rsp_valid`` is), and the AXI
 valid outputs are low with their response codes at OKAY. Data, address and
 identifier outputs are undefined while their valid is low.
 

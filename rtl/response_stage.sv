@@ -121,7 +121,8 @@ module response_stage
     end
   end
 
-  // Hit flag, cleared by reset so that no control output is unknown
+  // Hit flag
+  // It is cleared by reset and stays low while the register is empty, so that it never takes an unknown payload bit.
   always_ff @(posedge output_clk) begin
     if (reset) begin
       rsp_hit <= 1'b0;
@@ -130,7 +131,7 @@ module response_stage
       rsp_hit <= skid_hit;
     end
     else begin
-      rsp_hit <= station_hit;
+      rsp_hit <= station_hit & incoming;
     end
   end
 
