@@ -268,129 +268,31 @@ module segment_allocator
 
   // Forward the newest copy that the macros did not hold at TA
   // A further pass always takes the newest copy, which its own last pass
-  // left. The selects are registers: one copy picks the decoded fields,
-  // one the tag row and one each eighth of the data row.
+  // left. The selects are registers: two copies pick the halves of the tag
+  // row and one each eighth of the data row.
   logic [SELECT_COPIES-1:0] take_newest;
+  localparam int TAG_HALF_BITS = TAG_ROW_BITS / 2;
 
   assign looping = a2_valid & ~a2_final;
 
-  assign source_tag_row = take_newest[1] ? newest_tag_row : al_tag_row;
+  for (genvar half = 0; half < 2; half++) begin : source_tag_half
+    assign source_tag_row[TAG_HALF_BITS*half +: TAG_HALF_BITS] = take_newest[half]
+        ? newest_tag_row[TAG_HALF_BITS*half +: TAG_HALF_BITS] : al_tag_row[TAG_HALF_BITS*half +: TAG_HALF_BITS];
+  end
 
   for (genvar group = 0; group < SELECT_COPIES - 2; group++) begin : source_group
     assign source_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] = take_newest[group + 2]
         ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
   end
 
-  // Decode both possible source tag rows side by side
-  // Each candidate (the AL row and the copy) is decoded in parallel and the
-  // registered source select picks the results, so the wide select is off
-  // the decision path.
-  localparam int SOURCES = 2;
-
-  logic [TAG_ROW_BITS-1:0] candidate_tag_row [SOURCES];
-  logic [SLOTS-1:0] each_valid [SOURCES];
-  logic [SLOTS-1:0] each_dirty [SOURCES];
-  logic [3:0] each_size [SOURCES][SLOTS];
-  logic [5:0] each_point [SOURCES][SLOTS + 1];
-  logic [5:0] each_run [SOURCES][SUPER_TAGS];
-  logic [SUPER_TAGS-1:0] each_match [SOURCES];
-  logic [SLOTS-1:0] each_slot_fits [SOURCES];
-  logic each_new_fits [SOURCES];
-
-  assign candidate_tag_row[0] = al_tag_row;
-  assign candidate_tag_row[1] = newest_tag_row;
-
-  for (genvar source = 0; source < SOURCES; source++) begin : source_decode
-    logic [SLOTS-1:0] valid;
-    logic [4:0] start [SLOTS];
-    logic [5:0] line_end [SLOTS];
-    logic [SLOTS-1:0] last_valid;
-    logic [5:0] row_end;
-    logic [SUPER_TAGS-1:0] present;
-
-    // Read the line fields
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
-      logic [2:0] size_field;
-
-      assign valid[slot] = candidate_tag_row[source][field_lsb(slot)];
-      assign each_dirty[source][slot] = candidate_tag_row[source][field_lsb(slot) + 1];
-      assign start[slot] = candidate_tag_row[source][field_lsb(slot) + 2 +: 5];
-      assign size_field = candidate_tag_row[source][field_lsb(slot) + 7 +: 3];
-      assign each_size[source][slot] = valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
-      assign line_end[slot] = 6'(start[slot]) + 6'(each_size[source][slot]);
-    end
-
-    assign each_valid[source] = valid;
-
-    // Find where each slot's line begins or would be inserted
-    // Lines are packed in slot order and their stored starts are kept exact,
-    // so a slot's point is the start of the lowest valid slot at or above it,
-    // or the end of the last line. One-hot masks keep each select a shallow
-    // AND-OR tree.
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : last_mark
-      if (slot == SLOTS - 1) begin : top_slot
-        assign last_valid[slot] = valid[slot];
-      end
-      else begin : lower_slot
-        assign last_valid[slot] = valid[slot] & ~|valid[SLOTS-1:slot+1];
-      end
-    end
-
-    always_comb begin
-      row_end = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        row_end = row_end | (line_end[slot] & {6{last_valid[slot]}});
-      end
-    end
-
-    assign each_point[source][SLOTS] = row_end;
-
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
-      logic [SLOTS-1:0] first_valid;
-      logic [5:0] first_start;
-
-      for (genvar above = 0; above < SLOTS; above++) begin : first_mark
-        if (above < slot) begin : below_slot
-          assign first_valid[above] = 1'b0;
-        end
-        else if (above == slot) begin : same_slot
-          assign first_valid[above] = valid[above];
-        end
-        else begin : higher_slot
-          assign first_valid[above] = valid[above] & ~|valid[above-1:slot];
-        end
-      end
-
-      always_comb begin
-        first_start = '0;
-        for (int above = 0; above < SLOTS; above++) begin
-          first_start = first_start | (6'(start[above]) & {6{first_valid[above]}});
-        end
-      end
-
-      assign each_point[source][slot] = |valid[SLOTS-1:slot] ? first_start : row_end;
-    end
-
-    // Add up the run of each super-tag and match the tags
-    for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
-      assign each_run[source][index] = (6'(each_size[source][4*index]) + 6'(each_size[source][4*index+1]))
-                                       + (6'(each_size[source][4*index+2]) + 6'(each_size[source][4*index+3]));
-      assign present[index] = |valid[4*index +: 4];
-      assign each_match[source][index] = present[index] & (candidate_tag_row[source][SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
-    end
-
-    // Check the room for the new size at every possible target slot
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : room_check
-      assign each_slot_fits[source][slot] = (7'(row_end) - 7'(each_size[source][slot]) + 7'(request_size)) <= 7'(ROW_SEGS);
-    end
-
-    assign each_new_fits[source] = ~&present & ((7'(row_end) + 7'(request_size)) <= 7'(ROW_SEGS));
-  end
-
-  // Pick the decoded source
+  // Decode the source tag row
   logic [SLOTS-1:0] slot_valid;
   logic [SLOTS-1:0] slot_dirty;
   logic [3:0] slot_size [SLOTS];
+  logic [4:0] start [SLOTS];
+  logic [5:0] line_end [SLOTS];
+  logic [SLOTS-1:0] last_valid;
+  logic [5:0] row_end;
   logic [5:0] point [SLOTS + 1];
   logic [5:0] super_tag_size [SUPER_TAGS];
   logic [SUPER_TAGS-1:0] present;
@@ -398,22 +300,84 @@ module segment_allocator
   logic [SLOTS-1:0] slot_fits;
   logic new_fits;
   logic [LRU_BITS-1:0] source_order;
-  logic source;
 
-  assign source = take_newest[0];
-  assign slot_valid = each_valid[source];
-  assign slot_dirty = each_dirty[source];
-  assign slot_size = each_size[source];
-  assign point = each_point[source];
-  assign super_tag_size = each_run[source];
-  assign match = each_match[source];
-  assign slot_fits = each_slot_fits[source];
-  assign new_fits = each_new_fits[source];
-  assign source_order = candidate_tag_row[source][LRU_LSB +: LRU_BITS];
+  assign source_order = source_tag_row[LRU_LSB +: LRU_BITS];
 
-  for (genvar index = 0; index < SUPER_TAGS; index++) begin : present_pick
-    assign present[index] = |slot_valid[4*index +: 4];
+  // Read the line fields
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
+    logic [2:0] size_field;
+
+    assign slot_valid[slot] = source_tag_row[field_lsb(slot)];
+    assign slot_dirty[slot] = source_tag_row[field_lsb(slot) + 1];
+    assign start[slot] = source_tag_row[field_lsb(slot) + 2 +: 5];
+    assign size_field = source_tag_row[field_lsb(slot) + 7 +: 3];
+    assign slot_size[slot] = slot_valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
+    assign line_end[slot] = 6'(start[slot]) + 6'(slot_size[slot]);
   end
+
+  // Find where each slot's line begins or would be inserted
+  // Lines are packed in slot order and their stored starts are kept exact,
+  // so a slot's point is the start of the lowest valid slot at or above it,
+  // or the end of the last line. One-hot masks keep each select a shallow
+  // AND-OR tree.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : last_mark
+    if (slot == SLOTS - 1) begin : top_slot
+      assign last_valid[slot] = slot_valid[slot];
+    end
+    else begin : lower_slot
+      assign last_valid[slot] = slot_valid[slot] & ~|slot_valid[SLOTS-1:slot+1];
+    end
+  end
+
+  always_comb begin
+    row_end = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      row_end = row_end | (line_end[slot] & {6{last_valid[slot]}});
+    end
+  end
+
+  assign point[SLOTS] = row_end;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
+    logic [SLOTS-1:0] first_valid;
+    logic [5:0] first_start;
+
+    for (genvar above = 0; above < SLOTS; above++) begin : first_mark
+      if (above < slot) begin : below_slot
+        assign first_valid[above] = 1'b0;
+      end
+      else if (above == slot) begin : same_slot
+        assign first_valid[above] = slot_valid[above];
+      end
+      else begin : higher_slot
+        assign first_valid[above] = slot_valid[above] & ~|slot_valid[above-1:slot];
+      end
+    end
+
+    always_comb begin
+      first_start = '0;
+      for (int above = 0; above < SLOTS; above++) begin
+        first_start = first_start | (6'(start[above]) & {6{first_valid[above]}});
+      end
+    end
+
+    assign point[slot] = |slot_valid[SLOTS-1:slot] ? first_start : row_end;
+  end
+
+  // Add up the run of each super-tag and match the tags
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
+    assign super_tag_size[index] = (6'(slot_size[4*index]) + 6'(slot_size[4*index+1]))
+                                   + (6'(slot_size[4*index+2]) + 6'(slot_size[4*index+3]));
+    assign present[index] = |slot_valid[4*index +: 4];
+    assign match[index] = present[index] & (source_tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
+  end
+
+  // Check the room for the new size at every possible target slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : room_check
+    assign slot_fits[slot] = (7'(row_end) - 7'(slot_size[slot]) + 7'(request_size)) <= 7'(ROW_SEGS);
+  end
+
+  assign new_fits = ~&present & ((7'(row_end) + 7'(request_size)) <= 7'(ROW_SEGS));
 
   // Decide what this pass does to the row
   logic present_hit;
