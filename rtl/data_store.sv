@@ -65,6 +65,9 @@ module data_store
   end
 
   // Data columns in the spine
+  // The row and write registers hold the complement, since the kit's
+  // flip-flops have an inverted output only: the selects in front produce it
+  // at no cost, and the loads take the flip-flop output without an inverter.
   for (genvar column = 0; column < DATA_MACROS; column++) begin : data_column
     logic [MACRO_BITS-1:0] row_inverted;
     logic [MACRO_BITS-1:0] write_inverted;

@@ -110,6 +110,9 @@ module segment_allocator
   endfunction
 
   // Stage AL registers
+  // The AL and A1 rows are held inverted, since the kit's flip-flops have an
+  // inverted output only; the selects in front produce the complement at no
+  // cost.
   logic [ROW_BITS-1:0] al_row;
   logic [ROW_BITS-1:0] al_row_inverted;
   logic [TAG_ROW_BITS-1:0] al_tag_row;
