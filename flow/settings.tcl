@@ -12,7 +12,9 @@ set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
 # Floorplan
-set utilization 0.56
+# The core is sized for 48% of cells and macros. At 56%, the starting figure, global routing after the clock trees
+# overflowed by 76,839 tracks with 27% of the die over capacity; at 48% it overflowed by 1,444 (runs route-2, route-3).
+set utilization 0.48
 set aspect_ratio 3.0
 set core_margin 1.08
 set central_width 100.0
