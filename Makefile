@@ -1,6 +1,6 @@
 # LLC sub-bank build
 
-.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean signoff signoff-own
+.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean signoff signoff-own power-sources power-sources-current
 
 all: place
 
@@ -27,11 +27,13 @@ check:
 # The sign-off command runs every check on the final DEF and GDS; the project's own checks then run on the final
 # netlist and layout. Each writes its verdict, and the target fails if any failed.
 SIGNOFF_FULL := build/signoff/full
+# Four checks at a time keep a design of this size within the machine's memory.
+SIGNOFF_JOBS := 4
 
-signoff: final
+signoff: final power-sources-current
 	@mkdir -p build/signoff
 	@echo "signoff: every check on $(FINAL_DEF) and $(FINAL_GDS), out in $(SIGNOFF_FULL)"
-	@signoff run signoff/llc_subbank.toml --out $(SIGNOFF_FULL) > build/signoff/full.log 2>&1; status=$$?; \
+	@signoff run signoff/llc_subbank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) > build/signoff/full.log 2>&1; status=$$?; \
 	  tail -n 3 build/signoff/full.log; $(MAKE) -s signoff-own; own=$$?; \
 	  [ $$status -eq 0 ] && [ $$own -eq 0 ]
 
@@ -43,3 +45,14 @@ signoff-own: final
 	  $(MAKE) -s $$target || { failed=$$((failed + 1)); echo "signoff-own: $$target FAILED"; }; \
 	done; \
 	echo "signoff-own: $$failed failed"; [ $$failed -eq 0 ]
+
+# Power feed points of the drop analysis, on the floorplan's M9 straps
+# signoff/power_sources.toml is generated and committed; sign-off stops if the floorplan has moved the straps.
+power-sources: $(FLOORPLAN_DB)
+	python3 scripts/power_sources.py $(FLOW_DIR)/1_floorplan.def signoff/power_sources.toml
+
+power-sources-current: $(FLOORPLAN_DB)
+	@mkdir -p build/signoff
+	@python3 scripts/power_sources.py $(FLOW_DIR)/1_floorplan.def build/signoff/power_sources.toml > /dev/null
+	@cmp -s build/signoff/power_sources.toml signoff/power_sources.toml || \
+	  { echo "power-sources-current: signoff/power_sources.toml is stale; run make power-sources"; exit 1; }

@@ -1,6 +1,6 @@
 # Compressed LLC data sub-bank: sign-off configuration
 
-include = "signoff/llc_subbank.limits.toml"
+include = ["signoff/llc_subbank.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
