@@ -9,6 +9,7 @@ include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/own_checks.mk
+include scripts/layout_checks.mk
 
 clean:
 	rm -rf build/*
