@@ -238,7 +238,10 @@ if {$signal_nets > 0 && $routed > $signal_nets / 2} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef_file
-  read_spef $spef_file
+  # Read the wires into each corner by name, since without one they reach the first corner alone.
+  foreach corner $corners {
+    read_spef -corner $corner $spef_file
+  }
   set parasitics "extracted from the routed wires (extract_parasitics with the platform's rcx_patterns.rules), at both corners"
 } else {
   progress "estimating parasitics from placement, $routed of $signal_nets signal nets have wires"
@@ -388,9 +391,15 @@ set channels {
 set port_cells {}
 dict for {channel ports} $channels {
   lassign $ports inputs outputs
+  set input_ports [get_ports -quiet $inputs]
+  set output_ports [get_ports -quiet $outputs]
+  if {![llength $input_ports] || ![llength $output_ports]} {
+    fail "the $channel channel's ports $inputs and $outputs are not all in the layout"
+    continue
+  }
   set cells [concat \
-    [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
+    [get_fanout -from $input_ports -endpoints_only -only_cells] \
+    [get_fanin -to $output_ports -startpoints_only -only_cells]]
   set names [lsort -unique [lmap cell $cells { get_full_name $cell }]]
   set registers {}
   foreach name $names {
