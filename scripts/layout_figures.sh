@@ -39,7 +39,7 @@ wait $runner
 status=$?
 elapsed=$(( $(date +%s) - start ))
 
-# Pass only on a clean exit that printed the verdict and wrote the report
+# Judge the run
 if [ $status -ne 0 ] || ! grep -Eq "^layout figures: +[0-9]+ s, every bar met$" "$log" || [ ! -s "$report" ]; then
   grep -m 3 "^\[ERROR\|^Error" "$log"
   echo "layout figures: FAIL (exit $status) after $elapsed s, see $log"

@@ -28,7 +28,7 @@ proc say {{text ""}} {
   lappend lines $text
 }
 
-# Add a table with its header, aligning each column to its widest entry
+# Add an aligned table
 proc table {header rows} {
   set all [linsert $rows 0 $header]
   set widths {}
@@ -161,7 +161,7 @@ foreach class $classes label {"logic, clock tree and tie cells" "tap cells" "dec
 table {class instances "area (um2)"} $rows
 
 # Utilization
-# Taps count as standard cells, being placed in the rows with the logic. Decaps and fillers fill what is left and do not.
+# Taps count as standard cells, and decaps and fillers, which fill what is left, do not.
 set cell_area [expr {$area(logic) + $area(tap)}]
 say "Utilization"
 say
@@ -199,8 +199,7 @@ if {$flavour_count(other) > 0} {
 }
 
 # Read the constraints with the clocks propagated
-# Port budgets count from the registers' mean clock arrival, which takes a full timing update. The clocks must be
-# propagated before the estimate, which leaves the nets of ideal clocks without wires.
+# Propagate the clocks before the estimate, which leaves the nets of ideal clocks without wires.
 progress "reading $sdc_file"
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -221,7 +220,6 @@ if {[$settings eval {info exists clock_layer}]} {
 }
 
 # Annotate the parasitics
-# A DEF with routed signal nets is extracted; a placed one gets wires estimated from placement.
 set routed 0
 set signal_nets 0
 foreach net [$block getNets] {
@@ -254,7 +252,7 @@ say "Parasitics $parasitics."
 say
 
 # Find the clock sinks
-# Macros and clock gates are kept apart from the registers, and so is a register that drives a clock, which is a divider.
+# A register that drives a clock is a divider, and stays out of the registers like macros and clock gates.
 progress "finding clock sinks"
 set register_pins {}
 set register_of {}
@@ -282,7 +280,7 @@ foreach master [dict keys $macro_masters] {
 set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
 progress "[llength $register_pins] registers, [llength $macro_pins] macro clock pins, [llength $gate_pins] clock gates"
 
-# Clock arrival at a pin, for each clock whose rising edge reaches it rising
+# Rising clock arrivals at a pin
 # It is midway between the early and the late arrival, as derates part them.
 proc rising_arrivals {pin corner} {
   set message [with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]]
@@ -301,7 +299,7 @@ proc rising_arrivals {pin corner} {
   return $found
 }
 
-# Gather the arrivals of each sink kind, by clock and corner
+# Gather the sinks' arrivals
 set clock_rise {}
 foreach clock [all_clocks] {
   dict set clock_rise [get_name $clock] [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -323,7 +321,7 @@ foreach kind {register macro gate} pins [list $register_pins $macro_pins $gate_p
   }
 }
 
-# Statistics of a set of arrivals: count, min, mean, max and the pins at min and max
+# Count, least, mean and greatest arrival
 proc spread {times} {
   set sum 0.0
   set low Inf
@@ -415,7 +413,7 @@ dict for {channel ports} $channels {
   progress "$channel channel: [llength $registers] port registers, [expr {[llength $names] - [llength $registers]}] other cells at its ports"
 }
 
-# Offsets of the port registers from the mean arrival of their clock
+# Port register offsets
 say "Port registers: their clock arrival less the mean arrival of all registers of that clock, in ps."
 say
 set rows {}

@@ -11,7 +11,7 @@ fi
 mkdir -p "$out"
 failed=0
 
-# Run the figures on a broken copy, and expect them to fail for the given reason
+# Expect a failure on a broken copy
 expect_failure() {
   local copy=$1
   local reason=$2
@@ -31,12 +31,13 @@ expect_failure() {
   fi
 }
 
-# Cut the DEF in the middle of its components
+# Cut the DEF short
 truncated=$out/truncated.def
 head -c $(( $(stat -c %s "$def") / 20 )) "$def" > "$truncated"
 expect_failure "$truncated" "ends before END DESIGN"
 
-# Swap logic cells to SLVT until 40% are, and expect the bar to fail after the clock figures were made
+# Swap 40% of the logic to SLVT
+# The run must fail on the bar after making its clock figures, not on the way there.
 slvt=$out/slvt_40.def
 python3 scripts/swap_to_slvt.py "$def" "$slvt" 0.40 || { echo "layout-figures-selftest: FAIL, the SLVT copy was not made"; exit 1; }
 expect_failure "$slvt" "FAIL, SLVT share 40\.0% is over 32%"

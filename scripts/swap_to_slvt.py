@@ -39,7 +39,7 @@ total = len(logic) + slvt
 if total == 0:
     sys.exit(f"swap: no logic cells found in {source}")
 
-# Swap evenly spread cells until the share is reached
+# Swap evenly spread cells
 needed = max(0, int(share * total) + 1 - slvt)
 if needed > len(logic):
     sys.exit(f"swap: only {len(logic)} cells can be swapped, {needed} are needed")
