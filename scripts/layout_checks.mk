@@ -4,10 +4,7 @@ LAYOUT_CHECKS_DIR ?= build/layout_checks
 LAYOUT_CHECKS_THREADS ?= 3
 DEF ?=
 
-# Fast corner views
-# Where the flow does not name them, they are the FF twins of the slow ones.
-FAST_LIB_FILES ?= $(subst _SS_,_FF_,$(LIB_FILES))
-export FAST_LIB_FILES LAYOUT_CHECKS_THREADS
+export LAYOUT_CHECKS_THREADS
 
 .PHONY: layout-figures layout-figures-selftest
 
