@@ -123,7 +123,8 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set route_allow_congestion 1
 set route_time_limit 2700
 set routed_repair_rounds 2
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour fills its own rows.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Final views
 set netlist_removed_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*}

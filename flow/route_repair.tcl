@@ -1,0 +1,53 @@
+# Repair on routed wires
+
+set corners {slow fast}
+set load_db $::env(INPUT_DB)
+source flow/load.tcl
+source flow/clocked_constraints.tcl
+if {$signoff_aim} {
+  aim_at_signoff
+}
+set reports $::env(REPORTS_DIR)
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Repair on extracted wires
+repair_routed_timing -rounds $routed_repair_rounds -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -droute_time_limit $route_time_limit]
+
+# Fill the rows
+# Fillers without metal of their own go in after routing; decap cells there could break spacing to the wires.
+filler_placement $filler_cells
+global_connect
+
+# Check the routes
+# The kit's layers carry no antenna rules, so the antenna check has nothing to count; it runs to show that.
+set antenna_faults [check_antennas -report_file $reports/antennas.txt]
+puts "Antenna violations: $antenna_faults"
+detailed_route -check_only -output_drc $reports/route_drc_final.rpt
+check_placement -verbose
+
+# Save the routed design
+# Extraction drops the router's patches, so the design is written first.
+write_db $::env(RESULTS_DIR)/7_route.odb
+write_def $::env(RESULTS_DIR)/7_route.def
+write_verilog -remove_cells $netlist_removed_cells $::env(RESULTS_DIR)/7_route.v
+
+# Report routed timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/route_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
+report_clock_skew > $reports/route_skew.txt
+report_clock_latency > $reports/route_latency.txt
+report_design_area > $reports/route_area.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts [string trim [read [open $reports/route_area.txt]]]
+
+set block [ord::get_db_block]
+set stage_name route
+source flow/stage_checks.tcl
+
