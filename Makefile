@@ -1,6 +1,6 @@
 # LLC sub-bank build
 
-.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean signoff signoff-own power-sources power-sources-current
+.PHONY: check picture all bench model synth floorplan place early check-floorplan equiv clean signoff signoff-own power-sources power-sources-current picture-final
 
 all: place
 
@@ -19,6 +19,12 @@ picture: $(PLACE_DEF)
 	LAYOUT_DEF=$(PLACE_DEF) LAYOUT_PICTURE=build/place/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_picture.tcl > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
 	test -s build/place/layout.png
+
+# Picture of the final layout
+picture-final: $(FINAL_GDS)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(FINAL_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+	test -s $(FINAL_DIR)/layout.png
 
 # Test command of the project, as CI runs it
 check:

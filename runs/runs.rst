@@ -1,12 +1,16 @@
 Runs
 ====
 
-Each row is one run of the flow on the full-size ``llc_subbank`` at 709 ps,
-slow corner (SS, 0.63 V, 100 C), 5% derates and 21 ps setup uncertainty. Slack
-is placed timing with estimated wires; no clock tree has been built yet, so
-hold, overflow and DRC are not measured at this stage (n/m). The RTL and
-script commit is the one the run was made from; runs before the first flow
-commit used the working tree of that time and have no commit.
+Each row is one run of the flow on the full-size ``llc_subbank`` at 709 ps.
+Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
+fast corner (FF), with 5% derates and 21 ps setup and 8 ps hold uncertainty.
+Placed runs time estimated wires with ideal clocks, so hold, overflow and DRC
+are not measured there (n/m). Clock tree runs time propagated clocks on
+estimated wires, global routing runs the global routes, and routed runs the
+extracted wires. Overflow is the global router's, in tracks; DRC is the
+router's count of markers left. The commit is the one the run was made from;
+runs made from a working tree ahead of its commit have none, and runs made
+in a scratch copy of the flow say so in their record.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +116,105 @@ commit used the working tree of that time and have no commit.
      - n/m
      - 79,290, 60%
      - session_placement.rst
+   * - cts-1 to cts-6
+     - none
+     - clock trees on place-6
+     - 116,577
+     - -440 to -69
+     - n/m
+     - -98 to +0.3
+     - n/m
+     - n/m
+     - 80,723, 61% (cts-6)
+     - clock_trees.rst
+   * - route-1
+     - none
+     - global route on cts-6, detailed routing stopped
+     - 116,577
+     - n/m
+     - n/m
+     - n/m
+     - 294,528
+     - 516,742 after 5 passes
+     - n/m
+     - congestion.rst
+   * - place-9
+     - 917c78b
+     - detailed placement
+     - 101,462
+     - +1.7
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,783, 59%
+     - routing_passes.rst
+   * - cts-7
+     - 917c78b
+     - clock trees
+     - 101,462
+     - -43.1
+     - -0.2
+     - +2.6
+     - n/m
+     - n/m
+     - 77,699, 60%
+     - routing_passes.rst
+   * - route-2
+     - 917c78b
+     - global route, detailed routing stopped
+     - 101,462
+     - -596.6
+     - -172.1
+     - -3.1
+     - 76,839
+     - 522,188 after 4 passes
+     - 79,087, 61%
+     - routing_passes.rst
+   * - route-3
+     - none
+     - global route at 48% utilization (scratch copy, 3 threads)
+     - 101,462
+     - -89.9 (clock trees)
+     - n/m
+     - +0.2
+     - 1,444
+     - n/m
+     - n/m
+     - routing_passes.rst
+   * - place-10
+     - ab9e7dc
+     - detailed placement at 48%
+     - 99,378
+     - +18.4
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,652, 51%
+     - routing_passes.rst
+   * - cts-8
+     - ab9e7dc
+     - clock trees
+     - 99,378
+     - -83.7
+     - -10.7
+     - -0.04
+     - n/m
+     - n/m
+     - 77,697, 52%
+     - routing_passes.rst
+   * - route-4
+     - ab9e7dc through global routing, ba86c7e detailed routing, 8e4989f repair and final views
+     - detailed routing, repair, GDS
+     - 99,378
+     - -108.0
+     - -9.9
+     - 0.00
+     - 1,731
+     - 282 (supply vias and spacing)
+     - 78,421, 52%
+     - routing_passes.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
-placement, 0.097 in place-7 and 0.099 in place-8; routing overflow needs a global route, which no run has made.
+placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

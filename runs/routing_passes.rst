@@ -1,0 +1,66 @@
+First passes to GDS
+===================
+
+Two passes took the netlist of the smaller allocator through clock trees and
+routing. The first kept the 56% starting outline and did not route; the
+second sized the core for 48% and reached a routed GDS, on which the whole
+sign-off ran.
+
+Pass at 56%: place-9, cts-7, route-2
+------------------------------------
+
+``make synth synth-units floorplan place cts groute`` on commit 917c78b
+(101,462 synthesized cells, 21,829 registers). Placement met timing
+(+1.7 ps), and the clock trees left -43.1 ps with hold met. Global routing
+started with 76,839 tracks of overflow, 27% of the die over capacity and up
+to 259% near (250, 189) um, beside the central region. Repair on the global
+routes ended at -596.6 ps, since the detoured wires are slow. Detailed
+routing counted 350,257 violations after its first pass and 522,188 after its
+fourth, and was stopped.
+
+Run route-3 repeated floorplan, placement, clock trees and global routing in a
+scratch copy of the flow with the core sized for 48% instead of 56%
+(673.8 x 224.4 um, three threads). Global routing
+overflowed by 1,444 tracks, with no gcell edge short of tracks. The flow has
+used 48% since commit ab9e7dc.
+
+Pass at 48%: place-10, cts-8, route-4
+-------------------------------------
+
+``make synth-units final`` on commit ab9e7dc, with the detailed routing of
+commit ba86c7e, then the repair and final-view stages of commit 8e4989f run
+by hand from the detailed routes (the first repair stage had stopped at the
+fillers, which lacked the fast-threshold rows' own cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis
+     - 99,378 cells, 21,829 registers, 71,217 um2 of cells and macros
+   * - floorplan
+     - core 672.9 x 224.1 um, pin channels 23.7 um (west) and 20.4 um (east)
+   * - placement
+     - WNS +18.4 ps, TNS 0, cell area 76,652 um2 (51%)
+   * - clock trees
+     - clk latency 304 to 346 ps, tree skew 42 ps, axi_clk 86 to 90 ps
+       before 7 delay buffers bring it to 304 ps against clk's 308 ps mean;
+       setup -83.7 ps, TNS -10.7 ns, hold -0.04 ps
+   * - global routing
+     - 1,731 tracks of overflow, no edge short of tracks, 13% of the die over
+       capacity up to 143% near (270, 22) um; after repair -123.3 ps, hold
+       +1.4 ps
+   * - detailed routing
+     - signal nets clean after 7 passes; 264 cut spacing markers on V6 and 18
+       metal spacing markers on M4, all at the supply grid's M6 to M7 vias
+   * - repair on routed wires
+     - two rounds: setup -108.0 ps, TNS -9.9 ns, hold 0.00 ps, no slew or
+       capacitance limit broken, no antenna rule (the kit has none)
+   * - final views
+     - DEF, netlist and GDS (465 MB, SRAM cells empty)
+
+The supply markers sit in pairs every 10.8 um along the M7 straps, where two of
+the grid's M6 to M7 via arrays come 8 nm apart against the
+34 nm that V6 needs. The grid's cut pitch for that connection has to change
+in the floorplan, which a third pass would rebuild.
