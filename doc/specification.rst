@@ -112,7 +112,9 @@ The 16 line slots of a row are numbered 4i + l for super-tag i and line l.
 Valid lines are kept packed in slot order from segment 0 upwards, so a line's
 start is the sum of the sizes of the valid lines in lower slots, and the free
 segments are at the top. The start is stored anyway, so that the read path
-needs no sum. Every row write keeps this invariant.
+needs no sum. Every row write keeps this invariant. The content of the free
+segments is undefined. A splice rotates the row, so they hold segments that
+wrapped around from the top of the row, not zeros, and no read judges them.
 
 Compressed line format
 ----------------------
@@ -223,9 +225,10 @@ and p is the XOR of all 72 stored bits.
      - not 0
      - uncorrectable
 
-Only the segments whose index in the line is below its size are judged; the
-rest of the eight segments that the aligner keeps belong to other lines or were
-never written, and their flags are dropped.
+Only the segments whose index in the line is below its size are judged. The
+rest of the eight segments that the aligner keeps belong to other lines, are
+free segments with wrapped-around data or were never written, and their flags
+are dropped.
 
 Pipeline
 --------
@@ -260,13 +263,15 @@ w = 16.
      - eight segments checked and corrected
    * - E+5
      - D1
-     - codes decoded, payload offsets summed, dictionary positions found
+     - code segment dropped, payload lengths looked up from the codes, pair
+       offsets summed by a parallel prefix
    * - E+6
      - D2
-     - payloads extracted and expanded
+     - payloads extracted, dictionary positions found
    * - E+7
      - D3
-     - dictionary words substituted, raw bypass; line register
+     - words expanded and dictionary words substituted, raw bypass; line
+       register
    * - E+8
      - ST
      - station towards the south edge
@@ -277,7 +282,10 @@ w = 16.
 The slice samples the response at edge E+10, so an uncontended read answers
 in exactly ten cycles. A read miss answers at the same latency with
 ``rsp_hit`` low. The aligner rotates the row down by the line's start, so
-segment i of its output is row segment (start + i) mod 32.
+segment i of its output is row segment (start + i) mod 32. D1 sums the payload
+lengths of word pairs with the same parallel prefix as the compressor's C2. A
+raw line takes its fixed offsets after the sums, so the size stays off the
+adders.
 
 Read-modify-write
 ~~~~~~~~~~~~~~~~~
@@ -285,17 +293,38 @@ Read-modify-write
 Fills, writes and invalidates change a row. The row and tag row are read at TA
 like a read and reach the central region at AL, while the compressor and the
 ECC encoder work on the new line beside them (C1 to C3). The allocator then
-computes the new layout (A1) and splices the row (A2) in the central region,
-and the finished row goes back to the column write registers in the spine. The
-bank writes the row and the tag row at TA plus five.
+computes the new layout (A1) and splices the row, and at the A2 edge the
+finished row and tag row go into the column write registers in the spine. The
+bank writes them from there at the next edge, TA plus five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C1
+     - words classified by the fixed patterns, uncovered words ranked, the
+       four dictionary words picked
+   * - C2
+     - later words compared with the four dictionary words, codes chosen,
+       payload lengths taken from the match flags, pair offsets summed by a
+       parallel prefix
+   * - C3
+     - size and raw decided, payloads placed into the coded line
+
+The data registers of C1 load at every advance, because the issue decision
+comes too late for their gate's enable. The valid bit of C1 alone tells
+whether the stage holds a line.
 
 A1 matches the super-tags, finds the line's state and decides what the request
-does to the row. A2 applies one splice. A splice removes a run of segments
-from a start point and inserts up to eight new ones there, moving the segments
-above it up or down; the starts of the later lines move with it. A fill or
-write of a line replaces the line's old segments by the new ones, an
-invalidate removes them, and the eviction of a super-tag removes the run of
-its four lines.
+does to the row. Then one splice is applied. A splice removes a run of
+segments at a start point, inserts up to eight new ones there and rotates the
+segments above it by the removed minus the inserted count, so that they move
+down or up. The starts of the later lines move with them. Segments that wrap
+around the top of the row land in the free space above the new end of the
+row. A fill or write of a line replaces the line's old segments by the new
+ones, an invalidate removes them, and the eviction of a super-tag removes the
+run of its four lines.
 
 Bank port
 ~~~~~~~~~
@@ -308,16 +337,39 @@ row-write side holds, its booked cycle moves with it. A row write issues at
 most every second cycle, whatever its bank. Posted LRU writes take cycles that
 nothing uses.
 
+A bank's data and tag macros are enabled, and their clock gates opened, by a
+registered guess that the bank's port may be used at the next edge. The guess
+is on for a request or internal invalidate of the bank waiting at RQ, a
+stalled TA that reads again, a booked row write and the tag clear walk. The
+issue decision therefore reaches neither the enables nor the gates, and a
+macro may read a row that no stage takes. The tag macro that holds the LRU
+order is also enabled for a posted LRU word, which is written only in a cycle
+outside the guess.
+
 Same-row order
 ~~~~~~~~~~~~~~
 
-The allocator keeps a copy of the data row and tag row of each row write, with
-its row number, from its A2 until every row write that read the row before
-the copy's write has passed A1. At one row write every two cycles this is at
-most two copies. At A1 the newest copy of the same row that the macros did not
-hold at the request's TA is forwarded in place of the row that was read, and
-A1 redoes the super-tag match, line state, free super-tag and eviction choice
-on it.
+The column write registers of the data and tag stores are the only row copy.
+They take the spliced row and tag row of every pass at its A2 edge and keep
+them until the next pass reaches A2. Beside them the allocator keeps the
+copy's row number, whether it has been written, and the row-write count at its
+write. Each request takes the count at its TA, so a written copy is newer than
+the row that the request read when its write came at or after that TA. A copy
+not yet written is always newer.
+
+A request takes the copy in place of the row that it read at two points. At
+its AL edge it loads the copy when the copy is of its row and newer than its
+read. At A1 it takes the copy under the same condition, and a further pass
+always takes it, since the pass before left it there. A1 then redoes the
+super-tag match, line state, free super-tag and eviction choice on that row.
+Both selects are registers, decided one edge ahead.
+
+One copy is enough because copies are made at least two cycles apart and a
+final pass writes at the next advancing edge. A copy that a request's read
+missed and that another row's copy replaces before the request reaches A1 is
+then still the newest copy at the request's AL edge, where the request takes
+it. The pipeline model in the document Model checking of the sub-bank checks
+this scheme for up to four requests sent at any cycles.
 
 Reads and every other access that reads the macros for data of a row with a
 write pending wait at RQ until the row is written. A request of any kind also
@@ -353,10 +405,10 @@ present this takes at most three passes; when it is new, at most four, and
 the last pass leaves the row empty for the new super-tag.
 
 Each valid dirty line of an evicted super-tag, and the line of an invalidate
-when it is dirty, is read out of the row copy through the aligner, the ECC
-decoder and the decompressor, and sent on the victim channel with its address.
-Clean lines are dropped. While a row write carries victims, the row write side
-(C1 to A2 and its copies) holds, new requests wait at RQ, and requests that
+when it is dirty, is read out of the row that A1 holds through the aligner,
+the ECC decoder and the decompressor, and sent on the victim channel with its
+address. Clean lines are dropped. While a row write carries victims, the row
+write side (C1 to A2) holds, new requests wait at RQ, and requests that
 already issued finish. The response of every request leaves at its fixed slot,
 so responses stay in request order. The responses of fills, writes and
 invalidates carry ``rsp_hit`` high, which only acknowledges them.
@@ -371,6 +423,13 @@ status bit, and the line is not sent to the victim channel. An uncorrectable
 error in a victim line drops it, is counted and sets the same bit. Corrected
 data is never written back.
 
+The internal invalidates wait in a four-entry queue ahead of new requests, and
+each uncorrectable read issues exactly one. An entry is marked issued when its
+invalidate issues and leaves the queue when that invalidate writes its row.
+The head of the queue is a register, worked out at every edge both for an edge
+that issues the current head and for one that does not, so that the late
+issue decision only selects between the two.
+
 Backpressure
 ~~~~~~~~~~~~
 
@@ -379,8 +438,8 @@ each have a two-entry buffer whose output register holds through its clock
 gate, enabled from the ready pin (load when empty or accepted). The pipeline
 stalls one cycle after a buffer's registered occupancy reaches the level that
 leaves room only for what is already in flight. A blocked victim channel stops
-new requests only while a row write still has victims to read out of its row
-copy. Once the last victim of a row write is in the victim buffer, requests go
+new requests only while a row write still has victims to read out of its A1
+row. Once the last victim of a row write is in the victim buffer, requests go
 on, and only a request to the row of a victim that is still waiting is held.
 The victim readout shares stages AL to D3 with reads, which stall while the
 response buffer is full, so a victim can also wait for the response channel.
@@ -395,7 +454,8 @@ first flip-flop, one cycle before the logic behind them, so no port accepts a
 transfer while the logic behind it is in reset. The synchronized reset is also
 ORed into the enable of every stage clock gate, the output buffers' gates
 included, so a stalled response or victim is cleared even with its ready pin
-low.
+low. The response hit flag ``rsp_hit`` is cleared by reset and stays low while
+the response output register is empty, so it is never unknown.
 
 .. list-table::
    :header-rows: 1
@@ -437,6 +497,34 @@ kit's scan flip-flops have none asynchronous. Every flip-flop but those of the
 reset synchronizers is scanned; the AXI domain has its own chain. The AXI clock
 tree is balanced to the mean insertion delay of the core tree at the registers
 that exchange data with it. SRAM clock pins are hung on the register tree.
+
+The kit's flip-flops have only an inverted output, so the wide row and line
+registers hold the complement of their value and drive their loads straight
+from the flip-flop. The selects in front of them produce the complement at no
+cost. A scan dump or a netlist probe shows the complement in these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers held as the complement
+   * - Data store
+     - row and write registers of every data and check column
+   * - Allocator
+     - AL and A1 data rows
+   * - Decompressor
+     - output line of D3
+   * - Response and victim buffers
+     - output data registers
+
+Power
+-----
+
+Two choices trade power for timing. The macros of a bank read whenever the
+registered port guess is on, also in cycles in which no stage takes the row,
+and the compressor's C1 data registers are clocked at every advance. Both keep
+the late issue decision away from early gate and enable pins, at the cost of
+more SRAM read power and clock power than exact enables would take.
 
 Floorplan
 ---------
