@@ -127,6 +127,9 @@ module llc_subbank_tb;
     // Cycles a read must see without row writes, victims or stalls to count as uncontended
     localparam int CALM_CYCLES = 16;
 
+    // Reads streamed behind an uncorrectable read
+    localparam int STREAM_READS = 24;
+
     //--------------------------------------------------------------------------
     // Bench state
     //--------------------------------------------------------------------------
@@ -1791,6 +1794,7 @@ module llc_subbank_tb;
       logic [45:0] target;
       int rows [$];
       longint accepted;
+      int span;
 
       watchdog_cycles = 60000;
       row = fresh_row(0);
@@ -1853,6 +1857,34 @@ module llc_subbank_tb;
       check_register(REG_STATUS);
       write_register(REG_STATUS, 32'h1, 4'h1);
       check_register(REG_STATUS);
+
+      // Give each uncorrectable read exactly one internal invalidate
+      // Read misses of a row in the other bank stream behind the bad read, so that their responses come one a
+      // cycle with a single empty cycle, the issue slot of the invalidate. An invalidate that issues again
+      // until it completes takes more slots.
+      progress("one internal invalidate for an uncorrectable read");
+      row = fresh_row(0);
+      odd_row = fresh_row(1);
+      target = line_address(tags[0], row, 2);
+      fill_line(target, line_of_size(4));
+      wait_idle();
+      place_of(target, start, size);
+      inject_segment(row, (start + 1) % 32, two_flips(3, 30));
+      clear_marks();
+      read_line(target);
+      for (int index = 0; index < STREAM_READS; index++) begin
+        read_line(line_address(tags[index % 4], odd_row, index / 4 % 4), 0, 4);
+      end
+      wait_idle();
+      remove_flips();
+      expect_marks(4, STREAM_READS, "reads behind an uncorrectable read");
+      span = int'(mark_responses[4][STREAM_READS - 1] - mark_responses[4][0]);
+      if (span != STREAM_READS) begin
+        fail($sformatf("%0d reads behind an uncorrectable read answered over %0d cycles, not %0d (one slot %s)",
+                       STREAM_READS, span + 1, STREAM_READS + 1, "for the internal invalidate"));
+      end
+      expect_known(target, 0, "uncorrectable read before a stream of reads");
+      check_error_counters();
 
       // Correct a victim, and drop one that cannot be corrected
       progress("errors in victims");
