@@ -44,14 +44,19 @@ edges, made by ``model/trace_table.py``.
 
 Each failing variant is the real model with one constant changed, so you
 can also check it by hand. Set ``VICTIM_WAIT``, ``SLICE_WAITS_FOR_RESPONSE``,
-``COPY_LIFETIME`` or ``LRU_DISCARD`` at the top of the model file.
+``COPY_LIFETIME`` or ``LRU_DISCARD`` at the top of the model file. A fifth
+pipeline variant, ``COPY_AT_AL`` set to false, is not part of the target,
+because it needs three requests and the target gives each variant two. Run it
+by hand with ``REQUEST_BUDGET`` set to 3.
 
 Results
 -------
 
-The figures come from one ``make model`` run on the 15-core build machine
-with Rumur v2025.02.02, while other jobs shared the machine, so times vary
-by a minute or so.
+The figures come from one ``make model`` run of the pipeline model with the
+single row copy, on the 15-core build machine with Rumur v2025.02.02, while
+other jobs shared the machine, so times vary by a minute or so. The last row
+is a run by hand of the same model file, derived as the section above says
+and checked on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -65,17 +70,17 @@ by a minute or so.
      - no error
      - 11,206,871
      - 39,739,892
-     - 101 s
+     - 110 s
    * - ``llc_pipeline``
      - no error
-     - 6,269,097
-     - 18,755,319
-     - 175 s
+     - 3,033,651
+     - 8,925,883
+     - 73 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
      - 34,349
-     - 1 s
+     - 0 s
    * - ``messages_slice_waits``
      - fails as expected
      - 9,212
@@ -83,16 +88,21 @@ by a minute or so.
      - 0 s
    * - ``pipeline_copy_write_edge``
      - fails as expected
-     - 5,480
-     - 8,454
+     - 5,061
+     - 9,242
      - 0 s
    * - ``pipeline_no_lru_discard``
      - fails as expected
-     - 7,377
-     - 12,313
-     - 0 s
+     - 5,692
+     - 10,572
+     - 1 s
+   * - ``COPY_AT_AL`` false, by hand
+     - fails as expected
+     - 106,955
+     - 247,322
+     - 8 s
 
-The whole target took 9 minutes 18 seconds, most of it compiling the
+The whole target took 6 minutes 10 seconds, most of it compiling the
 generated C. Every cover statement of both models was reached, so the
 scenarios below really occur in the explored states.
 
@@ -185,12 +195,23 @@ write a posted LRU word if its bank's port is free.
    * - Requests sent
      - four in all, at any cycles
    * - Stages
-     - RQ (two entries), TA, RD, AL, A1, A2, write at TA plus five, the
-       booking register of each bank, the copy store, the posted LRU buffer
-       of each bank, the victim readout and a two-entry victim buffer
+     - RQ (two entries), TA, RD, AL, A1, A2, write at the edge after A2,
+       the compressor's C1 to C3, the posted LRU buffer of each bank, the
+       victim readout and a two-entry victim buffer
+   * - Row copy
+     - the column write registers, with the copy's row, whether it was
+       written and the row-write count at its write, and the count that
+       each row write took at its TA
+   * - Issue
+     - the RTL's interlocks: the hold of A1 and A2, the early hold for a
+       row write that may send a victim, the booked write edge, the
+       same-row waits, one row write in TA, and no row write while C3 holds
+       a line that does not move to A1
 
-A fill of super-block 2 into the full row needs two eviction passes, which
-is how the model reaches repeated evictions.
+A further eviction pass goes from A2 back to A1 and works on the copy that
+its pass before left, as in the RTL. A fill of super-block 2 into the full
+row needs two eviction passes, which is how the model reaches repeated
+evictions.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +219,8 @@ is how the model reaches repeated evictions.
    * - Property
      - How the model checks it
    * - No lost row write
-     - at every A1 pass the row that A1 works on, forwarded or read, equals
+     - at every A1 pass the row that A1 works on, whether it was read at
+       TA, loaded from the copy at AL or taken from the copy at A1, equals
        the reference, which applies every earlier request in order. A row
        with no row write in flight holds the reference in its macros.
    * - Read data
@@ -215,10 +237,13 @@ is how the model reaches repeated evictions.
      - an edge without a new request and with ``vic_ready`` high always
        moves some work, unless everything has drained
    * - Bank port
-     - the booking register names exactly the row writes in flight, and no
-       edge both reads and writes one bank
+     - no edge both reads and writes one bank
    * - Copies
-     - row writes stay two stages apart, and at most two copies are live
+     - row writes stay two stages apart in TA and RD and in A1 and A2, so
+       copies are made at least two edges apart. A2 finds its own row in
+       the copy, a row write at RD never overwrites one that waits at AL,
+       no row write issues into a held compressor, and C3 holds the line of
+       the row write that leaves AL.
 
 Decisions the specification left open
 -------------------------------------
@@ -234,12 +259,15 @@ each of them.
   write. A request of any kind waits while a dirty victim of its row is
   between A1 and its transfer on the victim channel.
 * The booking applies to every request, since a row write reads the row at
-  its TA too. It shifts only in cycles in which the row write side advances.
+  its TA too. As in the RTL, the booked edge is the one after a final pass
+  in A2, so it moves with the row write while the side holds.
 * A row write issues only when the TA stage holds no row write, so row
   writes stay two stages apart after a hold.
-* Every extra eviction pass holds the row write side for its A1 and A2,
-  with or without victims. No request issues while the side holds.
-* Victims leave the row copy one a cycle when the victim buffer has room.
+* Every further eviction pass goes from A2 back to A1 on the copy. No
+  request issues while a pass that is not the last one, or a pass with
+  victims, is in A1 or A2. A row write that reaches AL meanwhile waits
+  there.
+* Victims leave the A1 row one a cycle when the victim buffer has room.
   The readout latency through AL to D3 is not modelled.
 * A hit posts its LRU word at its RD edge. It posts nothing when a row
   write to its row issues at that edge or before, and a discard wins over a
@@ -256,7 +284,7 @@ each of them.
 Counterexamples
 ---------------
 
-The real configuration of both models passes. The four failing variants
+The real configuration of both models passes. The five failing variants
 below show why the specification's rules are needed. Repeat each sequence
 in the top-level testbench. In the pipeline tables E is the edge at which the
 slice's first request is taken.
@@ -300,8 +328,8 @@ depend on later responses is therefore necessary. The testbench must keep
 Copy dropped at its write edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pipeline_copy_write_edge`` drops a forwarding copy when its row write
-writes the macros.
+``pipeline_copy_write_edge`` drops the row copy when its row write writes
+the macros, so that only a copy not yet written is ever taken.
 
 .. list-table::
    :header-rows: 1
@@ -311,23 +339,64 @@ writes the macros.
    * - E
      - fill of row 0, super-block 1 line 0, with new data, taken
    * - E+1
-     - the fill reaches TA and books bank 0 for E+6
-   * - E+3
-     - fill of row 0, super-block 0 line 0, taken
-   * - E+4
-     - the second fill reaches TA and reads the row without the first fill
+     - the fill reaches TA, and a fill of row 0, super-block 0 line 0, is
+       taken
+   * - E+2 to E+4
+     - the second fill waits at RQ, first behind the row write in TA, then
+       for the early hold of a fill that may send a victim
+   * - E+5
+     - the first fill reaches A2, and the second fill reaches TA and reads
+       the row without the first fill
    * - E+6
-     - the first fill writes row 0 and its copy is dropped, while the
-       second fill is at AL
-   * - after E+6
-     - the second fill's A1 finds no copy, works on the row it read, and
-       its write at E+9 restores the old line
+     - the first fill writes row 0 and its copy is dropped
+   * - E+7
+     - the second fill reaches AL and keeps the row it read, since no copy
+       is left
+   * - E+8
+     - the second fill's A1 works on that row, and its write would restore
+       the old line
 
-With the specification's lifetime the copy stays until the second fill has
-passed A1. In the testbench, send two fills to the same row three and four
-cycles apart, then read the first fill's line. The read must return the
-first fill's data. Send them two cycles apart as well, where the copy comes
-from A2 before the write.
+In the real design the copy stays in the column write registers after its
+write, and the second fill loads it at AL because the write came after the
+second fill's TA. In the testbench, send two fills to the same row two, three
+and four cycles apart, then read the first fill's line. The read must return
+the first fill's data.
+
+Copy taken only at A1
+~~~~~~~~~~~~~~~~~~~~~
+
+``COPY_AT_AL`` set to false, run by hand with three requests, lets only A1
+take the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - invalidate of row 0, super-block 1 line 1, taken
+   * - E+1
+     - the invalidate reaches TA, and a write of row 1 is taken
+   * - E+2
+     - fill of row 0, super-block 0 line 0, taken
+   * - E+3
+     - the write of row 1 reaches TA
+   * - E+5
+     - the invalidate reaches A2, and the fill reaches TA and reads row 0
+       without the invalidate
+   * - E+6
+     - the invalidate writes row 0
+   * - E+7
+     - the write of row 1 reaches A2, and its copy replaces that of row 0.
+       The fill reaches AL.
+   * - E+8
+     - the fill's A1 finds only the copy of row 1, works on the row it read,
+       and its write would bring the invalidated line back
+
+In the real design the fill loads the copy of row 0 at its AL edge, E+7, when
+that copy is still the newest one. In the testbench, send a row write to a
+row, a row write to another row two cycles later and a second row write to the
+first row two cycles after that. Then read the first row's lines.
 
 Posted LRU word not discarded
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,6 +452,21 @@ Findings for the specification and the RTL
 * The booking register must hold while the row write side holds, and a
   pass without dirty victims must hold the side too. Without this a read
   can take the port in the cycle that a held row write later uses.
+* The single row copy of the RTL loses no row write in any state that the
+  pipeline model reaches with four requests. It needs the AL load of the
+  copy: without it, three requests lose a row write.
+* A written copy is taken when its write count, minus the count that the
+  request took at TA, is below eight modulo 16. In every state that the
+  model reaches, a written copy that a request takes has a difference of
+  zero, so a test for equality passes as well (run by hand). The model
+  therefore does not tell the window of eight from a window of one.
+* No row write may issue while C3 holds a line that does not move to A1 at
+  that edge. Without this rule, four requests issue a row write into a held
+  compressor (run by hand).
+* The early hold for a row write that may send a victim is not needed for
+  any property that the pipeline model checks. Without it a run by hand on
+  four threads finds no error in 5,542,493 states, and only the cover of
+  that wait goes unreached.
 
 What the models leave out
 -------------------------
@@ -395,12 +479,24 @@ errors and the internal invalidate, resets, the AXI side, segment packing
 and compression sizes beyond one and two units, or more than two super-tags
 a row. The message model has three pipeline entries instead of ten stages.
 The pipeline model has no readout latency and keeps ``rsp_ready`` high.
+It never stalls the pipeline on the response buffer. A stalled edge moves no
+stage and changes neither the copy nor the write count, so a stall adds no
+order of events for the row copy. The pipeline model has no internal
+invalidates and no wait of a row write for read hits of its row in flight. It
+has no segments, so the rotating splice, the content of free segments and the
+registers held as the complement are left to the benches. It sends at most
+four row writes, so the write count never wraps.
 
 Each check of the models was seen to fail once on a broken copy of the
 model, outside the make target. A victim that is never read out breaks the
 ownership invariant, a missing write-back count breaks the exactly-once
 invariant, a response taken from the wrong buffer entry breaks the order
-check, reads without the same-row wait hit an absent line, reads without
+check, reads without the same-row wait return a stale value, reads without
 the booking take a port that a row write uses, row writes without the
-two-stage rule break that invariant, copies that are never dropped break
-the two-copy limit, and a read that never issues trips the deadlock check.
+two-stage rule break that invariant, and a read that never issues trips the
+deadlock check. For the pipeline model's copy checks, a row write that
+enters A1 while A1 moves on breaks the two-stage invariant, a copy loaded
+with the wrong row breaks the A2 invariant, row writes issued during a hold
+break the held-compressor check, and with that check removed they overwrite
+a row write waiting at AL, and with that check removed too they take the
+wrong line from C3.

@@ -1,11 +1,12 @@
 -- Sub-bank read-modify-write pipeline
 
 const
-  -- COPY_LIFETIME true keeps a forwarding copy until every row write that
-  -- read the row before the copy's write has passed A1, and false drops it
-  -- at its write edge. LRU_DISCARD false keeps a posted LRU word when a row
-  -- write to its row issues.
+  -- COPY_LIFETIME true keeps the row copy in the column write registers
+  -- after its write edge, and false drops it there. COPY_AT_AL false lets
+  -- only A1 take the copy, never the AL load. LRU_DISCARD false keeps a
+  -- posted LRU word when a row write to its row issues.
   COPY_LIFETIME: true;
+  COPY_AT_AL: true;
   LRU_DISCARD: true;
 
   REQUEST_BUDGET: 4;
@@ -13,7 +14,7 @@ const
   VICTIM_DEPTH: 2;
   READOUT_DEPTH: 4;
   ROW_CAPACITY: 4;
-  STORE_DEPTH: 3;
+  COUNT_RANGE: 16;
   IDLE: 23;
 
 type
@@ -28,6 +29,9 @@ type
   Opcode: enum {READ, FILL, WRITE, INVALIDATE};
   Seq: 0..REQUEST_BUDGET-1;
   SeqCount: 0..REQUEST_BUDGET;
+
+  -- Row writes done so far, which the RTL counts modulo COUNT_RANGE
+  WriteCount: 0..REQUEST_BUDGET;
 
   -- Menu entries 0 to 19 go to row 0. Entries 20 and 21 read rows 1 and 2,
   -- and entry 22 writes row 1.
@@ -59,28 +63,37 @@ type
     data: array [SuperTag] of array [Slot] of Value;
   end;
 
+  -- TA, RD and AL of a row write. The row is the one read at TA, and from
+  -- the AL edge the one that AL loaded.
   EarlyStage: record
     valid: boolean;
     request: Request;
-    snapshot: RowState;
-    forward_newest: Seq;
-    forward_oldest: Seq;
-    working: boolean;
-    working_row: RowState;
-    pass_wait: boolean;
+    row: RowState;
+    count: WriteCount;
+    may_victim: boolean;
+    from_copy: boolean;
   end;
 
+  -- A1 holds the result of its pass, A2 has it in the copy
   LateStage: record
     valid: boolean;
     request: Request;
+    final: boolean;
     result: RowState;
   end;
 
+  -- Column write registers of the data and tag stores
   Copy: record
     valid: boolean;
     row: RowIndex;
-    writer: Seq;
+    written: boolean;
+    index: WriteCount;
     state: RowState;
+  end;
+
+  CompressorStage: record
+    valid: boolean;
+    seq: Seq;
   end;
 
   ReadTag: record
@@ -120,7 +133,6 @@ var
 
   -- macros
   macro: array [RowIndex] of RowState;
-  booking: array [Bank] of array [1..5] of boolean;
   posted: array [Bank] of PostedWord;
 
   -- read side
@@ -133,7 +145,9 @@ var
   stage_al: EarlyStage;
   stage_a1: LateStage;
   stage_a2: LateStage;
-  store: array [0..STORE_DEPTH-1] of Copy;
+  copy: Copy;
+  write_count: WriteCount;
+  compressor: array [1..3] of CompressorStage;
 
   -- victims
   readout_count: 0..READOUT_DEPTH;
@@ -257,38 +271,41 @@ begin
   return false;
 end;
 
-function copies_live(): 0..STORE_DEPTH+1;
-var
-  count: 0..STORE_DEPTH+1;
+-- Tell whether a written copy came after a read that took count at TA
+function written_after(index: WriteCount; count: WriteCount): boolean;
 begin
-  count := 0;
-  if stage_a2.valid then
-    count := 1;
-  end;
-  for index: 0..STORE_DEPTH-1 do
-    if store[index].valid then
-      count := count + 1;
-    end;
-  end;
-  return count;
+  return (index + COUNT_RANGE - count) % COUNT_RANGE < COUNT_RANGE / 2;
 end;
 
--- A waiting row write still needs the copy of writer
-function copy_needed(row: RowIndex; writer: Seq): boolean;
+-- Tell whether the copy is newer than the row that a stage read
+function copy_newer(var stage: EarlyStage): boolean;
 begin
-  if stage_ta.valid & stage_ta.request.row = row & !isundefined(stage_ta.forward_newest) then
-    if stage_ta.forward_oldest <= writer & writer <= stage_ta.forward_newest then
-      return true;
-    end;
+  if !copy.valid then
+    return false;
   end;
-  if stage_rd.valid & stage_rd.request.row = row & !isundefined(stage_rd.forward_newest) then
-    if stage_rd.forward_oldest <= writer & writer <= stage_rd.forward_newest then
-      return true;
-    end;
+  if copy.row != stage.request.row then
+    return false;
   end;
-  if stage_al.valid & stage_al.request.row = row & !isundefined(stage_al.forward_newest) then
-    if stage_al.forward_oldest <= writer & writer <= stage_al.forward_newest then
-      return true;
+  if !copy.written then
+    return true;
+  end;
+  return written_after(copy.index, stage.count);
+end;
+
+-- Tag lookup's guess at TA that the row write may send a victim
+function may_victim(var state: RowState; request: Request): boolean;
+begin
+  for index: SuperTag do
+    for slot: Slot do
+      if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
+        if request.op = INVALIDATE then
+          if state.tag[index].block = request.block & slot = request.slot then
+            return true;
+          end;
+        elsif state.tag[index].block != request.block then
+          return true;
+        end;
+      end;
     end;
   end;
   return false;
@@ -508,9 +525,6 @@ startstate
     reference_from(row);
   end;
   for bank: Bank do
-    for step: 1..5 do
-      booking[bank][step] := false;
-    end;
     posted[bank].valid := false;
     undefine posted[bank].row;
     undefine posted[bank].mru;
@@ -529,9 +543,12 @@ startstate
   stage_a1.valid := false;
   undefine stage_a2;
   stage_a2.valid := false;
-  undefine store;
-  for index: 0..STORE_DEPTH-1 do
-    store[index].valid := false;
+  undefine copy;
+  copy.valid := false;
+  write_count := 0;
+  undefine compressor;
+  for step: 1..3 do
+    compressor[step].valid := false;
   end;
   readout_count := 0;
   undefine readout;
@@ -546,33 +563,64 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     & (!lru_write | posted[0].valid | posted[1].valid)
   ==>
   var
+    loop: boolean;
+    write_now: boolean;
+    a1_to_a2: boolean;
+    al_to_a1: boolean;
+    al_load: boolean;
+    load_copy: boolean;
+    forward: boolean;
+    outlived: boolean;
+    compress_advance: boolean;
     hold: boolean;
+    early_hold: boolean;
     done: boolean;
     issue: boolean;
     head: Request;
     bank_write: array [Bank] of boolean;
     bank_read: array [Bank] of boolean;
+    copied: RowState;
+    copied_written: boolean;
     working: RowState;
+    pass_request: Request;
     hit: boolean;
     hit_tag: SuperTag;
     data: Value;
     new_ta: EarlyStage;
+    new_a1: LateStage;
     moved: boolean;
     drained: boolean;
-    busy: boolean;
-    newest: SeqCount;
-    oldest: SeqCount;
   begin
+    -- Work out every move from the registers before the edge
+    loop := stage_a2.valid & !stage_a2.final;
+    write_now := stage_a2.valid & stage_a2.final;
+    a1_to_a2 := stage_a1.valid & readout_count = 0;
+    al_to_a1 := stage_al.valid & !stage_a1.valid & !loop;
+    al_load := stage_rd.valid;
+    compress_advance := !(compressor[3].valid & !al_to_a1);
+    hold := (stage_a1.valid & (readout_count > 0 | !stage_a1.final)) | loop;
+    early_hold := (stage_rd.valid & stage_rd.may_victim) | (stage_al.valid & stage_al.may_victim);
+
+    -- Decide the copy selects of AL and A1
+    load_copy := COPY_AT_AL & al_load & copy_newer(stage_rd);
+    forward := al_to_a1 & copy_newer(stage_al);
+    outlived := al_to_a1 & stage_al.from_copy & copy.valid & copy.row != stage_al.request.row;
+    cover "copy taken at AL outlives a newer copy of another row" outlived;
+    undefine copied;
+    undefine copied_written;
+    if load_copy | forward | loop then
+      copied := copy.state;
+      copied_written := copy.written;
+    end;
+
     -- Note the work in flight for the deadlock check
-    busy := stage_ta.valid | stage_rd.valid | stage_al.valid | stage_a1.valid
-      | stage_a2.valid;
-    drained := input_count = 0 & readout_count = 0 & victim_count = 0
-      & !busy & !read_tag.valid;
-    moved := read_tag.valid | (victim_ready & victim_count > 0)
-      | (readout_count > 0 & victim_count < VICTIM_DEPTH) | (stage_al.valid & stage_al.pass_wait);
+    drained := input_count = 0 & readout_count = 0 & victim_count = 0 & !read_tag.valid
+      & !stage_ta.valid & !stage_rd.valid & !stage_al.valid & !stage_a1.valid & !stage_a2.valid;
+    moved := read_tag.valid | stage_ta.valid | stage_rd.valid | al_to_a1 | a1_to_a2
+      | stage_a2.valid | (victim_ready & victim_count > 0)
+      | (readout_count > 0 & victim_count < VICTIM_DEPTH);
 
     -- Move victims before A1 adds new ones
-    hold := readout_count > 0;
     if victim_ready & victim_count > 0 then
       for index: 0..VICTIM_DEPTH-2 do
         victims[index] := victims[index + 1];
@@ -590,72 +638,31 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
       undefine readout[readout_count];
     end;
 
-    -- Run A1 on the row write at AL
-    done := false;
-    if stage_al.valid & !hold then
-      if stage_al.pass_wait then
-        hold := true;
-        stage_al.pass_wait := false;
-      else
-        if stage_al.working then
-          working := stage_al.working_row;
-        else
-          working := stage_al.snapshot;
-          if !isundefined(stage_al.forward_newest) then
-            if stage_a2.valid & stage_a2.request.seq = stage_al.forward_newest then
-              working := stage_a2.result;
-              cover "row forwarded from A2" true;
-            end;
-            for index: 0..STORE_DEPTH-1 do
-              if store[index].valid & store[index].writer = stage_al.forward_newest then
-                working := store[index].state;
-                cover "row forwarded from a written copy" true;
-              end;
-            end;
-          end;
-        end;
-        if !matches_reference(working, stage_al.request.row) then
-          error "row write at A1 lost an earlier row write";
-        end;
-        done := allocate(working, stage_al.request);
-        cover "second eviction pass" !done & stage_al.working;
-        if !done then
-          hold := true;
-          stage_al.working := true;
-          stage_al.working_row := working;
-          stage_al.pass_wait := true;
-        end;
-      end;
-    end;
-
     -- Decide the issue of the RQ head
     issue := false;
-    if input_count > 0 & !hold then
+    if input_count > 0 then
       head := input[0];
-      issue := !booking[bank_of(head.row)][1] & !victim_of_row(head.row);
+      issue := !hold & !early_hold & !victim_of_row(head.row)
+        & !(write_now & bank_of(stage_a2.request.row) = bank_of(head.row));
       if head.op = READ then
         issue := issue & !row_write_pending(head.row);
       else
-        issue := issue & !stage_ta.valid;
+        issue := issue & !stage_ta.valid & compress_advance;
       end;
-      cover "read waits for a booked write" head.op = READ & booking[bank_of(head.row)][1]
-        & !row_write_pending(head.row);
+      cover "read waits for a booked write" head.op = READ & write_now
+        & bank_of(stage_a2.request.row) = bank_of(head.row) & !row_write_pending(head.row);
       cover "read waits for a row write of its row" head.op = READ & row_write_pending(head.row);
       cover "request waits for an unaccepted victim" victim_of_row(head.row) & readout_count = 0;
+      cover "row write waits for a possible victim" head.op != READ & early_hold & !hold;
+      cover "new requests wait while victims are read out" readout_count > 0;
     end;
-    cover "new requests wait while victims are read out" input_count > 0 & readout_count > 0;
 
     -- Port use of each bank at this edge
     for bank: Bank do
-      bank_write[bank] := !hold & booking[bank][1];
+      bank_write[bank] := write_now & bank_of(stage_a2.request.row) = bank;
       bank_read[bank] := issue & bank_of(head.row) = bank;
       if bank_write[bank] & bank_read[bank] then
         error "read and write on one bank port";
-      end;
-    end;
-    if !hold & stage_a2.valid then
-      if !bank_write[bank_of(stage_a2.request.row)] then
-        error "row write without a booked cycle";
       end;
     end;
 
@@ -687,38 +694,10 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         undefine new_ta;
         new_ta.valid := true;
         new_ta.request := head;
-        new_ta.snapshot := macro[head.row];
-        newest := REQUEST_BUDGET;
-        oldest := REQUEST_BUDGET;
-        if stage_a2.valid & stage_a2.request.row = head.row then
-          newest := stage_a2.request.seq;
-          oldest := stage_a2.request.seq;
-        end;
-        if stage_a1.valid & stage_a1.request.row = head.row then
-          newest := stage_a1.request.seq;
-          if oldest = REQUEST_BUDGET then
-            oldest := stage_a1.request.seq;
-          end;
-        end;
-        if stage_al.valid & stage_al.request.row = head.row then
-          newest := stage_al.request.seq;
-          if oldest = REQUEST_BUDGET then
-            oldest := stage_al.request.seq;
-          end;
-        end;
-        if stage_rd.valid & stage_rd.request.row = head.row then
-          newest := stage_rd.request.seq;
-          if oldest = REQUEST_BUDGET then
-            oldest := stage_rd.request.seq;
-          end;
-        end;
-        if newest = REQUEST_BUDGET then
-          undefine new_ta.forward_newest;
-          undefine new_ta.forward_oldest;
-        else
-          new_ta.forward_newest := newest;
-          new_ta.forward_oldest := oldest;
-        end;
+        new_ta.row := macro[head.row];
+        new_ta.count := write_count;
+        new_ta.may_victim := may_victim(macro[head.row], head);
+        new_ta.from_copy := false;
       end;
     end;
 
@@ -777,62 +756,108 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
       end;
     end;
 
-    -- Advance the row write side
-    if !hold then
-      if stage_a2.valid then
-        macro[stage_a2.request.row] := stage_a2.result;
-        if COPY_LIFETIME then
-          for index: 0..STORE_DEPTH-1 do
-            if !store[index].valid & stage_a2.valid then
-              store[index].valid := true;
-              store[index].row := stage_a2.request.row;
-              store[index].writer := stage_a2.request.seq;
-              store[index].state := stage_a2.result;
-              stage_a2.valid := false;
-            end;
-          end;
-          if stage_a2.valid then
-            error "copy store overflow";
-          end;
+    -- Run A1 on the AL request, or on the copy for a further pass
+    if al_to_a1 | loop then
+      if loop then
+        pass_request := stage_a2.request;
+        working := copied;
+        cover "further pass on its own copy" true;
+      else
+        pass_request := stage_al.request;
+        if !compressor[3].valid | compressor[3].seq != pass_request.seq then
+          error "compressor out of step with AL";
+        end;
+        if forward then
+          working := copied;
+          cover "copy forwarded at A1" !copied_written;
+          cover "written copy forwarded at A1" copied_written;
+        else
+          working := stage_al.row;
         end;
       end;
-      stage_a2 := stage_a1;
-      undefine stage_a1;
-      stage_a1.valid := false;
-      if stage_al.valid & done then
-        stage_a1.valid := true;
-        stage_a1.request := stage_al.request;
-        stage_a1.result := working;
+      if !matches_reference(working, pass_request.row) then
+        error "row write at A1 lost an earlier row write";
       end;
-      undefine stage_al;
-      stage_al.valid := false;
-      if stage_rd.valid then
-        stage_al := stage_rd;
-        stage_al.working := false;
-        stage_al.pass_wait := false;
-      end;
-      stage_rd := stage_ta;
-      undefine stage_ta;
-      stage_ta.valid := false;
-      if issue & head.op != READ then
-        stage_ta := new_ta;
-      end;
-      for bank: Bank do
-        for step: 1..4 do
-          booking[bank][step] := booking[bank][step + 1];
-        end;
-        booking[bank][5] := issue & head.op != READ & bank_of(head.row) = bank;
+      done := allocate(working, pass_request);
+      cover "second eviction pass" !done & loop;
+      undefine new_a1;
+      new_a1.valid := true;
+      new_a1.request := pass_request;
+      new_a1.final := done;
+      new_a1.result := working;
+    end;
+
+    -- Write the row at the edge after A2
+    if write_now then
+      macro[stage_a2.request.row] := copy.state;
+      copy.written := true;
+      copy.index := write_count;
+      write_count := write_count + 1;
+      if !COPY_LIFETIME then
+        undefine copy;
+        copy.valid := false;
       end;
     end;
 
-    -- Drop copies that no waiting row write needs
-    for index: 0..STORE_DEPTH-1 do
-      if store[index].valid then
-        if !copy_needed(store[index].row, store[index].writer) then
-          undefine store[index];
-          store[index].valid := false;
-        end;
+    -- Load the spliced row into the column write registers at A2
+    if a1_to_a2 then
+      if stage_a2.valid then
+        error "row copies less than two edges apart";
       end;
+      copy.valid := true;
+      copy.row := stage_a1.request.row;
+      copy.written := false;
+      undefine copy.index;
+      copy.state := stage_a1.result;
+      stage_a2 := stage_a1;
+      undefine stage_a2.result;
+    elsif stage_a2.valid then
+      undefine stage_a2;
+      stage_a2.valid := false;
+    end;
+
+    -- Move the row write side
+    if al_to_a1 | loop then
+      stage_a1 := new_a1;
+    elsif a1_to_a2 then
+      undefine stage_a1;
+      stage_a1.valid := false;
+    end;
+    if al_load then
+      if stage_al.valid & !al_to_a1 then
+        error "row write at RD overwrote the waiting AL";
+      end;
+      stage_al := stage_rd;
+      stage_al.from_copy := load_copy;
+      if load_copy then
+        stage_al.row := copied;
+        cover "copy loaded at AL" !copied_written;
+        cover "written copy loaded at AL" copied_written;
+      end;
+    elsif al_to_a1 then
+      undefine stage_al;
+      stage_al.valid := false;
+    end;
+    cover "row write waits at AL" stage_al.valid & !al_to_a1;
+    stage_rd := stage_ta;
+    undefine stage_ta;
+    stage_ta.valid := false;
+    if issue & head.op != READ then
+      stage_ta := new_ta;
+    end;
+
+    -- Move the compressor, which holds while C3 waits for AL
+    if compress_advance then
+      compressor[3] := compressor[2];
+      compressor[2] := compressor[1];
+      undefine compressor[1];
+      compressor[1].valid := false;
+      if issue & head.op != READ then
+        compressor[1].valid := true;
+        compressor[1].seq := head.seq;
+      end;
+    elsif issue & head.op != READ then
+      error "row write issued into a held compressor";
     end;
 
     -- Check the issue order, which fixes the response order
@@ -844,7 +869,7 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     end;
 
     -- Stop when an idle cycle with vic_ready high moves nothing
-    moved := moved | issue | (busy & !hold) | (stage_al.valid & stage_al.pass_wait);
+    moved := moved | issue;
     if choice = IDLE & (victim_ready | victim_count = 0) & !drained & !moved then
       error "deadlock: an idle cycle with vic_ready high moves nothing";
     end;
@@ -866,25 +891,12 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
   end;
 end;
 
--- Booking register names exactly the row writes in flight
-invariant "booking matches row writes"
-  forall bank: Bank do
-    booking[bank][1] = (stage_a2.valid & bank_of(stage_a2.request.row) = bank)
-    & booking[bank][2] = (stage_a1.valid & bank_of(stage_a1.request.row) = bank)
-    & booking[bank][3] = (stage_al.valid & bank_of(stage_al.request.row) = bank)
-    & booking[bank][4] = (stage_rd.valid & bank_of(stage_rd.request.row) = bank)
-    & booking[bank][5] = (stage_ta.valid & bank_of(stage_ta.request.row) = bank)
-  end;
-
 invariant "row writes two stages apart"
-  !(stage_ta.valid & stage_rd.valid) & !(stage_rd.valid & stage_al.valid)
-  & !(stage_al.valid & stage_a1.valid) & !(stage_a1.valid & stage_a2.valid);
+  !(stage_ta.valid & stage_rd.valid) & !(stage_a1.valid & stage_a2.valid);
 
-invariant "at most two copies"
-  copies_live() <= 2;
-
-cover "two copies live"
-  copies_live() = 2;
+-- A2 finds its own spliced row in the column write registers
+invariant "copy holds the row in A2"
+  stage_a2.valid -> (copy.valid & !copy.written & copy.row = stage_a2.request.row);
 
 cover "victim buffer full"
   victim_count = VICTIM_DEPTH;
