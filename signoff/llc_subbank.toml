@@ -85,3 +85,20 @@ load_ff = 10
 module = "event_counters"
 text = ["end else if (sum[32]) begin"]
 reason = "the saturation arm needs 2^32 counted events, more than 500 million clk cycles, which no bench run within the 40 s budget reaches and which the bench cannot preload without reaching inside the design"
+
+# Inputs that the design does not read
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "requests move whole 64-byte lines, so the byte offset within the line is not used"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words at word addresses, and the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the only writable bits are CTRL and STATUS bits 1 and 0 in byte 0, and a write of any value clears a counter, so write data bits 31 to 2 and the strobes of bytes 1 to 3 are not used"
