@@ -86,7 +86,9 @@ model or a flow run.
      - medium
      - Port budgets count from the mean clock arrival, and the port registers
        sit on the balanced tree.
-     - sign-off timing on the routed layout (not yet run)
+     - layout figures of run route-4: port registers within 21.4 ps of the
+       mean arrival at SS; sign-off's clock check on the routed layout
+       not yet reported (open)
    * - DR-10
      - A compaction shifter spread along the spine needs about 3,650 wires at
        the centre against about 1,170 tracks.
@@ -94,7 +96,9 @@ model or a flow run.
      - Compaction runs in the central region on the full row that stage AL
        brings. The finished row goes back out on M6 over the tiers and M4 in
        the spine.
-     - global route at the spine and central region (not yet run), bus plan
+     - global routes of runs route-2 (overflow at 56%) and route-4 (1,731
+       tracks of overflow at 48%, signal nets clean in detail), bus plan;
+       open until global routing ends without overflow
    * - DR-11
      - The cell ceiling of the limits is above what this machine can sign off
        in one level.
@@ -154,7 +158,8 @@ the specification and the design as it stood.
      - high
      - Assertion and release both pass two flip-flops. The ready outputs are
        cleared from the first stage, one cycle before the logic.
-     - ``resets``, crossing check at sign-off (not yet run)
+     - ``resets``, the four-state reset check of the final netlist of run
+       route-4; crossing check at sign-off not yet reported (open)
    * - DR-17
      - A response stalled with ``rsp_ready`` low through a core reset keeps
        its register, because the output clock gate stays closed.

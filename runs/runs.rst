@@ -215,6 +215,17 @@ in a scratch copy of the flow say so in their record.
      - 282 (supply vias and spacing)
      - 78,421, 52%
      - routing_passes.rst
+   * - signoff-1
+     - 8e4989f
+     - whole sign-off of route-4, unfinished
+     - 99,378
+     - n/m (SS not reported)
+     - n/m
+     - +0.0048 ns at FF
+     - n/m
+     - deck markers in every finished window
+     - 52% (layout figures)
+     - signoff_first.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

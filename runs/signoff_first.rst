@@ -1,0 +1,77 @@
+First whole sign-off
+====================
+
+Run signoff-1 is ``signoff run signoff/llc_subbank.toml -j 4 --out
+build/signoff/full`` on the final views of run route-4 (commit 8e4989f, with
+the feed points of commit ba86c7e): the synthesized netlist of 99,378 cells,
+the routed DEF and the 465 MB GDS. It started at 16:48 and had not ended when
+this record was written; the lines below are those it had printed, and the
+reports it had written, at that time.
+
+Checks reported
+---------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 181 s
+  PASS  design       14 of 14 items passed, 200 s
+  PASS  coverage     4 of 4 items passed, 208 s
+  FAIL  structure    5 of 6 items passed, 240 s
+          fail unread_input: 43 unread inputs not listed under [[allow]] what = "unread_input"
+  PASS  bench        16 of 16 items passed, 286 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  equiv        6 of 6 items passed, 633 s
+  PASS  gatesim      24 of 24 items passed, 1459 s
+  PASS  lvs          7 of 7 items passed, 2202 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  placement    4 of 4 items passed, 2348 s
+  PASS  rtl          7 of 7 items passed, 2688 s
+  PASS  mutants      2 of 2 items passed, 2755 s
+
+The structure miss is mended in commit edbeb0a, which lists the 43 unread
+inputs with their reasons; ``signoff run ... --only structure --out
+build/signoff/structure`` then passed, 7 of 7 items.
+
+Timing reports written
+----------------------
+
+The timing sessions of ``func`` at FF and TT and of ``shift`` at SS had
+written their reports. The worst slacks in them, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst hold slack
+     - Worst setup slack
+   * - func, FF
+     - +0.0048
+     - +0.2143
+   * - func, TT
+     - +0.0104
+     - +0.1837
+   * - shift, SS
+     - +0.0234
+     - +0.1297
+
+Hold is met at every corner read so far, with 4.8 ps to spare at FF. The
+session of ``func`` at SS, which judges setup at the period, had not run; the
+router's own extraction put it at -108 ps (run route-4).
+
+Design rule check
+-----------------
+
+The kit's deck runs on 313 windows of the GDS. In the 165 windows it had
+finished, the markers fell into these rules, the largest first:
+
+::
+
+  78510 V5.M6.AUX.2      13730 V4.M5.AUX.2       6732 V2.M3.AUX.2
+  19106 M4.S.5            9987 LIG.S.4-5         3486 V7.M8.AUX.2
+   7394 M5.S.5            1305 GATE.S.1           640 V6.M7.AUX.2
+
+The via rules (``AUX.2``) and the M4 and M5 spacing rules are the routing's
+and the supply grid's; ``LIG`` and ``GATE`` markers lie inside and between
+standard cells. Each class needs its cause found against the layout before
+the next pass; none of them has been looked at in detail yet.
