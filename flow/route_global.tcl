@@ -1,17 +1,8 @@
 # Global routing
 
-set corners {slow fast}
-set load_db $::env(INPUT_DB)
-source flow/load.tcl
-source flow/clocked_constraints.tcl
-if {$signoff_aim} {
-  aim_at_signoff
-}
-set reports $::env(REPORTS_DIR)
+source flow/load_clocked.tcl
 
-# Set the routing layers
-# M1 holds the cells' pins and rails, M8 and M9 the supply mesh. Clocks keep to the lower-resistance layers.
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+# Keep tracks in hand for detailed routing
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,15 +1,6 @@
 # Repair on routed wires
 
-set corners {slow fast}
-set load_db $::env(INPUT_DB)
-source flow/load.tcl
-source flow/clocked_constraints.tcl
-if {$signoff_aim} {
-  aim_at_signoff
-}
-set reports $::env(REPORTS_DIR)
-set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/load_clocked.tcl
 
 # Repair on extracted wires
 repair_routed_timing -rounds $routed_repair_rounds -hold_margin $hold_margin \
