@@ -159,7 +159,8 @@ the specification and the design as it stood.
      - Assertion and release both pass two flip-flops. The ready outputs are
        cleared from the first stage, one cycle before the logic.
      - ``resets``, the four-state reset check of the final netlist of run
-       route-4; crossing check at sign-off not yet reported (open)
+       route-4; the crossing check of run signoff-1 fails, since the first
+       stage also drives the AXI ready registers (open: a third stage)
    * - DR-17
      - A response stalled with ``rsp_ready`` low through a core reset keeps
        its register, because the output clock gate stays closed.

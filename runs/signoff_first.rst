@@ -28,6 +28,15 @@ Checks reported
   PASS  placement    4 of 4 items passed, 2348 s
   PASS  rtl          7 of 7 items passed, 2688 s
   PASS  mutants      2 of 2 items passed, 2755 s
+  FAIL  crossings    3 of 5 items passed, 6804 s
+          fail reset/rst_n: rst_n to u_core_reset.sync_first: stage 1 of 2 (u_core_reset.sync_first) must feed one flip-flop of its own clock and nothing else, and feeds u_axi_register_file.s_axi_arready, u_axi_register_file.s_axi_awready, u_axi_register_file.s_axi_wready and 3 more
+          fail reset/axi_rst_n: axi_rst_n to u_axi_reset.sync_first: stage 1 of 2 (u_axi_reset.sync_first) must feed one flip-flop of its own clock and nothing else, and feeds u_axi_register_file.s_axi_arready, u_axi_register_file.s_axi_awready, u_axi_register_file.s_axi_wready and 1 more
+
+The crossing misses come from the reset scheme of DR-16: the ready outputs
+clear from the first synchronizer stage, one cycle before the logic, so that
+stage feeds more than the second. A third stage, with the readies taken from
+the second and the logic's reset from the third, keeps that order and the
+structure; it moves every reset window of the testbench by one cycle.
 
 The structure miss is mended in commit edbeb0a, which lists the 43 unread
 inputs with their reasons; ``signoff run ... --only structure --out
