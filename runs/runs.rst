@@ -223,7 +223,7 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - +0.0048 ns at FF
      - n/m
-     - deck markers in every finished window
+     - 73 V6 spacing markers judged
      - 52% (layout figures)
      - signoff_first.rst
 

@@ -71,16 +71,13 @@ router's own extraction put it at -108 ps (run route-4).
 Design rule check
 -----------------
 
-The kit's deck runs on 313 windows of the GDS. In the 165 windows it had
-finished, the markers fell into these rules, the largest first:
-
 ::
 
-  78510 V5.M6.AUX.2      13730 V4.M5.AUX.2       6732 V2.M3.AUX.2
-  19106 M4.S.5            9987 LIG.S.4-5         3486 V7.M8.AUX.2
-   7394 M5.S.5            1305 GATE.S.1           640 V6.M7.AUX.2
+  FAIL  drc          3 of 4 items passed, 8859 s
+          fail rule/V6.S.1-2-3: 73 of 'Min. spacing between V6 : 45nm' at (386.25, 29.68) in llc_subbank, (385.91, 29.68) in llc_subbank, (285.91, 89.08) in llc_subbank and 70 more; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+          note: the deck ran on 313 of the die's 1564 windows; --seed draws others
+          note: 175848 markers lie in 16 rules that stock blocks break too, and are not judged
 
-The via rules (``AUX.2``) and the M4 and M5 spacing rules are the routing's
-and the supply grid's; ``LIG`` and ``GATE`` markers lie inside and between
-standard cells. Each class needs its cause found against the layout before
-the next pass; none of them has been looked at in detail yet.
+The one judged rule that fails is the V6 spacing in the supply grid's M6 to
+M7 via arrays, which the router's check found too (run route-4). The
+floorplan's grid needs a wider cut pitch for that connection.

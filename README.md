@@ -36,7 +36,7 @@ and the checks it had not reported are listed in
 | Mutants caught | 26 of 30 over all modules, 14 of 20 in control | check passed; 27 of 30 and 20 of 20 in the mutants run of commit 7338a8b | signoff-1 |
 | Line and branch coverage | 90% | 99.2% of lines, 97.7% of branches | CI run of 3cda15e |
 | Hold slack at FF, sign-off's reading | 0 | +4.8 ps (func), and met in func at TT and shift at SS | signoff-1 |
-| Sign-off | SIGNOFF PASS | no verdict: the run had not ended; 11 checks passed, crossings failed, structure passed on a run of its own | signoff-1 |
+| Sign-off | SIGNOFF PASS | no verdict: the run had not ended; 11 checks passed, crossings and drc failed, structure passed on a run of its own | signoff-1 |
 
 Runs route-2 and route-4 are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the clock tree runs in
@@ -65,11 +65,11 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The core had to grow from the 56% starting outline to 48% for global routing
   to clear; the detailed routes are clean on signal nets, and the supply
   grid's M6 to M7 vias leave 282 spacing markers.
-- The kit's design rule deck found markers in every window it had finished,
-  mostly via enclosure and M4 and M5 spacing; their causes are not found yet.
+- The kit's design rule deck fails one judged rule, V6 spacing (73 markers in
+  the sampled windows), in the supply grid's M6 to M7 via arrays.
 - Sign-off's crossing check fails on both reset synchronizers, whose first
   stage also drives the AXI ready registers; a third stage is the fix.
-- The whole sign-off run had not reported timing at SS, design rules, routing,
+- The whole sign-off run had not reported timing at SS, routing,
   supply, power, drop or clocks when the session ended.
 
 The block is built flat, so timing across a hierarchy has nothing to join:
