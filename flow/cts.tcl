@@ -49,7 +49,6 @@ puts "AXI clock delay: $axi_delay_buffers buffers, mean arrival [format %.1f [me
 write_db $::env(RESULTS_DIR)/5_1_tree.odb
 
 # Repair setup and hold
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -57,19 +56,8 @@ check_placement -verbose
 
 # Report the trees and timing
 estimate_parasitics -placement
-report_clock_skew > $reports/cts_skew.txt
-report_clock_latency > $reports/cts_latency.txt
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/cts_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/cts_hold_paths.txt
-report_design_area > $reports/cts_area.txt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts [string trim [read [open $reports/cts_area.txt]]]
-
-set block [ord::get_db_block]
 set stage_name cts
-source flow/stage_checks.tcl
+source flow/stage_report.tcl
 
 # Save the clock trees
 write_db $::env(RESULTS_DIR)/5_cts.odb

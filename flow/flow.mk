@@ -45,7 +45,7 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 # Clock trees
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACE_DEF) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/cts.tcl | $(CTS_DIR)
+$(CTS_DB): $(PLACE_DEF) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/stage_report.tcl flow/cts.tcl | $(CTS_DIR)
 	@if $(call fresh,$@,$^); then echo "clock trees: inputs unchanged"; touch $@; else \
 	  $(call run_stage,clock trees,flow/cts.tcl,$(CTS_DIR)/5_cts.log,$(PLACE_DIR)/4_place.odb) && \
 	  grep -h "CTS-0901\|^AXI clock\|^worst slack\|^tns\|^Design area" $(CTS_DIR)/5_cts.log && $(call record,$@,$^); fi
@@ -53,7 +53,7 @@ $(CTS_DB): $(PLACE_DEF) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/cts.tc
 # Routing
 groute: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/route_global.tcl | $(ROUTE_DIR)
+$(GROUTE_DB): $(CTS_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/route_global.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "global routing: inputs unchanged"; touch $@; else \
 	  $(call run_stage,global routing,flow/route_global.tcl,$(ROUTE_DIR)/6_groute.log,$<) && \
 	  grep -h "GRT-0096\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/6_groute.log && $(call record,$@,$^); fi
@@ -65,7 +65,7 @@ $(ROUTE_DIR)/7_1_route.odb: $(GROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraint
 	  $(call run_stage,detailed routing,flow/route_detail.tcl,$(ROUTE_DIR)/7_1_route.log,$<) && \
 	  grep -h "^Violations left\|DRT-9910" $(ROUTE_DIR)/7_1_route.log; $(call record,$@,$^); fi
 
-$(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/route_repair.tcl | $(ROUTE_DIR)
+$(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/route_repair.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "routed repair: inputs unchanged"; touch $@; else \
 	  $(call run_stage,routed repair,flow/route_repair.tcl,$(ROUTE_DIR)/7_route.log,$<) && \
 	  grep -h "^Antenna\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/7_route.log && $(call record,$@,$^); fi

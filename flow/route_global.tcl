@@ -32,18 +32,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # Report timing on global routes
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/groute_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/groute_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.txt
-report_design_area > $reports/groute_area.txt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts [string trim [read [open $reports/groute_area.txt]]]
-
-set block [ord::get_db_block]
 set stage_name groute
-source flow/stage_checks.tcl
+source flow/stage_report.tcl
 
 # Save the global routes
 write_db $::env(RESULTS_DIR)/6_groute.odb

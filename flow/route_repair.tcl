@@ -27,18 +27,6 @@ write_verilog -remove_cells $netlist_removed_cells $::env(RESULTS_DIR)/7_route.v
 
 # Report routed timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/route_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/route_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.txt
-report_clock_skew > $reports/route_skew.txt
-report_clock_latency > $reports/route_latency.txt
-report_design_area > $reports/route_area.txt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts [string trim [read [open $reports/route_area.txt]]]
-
-set block [ord::get_db_block]
 set stage_name route
-source flow/stage_checks.tcl
+source flow/stage_report.tcl
 
