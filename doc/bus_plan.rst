@@ -169,8 +169,8 @@ Tracks
 Each half of the block carries 2,304 row wires east and west at the edge of the
 central region, 1,152 of the read row and 1,152 of the finished row. The count
 falls by 128 at each column outwards. A tier is 84 um high, which gives M6 about
-1,310 tracks at its 0.064 um pitch, and the SRAM grid's M6 straps, 21.6 um
-apart, take about 50 of them. The read row therefore runs over the north tier
+1,310 tracks at its 0.064 um pitch, and the supply grid's M6 straps, 10.8 um
+apart over the SRAMs as elsewhere, take about 100 of them. The read row therefore runs over the north tier
 and the finished row over the south tier, at about 90% of the M6 tracks next to
 the central region. M4 in the spine, about 870 tracks over its 41.7 um, is kept
 for the set index, the select and load enables, the counters' events and the

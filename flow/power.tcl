@@ -25,13 +25,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_89
 
 # Build macro grid
-# M6 crosses the tiers at a wide pitch to leave its tracks to the row buses.
 # The macro grid ends at the macro's edge, so that core straps reach the rows just outside its keep-out.
+# It stops at M5 and joins the core's M6. With M6 straps of its own, its M6 to M7 vias landed beside the
+# core's in the channels between macros and broke V6 spacing.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M5 -width $strap5_width -pitch $macro_strap5_pitch -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width $strap6_width -pitch $macro_strap6_pitch -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $cut_pitch_67
 
 pdngen

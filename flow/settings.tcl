@@ -77,7 +77,6 @@ set strap5_pitch 10.8
 set strap6_width 0.288
 set strap6_pitch 10.8
 set macro_strap5_pitch 4.32
-set macro_strap6_pitch 21.6
 set strap7_width 0.544
 set mesh_width 1.6
 set mesh_pitch 40.0
