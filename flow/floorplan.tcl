@@ -111,7 +111,8 @@ foreach columns [list $west_columns $east_columns] start $half_start channel $ch
     set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
     place_column 0 $x north $facing $slots
     place_column 1 $x south $facing $slots
-    set x [expr {$x + $column_width + ($facing eq "east" ? $channel : 0.0)}]
+    # Leave a site between columns, since two abutting macros bring their M4 supply pins closer than M4 spacing
+    set x [expr {$x + $column_width + $site_width + ($facing eq "east" ? $channel : 0.0)}]
   }
 }
 
