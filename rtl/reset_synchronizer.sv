@@ -9,14 +9,17 @@ module reset_synchronizer (
 
   logic sync_first;
   logic sync_second;
+  logic sync_third;
 
   // Synchronize assertion and release alike
   always_ff @(posedge clk) begin
     sync_first <= reset_n_in;
     sync_second <= sync_first;
+    sync_third <= sync_second;
   end
 
-  assign reset_early = ~sync_first;
-  assign reset = ~sync_second;
+  // Take the early reset from the second stage, since the first may feed only the next stage
+  assign reset_early = ~sync_second;
+  assign reset = ~sync_third;
 
 endmodule
