@@ -96,7 +96,7 @@ proc place_column {bank x tier facing slots} {
 set channels {}
 foreach columns [list $west_columns $east_columns] {
   set count [llength [lsearch -all -index 0 $columns east]]
-  set spare [expr {$half_width - [llength $columns] * ($column_width + $site_width)}]
+  set spare [expr {$half_width - [llength $columns] * ($column_width + 2 * $site_width)}]
   lappend channels [expr {floor($spare / $count / $site_width) * $site_width}]
 }
 puts [format "Macro columns %.2f um wide, pin channels %.2f um in the west half and %.2f um in the east half" \
