@@ -298,7 +298,7 @@ module llc_subbank_tb;
       else if (!walk_done) begin
         core_high_edges++;
       end
-      if (core_low_edges >= 3) begin
+      if (core_low_edges >= 4) begin
         core_checks = 1;
       end
       reset_calm = core_low_edges == 0 && cycle - core_reset_flush_cycle > 2;
@@ -309,12 +309,12 @@ module llc_subbank_tb;
         victim_taken = vic_valid && vic_ready;
 
         // Keep ready low through the reset and the tag walk
-        if (core_low_edges >= 3 && req_ready) begin
+        if (core_low_edges >= 4 && req_ready) begin
           fail("req_ready high during the core reset");
         end
         if (core_low_edges == 0 && !walk_done) begin
           if (req_ready) begin
-            if (core_high_edges <= 256) begin
+            if (core_high_edges <= 257) begin
               fail($sformatf("req_ready rose %0d cycles after the core reset, before the 256-cycle tag walk",
                              core_high_edges));
             end
@@ -404,7 +404,7 @@ module llc_subbank_tb;
             end
           end
         end
-        else if (rsp_valid && outstanding.size() == 0 && !(core_low_edges >= 1 && core_low_edges <= 3)
+        else if (rsp_valid && outstanding.size() == 0 && !(core_low_edges >= 2 && core_low_edges <= 4)
                  && cycle - core_reset_flush_cycle > 0) begin
           fail($sformatf("response id %h offered with no request outstanding", rsp_id));
         end
@@ -464,7 +464,7 @@ module llc_subbank_tb;
         end
 
         // Drop what the core reset removes once its synchronized reset has acted
-        if (core_low_edges == 3) begin
+        if (core_low_edges == 4) begin
           outstanding.delete();
           model.reset_core();
           core_reset_flush_cycle = cycle;
@@ -554,16 +554,16 @@ module llc_subbank_tb;
       else begin
         core_low_axi_edges = 0;
       end
-      if (axi_low_edges >= 3) begin
+      if (axi_low_edges >= 4) begin
         axi_checks = 1;
       end
-      in_reset = axi_low_edges > 0 || axi_cycle - axi_release_cycle < 2;
+      in_reset = axi_low_edges > 0 || axi_cycle - axi_release_cycle < 3;
 
       if (axi_checks) begin
         // Keep the AXI ready outputs low while either reset is in force
-        // Allow one more AXI edge for the core reset, whose first stage crosses into the AXI domain through a register
-        if ((axi_low_edges >= 3 || core_low_axi_edges >= 4) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
-          fail($sformatf("AXI ready high during the %s reset", axi_low_edges >= 3 ? "AXI" : "core"));
+        // Allow one more AXI edge for the core reset, whose second stage crosses into the AXI domain through a register
+        if ((axi_low_edges >= 4 || core_low_axi_edges >= 5) && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+          fail($sformatf("AXI ready high during the %s reset", axi_low_edges >= 4 ? "AXI" : "core"));
         end
 
         // Hold valid and payload until taken
@@ -585,7 +585,7 @@ module llc_subbank_tb;
             axi_current.done = 1;
             axi_current = null;
           end
-          if (axi_low_edges == 3) begin
+          if (axi_low_edges == 4) begin
             model.reset_axi();
           end
         end

@@ -77,7 +77,7 @@ module reset_check_tb;
         report($sformatf("core control outputs req_ready, rsp_valid, rsp_hit, vic_valid = %b", core_controls));
       end
       if (walk_end < 0 && req_ready !== 1'b0) begin
-        if (core_released_edges > 256) begin
+        if (core_released_edges > 257) begin
           walk_end = core_released_edges;
           $display("reset check %s: req_ready rose %0d clk edges after the core reset's release", scenario,
                    walk_end);
@@ -94,23 +94,23 @@ module reset_check_tb;
       report($sformatf("AXI control outputs awready, wready, bvalid, bresp, arready, rvalid, rresp = %b", axi_controls));
     end
 
-    // Hold req_ready low from the first edge after rst_n is sampled low
-    if (reset_core && core_released_edges < 0 && core_edges >= 2 && req_ready !== 1'b0) begin
+    // Hold req_ready low from the second edge after rst_n is sampled low
+    if (reset_core && core_released_edges < 0 && core_edges >= 3 && req_ready !== 1'b0) begin
       report($sformatf("req_ready = %b during the core reset", req_ready));
     end
 
-    // Hold the AXI readies low from the first axi_clk edge after either reset is sampled low
-    // Allow one more edge for the core reset, whose first stage reaches the AXI domain through a register.
-    if ((reset_axi && axi_released_edges < 0 && axi_edges >= 2)
-        || (reset_core && core_released_edges < 0 && axi_edges >= 3)) begin
+    // Hold the AXI readies low from the second axi_clk edge after either reset is sampled low
+    // Allow one more edge for the core reset, whose second stage reaches the AXI domain through a register.
+    if ((reset_axi && axi_released_edges < 0 && axi_edges >= 3)
+        || (reset_core && core_released_edges < 0 && axi_edges >= 4)) begin
       if (axi_readies !== 3'b000) begin
         report($sformatf("AXI readies awready, wready, arready = %b during the reset", axi_readies));
       end
     end
 
     // Raise the AXI readies again after an AXI reset
-    if (reset_axi && axi_released_edges == 4 && axi_readies !== 3'b111) begin
-      report($sformatf("AXI readies awready, wready, arready = %b four axi_clk edges after release", axi_readies));
+    if (reset_axi && axi_released_edges == 5 && axi_readies !== 3'b111) begin
+      report($sformatf("AXI readies awready, wready, arready = %b five axi_clk edges after release", axi_readies));
     end
   end
 

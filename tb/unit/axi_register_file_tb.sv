@@ -605,22 +605,26 @@ module axi_register_file_tb;
     end
     @(posedge axi_clk);
     #1;
+    if (!s_axi_arready) begin
+      fail("arready fell at the first edge after the reset was sampled");
+    end
+    @(posedge axi_clk);
+    #1;
     if (s_axi_awready | s_axi_wready | s_axi_arready) begin
-      fail("a ready is still high at the first edge after the reset was sampled");
+      fail("a ready is still high at the second edge after the reset was sampled");
     end
     repeat (10) @(posedge axi_clk);
     #300;
     axi_rst_n = 1'b1;
-    @(posedge axi_clk);
-    @(posedge axi_clk);
+    repeat (3) @(posedge axi_clk);
     #1;
     if (s_axi_awready | s_axi_wready | s_axi_arready) begin
-      fail("a ready rose before the second edge after release");
+      fail("a ready rose before the third edge after release");
     end
     @(posedge axi_clk);
     #1;
     if (!(s_axi_awready & s_axi_wready & s_axi_arready)) begin
-      fail("the readies did not rise at the second edge after release");
+      fail("the readies did not rise at the third edge after release");
     end
     expected_control = 2'b11;
     expected_dirty_lost = 1'b0;
@@ -883,7 +887,7 @@ module axi_register_file_tb;
     check_all_registers("after a core reset");
     core_events(7'b111_1111, 4'd4);
     occupancy_change(12, 2);
-    core_reset_pulse(1, 3);
+    core_reset_pulse(1, 5);
     check_all_registers("after a core reset at the other phase");
 
     // offer a read through the core reset
