@@ -87,7 +87,7 @@ set cut_pitch_89 0.114
 # Scan
 set scan_chains 16
 set scan_axi_chain 15
-set scan_exclude {*sync_first* *sync_second*}
+set scan_exclude {*sync_first* *sync_second* *sync_third*}
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
