@@ -42,13 +42,13 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset pin, synchronized by two flip-flops on clk for assertion and release"
+reason = "core reset pin, synchronized by three flip-flops on clk for assertion and release"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 modes = ["func"]
-reason = "AXI reset pin, synchronized by two flip-flops on axi_clk for assertion and release"
+reason = "AXI reset pin, synchronized by three flip-flops on axi_clk for assertion and release"
 
 [[crossing]]
 scheme = "reset"
