@@ -76,7 +76,7 @@ model or a flow run.
      - A request offered at the first edge of a core reset is taken and lost.
        An AXI read of a counter is accepted while the core is in reset.
      - high
-     - Ready outputs are cleared from the first synchronizer stage, one cycle
+     - Ready outputs are cleared from the second synchronizer stage, one cycle
        before the logic behind them. The AXI readies stay low while either
        reset is asserted.
      - ``resets``
@@ -156,11 +156,12 @@ the specification and the design as it stood.
      - An asynchronous reset assertion reaches synchronous-reset registers and
        cross-domain copies in the middle of their setup window.
      - high
-     - Assertion and release both pass two flip-flops. The ready outputs are
-       cleared from the first stage, one cycle before the logic.
-     - ``resets``, the four-state reset check of the final netlist of run
-       route-4; the crossing check of run signoff-1 fails, since the first
-       stage also drives the AXI ready registers (open: a third stage)
+     - Assertion and release both pass three flip-flops. The ready outputs
+       are cleared from the second stage, one cycle before the logic, and the
+       first stage feeds only the second.
+     - ``resets`` and the four-state reset check of the RTL; the crossing
+       check of run signoff-1 failed on the two-stage synchronizers, and has
+       not run on a layout with the third stage (open)
    * - DR-17
      - A response stalled with ``rsp_ready`` low through a core reset keeps
        its register, because the output clock gate stays closed.

@@ -251,11 +251,11 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Hold each low for at
 least ten cycles of its own clock, with the clock running. ``req_ready`` goes
-low at the first ``clk`` edge after ``rst_n`` is sampled low and stays low
+low at the second ``clk`` edge after ``rst_n`` is sampled low and stays low
 after release while the tag store is cleared (256 cycles). A request in the
 first cycle that ``req_ready`` is high is served normally. The AXI ready
-outputs go low at the first ``axi_clk`` edge after either reset is sampled
-low, and come back at the second ``axi_clk`` edge after both are high.
+outputs go low by the second ``axi_clk`` edge after either reset is sampled
+low, and come back at the third ``axi_clk`` edge after both are high.
 Every control output has a known value from the end of a reset of the minimum
 length: ``rsp_valid``, ``rsp_hit`` and ``vic_valid`` are low (``rsp_hit`` is
 low whenever ``rsp_valid`` is), and the AXI

@@ -447,11 +447,13 @@ response buffer is full, so a victim can also wait for the response channel.
 Resets
 ------
 
-Each reset is synchronized in its own domain by two flip-flops, for assertion
-as well as release. The logic of the domain takes a synchronous reset from the
-second flip-flop. ``req_ready`` and the AXI ready outputs are cleared from the
-first flip-flop, one cycle before the logic behind them, so no port accepts a
-transfer while the logic behind it is in reset. The synchronized reset is also
+Each reset is synchronized in its own domain by three flip-flops, for
+assertion as well as release. The logic of the domain takes a synchronous reset
+from the third flip-flop. ``req_ready`` and the AXI ready outputs are cleared
+from the second flip-flop, one cycle before the logic behind them, so no port
+accepts a transfer while the logic behind it is in reset. The first flip-flop
+feeds only the second, so a metastable first stage has a whole cycle to
+settle. The synchronized reset is also
 ORed into the enable of every stage clock gate, the output buffers' gates
 included, so a stalled response or victim is cleared even with its ready pin
 low. The response hit flag ``rsp_hit`` is cleared by reset and stays low while
@@ -478,13 +480,13 @@ macro addresses in both banks, and ``req_ready`` stays low until the walk has
 ended. A core reset empties the cache: dirty lines are lost and the slice must
 write them back before it resets the sub-bank. Requests and responses in flight
 are dropped. An AXI reset returns the control bits to their reset values, and
-the core uses them from the next request that issues. The core's first
+the core uses them from the next request that issues. The core's second
 synchronizer flip-flop is registered into the AXI domain, and the AXI ready
 outputs stay low while either domain is in reset, because AXI reads of the
 counters reach core logic.
 
 Each reset must be asserted for at least ten cycles of its own clock. That
-covers the two synchronizer stages, the output buffers and every handshake
+covers the three synchronizer stages, the output buffers and every handshake
 that the reset clears.
 
 Clocks, scan and gating

@@ -67,8 +67,11 @@ Open, each listed in [signoff/pending](signoff/pending):
   grid's M6 to M7 vias leave 282 spacing markers.
 - The kit's design rule deck fails one judged rule, V6 spacing (73 markers in
   the sampled windows), in the supply grid's M6 to M7 via arrays.
-- Sign-off's crossing check fails on both reset synchronizers, whose first
-  stage also drives the AXI ready registers; a third stage is the fix.
+- Sign-off's crossing check failed in run signoff-1 on both reset
+  synchronizers, whose first stage also drove the AXI ready registers. The
+  synchronizers now have a third stage, and the readies are cleared from the
+  second, so the first stage feeds only the second. The check reads the final
+  layout, and no layout has been built with the third stage yet.
 - The whole sign-off run had not reported timing at SS, routing,
   supply, power, drop or clocks when the session ended.
 
