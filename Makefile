@@ -37,7 +37,7 @@ SIGNOFF_FULL := build/signoff/full
 # Four checks at a time keep a design of this size within the machine's memory.
 SIGNOFF_JOBS := 4
 
-signoff: final power-sources-current
+signoff: final power-sources-current bus-timing
 	@mkdir -p build/signoff
 	@echo "signoff: every check on $(FINAL_DEF) and $(FINAL_GDS), out in $(SIGNOFF_FULL)"
 	@signoff run signoff/llc_subbank.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL) > build/signoff/full.log 2>&1; status=$$?; \

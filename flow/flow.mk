@@ -4,7 +4,7 @@ include flow/config.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl $(FUNC_SDC)
 
-.PHONY: floorplan place cts groute route final early check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts groute route final bus-timing early check-floorplan check-floorplan-selftest
 
 $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR):
 	@mkdir -p $@/reports
@@ -116,3 +116,13 @@ check-floorplan-selftest: $(PLACE_DEF) $(PLACE_DIR)/2_global.odb | $(FLOW_DIR)
 	  grep -h "FAIL" $(SELFTEST_DIR)/$$(basename $$def .def).txt | sed 's/^/  /'; \
 	  if [ $$status -eq 0 ]; then echo "check-floorplan-selftest: the check passed $$def, which is bad"; exit 1; fi; \
 	done; echo "check-floorplan-selftest: the check failed both bad placements, as it should"
+
+# Stage timing of the planned buses on the routed, extracted design
+BUS_TIMING := $(ROUTE_DIR)/reports/bus_timing.txt
+
+bus-timing: $(BUS_TIMING)
+
+$(BUS_TIMING): $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/bus_timing.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "bus timing: inputs unchanged"; cat $@; touch $@; else \
+	  $(call run_stage,bus timing,flow/bus_timing.tcl,$(ROUTE_DIR)/bus_timing.log,$<) && \
+	  cat $@ && $(call record,$@,$^); fi
