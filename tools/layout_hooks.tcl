@@ -22,12 +22,12 @@ proc aim_at_signoff {} {
   set_signoff_aim -coupling 1
 }
 
-# Build the clock trees within a slew aim at the registers and a skew limit
+# Build the clock trees within a slew aim at the registers and a skew limit, with skew spent on data paths
 # Large clock gates are copied next to their registers, so that each copy sees the clock late, as its registers do,
 # gates and their copies sit at the leaves of the tree, latencies set on clock pins are built as skew, and the tree of
 # axi_clk may wait for the core tree's registers that send it data.
-proc build_clock_trees {root_buffer tree_buffers max_sink_slew max_skew leaf_gates} {
+proc build_clock_trees {root_buffer tree_buffers max_sink_slew max_skew useful_skew leaf_gates} {
   set_cts_config -leaf_gates $leaf_gates
   clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_sink_slew $max_sink_slew -max_skew $max_skew \
-    -clone_clock_gates -latency_for_inputs trees -latency_as_skew
+    -useful_skew $useful_skew -clone_clock_gates -latency_for_inputs trees -latency_as_skew
 }
