@@ -17,12 +17,10 @@ set_wire_rc -clock -layer $clock_layer
 set_repair_prices $area_per_period
 # Clock gates sit at the leaves, next to their registers and macros, so that their enables see the clock as late
 # as the registers that drive them.
-# The SRAMs are clocked ahead of the registers. Their inputs need 50 ps of hold, which the registers that write them
-# then meet without delay cells, and their read data, 218 ps after the clock, leave earlier.
-set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "is_macro == true"] -filter "name == clk"]
-set_clock_latency -[expr {$macro_clock_advance}] $macro_clock_pins
+# The SRAMs hang on the register tree with no latency of their own. Their write data arrive late, so clocking them
+# ahead would cost setup; the tree's useful skew and hold repair place them instead.
 set clock_gates [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
-build_clock_trees $clock_root_buffer $clock_buffers $clock_sink_slew $clock_max_skew $clock_gates
+build_clock_trees $clock_root_buffer $clock_buffers $clock_sink_slew $clock_max_skew $clock_useful_skew $clock_gates
 
 source flow/clocked_constraints.tcl
 

@@ -103,8 +103,9 @@ set clock_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sink_slew 50
-set clock_max_skew 30
-set macro_clock_advance 80
+# The skew limit leaves the tree room for skew on purpose, which it spends where a data path gains by it.
+set clock_max_skew 100
+set clock_useful_skew 70
 set signoff_aim 1
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set axi_delay_buffer BUFx4_ASAP7_75t_R
