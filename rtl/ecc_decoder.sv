@@ -39,7 +39,8 @@ module ecc_decoder
   logic [LINE_SEGS-1:0] single_error;
   logic [LINE_SEGS-1:0] double_error;
   logic [LINE_SEGS-1:0] judged;
-  logic [3:0] corrected_count;
+  logic [LINE_SEGS-1:0] corrected_flags;
+  logic [LINE_SEGS-1:0] uncorrectable_flags;
   logic stage_clk;
 
   // Check and correct each segment
@@ -66,14 +67,6 @@ module ecc_decoder
     assign judged[segment] = (4'(segment) < in_size);
   end
 
-  // Count corrected segments of the line
-  always_comb begin
-    corrected_count = '0;
-    for (int segment = 0; segment < LINE_SEGS; segment++) begin
-      corrected_count += 4'(single_error[segment] & judged[segment]);
-    end
-  end
-
   clock_gate u_stage_gate (
     .clk(clk),
     .enable(advance | reset),
@@ -91,12 +84,25 @@ module ecc_decoder
     end
   end
 
+  // Register the segment flags
+  // The count and the uncorrectable flag are formed after the register,
+  // where the paths have room, which keeps the adder off the syndrome path.
   always_ff @(posedge stage_clk) begin
     out_data <= corrected_data;
-    out_corrected <= corrected_count;
-    out_uncorrectable <= |(double_error & judged);
+    corrected_flags <= single_error & judged;
+    uncorrectable_flags <= double_error & judged;
     out_size <= in_size;
     out_side <= in_side;
   end
+
+  // Count corrected segments of the line
+  always_comb begin
+    out_corrected = '0;
+    for (int segment = 0; segment < LINE_SEGS; segment++) begin
+      out_corrected += 4'(corrected_flags[segment]);
+    end
+  end
+
+  assign out_uncorrectable = |uncorrectable_flags;
 
 endmodule
