@@ -64,7 +64,7 @@ set_output_delay {*}$axi_clock -max 709 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[15]}]
 
 # Resets
-# rst_n and axi_rst_n are asynchronous at the pins and reach only the first flip-flop of a two-stage synchronizer in their own domain.
+# rst_n and axi_rst_n are asynchronous at the pins and reach only the first flip-flop of a three-stage synchronizer in their own domain.
 # Bound the wire to that flip-flop to half a core period and leave out hold, because the synchronizer accepts an arrival at any time.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 354
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

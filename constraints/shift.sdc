@@ -55,7 +55,7 @@ set_output_delay {*}$axi_clock -max 2000 $axi_outputs
 set_output_delay {*}$axi_clock -min 0 $axi_outputs
 
 # Resets
-# rst_n and axi_rst_n are asynchronous at the pins and reach only the first flip-flop of a two-stage synchronizer in their own domain.
+# rst_n and axi_rst_n are asynchronous at the pins and reach only the first flip-flop of a three-stage synchronizer in their own domain.
 # Bound the wire to that flip-flop as in functional mode and leave out hold, because the synchronizer accepts an arrival at any time.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 354
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
