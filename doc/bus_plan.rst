@@ -5,8 +5,8 @@ This plan lists every bus of ``llc_subbank`` that runs farther than a quarter
 of the outline's width, with the layers it is planned on, the registers that
 stand on it (its stations) and how often it is repeated. Use it when you change
 the floorplan, set layer limits for the router, or read the timing of a stage
-that crosses the block. Stage timing from the routed database is added here
-once the block has been routed.
+that crosses the block. The last section gives each bus stage's timing on the
+routed, extracted layout.
 
 Where the numbers come from
 ---------------------------
@@ -186,3 +186,84 @@ and 0.18 fF a micron. A span of 70 um on M4 or 100 um on M6 then costs about
 about 120 ps on M4 and 65 ps on M6. The spacing in the table is that span.
 Placement sizes and inserts the repeaters itself from these values, and the plan is
 what the routed timing is held against.
+
+Stage timing after routing
+--------------------------
+
+``make bus-timing`` loads the routed database, extracts its wires and times
+each bus stage at the slow corner with propagated clocks, scan enable held
+low. It writes the worst slack of each stage and its path to
+``build/route/reports/bus_timing.txt``, with the full path reports beside it,
+and stops if a group of registers or a stage's paths cannot be found. The
+figures below are from run route-5, the routed layout of commit 59e85c7 with
+the RTL of commit e162b9b (script of commit a249178).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Worst slack (ps)
+     - Worst path
+   * - set index to the SRAMs
+     - 368
+     - -7.2
+     - allocator line address to tag SRAM 4 of bank 1
+   * - column loads and selects
+     - 89
+     - +58.9
+     - response stage write copy to data column 9's read gate
+   * - read row, west half, to the aligner
+     - 577
+     - -80.9
+     - data column 3 to the aligner's output register
+   * - read row, east half, to the aligner
+     - 589
+     - -86.1
+     - data column 14 to the aligner's output register
+   * - read row, west half, to the allocator
+     - 1,165
+     - +43.8
+     - data column 0 to the AL row register
+   * - read row, east half, to the allocator
+     - 1,179
+     - +66.9
+     - data column 15 to the AL row register
+   * - finished row, west half
+     - 1,421
+     - -0.2
+     - A1 row register to data column 0's write register
+   * - finished row, east half
+     - 1,378
+     - -10.3
+     - A1 row register to data column 14's write register
+   * - write registers, west half, to the SRAMs
+     - 2,304
+     - -44.5
+     - data column 1's write register to its SRAM in bank 1
+   * - write registers, east half, to the SRAMs
+     - 2,304
+     - +33.0
+     - data column 13's write register to its SRAM in bank 1
+   * - events to the counters
+     - 523
+     - -11.5
+     - uncorrectable event to counter 1
+   * - line to the response registers
+     - 529
+     - +134.5
+     - D3 line register to the response station
+   * - victim line
+     - 704
+     - +163.6
+     - D3 line register to the victim station
+
+The read row to the aligner misses by the most. Its worst path runs 311 um
+from a far column, and repeaters and wire take 456 ps of it against 215 ps of
+logic (the router's report_failing_paths on the same layout). The write
+registers of the west half reach their SRAMs late because they stand beside
+the central region, as placement left them, and drive the write data across
+the half on the last cycle. Both stages are the planned ones. A station on the read
+row and write registers held under their columns are the fixes that the plan
+allows, and neither is made yet.
+
