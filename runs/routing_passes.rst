@@ -64,3 +64,51 @@ The supply markers sit in pairs every 10.8 um along the M7 straps, where two of
 the grid's M6 to M7 via arrays come 8 nm apart against the
 34 nm that V6 needs. The grid's cut pitch for that connection has to change
 in the floorplan, which a third pass would rebuild.
+
+Third pass with the mended grid: place-11, cts-9, route-5
+---------------------------------------------------------
+
+``make final`` on commit 59e85c7, the RTL with three-stage reset
+synchronizers (commit e162b9b), eight threads. The SRAM supply grid now stops
+at M5 and joins the core's M6 straps, and the paired SRAM columns stand one
+site apart (commits c8d5de0, 881bae3 and 59e85c7). The router's rule check on
+the floorplan, with the unplaced cells taken out, had given 264 V6 cut spacing
+and 18 M4 spacing markers before these changes and gave none after. The whole
+pass took 27 minutes, against about 80 for the second, since detailed routing
+converged in 4.3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis
+     - 99,368 cells, 21,831 registers, 71,184 um2 of cells and macros
+   * - floorplan
+     - core 672.9 x 224.1 um, pin channels 23.60 um (west) and 20.20 um (east)
+   * - placement
+     - WNS +13.3 ps, TNS 0, cell area 76,609 um2 (51%)
+   * - clock trees
+     - clk latency 335 to 365 ps, tree skew 30 ps, 81 ps between registers by
+       the timer with derates; axi_clk 209 to 216 ps before 4 delay buffers
+       bring its mean to 332 ps against clk's 338 ps; setup -101.4 ps, TNS
+       -10.2 ns, hold +0.31 ps
+   * - global routing
+     - 289 tracks of overflow on 271 gcell edges, none short of tracks; after
+       repair -151.0 ps, TNS -35.3 ns, hold +0.61 ps
+   * - detailed routing
+     - no violation left after 7 passes, signal and supply nets alike
+   * - repair on routed wires
+     - setup -101.7 ps, TNS -22.8 ns, hold +0.23 ps, no antenna rule
+   * - final views
+     - DEF, netlist and GDS (475 MB, SRAM cells empty)
+
+The router's report_failing_paths on the routed layout puts the clock at
+-30 to -40 ps of skew against most failing paths, which is the 5% derate on
+about 340 ps of latency past the trees' common part. The rest is logic: 540
+to 630 ps of it on the compressor's C2 offsets, the ECC decoder's corrected
+count, the decompressor's D1 offsets and the allocator's A1 results, 17 to 21
+gates deep. The read row to the aligner is the one wire-bound path, 311 um
+with 456 ps in repeaters and wire (the Bus plan, section Stage timing after
+routing, gives every bus stage).
+
