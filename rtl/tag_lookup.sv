@@ -79,16 +79,17 @@ module tag_lookup
     assign match[index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag) & field[index][0];
   end
 
+  // Pick the hit line's field
+  // Tags of present super-tags are unique, so at most one super-tag matches
+  // and the select is an AND-OR of the match bits.
   always_comb begin
-    hit_index = '0;
-    hit_field = field[0][LINE_STATE_BITS-1:1];
+    hit_field = '0;
     for (int index = 0; index < SUPER_TAGS; index++) begin
-      if (match[index]) begin
-        hit_index = 2'(index);
-        hit_field = field[index][LINE_STATE_BITS-1:1];
-      end
+      hit_field = hit_field | (field[index][LINE_STATE_BITS-1:1] & {(LINE_STATE_BITS - 1){match[index]}});
     end
   end
+
+  assign hit_index = {match[2] | match[3], match[1] | match[3]};
 
   assign lookup_hit = |match;
 
@@ -98,7 +99,10 @@ module tag_lookup
   // knows, so that few responses get ahead of the victim.
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] dirty_lines;
-  logic may_victim;
+  logic store_victim;
+  logic rd_store;
+  logic rd_store_victim;
+  logic [2:0] rd_size_field;
 
   for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
     logic [3:0] dirty_valid;
@@ -113,7 +117,7 @@ module tag_lookup
     assign dirty_lines[index] = |dirty_valid;
   end
 
-  assign may_victim = ta_store ? |(dirty_lines & ~owner) : (lookup_hit & hit_field[1]);
+  assign store_victim = |(dirty_lines & ~owner);
 
   // Stage RD registers
   clock_gate u_rd_gate (
@@ -134,14 +138,19 @@ module tag_lookup
 
   always_ff @(posedge rd_clk) begin
     rd_hit <= lookup_hit;
-    rd_may_victim <= may_victim;
+    rd_store <= ta_store;
+    rd_store_victim <= store_victim;
     rd_dirty <= hit_field[1];
     rd_start <= hit_field[6:2];
-    rd_size <= {1'b0, hit_field[9:7]} + 4'd1;
+    rd_size_field <= hit_field[9:7];
     rd_index <= hit_index;
     rd_row <= ta_line_address[2 +: ROW_INDEX_BITS];
     rd_tag_row <= tag_row;
   end
+
+  // Finish the size and victim guess after the register
+  assign rd_size = {1'b0, rd_size_field} + 4'd1;
+  assign rd_may_victim = rd_store ? rd_store_victim : (rd_hit & rd_dirty);
 
   // Posted LRU buffer of each bank
   // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
