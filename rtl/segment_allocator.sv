@@ -121,6 +121,7 @@ module segment_allocator
   logic [1:0] al_error_index;
   logic [LINE_ADDR_BITS-1:0] al_line_address;
   logic [3:0] al_write_count;
+  logic [5:0] al_row_end;
 
   // Stage A1 registers
   logic [ROW_BITS-1:0] a1_row;
@@ -149,6 +150,7 @@ module segment_allocator
   logic a1_stored;
   logic a1_eviction;
   logic signed [5:0] a1_lines_delta;
+  logic [5:0] a1_row_end;
   logic [1:0] victim_line;
   logic victim_next;
 
@@ -164,6 +166,7 @@ module segment_allocator
   logic [3:0] a2_size;
   logic copy_valid;
   logic [ROW_INDEX_BITS-1:0] copy_row_index;
+  logic [5:0] newest_row_end;
   logic copy_written;
   logic [3:0] copy_index;
   logic [ROW_BITS-1:0] newest_row;
@@ -217,9 +220,38 @@ module segment_allocator
   // so that one copy is enough. The selects are registers: one copy for the
   // tag row and one each eighth of the data row.
   logic [SELECT_COPIES-2:0] load_copy;
+  logic [5:0] rd_row_end;
+
+  // Find the end of the read row's last line
+  logic [SLOTS-1:0] rd_last_valid;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : rd_last_mark
+    if (slot == SLOTS - 1) begin : top_slot
+      assign rd_last_valid[slot] = rd_tag_row[field_lsb(slot)];
+    end
+    else begin : lower_slot
+      logic [SLOTS-2-slot:0] above_valid;
+
+      for (genvar above = slot + 1; above < SLOTS; above++) begin : above_mark
+        assign above_valid[above-slot-1] = rd_tag_row[field_lsb(above)];
+      end
+
+      assign rd_last_valid[slot] = rd_tag_row[field_lsb(slot)] & ~|above_valid;
+    end
+  end
+
+  always_comb begin
+    rd_row_end = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (rd_last_valid[slot]) begin
+        rd_row_end = rd_row_end | (6'(rd_tag_row[field_lsb(slot) + 2 +: 5]) + 6'(rd_tag_row[field_lsb(slot) + 7 +: 3]) + 6'd1);
+      end
+    end
+  end
 
   always_ff @(posedge al_data_clk) begin
     al_tag_row <= load_copy[0] ? newest_tag_row : rd_tag_row;
+    al_row_end <= load_copy[0] ? newest_row_end : rd_row_end;
     al_opcode <= rd_opcode;
     al_internal <= rd_internal;
     al_error_index <= rd_error_index;
@@ -288,229 +320,314 @@ module segment_allocator
         ? newest_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS] : al_row[ROW_GROUP_BITS*group +: ROW_GROUP_BITS];
   end
 
-  // Decode the source tag row
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0] slot_dirty;
-  logic [3:0] slot_size [SLOTS];
-  logic [4:0] start [SLOTS];
-  logic [5:0] line_end [SLOTS];
-  logic [SLOTS-1:0] last_valid;
-  logic [5:0] row_end;
-  logic [5:0] point [SLOTS + 1];
-  logic [5:0] super_tag_size [SUPER_TAGS];
-  logic [SUPER_TAGS-1:0] present;
-  logic [SUPER_TAGS-1:0] match;
-  logic [SLOTS-1:0] slot_fits;
-  logic new_fits;
-  logic [LRU_BITS-1:0] source_order;
+  // Decide the pass for each source row
+  // Source 0 is the AL row and source 1 the newest copy. Both decisions run
+  // side by side and a registered select picks one at the end, so that the
+  // select drives the few result bits rather than the whole tag row. Tags of
+  // present super-tags are unique, so at most one super-tag matches.
+  localparam int SOURCES = 2;
+  localparam int RESULT_COPIES = 4;
+  localparam int RESULT_BITS = 53;
 
-  assign source_order = source_tag_row[LRU_LSB +: LRU_BITS];
-
-  // Read the line fields
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
-    logic [2:0] size_field;
-
-    assign slot_valid[slot] = source_tag_row[field_lsb(slot)];
-    assign slot_dirty[slot] = source_tag_row[field_lsb(slot) + 1];
-    assign start[slot] = source_tag_row[field_lsb(slot) + 2 +: 5];
-    assign size_field = source_tag_row[field_lsb(slot) + 7 +: 3];
-    assign slot_size[slot] = slot_valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
-    assign line_end[slot] = 6'(start[slot]) + 6'(slot_size[slot]);
-  end
-
-  // Find where each slot's line begins or would be inserted
-  // Lines are packed in slot order and their stored starts are kept exact,
-  // so a slot's point is the start of the lowest valid slot at or above it,
-  // or the end of the last line. One-hot masks keep each select a shallow
-  // AND-OR tree.
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : last_mark
-    if (slot == SLOTS - 1) begin : top_slot
-      assign last_valid[slot] = slot_valid[slot];
-    end
-    else begin : lower_slot
-      assign last_valid[slot] = slot_valid[slot] & ~|slot_valid[SLOTS-1:slot+1];
-    end
-  end
-
-  always_comb begin
-    row_end = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      row_end = row_end | (line_end[slot] & {6{last_valid[slot]}});
-    end
-  end
-
-  assign point[SLOTS] = row_end;
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
-    logic [SLOTS-1:0] first_valid;
-    logic [5:0] first_start;
-
-    for (genvar above = 0; above < SLOTS; above++) begin : first_mark
-      if (above < slot) begin : below_slot
-        assign first_valid[above] = 1'b0;
-      end
-      else if (above == slot) begin : same_slot
-        assign first_valid[above] = slot_valid[above];
-      end
-      else begin : higher_slot
-        assign first_valid[above] = slot_valid[above] & ~|slot_valid[above-1:slot];
-      end
-    end
-
-    always_comb begin
-      first_start = '0;
-      for (int above = 0; above < SLOTS; above++) begin
-        first_start = first_start | (6'(start[above]) & {6{first_valid[above]}});
-      end
-    end
-
-    assign point[slot] = |slot_valid[SLOTS-1:slot] ? first_start : row_end;
-  end
-
-  // Add up the run of each super-tag and match the tags
-  for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
-    assign super_tag_size[index] = (6'(slot_size[4*index]) + 6'(slot_size[4*index+1]))
-                                   + (6'(slot_size[4*index+2]) + 6'(slot_size[4*index+3]));
-    assign present[index] = |slot_valid[4*index +: 4];
-    assign match[index] = present[index] & (source_tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
-  end
-
-  // Check the room for the new size at every possible target slot
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : room_check
-    assign slot_fits[slot] = (7'(row_end) - 7'(slot_size[slot]) + 7'(request_size)) <= 7'(ROW_SEGS);
-  end
-
-  assign new_fits = ~&present & ((7'(row_end) + 7'(request_size)) <= 7'(ROW_SEGS));
-
-  // Decide what this pass does to the row
-  logic present_hit;
-  logic [1:0] match_index;
-  logic [1:0] free_index;
-  logic [1:0] target;
-  logic [3:0] target_slot;
-  logic line_valid;
-  logic [3:0] old_size;
+  logic [TAG_ROW_BITS-1:0] candidate_tag_row [SOURCES];
+  logic [5:0] candidate_row_end [SOURCES];
+  logic [RESULT_BITS-1:0] result [SOURCES];
+  logic [RESULT_COPIES-1:0] take_newest_result;
+  logic [RESULT_BITS-1:0] decision;
   logic store;
   logic invalidate;
-  logic fits;
-  logic [SUPER_TAGS-1:0] candidates;
-  logic [1:0] evict_index;
+  logic [3:0] request_line_mask;
+
+  assign candidate_tag_row[0] = al_tag_row;
+  assign candidate_tag_row[1] = newest_tag_row;
+  assign candidate_row_end[0] = al_row_end;
+  assign candidate_row_end[1] = newest_row_end;
+  assign store = (request_opcode == OP_FILL) | (request_opcode == OP_WRITE);
+  assign invalidate = request_opcode == OP_INVALIDATE;
+  assign request_line_mask = 4'b0001 << request_line;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : source_decision
+    logic [TAG_ROW_BITS-1:0] tag_row;
+    logic [SLOTS-1:0] slot_valid;
+    logic [SLOTS-1:0] slot_dirty;
+    logic [3:0] slot_size [SLOTS];
+    logic [4:0] start [SLOTS];
+    logic [5:0] row_end;
+    logic [5:0] point [SLOTS + 1];
+    logic [5:0] super_tag_size [SUPER_TAGS];
+    logic [5:0] lines_removed [SUPER_TAGS];
+    logic [SUPER_TAGS-1:0] present;
+    logic [SUPER_TAGS-1:0] match;
+    logic [LRU_BITS-1:0] order;
+
+    assign tag_row = candidate_tag_row[source];
+    assign row_end = candidate_row_end[source];
+    assign order = tag_row[LRU_LSB +: LRU_BITS];
+
+    // Read the line fields
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_read
+      logic [2:0] size_field;
+
+      assign slot_valid[slot] = tag_row[field_lsb(slot)];
+      assign slot_dirty[slot] = tag_row[field_lsb(slot) + 1];
+      assign start[slot] = tag_row[field_lsb(slot) + 2 +: 5];
+      assign size_field = tag_row[field_lsb(slot) + 7 +: 3];
+      assign slot_size[slot] = slot_valid[slot] ? ({1'b0, size_field} + 4'd1) : 4'd0;
+    end
+
+    // Find where each slot's line begins or would be inserted
+    // Lines are packed in slot order and their stored starts are kept exact,
+    // so a slot's point is the start of the lowest valid slot at or above it,
+    // or the end of the last line. One-hot masks keep each select a shallow
+    // AND-OR tree.
+    assign point[SLOTS] = row_end;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : point_select
+      logic [SLOTS-1:0] first_valid;
+      logic [5:0] first_start;
+
+      for (genvar above = 0; above < SLOTS; above++) begin : first_mark
+        if (above < slot) begin : below_slot
+          assign first_valid[above] = 1'b0;
+        end
+        else if (above == slot) begin : same_slot
+          assign first_valid[above] = slot_valid[above];
+        end
+        else begin : higher_slot
+          assign first_valid[above] = slot_valid[above] & ~|slot_valid[above-1:slot];
+        end
+      end
+
+      always_comb begin
+        first_start = '0;
+        for (int above = 0; above < SLOTS; above++) begin
+          first_start = first_start | (6'(start[above]) & {6{first_valid[above]}});
+        end
+      end
+
+      assign point[slot] = |slot_valid[SLOTS-1:slot] ? first_start : row_end;
+    end
+
+    // Add up the run of each super-tag and match the tags
+    for (genvar index = 0; index < SUPER_TAGS; index++) begin : super_tag_match
+      assign super_tag_size[index] = (6'(slot_size[4*index]) + 6'(slot_size[4*index+1]))
+                                     + (6'(slot_size[4*index+2]) + 6'(slot_size[4*index+3]));
+      assign lines_removed[index] = -6'($countones(slot_valid[4*index +: 4]));
+      assign present[index] = |slot_valid[4*index +: 4];
+      assign match[index] = present[index] & (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag);
+    end
+
+    // Pick the request's line in each super-tag
+    // The room check compares the row end with the row less the new size
+    // plus the line that the store replaces, which needs no row end, so that
+    // the row end meets only a compare.
+    logic [SUPER_TAGS-1:0] line_valid_at;
+    logic [SUPER_TAGS-1:0] line_dirty_at;
+    logic [3:0] line_size_at [SUPER_TAGS];
+    logic [5:0] line_point_at [SUPER_TAGS];
+    logic [6:0] line_room_at [SUPER_TAGS];
+    logic [SUPER_TAGS-1:0] line_fits_at;
+    logic [6:0] new_room;
+
+    assign new_room = 7'(ROW_SEGS) - 7'(request_size);
+
+    for (genvar index = 0; index < SUPER_TAGS; index++) begin : line_pick
+      assign line_valid_at[index] = slot_valid[{2'(index), request_line}];
+      assign line_dirty_at[index] = slot_dirty[{2'(index), request_line}];
+      assign line_size_at[index] = slot_size[{2'(index), request_line}];
+      assign line_point_at[index] = point[{2'(index), request_line}];
+      assign line_room_at[index] = new_room + 7'(line_size_at[index]);
+      assign line_fits_at[index] = 7'(row_end) <= line_room_at[index];
+    end
+
+    // Find the target super-tag
+    logic [SUPER_TAGS-1:0] free_mask;
+    logic [SUPER_TAGS-1:0] target_mask;
+    logic present_hit;
+    logic [1:0] target;
+    logic line_valid;
+    logic line_dirty;
+    logic [3:0] old_size;
+    logic [5:0] target_point;
+    logic fits;
+
+    for (genvar index = 0; index < SUPER_TAGS; index++) begin : free_mark
+      if (index == 0) begin : lowest
+        assign free_mask[index] = ~present[index];
+      end
+      else begin : higher
+        assign free_mask[index] = ~present[index] & &present[index-1:0];
+      end
+    end
+
+    assign present_hit = |match;
+    assign target_mask = present_hit ? match : free_mask;
+    assign target = {target_mask[2] | target_mask[3], target_mask[1] | target_mask[3]};
+    assign line_valid = |(match & line_valid_at);
+    assign line_dirty = |(match & line_valid_at & line_dirty_at);
+
+    always_comb begin
+      old_size = '0;
+      target_point = '0;
+      for (int index = 0; index < SUPER_TAGS; index++) begin
+        old_size = old_size | (line_size_at[index] & {4{match[index]}});
+        target_point = target_point | (line_point_at[index] & {6{target_mask[index]}});
+      end
+    end
+
+    assign fits = present_hit ? |(match & line_fits_at) : (~&present & (7'(row_end) <= new_room));
+
+    // Evict the oldest other than the target
+    // With no candidate the eviction falls on super-tag 0.
+    logic [SUPER_TAGS-1:0] candidates;
+    logic [SUPER_TAGS-1:0] oldest_mask;
+    logic [SUPER_TAGS-1:0] evict_mask;
+    logic [1:0] evict_index;
+    logic [SUPER_TAGS-1:0] evict_dirty;
+    logic [5:0] evict_point;
+    logic [5:0] evict_size;
+    logic [5:0] evict_lines;
+
+    assign candidates = present & ~match;
+
+    for (genvar candidate = 0; candidate < SUPER_TAGS; candidate++) begin : oldest_mark
+      logic [SUPER_TAGS-1:0] beaten;
+
+      for (genvar other = 0; other < SUPER_TAGS; other++) begin : pair_check
+        if (other == candidate) begin : same
+          assign beaten[other] = 1'b0;
+        end
+        else begin : different
+          assign beaten[other] = candidates[other] & ~newer(order, other, candidate);
+        end
+      end
+
+      assign oldest_mask[candidate] = candidates[candidate] & ~|beaten;
+    end
+
+    assign evict_mask = {oldest_mask[3:1], oldest_mask[0] | ~|oldest_mask[3:1]};
+    assign evict_index = {evict_mask[2] | evict_mask[3], evict_mask[1] | evict_mask[3]};
+
+    always_comb begin
+      evict_dirty = '0;
+      evict_point = '0;
+      evict_size = '0;
+      evict_lines = '0;
+      for (int index = 0; index < SUPER_TAGS; index++) begin
+        evict_dirty = evict_dirty | (slot_valid[4*index +: 4] & slot_dirty[4*index +: 4] & {4{evict_mask[index]}});
+        evict_point = evict_point | (point[4*index] & {6{evict_mask[index]}});
+        evict_size = evict_size | (super_tag_size[index] & {6{evict_mask[index]}});
+        evict_lines = evict_lines | (lines_removed[index] & {6{evict_mask[index]}});
+      end
+    end
+
+    // Decide what this pass does to the row
+    // Each result is an AND-OR of the three kinds of pass, so that the late
+    // room check only steers the last gate.
+    logic store_fits;
+    logic store_evicts;
+    logic invalidate_hit;
+    logic splice_kept;
+    logic [SUPER_TAGS-1:0] result_victim_mask;
+    logic [1:0] result_victim_tag;
+    logic [5:0] result_splice_point;
+    logic [5:0] result_removed;
+    logic [3:0] result_inserted;
+    logic [3:0] result_boundary;
+    logic [4:0] result_shift;
+    logic [5:0] result_lines_delta;
+    logic result_new_dirty;
+
+    assign store_fits = store & fits;
+    assign store_evicts = store & ~fits;
+    assign invalidate_hit = invalidate & line_valid;
+    assign splice_kept = store_fits | invalidate_hit;
+
+    assign result_victim_mask = store_evicts ? evict_dirty
+        : (request_line_mask & {4{invalidate_hit & ~request_internal & line_dirty}});
+    assign result_victim_tag = store_evicts ? evict_index : target;
+    assign result_splice_point = store_evicts ? evict_point : (target_point & {6{splice_kept}});
+    assign result_removed = store_evicts ? evict_size : (6'(old_size) & {6{splice_kept}});
+    assign result_inserted = request_size & {4{store_fits}};
+    assign result_boundary = store_evicts ? {evict_index, 2'd3} : {target, request_line};
+    assign result_shift = store_evicts ? evict_size[4:0]
+        : (((5'(old_size) - 5'(request_size)) & {5{store_fits}}) | (5'(old_size) & {5{invalidate_hit}}));
+    assign result_lines_delta = store_evicts ? evict_lines
+        : ((line_valid ? 6'd0 : 6'd1) & {6{store_fits}}) | ({6{invalidate_hit}});
+    assign result_new_dirty = store_fits & ((request_opcode == OP_WRITE) | line_dirty);
+
+    assign result[source] = {
+      ~store_evicts,
+      result_victim_mask,
+      result_victim_tag,
+      result_splice_point,
+      result_removed,
+      result_inserted,
+      result_boundary,
+      result_shift,
+      store_evicts,
+      invalidate_hit,
+      store_fits,
+      store_fits & ~present_hit,
+      target,
+      result_new_dirty,
+      store_fits,
+      store_evicts,
+      result_lines_delta,
+      row_end
+    };
+  end
+
+  // Pick the decision of the row that A1 takes
+  for (genvar copy = 0; copy < RESULT_COPIES; copy++) begin : result_select
+    localparam int LOW = RESULT_BITS * copy / RESULT_COPIES;
+    localparam int HIGH = RESULT_BITS * (copy + 1) / RESULT_COPIES;
+
+    assign decision[HIGH-1:LOW] = take_newest_result[copy] ? result[1][HIGH-1:LOW] : result[0][HIGH-1:LOW];
+  end
+
   logic decide_final;
   logic [SUPER_TAGS-1:0] decide_victim_mask;
   logic [1:0] decide_victim_tag;
   logic [5:0] splice_point;
   logic [5:0] removed;
   logic [3:0] inserted;
+  logic [3:0] decide_boundary;
+  logic [4:0] decide_shift;
   logic decide_clear_super_tag;
   logic decide_clear_slot;
   logic decide_set_slot;
   logic decide_set_tag;
+  logic [1:0] target;
   logic decide_new_dirty;
   logic decide_stored;
   logic decide_eviction;
   logic signed [5:0] decide_lines_delta;
-  logic [3:0] decide_boundary;
-  logic [4:0] decide_shift;
-  logic [4:0] store_shift;
-  logic [4:0] evict_shift;
-  logic [4:0] invalidate_shift;
+  logic [5:0] decide_row_end;
+  logic [3:0] target_slot;
 
-  always_comb begin
-    match_index = '0;
-    for (int index = SUPER_TAGS - 1; index >= 0; index--) begin
-      if (match[index]) begin
-        match_index = 2'(index);
-      end
-    end
-  end
+  assign {
+    decide_final,
+    decide_victim_mask,
+    decide_victim_tag,
+    splice_point,
+    removed,
+    inserted,
+    decide_boundary,
+    decide_shift,
+    decide_clear_super_tag,
+    decide_clear_slot,
+    decide_set_slot,
+    decide_set_tag,
+    target,
+    decide_new_dirty,
+    decide_stored,
+    decide_eviction,
+    decide_lines_delta,
+    decide_row_end
+  } = decision;
 
-  always_comb begin
-    free_index = '0;
-    for (int index = SUPER_TAGS - 1; index >= 0; index--) begin
-      if (!present[index]) begin
-        free_index = 2'(index);
-      end
-    end
-  end
-
-  assign present_hit = |match;
-  assign target = present_hit ? match_index : free_index;
   assign target_slot = {target, request_line};
-  assign line_valid = present_hit & slot_valid[target_slot];
-  assign old_size = line_valid ? slot_size[target_slot] : 4'd0;
-  assign store = (request_opcode == OP_FILL) | (request_opcode == OP_WRITE);
-  assign invalidate = request_opcode == OP_INVALIDATE;
-
-  // Take the room check of the target slot
-  assign fits = present_hit ? slot_fits[target_slot] : new_fits;
-
-  // Evict the oldest other than the target
-  assign candidates = present & ~((present_hit ? 4'b0001 : 4'b0000) << match_index);
-  assign evict_index = oldest(source_order, candidates);
-
-  // Work out the rotation of every kind of pass beside the decision
-  // A rotation is removed minus inserted segments, modulo the row.
-  logic [4:0] slot_store_shift [SLOTS];
-
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : slot_shift
-    assign slot_store_shift[slot] = 5'(slot_size[slot]) - 5'(request_size);
-  end
-
-  assign store_shift = present_hit ? slot_store_shift[target_slot] : (5'd0 - 5'(request_size));
-  assign evict_shift = super_tag_size[evict_index][4:0];
-  assign invalidate_shift = 5'(slot_size[target_slot]);
-
-  always_comb begin
-    decide_final = 1'b1;
-    decide_victim_mask = '0;
-    decide_boundary = target_slot;
-    decide_shift = '0;
-    decide_victim_tag = target;
-    splice_point = '0;
-    removed = '0;
-    inserted = '0;
-    decide_clear_super_tag = 1'b0;
-    decide_clear_slot = 1'b0;
-    decide_set_slot = 1'b0;
-    decide_set_tag = 1'b0;
-    decide_new_dirty = 1'b0;
-    decide_stored = 1'b0;
-    decide_eviction = 1'b0;
-    decide_lines_delta = '0;
-    if (store && fits) begin
-      splice_point = point[5'(target_slot)];
-      removed = 6'(old_size);
-      inserted = request_size;
-      decide_shift = store_shift;
-      decide_set_slot = 1'b1;
-      decide_set_tag = ~present_hit;
-      decide_new_dirty = (request_opcode == OP_WRITE) | (line_valid & slot_dirty[target_slot]);
-      decide_stored = 1'b1;
-      decide_lines_delta = line_valid ? 6'sd0 : 6'sd1;
-    end
-    else if (store) begin
-      decide_final = 1'b0;
-      decide_victim_tag = evict_index;
-      decide_victim_mask = slot_valid[4*evict_index +: 4] & slot_dirty[4*evict_index +: 4];
-      splice_point = point[{1'b0, evict_index, 2'd0}];
-      removed = super_tag_size[evict_index];
-      decide_boundary = {evict_index, 2'd3};
-      decide_shift = evict_shift;
-      decide_clear_super_tag = 1'b1;
-      decide_eviction = 1'b1;
-      decide_lines_delta = -6'($countones(slot_valid[4*evict_index +: 4]));
-    end
-    else if (invalidate && line_valid) begin
-      splice_point = point[5'(target_slot)];
-      removed = 6'(old_size);
-      decide_shift = invalidate_shift;
-      decide_clear_slot = 1'b1;
-      decide_lines_delta = -6'sd1;
-      if (!request_internal && slot_dirty[target_slot]) begin
-        decide_victim_mask = 4'b0001 << request_line;
-      end
-    end
-  end
 
   // Stage A1 registers
   logic a1_control_clk;
@@ -574,6 +691,7 @@ module segment_allocator
     a1_stored <= decide_stored;
     a1_eviction <= decide_eviction;
     a1_lines_delta <= decide_lines_delta;
+    a1_row_end <= decide_row_end;
   end
 
   assign a1_row = ~a1_row_inverted;
@@ -584,6 +702,10 @@ module segment_allocator
   // victims mask never reaches the aligner's rotation in the same cycle.
 
   logic [2:0] victim_size_field;
+  logic [2:0] victim_size_held;
+  logic [4:0] victim_start_next;
+  logic [SUPER_TAGS-1:0] victim_tag_mask;
+  logic [3:0] victim_line_mask;
   logic victim_clk;
 
   always_comb begin
@@ -596,7 +718,27 @@ module segment_allocator
   end
 
   assign victim_next = a1_valid & |a1_victim_mask & (~victim_pending | victim_select);
-  assign victim_size_field = a1_tag_row[SUPER_TAG_BITS*a1_victim_tag + TAG_BITS + LINE_STATE_BITS*victim_line + 7 +: 3];
+
+  // Pick the victim's field by one-hot masks
+  assign victim_line_mask[0] = a1_victim_mask[0];
+  assign victim_line_mask[1] = a1_victim_mask[1] & ~a1_victim_mask[0];
+  assign victim_line_mask[2] = a1_victim_mask[2] & ~|a1_victim_mask[1:0];
+  assign victim_line_mask[3] = a1_victim_mask[3] & ~|a1_victim_mask[2:0];
+
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : victim_tag_decode
+    assign victim_tag_mask[index] = a1_victim_tag == 2'(index);
+  end
+
+  always_comb begin
+    victim_size_field = '0;
+    victim_start_next = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (victim_tag_mask[slot / 4] && victim_line_mask[slot % 4]) begin
+        victim_size_field = victim_size_field | a1_tag_row[field_lsb(slot) + 7 +: 3];
+        victim_start_next = victim_start_next | a1_tag_row[field_lsb(slot) + 2 +: 5];
+      end
+    end
+  end
 
   clock_gate u_victim_gate (
     .clk(clk),
@@ -615,10 +757,12 @@ module segment_allocator
   end
 
   always_ff @(posedge victim_clk) begin
-    victim_start <= a1_tag_row[SUPER_TAG_BITS*a1_victim_tag + TAG_BITS + LINE_STATE_BITS*victim_line + 2 +: 5];
-    victim_size <= {1'b0, victim_size_field} + 4'd1;
+    victim_start <= victim_start_next;
+    victim_size_held <= victim_size_field;
     victim_line_address <= {a1_tag_row[SUPER_TAG_BITS*a1_victim_tag +: TAG_BITS], a1_row_index, victim_line};
   end
+
+  assign victim_size = {1'b0, victim_size_held} + 4'd1;
 
   // Inject the row copy into the aligner
   assign aligner_row = victim_take ? a1_row : rd_row;
@@ -810,6 +954,11 @@ module segment_allocator
     a2_line_address <= a1_line_address;
     a2_write_count <= a1_write_count;
     a2_size <= a1_size;
+    // Move the row end by the pass
+    // Lines stay packed from segment 0 without gaps, so the end of the
+    // written row is the old end plus inserted less removed segments, and the
+    // newest copy needs no decode before A1 takes it.
+    newest_row_end <= a1_row_end + 6'(a1_inserted_count) - a1_removed;
   end
 
   assign newest_row = written_row;
@@ -905,6 +1054,7 @@ module segment_allocator
       copy_written <= 1'b0;
       copy_index <= '0;
       take_newest <= '0;
+      take_newest_result <= '0;
       request_tag <= '0;
       request_line <= '0;
       request_opcode <= '0;
@@ -915,6 +1065,7 @@ module segment_allocator
       copy_written <= copy_written_next;
       copy_index <= copy_index_next;
       take_newest <= {SELECT_COPIES{take_newest_next}};
+      take_newest_result <= {RESULT_COPIES{take_newest_next}};
       request_tag <= decision_tag_next;
       request_line <= decision_line_next;
       request_opcode <= decision_opcode_next;
