@@ -336,7 +336,7 @@ module segment_allocator
   logic [RESULT_BITS-1:0] decision;
   logic store;
   logic invalidate;
-  logic [3:0] request_line_mask;
+  logic [3:0] request_line_mask [SOURCES];
 
   assign candidate_tag_row[0] = al_tag_row;
   assign candidate_tag_row[1] = newest_tag_row;
@@ -344,7 +344,6 @@ module segment_allocator
   assign candidate_row_end[1] = newest_row_end;
   assign store = (request_opcode == OP_FILL) | (request_opcode == OP_WRITE);
   assign invalidate = request_opcode == OP_INVALIDATE;
-  assign request_line_mask = 4'b0001 << request_line;
 
   for (genvar source = 0; source < SOURCES; source++) begin : source_decision
     logic [TAG_ROW_BITS-1:0] tag_row;
@@ -418,26 +417,36 @@ module segment_allocator
     end
 
     // Pick the request's line in each super-tag
-    // The room check compares the row end with the row less the new size
-    // plus the line that the store replaces, which needs no row end, so that
-    // the row end meets only a compare.
+    // The room check compares the line that the store replaces with the
+    // excess of the row end plus the new size over the row, which comes from
+    // registers alone.
     logic [SUPER_TAGS-1:0] line_valid_at;
     logic [SUPER_TAGS-1:0] line_dirty_at;
     logic [3:0] line_size_at [SUPER_TAGS];
     logic [5:0] line_point_at [SUPER_TAGS];
-    logic [6:0] line_room_at [SUPER_TAGS];
     logic [SUPER_TAGS-1:0] line_fits_at;
-    logic [6:0] new_room;
+    logic signed [6:0] excess;
+    logic [4:0] line_shift_at [SUPER_TAGS];
+    logic [4:0] store_shift;
 
-    assign new_room = 7'(ROW_SEGS) - 7'(request_size);
+    assign excess = 7'(row_end) + 7'(request_size) - 7'(ROW_SEGS);
 
     for (genvar index = 0; index < SUPER_TAGS; index++) begin : line_pick
-      assign line_valid_at[index] = slot_valid[{2'(index), request_line}];
-      assign line_dirty_at[index] = slot_dirty[{2'(index), request_line}];
-      assign line_size_at[index] = slot_size[{2'(index), request_line}];
-      assign line_point_at[index] = point[{2'(index), request_line}];
-      assign line_room_at[index] = new_room + 7'(line_size_at[index]);
-      assign line_fits_at[index] = 7'(row_end) <= line_room_at[index];
+      always_comb begin
+        line_valid_at[index] = 1'b0;
+        line_dirty_at[index] = 1'b0;
+        line_size_at[index] = '0;
+        line_point_at[index] = '0;
+        for (int line = 0; line < 4; line++) begin
+          line_valid_at[index] = line_valid_at[index] | (slot_valid[4*index+line] & request_line_mask[source][line]);
+          line_dirty_at[index] = line_dirty_at[index] | (slot_dirty[4*index+line] & request_line_mask[source][line]);
+          line_size_at[index] = line_size_at[index] | (slot_size[4*index+line] & {4{request_line_mask[source][line]}});
+          line_point_at[index] = line_point_at[index] | (point[4*index+line] & {6{request_line_mask[source][line]}});
+        end
+      end
+
+      assign line_shift_at[index] = 5'(line_size_at[index]) - 5'(request_size);
+      assign line_fits_at[index] = excess <= $signed(7'(line_size_at[index]));
     end
 
     // Find the target super-tag
@@ -466,16 +475,20 @@ module segment_allocator
     assign line_valid = |(match & line_valid_at);
     assign line_dirty = |(match & line_valid_at & line_dirty_at);
 
+    // Take the size and rotation of the replaced line by the match
+    // A miss replaces nothing, so its rotation is the new size alone.
     always_comb begin
       old_size = '0;
       target_point = '0;
+      store_shift = (5'd0 - 5'(request_size)) & {5{~present_hit}};
       for (int index = 0; index < SUPER_TAGS; index++) begin
         old_size = old_size | (line_size_at[index] & {4{match[index]}});
         target_point = target_point | (line_point_at[index] & {6{target_mask[index]}});
+        store_shift = store_shift | (line_shift_at[index] & {5{match[index]}});
       end
     end
 
-    assign fits = present_hit ? |(match & line_fits_at) : (~&present & (7'(row_end) <= new_room));
+    assign fits = present_hit ? |(match & line_fits_at) : (~&present & (excess <= 7'sd0));
 
     // Evict the oldest other than the target
     // With no candidate the eviction falls on super-tag 0.
@@ -544,14 +557,14 @@ module segment_allocator
     assign splice_kept = store_fits | invalidate_hit;
 
     assign result_victim_mask = store_evicts ? evict_dirty
-        : (request_line_mask & {4{invalidate_hit & ~request_internal & line_dirty}});
+        : (request_line_mask[source] & {4{invalidate_hit & ~request_internal & line_dirty}});
     assign result_victim_tag = store_evicts ? evict_index : target;
     assign result_splice_point = store_evicts ? evict_point : (target_point & {6{splice_kept}});
     assign result_removed = store_evicts ? evict_size : (6'(old_size) & {6{splice_kept}});
     assign result_inserted = request_size & {4{store_fits}};
     assign result_boundary = store_evicts ? {evict_index, 2'd3} : {target, request_line};
     assign result_shift = store_evicts ? evict_size[4:0]
-        : (((5'(old_size) - 5'(request_size)) & {5{store_fits}}) | (5'(old_size) & {5{invalidate_hit}}));
+        : ((store_shift & {5{store_fits}}) | (5'(old_size) & {5{invalidate_hit}}));
     assign result_lines_delta = store_evicts ? evict_lines
         : ((line_valid ? 6'd0 : 6'd1) & {6{store_fits}}) | ({6{invalidate_hit}});
     assign result_new_dirty = store_fits & ((request_opcode == OP_WRITE) | line_dirty);
@@ -1057,6 +1070,9 @@ module segment_allocator
       take_newest_result <= '0;
       request_tag <= '0;
       request_line <= '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        request_line_mask[source] <= '0;
+      end
       request_opcode <= '0;
     end
     else begin
@@ -1068,6 +1084,9 @@ module segment_allocator
       take_newest_result <= {RESULT_COPIES{take_newest_next}};
       request_tag <= decision_tag_next;
       request_line <= decision_line_next;
+      for (int source = 0; source < SOURCES; source++) begin
+        request_line_mask[source] <= 4'b0001 << decision_line_next;
+      end
       request_opcode <= decision_opcode_next;
     end
   end
