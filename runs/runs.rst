@@ -226,6 +226,72 @@ in a scratch copy of the flow say so in their record.
      - 73 V6 spacing markers judged
      - 52% (layout figures)
      - signoff_first.rst
+   * - place-11
+     - 59e85c7
+     - detailed placement, third pass
+     - 99,368
+     - +13.3
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,609, 51%
+     - routing_passes.rst
+   * - cts-9
+     - 59e85c7
+     - clock trees
+     - 99,368
+     - -101.4
+     - -10.2
+     - +0.31 ps
+     - n/m
+     - n/m
+     - 77,605, 51%
+     - routing_passes.rst
+   * - route-5
+     - 59e85c7
+     - detailed routing, repair, GDS
+     - 99,368
+     - -101.7
+     - -22.8
+     - +0.23 ps
+     - 289
+     - 0
+     - 78,081, 52%
+     - routing_passes.rst
+   * - cts-10 to cts-14
+     - none (scratch copies of 59e85c7 with one setting changed)
+     - clock trees on place-11
+     - 99,368
+     - -83.0 best
+     - -6.4 best
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - clock_trees.rst
+   * - place-12, cts-15
+     - none (scratch copy of 59e85c7, setup margin 100 ps)
+     - clock trees
+     - 99,368
+     - -57.7
+     - -0.11
+     - -0.04 ps
+     - n/m
+     - n/m
+     - 77,661, 52%
+     - clock_trees.rst
+   * - place-13, cts-16
+     - none (scratch copy of 59e85c7, setup margin 160 ps)
+     - clock trees
+     - 99,368
+     - -81.9
+     - -0.16
+     - +0.01 ps
+     - n/m
+     - n/m
+     - 77,787, 52%
+     - clock_trees.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
