@@ -195,8 +195,7 @@ each bus stage at the slow corner with propagated clocks, scan enable held
 low. It writes the worst slack of each stage and its path to
 ``build/route/reports/bus_timing.txt``, with the full path reports beside it,
 and stops if a group of registers or a stage's paths cannot be found. The
-figures below are from run route-5, the routed layout of commit 59e85c7 with
-the RTL of commit e162b9b (script of commit a249178).
+figures below are from run route-6, the routed layout of commit 9ece5df.
 
 .. list-table::
    :header-rows: 1
@@ -207,63 +206,61 @@ the RTL of commit e162b9b (script of commit a249178).
      - Worst path
    * - set index to the SRAMs
      - 368
-     - -7.2
-     - allocator line address to tag SRAM 4 of bank 1
+     - +74.6
+     - request stage issue phase to data SRAM 0 of bank 1
    * - column loads and selects
      - 89
-     - +58.9
-     - response stage write copy to data column 9's read gate
+     - +74.3
+     - response stage write copy to data column 11's read gate
    * - read row, west half, to the aligner
-     - 577
-     - -80.9
-     - data column 3 to the aligner's output register
+     - 579
+     - +5.0
+     - data column 1 to the aligner's output register
    * - read row, east half, to the aligner
-     - 589
-     - -86.1
+     - 604
+     - +7.2
      - data column 14 to the aligner's output register
    * - read row, west half, to the allocator
-     - 1,165
-     - +43.8
-     - data column 0 to the AL row register
+     - 1,199
+     - +127.1
+     - data column 4 to the AL row register
    * - read row, east half, to the allocator
-     - 1,179
-     - +66.9
-     - data column 15 to the AL row register
+     - 1,200
+     - +141.1
+     - data column 14 to the AL row register
    * - finished row, west half
-     - 1,421
-     - -0.2
-     - A1 row register to data column 0's write register
+     - 1,401
+     - +6.0
+     - A1 row register to data column 5's write register
    * - finished row, east half
-     - 1,378
-     - -10.3
+     - 1,394
+     - +67.2
      - A1 row register to data column 14's write register
    * - write registers, west half, to the SRAMs
      - 2,304
-     - -44.5
-     - data column 1's write register to its SRAM in bank 1
+     - +85.1
+     - data column 5's write register to its SRAM in bank 1
    * - write registers, east half, to the SRAMs
      - 2,304
-     - +33.0
-     - data column 13's write register to its SRAM in bank 1
+     - +76.6
+     - data column 8's write register to its SRAM in bank 0
    * - events to the counters
      - 523
-     - -11.5
-     - uncorrectable event to counter 1
+     - +74.2
+     - victim event to counter 6
    * - line to the response registers
-     - 529
-     - +134.5
+     - 530
+     - +220.2
      - D3 line register to the response station
    * - victim line
-     - 704
-     - +163.6
+     - 662
+     - +229.3
      - D3 line register to the victim station
 
-The read row to the aligner misses by the most. Its worst path runs 311 um
-from a far column, and repeaters and wire take 456 ps of it against 215 ps of
-logic (the router's report_failing_paths on the same layout). The write
-registers of the west half reach their SRAMs late because they stand beside
-the central region, as placement left them, and drive the write data across
-the half on the last cycle. Both stages are the planned ones. A station on the read
-row and write registers held under their columns are the fixes that the plan
-allows, and neither is made yet.
-
+Every stage meets its cycle. The read row to the aligner and the west half's
+finished row keep the least slack, 5 to 7 ps. On the layout of run route-5,
+before setup repair worked to a margin, the read row to the aligner missed by
+86.1 ps, with 456 ps of its 311 um path in repeaters and wire, and the west
+half's write registers reached their SRAMs 44.5 ps late. A station on the read
+row, which the plan allows, is the fix if a later change takes its slack
+away.
