@@ -112,3 +112,84 @@ gates deep. The read row to the aligner is the one wire-bound path, 311 um
 with 456 ps in repeaters and wire (the Bus plan, section Stage timing after
 routing, gives every bus stage).
 
+Fourth pass with shorter RTL paths and a repair margin: place-14, cts-17, route-6
+-------------------------------------------------------------------------------
+
+``make final`` on commit d169eb7, eight threads, with the allocator's A1
+results decided for both row sources side by side, the tag lookup's field
+select as an AND-OR of the match bits, the ECC decoder's flags counted after
+its register, useful skew in the clock trees (commit 9fa6390) and setup repair
+to a 100 ps margin (commit 8d0f0e2). The pass took 13 minutes. Repeated on
+commit 9ece5df, which changes only records, it gave the same databases stage
+by stage, so the make flow reused the routed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis
+     - 100,911 cells, 21,871 registers, 71,360 um2 of cells and macros
+   * - placement
+     - WNS +45.0 ps, TNS 0, cell area 76,900 um2 (51%)
+   * - clock trees
+     - clk latency 332 to 366 ps, tree skew 34 ps; axi_clk 205 to 211 ps
+       before 4 delay buffers bring its mean to 329 ps against clk's 333 ps;
+       setup -58.8 ps, TNS -0.37 ns, hold -0.03 ps
+   * - global routing
+     - 31 tracks of overflow on 29 gcell edges, none short of tracks; after
+       repair -141.2 ps, TNS -11.0 ns, hold +0.19 ps
+   * - detailed routing
+     - no violation left
+   * - repair on routed wires
+     - setup -52.8 ps, TNS -0.24 ns, hold +0.36 ps
+   * - final views
+     - DEF, netlist and GDS (467 MB)
+
+Eleven endpoints miss after routing, all but three at the block's input
+ports. The ready pin of the response channel and the valid pin of the request
+channel, which arrive 460 ps into the cycle, open clock gates that see the
+clock 137 to 165 ps ahead of the mean register arrival, since each gate
+drives a subtree of 500 or more registers (-52.8 and -50.0 ps at the response
+register's gate and its copy, -30.5 and -25.1 ps at the two request entries).
+The request pins' data reach the entry registers through 108 to 128 ps of
+hold buffers (-7.5 ps at worst), and three compressor endpoints miss by 2.2
+ps or less. Every bus stage of the bus plan meets its cycle.
+
+Attempts on the port gates
+--------------------------
+
+Three RTL changes for the gates opened by the port pins were laid out and not
+kept, since each made the pass worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Change
+     - Result
+   * - place-15
+     - response output and request entry registers clocked whenever a
+       response or a free entry stands, with the pin selecting load or hold
+       at each register
+     - placement -42.8 ps, TNS -19.7 ns: the ready pin's buffer tree to 570
+       register selects took 245 ps; stopped
+   * - place-16, cts-18
+     - eight gates for the response line and eight for each request entry's
+       line, each for 64 registers
+     - placement +20.8 ps, clock trees -192.8 ps with TNS -33.4 ns, 6,407 hold
+       buffers; global routing -234.9 ps; stopped in detailed routing
+   * - cts-19, cts-20
+     - as cts-18 without useful skew (skew limit 30 ps), and with 35 ps of
+       useful skew at a 60 ps limit
+     - -198.7 and -192.8 ps
+   * - place-17, cts-21
+     - the response line's gates alone, four threads
+     - placement +36.7 ps, clock trees -133.9 ps, TNS -3.9 ns; stopped
+
+With the split gates the tree builder made a different tree (latency 294 to
+325 ps) in which the compressor's C1 and C2 registers ended 56 ps apart
+against the data, and setup repair judged the target out of reach and took
+fewer steps. These runs were made from working trees ahead of commit
+9ece5df and their RTL is not committed.
+

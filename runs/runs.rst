@@ -292,6 +292,72 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - 77,787, 52%
      - clock_trees.rst
+   * - place-14
+     - d169eb7
+     - detailed placement, fourth pass
+     - 100,911
+     - +45.0
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,900, 51%
+     - routing_passes.rst
+   * - cts-17
+     - d169eb7
+     - clock trees
+     - 100,911
+     - -58.8
+     - -0.37
+     - -0.03 ps
+     - n/m
+     - n/m
+     - 78,089, 52%
+     - routing_passes.rst
+   * - route-6
+     - d169eb7, repeated on 9ece5df
+     - detailed routing, repair, GDS
+     - 100,911
+     - -52.8
+     - -0.24
+     - +0.36 ps
+     - 31
+     - 0
+     - 78,302, 52%
+     - routing_passes.rst
+   * - place-15
+     - none (mux hold at the port registers)
+     - detailed placement
+     - n/m
+     - -42.8
+     - -19.7
+     - n/m
+     - n/m
+     - n/m
+     - 77,435, 51%
+     - routing_passes.rst
+   * - place-16, cts-18
+     - none (split port gates)
+     - global routing, stopped
+     - n/m
+     - -192.8 (trees)
+     - -33.4
+     - -0.47 ps
+     - n/m
+     - n/m
+     - 78,343, 52%
+     - routing_passes.rst
+   * - place-17, cts-21
+     - none (split response gates)
+     - clock trees
+     - n/m
+     - -133.9
+     - -3.9
+     - +0.62 ps
+     - n/m
+     - n/m
+     - n/m
+     - routing_passes.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
