@@ -95,10 +95,11 @@ set place_density 0.60
 set area_per_period 20
 set repair_slew_margin 10
 set repair_cap_margin 10
-# Repair works to a 100 ps margin, since the clock trees' derates and skew take about that from placed slack.
-# On the pass-3 placement it ended +47.5 ps placed and -57.7 ps after the trees (TNS -0.11 ns), against +13.3 and
-# -83.0 ps (TNS -10.2 ns) with no margin; a 160 ps margin ended worse, -81.9 ps after the trees.
-set setup_margin 100
+# Repair works to a margin, since the clock trees' derates and skew take about 100 ps from placed slack.
+# On the pass-3 placement a 100 ps margin ended +47.5 ps placed and -57.7 ps after the trees (TNS -0.11 ns), against
+# +13.3 and -83.0 ps (TNS -10.2 ns) with none, and 160 ps ended worse. On the placement of pass 4 a 100 ps margin
+# left 33.5% of the cells SLVT, over the 32% bar, and 75 ps placed at +55.4 ps with 27.3%.
+set setup_margin 75
 
 # Clock trees
 set clock_layer M5
