@@ -86,9 +86,9 @@ model or a flow run.
      - medium
      - Port budgets count from the mean clock arrival, and the port registers
        sit on the balanced tree.
-     - layout figures of run route-4: port registers within 21.4 ps of the
-       mean arrival at SS; sign-off's clock check on the routed layout
-       not yet reported (open)
+     - layout figures of run route-7: port registers within 17.4 ps of the
+       mean arrival at SS and FF; sign-off's clock check has not judged
+       route-7 (open)
    * - DR-10
      - A compaction shifter spread along the spine needs about 3,650 wires at
        the centre against about 1,170 tracks.
@@ -96,9 +96,10 @@ model or a flow run.
      - Compaction runs in the central region on the full row that stage AL
        brings. The finished row goes back out on M6 over the tiers and M4 in
        the spine.
-     - global routes of runs route-2 (overflow at 56%) and route-4 (1,731
-       tracks of overflow at 48%, signal nets clean in detail), bus plan;
-       open until global routing ends without overflow
+     - global routes of runs route-2 (overflow at 56%) and route-7 (72
+       tracks of overflow at 48%, clean in detail), and the bus plan's stage
+       timing on route-7, where every bus stage meets its cycle; open until
+       global routing ends without overflow
    * - DR-11
      - The cell ceiling of the limits is above what this machine can sign off
        in one level.
@@ -159,9 +160,10 @@ the specification and the design as it stood.
      - Assertion and release both pass three flip-flops. The ready outputs
        are cleared from the second stage, one cycle before the logic, and the
        first stage feeds only the second.
-     - ``resets`` and the four-state reset check of the RTL; the crossing
-       check of run signoff-1 failed on the two-stage synchronizers, and has
-       not run on a layout with the third stage (open)
+     - ``resets``, the four-state reset check of the RTL and of the final
+       netlists of runs route-5 to route-7, and the crossing check of run
+       signoff-2, which passed every item on route-5's three-stage
+       synchronizers
    * - DR-17
      - A response stalled with ``rsp_ready`` low through a core reset keeps
        its register, because the output clock gate stays closed.

@@ -193,3 +193,41 @@ against the data, and setup repair judged the target out of reach and took
 fewer steps. These runs were made from working trees ahead of commit
 9ece5df and their RTL is not committed.
 
+Fifth pass at a 75 ps repair margin: place-19, cts-22, route-7
+--------------------------------------------------------------
+
+CI's floorplan check refused the placement of pass 4, where 33.5% of the cells
+were SLVT against the 32% bar; repair to a 100 ps margin had swapped them. From
+the timing placement of pass 4, detailed placement with repair to 50 ps
+(place-18) ended +37.3 ps with 24.4% SLVT, and to 75 ps (place-19) +55.4 ps with
+27.3%. ``make final`` on commit de9566e, which sets 75 ps, repeated place-19
+and went on to GDS in 17 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - placement
+     - WNS +55.4 ps, TNS 0, cell area 76,864 um2 (51%), 27.3% SLVT
+   * - clock trees
+     - clk latency 327 to 364 ps, tree skew 37 ps; axi_clk 291 to 297 ps
+       before one delay buffer brings its mean to 322 ps against clk's 330
+       ps; setup -50.7 ps, TNS -0.45 ns, hold +0.84 ps
+   * - global routing
+     - 72 tracks of overflow on 70 gcell edges, none short of tracks; after
+       repair -160.2 ps, TNS -1.7 ns, hold +3.73 ps
+   * - detailed routing
+     - no violation left
+   * - repair on routed wires
+     - setup -38.3 ps, TNS -0.93 ns, hold +1.00 ps
+   * - final views
+     - DEF, netlist and GDS (461 MB)
+
+The router's report_failing_paths lists eight failing registers, all at the
+input ports: the response output register's clock gate (-38.3 ps, its clock
+165 ps ahead of the port's reference), the first request entry's gate (-19.1
+ps) and the request entries' registers behind 99 to 166 ps of hold buffers
+(-3.2 to -11.3 ps). ``make bus-timing`` puts every bus stage within its cycle,
+the read row to the aligner at +22.2 ps at worst.
+

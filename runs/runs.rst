@@ -358,6 +358,72 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - n/m
      - routing_passes.rst
+   * - place-18
+     - none (scratch copy of 9ece5df at a 50 ps margin)
+     - detailed placement
+     - 100,911
+     - +37.3
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,816, 51%
+     - routing_passes.rst
+   * - place-19
+     - de9566e
+     - detailed placement, fifth pass
+     - 100,911
+     - +55.4
+     - 0.0
+     - n/m
+     - n/m
+     - n/m
+     - 76,864, 51%
+     - routing_passes.rst
+   * - cts-22
+     - de9566e
+     - clock trees
+     - 100,911
+     - -50.7
+     - -0.45
+     - +0.84 ps
+     - n/m
+     - n/m
+     - 77,854, 52%
+     - routing_passes.rst
+   * - route-7
+     - de9566e
+     - detailed routing, repair, GDS
+     - 100,911
+     - -38.3
+     - -0.93
+     - +1.00 ps
+     - 72
+     - 0
+     - 78,407, 52%
+     - routing_passes.rst
+   * - signoff-2
+     - 59e85c7 (route-5)
+     - whole sign-off, stopped after drc
+     - 99,368
+     - -139.1 at SS
+     - n/m
+     - -0.4 ps at FF
+     - n/m
+     - every judged rule met
+     - n/m
+     - signoff_second.rst
+   * - signoff-3
+     - 9ece5df (route-6)
+     - sign-off without drc
+     - 100,911
+     - n/m (SS not timed)
+     - n/m
+     - -0.27 ps at FF
+     - n/m
+     - not run
+     - n/m
+     - signoff_second.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

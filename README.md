@@ -8,15 +8,15 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run route-4](runs/layout_route.png)
+![Routed layout, run route-6](runs/layout_route.png)
 
-The picture shows run route-4 after detailed routing: bank 0 macros along the
+The picture shows run route-6 after detailed routing: bank 0 macros along the
 north edge, bank 1 along the south edge, the central region between the two
 halves and the spine between the tiers, with the M7 and M8/M9 supply straps
-over all. The design is **not signed off**: the whole sign-off was started on
-the routed GDS and had not ended when this session closed; its misses so far
-and the checks it had not reported are listed in
-[signoff/pending](signoff/pending).
+over all. The design is **not signed off**. Setup at the slow corner misses
+only at the block's input ports (-38.3 ps on the router's extraction of run
+route-7), and no whole sign-off run has reached a verdict; the misses are
+listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -26,23 +26,25 @@ and the checks it had not reported are listed in
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -108.0 ps on the router's extraction | route-4 |
-| Hold slack at FF | 0 | 0.00 ps on the router's extraction | route-4 |
-| Synthesized cells | about 80,000, at most about 110,000 on this machine | 99,378 | route-4, ab9e7dc |
-| Outline | 3:1, 56% starting utilization | 56% does not route; core 672.9 x 224.1 um sized for 48%, 52% after routing | route-2, route-4 |
-| SLVT share | at most 32% of cells | 21.9% of 143,324 logic cells | `make layout-figures` on route-4 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | route-4 |
-| Static IR drop | 3% per rail | not reported before the session ended | signoff-1 |
-| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | check passed; 27 of 30 and 20 of 20 in the mutants run of commit 7338a8b | signoff-1 |
-| Line and branch coverage | 90% | 99.2% of lines, 97.7% of branches | CI run of 3cda15e |
-| Hold slack at FF, sign-off's reading | 0 | +4.8 ps (func), and met in func at TT and shift at SS | signoff-1 |
-| Sign-off | SIGNOFF PASS | no verdict: the run had not ended; 11 checks passed, crossings and drc failed, structure passed on a run of its own | signoff-1 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -38.3 ps (TNS -0.93 ns) on the router's extraction, all at input ports | route-7, de9566e |
+| Setup slack, sign-off's reading | 0 | -139.1 ps on route-5, before the RTL and margin changes; not yet read on route-6 or route-7 | signoff-2 |
+| Hold slack at FF | 0 | +1.0 ps on the router's extraction; sign-off read -0.27 ps at one scan input on route-6 | route-7; signoff-3 |
+| Synthesized cells | about 80,000, at most about 110,000 on this machine | 100,911 | route-7, de9566e |
+| Outline | 3:1, 56% starting utilization | 56% does not route; core 673.4 x 224.4 um sized for 48%, 52% after routing | route-2, route-7 |
+| SLVT share | at most 32% of cells | 28.2% of 143,396 logic cells | `make layout-figures` on route-7 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | route-7 |
+| Static IR drop | 3% per rail | not reported by a sign-off run yet | signoff-2, signoff-3 |
+| Mutants caught | 26 of 30 over all modules, 14 of 20 in control | check passed, four survivors listed | signoff-3 |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-3, CI of de9566e |
+| Design rules (kit's deck) | no class beyond a stock block's | every judged rule met, V6 spacing mended | signoff-2 on route-5 |
+| Sign-off | SIGNOFF PASS | no verdict: signoff-2 was stopped after drc by the machine's memory limit, signoff-3 left out drc | signoff-2, signoff-3 |
 
-Runs route-2 and route-4 are recorded in
-[runs/routing_passes.rst](runs/routing_passes.rst), the clock tree runs in
-[runs/clock_trees.rst](runs/clock_trees.rst), the congestion study in
-[runs/congestion.rst](runs/congestion.rst) and the whole sign-off run
-signoff-1 in [runs/signoff_first.rst](runs/signoff_first.rst);
+The passes to GDS are recorded in
+[runs/routing_passes.rst](runs/routing_passes.rst), the clock tree and repair
+margin runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion
+study in [runs/congestion.rst](runs/congestion.rst), the sign-off runs in
+[runs/signoff_first.rst](runs/signoff_first.rst) and
+[runs/signoff_second.rst](runs/signoff_second.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
 ## What is closed and what is open
@@ -50,30 +52,36 @@ signoff-1 in [runs/signoff_first.rst](runs/signoff_first.rst);
 Closed: the specification and interface, the design review table, the
 full-size RTL with all 46 macros, the reference model and self-checking
 testbench (twelve runs, with the mutant check and coverage in CI), the Murphi
-models, synthesis under the machine's capacity, the floorplan, power grid,
-scan insertion with 16 chains, clock trees for both clocks with the AXI tree
-brought to the core tree's mean arrival, global and detailed routing, the
-final DEF, netlist and GDS, and the project's own scan shift, four-state reset
-and layout figure checks, which pass on the final netlist and layout.
+models, synthesis under the machine's capacity, the floorplan and a supply
+grid that meets the kit's via spacing, scan insertion with 16 chains, clock
+trees with useful skew for both clocks and the AXI tree brought to the core
+tree's mean arrival, global and detailed routing without violations, every
+bus stage of the bus plan within its cycle, three-stage reset synchronizers
+that sign-off's crossing check accepts, the final DEF, netlist and GDS, and the
+project's own scan shift, four-state reset and layout figure checks, which
+pass on the final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Setup misses by 108 ps after routing. The worst paths are the newest tag
-  row into the allocator's A1 splice and shift, the allocator's AL tag row
-  into A1's victim mask, the compressor's C2 offsets and the decompressor's
-  D1 offsets, so the RTL is not ready to freeze.
-- The core had to grow from the 56% starting outline to 48% for global routing
-  to clear; the detailed routes are clean on signal nets, and the supply
-  grid's M6 to M7 vias leave 282 spacing markers.
-- The kit's design rule deck fails one judged rule, V6 spacing (73 markers in
-  the sampled windows), in the supply grid's M6 to M7 via arrays.
-- Sign-off's crossing check failed in run signoff-1 on both reset
-  synchronizers, whose first stage also drove the AXI ready registers. The
-  synchronizers now have a third stage, and the readies are cleared from the
-  second, so the first stage feeds only the second. The check reads the final
-  layout, and no layout has been built with the third stage yet.
-- The whole sign-off run had not reported timing at SS, routing,
-  supply, power, drop or clocks when the session ended.
+- Setup misses at the block's input ports. rsp_ready and req_valid arrive 460
+  ps into the cycle and open clock gates that see the clock about 160 ps ahead
+  of the registers they drive, and the request entry registers take their data
+  through hold buffers. Every path inside the block meets on route-7.
+- No whole sign-off run reached a verdict. Run signoff-2 on route-5 was
+  stopped by the machine's out-of-memory killer after its drc check, and run
+  signoff-3 on route-6 left drc out.
+- The 56% starting outline does not route, so the core is sized for 48%.
+- The RTL is not frozen, since the port gates call for a change in the
+  response and request stages.
+
+### Freeze figures
+
+For the record, the RTL of commit de9566e synthesizes to 100,911 cells and
+71,360 um2 of cells and macros (72,530 um2 with the taps that the floorplan
+counts). At 56% starting utilization and 3:1 that gives a core of 623.0 x
+207.9 um and a die of 625.2 x 210.1 um. The flow sizes the core for 48%
+(673.4 x 224.4 um, die 675.6 x 226.5 um), and the placed utilization is 51%
+(run route-7).
 
 The block is built flat, so timing across a hierarchy has nothing to join:
 sign-off times the one flat layout.
@@ -104,7 +112,7 @@ the unit benches, the four-state reset check with its self-test, the flow at
 full size through placement, `signoff run --early` on the placed DEF, the
 floorplan and scan check with its self-test, the equivalence proof of the
 placed netlist against the RTL, and the scan shift of the placed netlist with
-its self-test. It passed from a clean checkout of commit 8e4989f in 1,640 s.
+its self-test. It passed from a clean checkout of commit de9566e in 1,868 s.
 
     make signoff
 
@@ -118,7 +126,8 @@ checks on the final netlist and layout: the four-state reset check
 is a goal of the limits, which sign-off judges from the testbench's FIGURE
 lines. Other targets: `make bench`, `make unit`, `make model` (the Murphi
 models, outside CI), `make synth`, `make place`, `make cts`, `make groute`,
-`make route`, `make final`, `make picture-final`.
+`make route`, `make final`, `make bus-timing` (stage timing of the bus plan on
+the routed design, also part of `make signoff`), `make picture-final`.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and which the project does not wrap or copy; Verilator;
