@@ -86,6 +86,9 @@ It had reported:
    PASS  mutants      2 of 2 items passed, 1746 s
    PASS  rtl          7 of 7 items passed, 2073 s
 
+Crossings then passed every judged item on route-6 as well (6,250 s), failing
+only on the same stale pending row, which is now removed.
+
 The mutant check lists four survivors: the tag macro enable stuck at 1 (two
 draws, which only add reads), the reset of the uncorrectable event register,
 and the inverted loop term of the allocator's a2_valid_next, which needs a
