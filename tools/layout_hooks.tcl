@@ -31,3 +31,33 @@ proc build_clock_trees {root_buffer tree_buffers max_sink_slew max_skew useful_s
   clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -max_sink_slew $max_sink_slew -max_skew $max_skew \
     -useful_skew $useful_skew -clone_clock_gates -latency_for_inputs trees -latency_as_skew
 }
+
+# Repair timing on extracted wires, with routing and extraction again after each round
+# With narrow_misses 1 a round counts for any gain, and the last round moves the clocks of late registers.
+proc repair_extracted_timing {rounds hold_margin extract_args route_args narrow_misses} {
+  set options [list -rounds $rounds -hold_margin $hold_margin -extract_args $extract_args -route_args $route_args]
+  if {$narrow_misses} {
+    lappend options -all_gains
+  }
+  repair_routed_timing {*}$options
+}
+
+# Open a session of edits on a routed design
+proc begin_routed_edits {} {
+  follow_edits
+}
+
+# Place and route the edits, extract, and return overflow, rule violations and slack
+proc finish_routed_edits {extract_args} {
+  return [follow_edits -detailed -extract_args $extract_args]
+}
+
+# Count opens, dead ends and rings in the wiring
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
+
+# Stream out the layout with the kit's cell layouts
+proc stream_out {layer_map cell_layouts empty_cells gds_file} {
+  write_gds -tech $layer_map -cells $cell_layouts -allow_empty $empty_cells $gds_file
+}
