@@ -10,6 +10,6 @@ write_verilog -remove_cells $netlist_removed_cells $::env(RESULTS_DIR)/llc_subba
 
 # Stream out
 # The SRAM models have no layout of their own, so their cells stay empty.
-write_gds -tech $::env(PLATFORM_DIR)/KLayout/asap7.lyt -cells [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds] \
-  -allow_empty $gds_empty_cells $::env(RESULTS_DIR)/llc_subbank.gds
+stream_out $::env(PLATFORM_DIR)/KLayout/asap7.lyt [glob $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds] \
+  $gds_empty_cells $::env(RESULTS_DIR)/llc_subbank.gds
 puts "GDS: [file size $::env(RESULTS_DIR)/llc_subbank.gds] bytes"
