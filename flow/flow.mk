@@ -3,8 +3,9 @@
 include flow/config.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+ECO_DB := $(ROUTE_DIR)/8_eco.odb
 
-.PHONY: floorplan place cts groute route final bus-timing early check-floorplan check-floorplan-selftest
+.PHONY: floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest
 
 $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR):
 	@mkdir -p $@/reports
@@ -65,15 +66,45 @@ $(ROUTE_DIR)/7_1_route.odb: $(GROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraint
 	  $(call run_stage,detailed routing,flow/route_detail.tcl,$(ROUTE_DIR)/7_1_route.log,$<) && \
 	  grep -h "^Violations left\|DRT-9910" $(ROUTE_DIR)/7_1_route.log; $(call record,$@,$^); fi
 
-$(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/route_repair.tcl | $(ROUTE_DIR)
+$(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/route_repair.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "routed repair: inputs unchanged"; touch $@; else \
 	  $(call run_stage,routed repair,flow/route_repair.tcl,$(ROUTE_DIR)/7_route.log,$<) && \
 	  grep -h "^Antenna\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/7_route.log && $(call record,$@,$^); fi
 
+# Timing ECO on the routed design
+eco: $(ECO_DB)
+
+$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/route_eco.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "timing ECO: inputs unchanged"; touch $@; else \
+	  $(call run_stage,timing ECO,flow/route_eco.tcl,$(ROUTE_DIR)/8_1_eco.log,$<) && \
+	  grep -h "^ECO:\|^worst slack\|^tns" $(ROUTE_DIR)/8_1_eco.log && $(call record,$@,$^); fi
+
+$(ECO_DB): $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "repair after the ECO: inputs unchanged"; touch $@; else \
+	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
+	  grep -h "^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
+
+# Routed design against the stage checks, the router's rules and the pending list
+check-routed: $(ECO_DB)
+	@scripts/check_routed.sh $(ROUTE_DIR)/8_eco.log $(ROUTE_DIR)/reports/eco_drc_final.rpt signoff/pending
+
+# Show the routed check failing on bad input
+# A log with negative slack against a pending list without its row, and a rule report with one violation.
+check-routed-selftest: $(ECO_DB)
+	@mkdir -p $(ROUTE_DIR)/selftest
+	@sed -e 's/^worst slack max .*/worst slack max -12.5/' $(ROUTE_DIR)/8_eco.log > $(ROUTE_DIR)/selftest/negative.log
+	@grep -v "^llc_subbank:slack " signoff/pending > $(ROUTE_DIR)/selftest/pending
+	@printf "violation type: Short\n  srcs: net1 net2\n" > $(ROUTE_DIR)/selftest/drc.rpt
+	@if scripts/check_routed.sh $(ROUTE_DIR)/selftest/negative.log $(ROUTE_DIR)/reports/eco_drc_final.rpt $(ROUTE_DIR)/selftest/pending > $(ROUTE_DIR)/selftest/slack.txt; then \
+	  echo "check-routed-selftest: the check passed negative slack without a pending row, which is bad"; exit 1; fi
+	@if scripts/check_routed.sh $(ROUTE_DIR)/8_eco.log $(ROUTE_DIR)/selftest/drc.rpt signoff/pending > $(ROUTE_DIR)/selftest/drc.txt; then \
+	  echo "check-routed-selftest: the check passed a rule violation, which is bad"; exit 1; fi
+	@echo "check-routed-selftest: the check failed both bad inputs, as it should"
+
 # Final views and GDS
 final: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ROUTE_DB) $(FLOW_SCRIPTS) flow/finish.tcl | $(FINAL_DIR)
+$(FINAL_GDS): $(ECO_DB) $(FLOW_SCRIPTS) flow/finish.tcl | $(FINAL_DIR)
 	@if $(call fresh,$@,$^); then echo "final views: inputs unchanged"; touch $@; else \
 	  $(call run_stage,final views,flow/finish.tcl,$(FINAL_DIR)/finish.log,$<) && \
 	  grep -h "^GDS" $(FINAL_DIR)/finish.log && $(call record,$@,$^); fi
@@ -122,7 +153,7 @@ BUS_TIMING := $(ROUTE_DIR)/reports/bus_timing.txt
 
 bus-timing: $(BUS_TIMING)
 
-$(BUS_TIMING): $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/bus_timing.tcl | $(ROUTE_DIR)
+$(BUS_TIMING): $(ECO_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/bus_timing.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "bus timing: inputs unchanged"; cat $@; touch $@; else \
 	  $(call run_stage,bus timing,flow/bus_timing.tcl,$(ROUTE_DIR)/bus_timing.log,$<) && \
 	  cat $@ && $(call record,$@,$^); fi

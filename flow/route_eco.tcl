@@ -1,0 +1,132 @@
+# Timing ECO on the routed design
+
+source flow/load_clocked.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Time the functional mode on extracted wires
+# Sign-off times the shift paths in a mode of their own, with scan_en held high.
+set_case_analysis 0 [get_ports scan_en]
+extract_parasitics {*}$extract_args -for_timing
+puts "ECO: routed design"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Sort the ends that input pins miss
+set input_gates {}
+set input_ends {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {![llength [get_ports -quiet $start]]} {
+    continue
+  }
+  set cell [get_cells -of_objects [get_property $path_end endpoint]]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend input_gates [list [get_full_name $cell] $start]
+  } else {
+    lappend input_ends $path_end
+  }
+}
+puts "ECO: [llength $input_gates] clock gates and [llength $input_ends] register inputs miss setup from input pins"
+
+# Pick the hold buffers that the input paths can spare
+# Hold repair on estimated wires padded the request inputs further than the extracted layout needs. On run route-7
+# they kept 25 to 37 ps of hold at FF while their setup failed by up to 14 ps. A buffer goes where every path through
+# it keeps hold_keep ps at FF after all the buffers taken from it.
+set hold_keep 8.0
+array set spared {}
+foreach path_end $input_ends {
+  set taken 0.0
+  foreach point [get_property $path_end points] {
+    if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+      continue
+    }
+    if {[info exists spared($buffer)]} {
+      set taken [expr {$taken + $spared($buffer)}]
+      continue
+    }
+    set hold_path [find_timing_paths -path_delay min -corner fast -through [get_pins $buffer/Y]]
+    foreach hold_point [get_property $hold_path points] {
+      set arrival([get_full_name [get_property $hold_point pin]]) [get_property $hold_point arrival]
+    }
+    set delay [expr {$arrival($buffer/Y) - $arrival($buffer/A)}]
+    if {[get_property $hold_path slack] - $taken - $delay >= $hold_keep} {
+      set spared($buffer) $delay
+      set taken [expr {$taken + $delay}]
+    }
+  }
+}
+set spared_buffers [lsort [array names spared]]
+puts "ECO: [llength $spared_buffers] hold buffers go from the input paths"
+
+# Open the edits
+begin_routed_edits
+if {[llength $spared_buffers]} {
+  remove_buffers {*}$spared_buffers
+}
+
+# Speed up the gates that input pins open
+# The fastest threshold flavour has the shortest setup at the enable. A gate of output registers stands among its
+# registers, far from its pin, so it moves three quarters of the way to the pin; the longer clock wire behind it sets
+# its registers a little later, which their output budgets leave room for. Its enable then needs no repeater.
+set moved_gates {}
+foreach entry [lsort -unique $input_gates] {
+  lassign $entry gate pin
+  set inst [$block findInst $gate]
+  set master [[$inst getMaster] getConstName]
+  regsub {_(R|L)$} $master _SL fast_master
+  if {$fast_master ne $master} {
+    replace_cell $gate $fast_master
+    puts "ECO: gate $gate becomes $fast_master"
+  }
+  set output_port ""
+  foreach clock_pin [get_fanout -from [get_pins $gate/GCLK] -endpoints_only] {
+    foreach output [get_pins -quiet -of_objects [get_cells -quiet -of_objects $clock_pin] -filter "direction == output"] {
+      foreach load [get_fanout -from $output -endpoints_only -levels 2] {
+        if {[llength [get_ports -quiet [get_full_name $load]]]} {
+          set output_port [get_full_name $load]
+          break
+        }
+      }
+    }
+    if {$output_port ne ""} {
+      break
+    }
+  }
+  if {$output_port eq ""} {
+    continue
+  }
+  set repeaters {}
+  foreach cell [get_fanin -to [get_pins $gate/ENA] -only_cells] {
+    set name [get_full_name $cell]
+    if {[regexp {^(rebuffer|split)[0-9]+$} $name] && [string match BUF* [get_property $cell ref_name]]} {
+      lappend repeaters $name
+    }
+  }
+  if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+  }
+  set pin_box [[$block findBTerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$inst getLocation] gate_x gate_y
+  $inst setLocation [expr {$pin_x + ($gate_x - $pin_x) / 4}] [expr {$pin_y + ($gate_y - $pin_y) / 4}]
+  $inst setPlacementStatus PLACED
+  lappend moved_gates [list $gate $pin]
+  puts "ECO: gate $gate of the registers at $output_port moves towards $pin, [llength $repeaters] enable repeaters go"
+}
+
+# Place and route the edits
+set edits [finish_routed_edits $extract_args]
+puts "ECO: edits placed and routed: $edits"
+extract_parasitics {*}$extract_args -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Save the edited design
+# The constraints count port budgets from the mean clock arrival, which the edits move, so repair follows in a
+# session that reads them again.
+write_db $::env(RESULTS_DIR)/8_1_eco.odb
