@@ -42,11 +42,18 @@ if step "flow through placement" make synth synth-units floorplan place; then
   step "floorplan check" make check-floorplan check-floorplan-selftest
   step "equivalence of the placed netlist" make equiv
   step "scan shift of the placed netlist" make scan-check scan-check-selftest NETLIST=build/place/4_place.v
+  if step "flow through routing and the timing ECO" make cts groute route eco; then
+    step "routed design check" make check-routed check-routed-selftest
+  else
+    skip "routed design check"
+  fi
 else
   skip "early sign-off on the placed DEF"
   skip "floorplan check"
   skip "equivalence of the placed netlist"
   skip "scan shift of the placed netlist"
+  skip "flow through routing and the timing ECO"
+  skip "routed design check"
 fi
 
 echo "check: $(( $(date +%s) - start )) s in all, $passed passed, $failed failed"
