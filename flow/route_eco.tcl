@@ -2,7 +2,6 @@
 
 source flow/load_clocked.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Time the functional mode on extracted wires
@@ -32,9 +31,9 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -g
 puts "ECO: [llength $input_gates] clock gates and [llength $input_ends] register inputs miss setup from input pins"
 
 # Pick the hold buffers that the input paths can spare
-# Hold repair on estimated wires padded the request inputs further than the extracted layout needs. On run route-7
-# they kept 25 to 37 ps of hold at FF while their setup failed by up to 14 ps. A buffer goes where every path through
-# it keeps hold_keep ps at FF after all the buffers taken from it.
+# Repair names its hold buffers hold<number>. Hold repair on estimated wires padded the request inputs further than
+# the extracted layout needs. On run route-7 they kept 25 to 37 ps of hold at FF while their setup failed by up to
+# 11 ps. A buffer goes where every path through it keeps hold_keep ps at FF after all the buffers taken from it.
 set hold_keep 8.0
 array set spared {}
 foreach path_end $input_ends {
@@ -69,9 +68,10 @@ if {[llength $spared_buffers]} {
 
 # Speed up the gates that input pins open
 # The fastest threshold flavour has the shortest setup at the enable. A gate of output registers stands among its
-# registers, far from its pin, so it moves three quarters of the way to the pin; the longer clock wire behind it sets
-# its registers a little later, which their output budgets leave room for. Its enable then needs no repeater.
-set moved_gates {}
+# registers, far from its pin, so it moves 55% of the way to the pin, with the logic between the pin's buffer and the
+# gate beside it and no repeater on its enable. The longer clock wire behind the gate sets its registers later, which
+# their output budgets leave room for. In trials on route-7, a move of 75% put the response registers 43 ps after the
+# mean clock arrival, against the 30 ps that port registers may stand from it, and 50% left the enable 0.6 ps short.
 foreach entry [lsort -unique $input_gates] {
   lassign $entry gate pin
   set inst [$block findInst $gate]
@@ -112,9 +112,22 @@ foreach entry [lsort -unique $input_gates] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   lassign [$inst getLocation] gate_x gate_y
-  $inst setLocation [expr {$pin_x + ($gate_x - $pin_x) / 4}] [expr {$pin_y + ($gate_y - $pin_y) / 4}]
+  set gate_x [expr {$pin_x + ($gate_x - $pin_x) * 9 / 20}]
+  set gate_y [expr {$pin_y + ($gate_y - $pin_y) * 9 / 20}]
+  $inst setLocation $gate_x $gate_y
   $inst setPlacementStatus PLACED
-  lappend moved_gates [list $gate $pin]
+  set pin_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $pin]] -filter "direction == input"]]
+  set pin_cone [lmap cell [get_fanout -from [get_ports $pin] -only_cells] {get_full_name $cell}]
+  foreach cell [get_fanin -to [get_pins $gate/ENA] -only_cells] {
+    set name [get_full_name $cell]
+    if {$name in [list "" $gate {*}[lmap buffer $pin_buffers {get_full_name $buffer}]] || $name ni $pin_cone} {
+      continue
+    }
+    set logic [$block findInst $name]
+    $logic setLocation $gate_x $gate_y
+    $logic setPlacementStatus PLACED
+    puts "ECO: enable logic $name goes beside the gate"
+  }
   puts "ECO: gate $gate of the registers at $output_port moves towards $pin, [llength $repeaters] enable repeaters go"
 }
 
