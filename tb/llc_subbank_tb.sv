@@ -1951,6 +1951,33 @@ module llc_subbank_tb;
       read_rows(rows);
       wait_idle();
       check_all_registers();
+
+      // Reset the core at each phase of an uncorrectable read, with both error counters above zero
+      // Keep the lines clean, so that the sticky bit stays low wherever the reset lands.
+      progress("core resets behind an uncorrectable read");
+      row = fresh_row();
+      target = line_address(tags[0], row, 1);
+      for (int phase = 0; phase < 14; phase++) begin
+        fill_line(line_address(tags[1], row, 0), line_of_size(3));
+        fill_line(target, line_of_size(5));
+        wait_idle();
+        request_with_flips(OP_READ, line_address(tags[1], row, 0), '{1}, '{two_flips(8, 64 + 1)});
+        request_with_flips(OP_READ, target, '{3}, '{one_flip(27)});
+        check_error_counters();
+        place_of(target, start, size);
+        inject_segment(row, (start + 2) % 32, two_flips(6, 41));
+        accepted = requests_accepted;
+        read_line(target);
+        while (requests_accepted == accepted) begin
+          @(posedge pins.clk);
+        end
+        cycles(phase);
+        core_reset(10);
+        remove_flips();
+        wait_walk();
+        wait_idle();
+        check_all_registers();
+      end
     endtask
 
     //--------------------------------------------------------------------------
