@@ -22,6 +22,14 @@ proc aim_at_signoff {} {
   set_signoff_aim -coupling 1
 }
 
+# Read data delays as the Liberty tables give them, as sign-off does
+# Below 1.2 V the aim reads a quiet stage at 0.94 of its tables. Sign-off read run eco-1 22.5 ps short on the request
+# inputs and 19.7 ps short inside the block where this tool read it 0.18 ps over, so the ECO works at the tables'
+# delays (-share 1), which gave -32.7 ps on run eco-2 against +0.51 ps at the default share.
+proc aim_at_signoff_tables {} {
+  set_signoff_aim -coupling 1 -share 1
+}
+
 # Build the clock trees within a slew aim at the registers and a skew limit, with skew spent on data paths
 # Large clock gates are copied next to their registers, so that each copy sees the clock late, as its registers do,
 # gates and their copies sit at the leaves of the tree, latencies set on clock pins are built as skew, and the tree of
