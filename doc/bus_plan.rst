@@ -190,12 +190,14 @@ what the routed timing is held against.
 Stage timing after routing
 --------------------------
 
-``make bus-timing`` loads the routed database, extracts its wires and times
-each bus stage at the slow corner with propagated clocks, scan enable held
-low. It writes the worst slack of each stage and its path to
-``build/route/reports/bus_timing.txt``, with the full path reports beside it,
-and stops if a group of registers or a stage's paths cannot be found. The
-figures below are from run route-6, the routed layout of commit 9ece5df.
+``make bus-timing`` loads the routed database after the timing ECO, extracts
+its wires and times each bus stage at the slow corner with propagated clocks,
+scan enable held low, at the Liberty tables' delays. It writes the worst
+slack of each stage and its path to ``build/route/reports/bus_timing.txt``,
+with the full path reports beside it, and stops if a group of registers or a
+stage's paths cannot be found. The
+figures below are from run eco-3, the routed layout of commit 61630ac after its
+timing ECO, read at the Liberty tables' delays.
 
 .. list-table::
    :header-rows: 1
@@ -206,61 +208,64 @@ figures below are from run route-6, the routed layout of commit 9ece5df.
      - Worst path
    * - set index to the SRAMs
      - 368
-     - +74.6
-     - request stage issue phase to data SRAM 0 of bank 1
+     - +43.9
+     - tag lookup's posted entry address to tag SRAM 4 of bank 1
    * - column loads and selects
-     - 89
-     - +74.3
-     - response stage write copy to data column 11's read gate
+     - 85
+     - +13.3
+     - response stage read copy to data column 11's read gate
    * - read row, west half, to the aligner
      - 579
-     - +5.0
+     - +5.4
      - data column 1 to the aligner's output register
    * - read row, east half, to the aligner
      - 604
-     - +7.2
-     - data column 14 to the aligner's output register
+     - +2.7
+     - data column 10 to the aligner's output register
    * - read row, west half, to the allocator
      - 1,199
-     - +127.1
-     - data column 4 to the AL row register
+     - +104.4
+     - data column 0 to the AL row register
    * - read row, east half, to the allocator
      - 1,200
-     - +141.1
-     - data column 14 to the AL row register
+     - +111.2
+     - data column 9 to the AL row register
    * - finished row, west half
      - 1,401
-     - +6.0
+     - +12.6
      - A1 row register to data column 5's write register
    * - finished row, east half
      - 1,394
-     - +67.2
-     - A1 row register to data column 14's write register
+     - +62.1
+     - A1 row register to data column 8's write register
    * - write registers, west half, to the SRAMs
      - 2,304
-     - +85.1
-     - data column 5's write register to its SRAM in bank 1
+     - +69.5
+     - data column 3's write register to its SRAM in bank 1
    * - write registers, east half, to the SRAMs
      - 2,304
-     - +76.6
-     - data column 8's write register to its SRAM in bank 0
+     - +57.6
+     - data column 10's write register to its SRAM in bank 1
    * - events to the counters
      - 523
-     - +74.2
-     - victim event to counter 6
+     - +46.3
+     - lines delta event to the occupancy counter
    * - line to the response registers
      - 530
-     - +220.2
+     - +151.0
      - D3 line register to the response station
    * - victim line
      - 662
-     - +229.3
+     - +146.3
      - D3 line register to the victim station
 
-Every stage meets its cycle. The read row to the aligner and the west half's
-finished row keep the least slack, 5 to 7 ps. On the layout of run route-5,
+Every stage meets its cycle. The read row to the aligner keeps the least
+slack, 2.7 and 5.4 ps, then the finished row's west half and the column loads
+and selects, 12 to 14 ps. Earlier passes were read at 0.94 of the tables'
+delays, which the layout tool takes for sign-off's reading below 1.2 V. On run
+eco-1 that reading gave the east half's read row to the aligner +22.2 ps, and
+sign-off read the same path at -10.5 ps (run signoff-5). On run route-5,
 before setup repair worked to a margin, the read row to the aligner missed by
 86.1 ps, with 456 ps of its 311 um path in repeaters and wire, and the west
 half's write registers reached their SRAMs 44.5 ps late. A station on the read
-row, which the plan allows, is the fix if a later change takes its slack
-away.
+row, which the plan allows, is the fix if a later change takes its slack away.
