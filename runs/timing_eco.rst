@@ -1,0 +1,204 @@
+Timing ECO on the routed design
+===============================
+
+After run route-7 every path inside the block met setup, and every miss
+started at an input pin. This record gives the causes that the paths showed,
+the edits that were tried on the routed database of route-7, and the scripted
+stage that ``make eco`` now runs. All figures in the first two sections are the
+router's extraction of functional mode with ``scan_en`` held low.
+
+Causes
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends
+     - Reading on route-7
+     - Cause
+   * - gate of the response output register, opened by ``rsp_ready``
+     - -38.3 ps
+     - The gate stands among its 581 registers, 72 um from its pin. The
+       enable crosses that distance through the pin's buffer, two gates and a
+       repeater (60 ps), and the gate's clock comes 165 ps ahead of its
+       registers', which sit 12.8 ps ahead of the mean arrival that the port
+       budget counts from.
+   * - gate of request entry 0, opened by ``req_valid``
+     - -19.1 ps
+     - A low-leakage gate, whose enable setup is 50.8 ps at a 40 ps slew
+       against 40.3 ps for the fastest flavour.
+   * - 208 request entry register inputs behind ``req_data``, ``req_addr`` and
+       ``req_id``
+     - -3.2 to -11.3 ps by register group, TNS -0.88 ns
+     - Hold repair on estimated wires padded these inputs further than the
+       extracted layout needs. They kept 25 to 37 ps of hold at FF, and each
+       hold buffer costs about twice its FF delay at SS.
+
+Trials
+------
+
+Each trial started from the routed database of route-7 unless the table says
+otherwise. None of these databases is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edits
+     - Result
+   * - eco-t1
+     - 18 hold buffers out (15 ps kept), gate of entry 0 to the fastest flavour
+     - entry 0 gate -19.1 to -8.9 ps; response gate unchanged
+   * - eco-t2
+     - response and entry 0 gates moved three quarters of the way to their
+       pins
+     - response gate -23.8 ps, entry 0 gate met, hold -17.3 ps
+   * - eco-t3
+     - eco-t2, then 11 hold buffers out and two rounds of repair
+     - setup -22.3 ps, hold -7.8 ps
+   * - eco-t4
+     - every gate that an input pin opens moved, the AXI gates too, enable
+       repeaters out, four rounds of repair
+     - setup -15.7 ps, hold -8.1 ps that repair could not mend on the
+       request address inputs, 13 overflowing edges after the moves
+   * - eco-t5
+     - on eco-t4: a large buffer ahead of the response gate's clock pin
+     - gate +29.1 ps, ``rsp_data[57]`` -15.9 ps
+   * - eco-t6
+     - 120 hold buffers out (8 ps kept), gate of entry 0 to the fastest
+       flavour, the response gate's repeater out with the gate left in place,
+       repair to a 3 ps hold margin
+     - setup -39.1 ps (response gate), TNS -62.5 ps, hold +2.7 ps
+   * - eco-t7
+     - on eco-t6: the response gate moved three quarters of the way to its
+       pin, then a buffer of each of three sizes ahead of its clock pin, one at
+       a time
+     - moved: gate +5.1 ps, ``rsp_data[57]`` -0.3 ps. With the buffers the
+       gate met by 28 to 37 ps and ``rsp_data`` missed by 15 to 26 ps, so
+       none was kept
+   * - eco-t8
+     - the stage in one session: hold buffers, gates, repair
+     - -11.1 ps in the session; read again from its saved database, -0.3 ps
+       at ``rsp_data[57]`` and hold -2.3 ps at FF on request address inputs
+   * - eco-t9
+     - eco-1 with the repair asking for 6 ps of hold
+     - hold stayed at +2.11 ps, on a request address input whose setup has
+       no room for more delay
+   * - eco-t10
+     - eco-1 with the response gate moved 50% of the way
+     - gate -5.2 ps, response registers 8.8 to 24.4 ps after the mean
+   * - eco-t11
+     - eco-t10 with the enable's inverter and NAND moved beside the gate
+     - gate -0.6 ps
+   * - eco-t12
+     - eco-t11 with the NAND at its largest size and kept from repair
+     - gate -0.8 ps
+
+The trials show that moving the gate of registers that capture from input
+pins gives back what it gains, since their clock comes later and hold repair
+then pads the same inputs. Moving the gate of output registers costs only output slack, of which
+the response outputs had 56.6 ps on route-7.
+
+Eco-t8 also showed that the port budgets must be read again after the edits.
+The constraints count them from a register at the mean clock arrival, and
+the edits move that mean. A session that repairs against the budgets read
+before its own edits repairs against a reference that sign-off will not use.
+
+The stage
+---------
+
+``make eco`` runs two sessions on the routed database.
+
+1. ``flow/route_eco.tcl`` times functional mode on extracted wires and sorts
+   the setup misses that start at input pins. It takes out the hold buffers
+   that those paths can spare, keeping 8 ps of hold at FF on every path
+   through each, gives each gate whose enable misses the fastest flavour,
+   and moves the gate of output registers towards its pin with the repeaters
+   on its enable taken out. It then places and routes
+   the edits.
+   Since run eco-2 the gate moves 55% of the way, and the inverter and NAND
+   between the pin's buffer and the gate go beside it.
+2. ``flow/eco_repair.tcl`` reads the design and its constraints again,
+   repairs on extracted wires to a 3 ps hold margin in up to four rounds,
+   fills the rows, checks antennas, the router's rules, placement and the
+   wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
+
+``make check-routed`` then reads the stage log and the router's rule report,
+and fails on a wiring fault, a rule violation, a missing stage check, or
+negative slack that ``signoff/pending`` does not list.
+
+Run eco-1
+---------
+
+Run eco-1 is ``make final`` at commit c0f50d1 on the routed database of
+route-7, which the flow rebuilt bit for bit from the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - TNS (ns)
+     - Hold at FF (ps)
+   * - route-7, read at the start of the ECO
+     - -38.3
+     - -0.93
+     - +1.0
+   * - edits placed and routed, budgets of route-7
+     - -11.6
+     - -0.25
+     - -16.8
+   * - repair after the ECO, budgets read again
+     - +0.18
+     - 0.00
+     - +2.12
+
+The first session took out 120 hold buffers, gave the gate of request entry 0
+the fastest flavour, and moved the response output gate towards ``rsp_ready``
+with its one enable repeater taken out. The repair left no antenna, wiring or
+rule fault and 78,430 um2 of cells. Read again from the saved database in a
+session of its own, the design gave the same +0.18 ps and +2.12 ps. The bus
+plan's stages all meet on eco-1, and the scan shift through all 16 chains and
+the four-state reset check pass on its final netlist.
+
+Eco-1 closed setup, but the layout figures put the response registers 27.1
+to 43.1 ps after the mean clock arrival at SS in the router's reading (29.3
+to 45.4 ps in ``make layout-figures``), over the 30 ps
+that the plan and sign-off's clock check allow port registers.
+
+Run eco-2
+---------
+
+Run eco-2 is ``make final`` at commit 6835107, with the gate moved 55% of the
+way and its enable logic beside it. The first session gave -16.1 ps and hold
+-6.1 ps against route-7's budgets, the second +0.51 ps, TNS 0 and hold
++2.12 ps, with 78,401 um2 of cells and no antenna, wiring or rule fault. Read
+again in a session of its own it gave the same figures, the response gate's
+enable +0.5 ps, ``rsp_data[57]`` +16.2 ps, and the port registers -13.5 to
++27.3 ps from the mean at SS and -5.7 to +20.1 ps at FF. Every bus stage
+meets, with the column loads and selects at +38.0 ps.
+
+Run eco-3
+---------
+
+Sign-off read eco-1 22.5 ps short on the request inputs and up to 19.7 ps
+short inside the block, where the router had read +0.18 ps (run signoff-5).
+The router timed data at 0.94 of the Liberty tables' delays, the layout
+tool's aim for sign-off below 1.2 V; at the tables' delays it read eco-2 at
+-32.7 ps, TNS -0.88 ns, against +0.51 ps. Both ECO sessions now time at the
+tables' delays.
+
+Run eco-3 is ``make final`` at commit 61630ac. At the tables' delays route-7
+read -42.2 ps with TNS -5.65 ns and 543 register inputs missing from input
+pins. The first session took out 210 hold buffers and moved the response gate
+as in eco-2 (-32.7 ps and hold -6.2 ps after the edits); the repair ended at
+-2.19 ps, TNS -2.19 ps, at the response gate's enable, with hold +0.76 ps and
+78,407 um2 of cells. The port registers stayed within -13.6 to +27.3 ps of the
+mean arrival, and every bus stage meets, the read row to the aligner by 2.7
+ps.
+
+Sign-off then read eco-3 (run signoff-7) at -16.9 ps at the response gate's
+enable and -0.2 to -15.0 ps at 179 request entry inputs, TNS -0.91 ns; every
+path inside the block met, the aligner and tag lookup paths that missed on
+eco-1 among them. On the input pins sign-off still reads up to 15 ps below
+the router, which is not explained yet.
