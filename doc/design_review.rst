@@ -86,9 +86,11 @@ model or a flow run.
      - medium
      - Port budgets count from the mean clock arrival, and the port registers
        sit on the balanced tree.
-     - layout figures of run route-7: port registers within 17.4 ps of the
-       mean arrival at SS and FF; sign-off's clock check has not judged
-       route-7 (open)
+     - layout figures of run eco-3: port registers -13.1 to +28.7 ps from the
+       mean arrival at SS and -10.5 to +22.0 ps at FF, the response registers
+       +13.1 to +28.7 ps after the ECO moved their gate; a move of 75% (run
+       eco-1) put them up to 45.4 ps after it. Sign-off's clock check of eco-3 is in run
+       signoff-7 (open)
    * - DR-10
      - A compaction shifter spread along the spine needs about 3,650 wires at
        the centre against about 1,170 tracks.
@@ -98,8 +100,8 @@ model or a flow run.
        the spine.
      - global routes of runs route-2 (overflow at 56%) and route-7 (72
        tracks of overflow at 48%, clean in detail), and the bus plan's stage
-       timing on route-7, where every bus stage meets its cycle; open until
-       global routing ends without overflow
+       timing on eco-3 at the Liberty tables' delays, where every bus stage
+       meets its cycle; open until global routing ends without overflow
    * - DR-11
      - The cell ceiling of the limits is above what this machine can sign off
        in one level.
@@ -161,9 +163,9 @@ the specification and the design as it stood.
        are cleared from the second stage, one cycle before the logic, and the
        first stage feeds only the second.
      - ``resets``, the four-state reset check of the RTL and of the final
-       netlists of runs route-5 to route-7, and the crossing check of run
-       signoff-2, which passed every item on route-5's three-stage
-       synchronizers
+       netlists of runs route-5 to eco-3, and the crossing check, which
+       passed every item on route-5 (signoff-2), route-7 (signoff-4), eco-1
+       (signoff-5) and eco-2 (signoff-6)
    * - DR-17
      - A response stalled with ``rsp_ready`` low through a core reset keeps
        its register, because the output clock gate stays closed.

@@ -424,6 +424,94 @@ in a scratch copy of the flow say so in their record.
      - not run
      - n/m
      - signoff_second.rst
+   * - eco-1
+     - c0f50d1
+     - timing ECO on route-7, repair, GDS
+     - 100,911
+     - +0.18
+     - 0.00
+     - +2.12 ps
+     - 72 (route-7)
+     - 0
+     - 78,430, 52%
+     - timing_eco.rst
+   * - eco-2
+     - 6835107
+     - timing ECO on route-7 with the gate moved 55%, repair, GDS
+     - 100,911
+     - +0.51
+     - 0.00
+     - +2.12 ps
+     - 72 (route-7)
+     - 0
+     - 78,401, 52%
+     - timing_eco.rst
+   * - eco-3
+     - 61630ac
+     - timing ECO on route-7 at the Liberty tables' delays, repair, GDS
+     - 100,911
+     - -2.19
+     - -0.002
+     - +0.76 ps
+     - 72 (route-7)
+     - 0
+     - 78,407, 52%
+     - timing_eco.rst
+   * - signoff-4
+     - fa6cd50 (route-7)
+     - whole sign-off, stopped after 1 h 40 min to make room for signoff-5
+     - 100,911
+     - n/m (SS not timed)
+     - n/m
+     - +7.4 ps at FF
+     - n/m
+     - not finished
+     - n/m
+     - signoff_third.rst
+   * - signoff-5
+     - c0f50d1 (eco-1)
+     - whole sign-off, stopped after 1 h 57 min with drc a quarter done
+     - 100,911
+     - -22.5 at SS, 349 endpoints
+     - -1.95
+     - +12.2 ps at SS
+     - n/m
+     - not finished
+     - n/m
+     - signoff_third.rst
+   * - signoff-6
+     - 6835107 (eco-2)
+     - logic and layout checks, stopped in timing
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - not run
+     - n/m
+     - signoff_third.rst
+   * - signoff-7
+     - 61630ac (eco-3)
+     - timing checks
+     - 100,911
+     - -16.9 at SS, 180 endpoints
+     - -0.91
+     - -0.78 ps at FF
+     - n/m
+     - not run
+     - n/m
+     - signoff_third.rst
+   * - signoff-8
+     - 61630ac (eco-3)
+     - routing, macros, lvs, power, ir and drc
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 127 of 313 windows run
+     - n/m
+     - signoff_third.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
