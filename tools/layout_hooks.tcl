@@ -18,15 +18,10 @@ proc repair_design_all_ports {slew_margin cap_margin} {
 # Have timing and repairs foretell sign-off's reading of the layout
 # Sign-off times extracted wires with their coupling taken as grounded capacitance and no crosstalk, so neighbours
 # that switch are left out of the aim (-coupling 1). With them, the placed design read 430 ps worse than plain tables.
+# Data delays are read as the Liberty tables give them (-share 1), as sign-off reads them: below 1.2 V the aim's
+# default reads a quiet stage at 0.94 of its tables, and sign-off then read run eco-1 22.5 ps short on the request
+# inputs and 19.7 ps short inside the block where this tool had read it 0.18 ps over.
 proc aim_at_signoff {} {
-  set_signoff_aim -coupling 1
-}
-
-# Read data delays as the Liberty tables give them, as sign-off does
-# Below 1.2 V the aim reads a quiet stage at 0.94 of its tables. Sign-off read run eco-1 22.5 ps short on the request
-# inputs and 19.7 ps short inside the block where this tool read it 0.18 ps over, so the ECO works at the tables'
-# delays (-share 1), which gave -32.7 ps on run eco-2 against +0.51 ps at the default share.
-proc aim_at_signoff_tables {} {
   set_signoff_aim -coupling 1 -share 1
 }
 
