@@ -1,8 +1,6 @@
 # Bus stage timing
 
 source flow/load_clocked.tcl
-# Time at the Liberty tables' delays, as sign-off does
-aim_at_signoff_tables
 set_case_analysis 0 [get_ports scan_en]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 

@@ -1,8 +1,6 @@
 # Repair after the timing ECO
 
 source flow/load_clocked.tcl
-# Time at the Liberty tables' delays, as sign-off does
-aim_at_signoff_tables
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Repair on extracted wires

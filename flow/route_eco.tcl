@@ -1,8 +1,6 @@
 # Timing ECO on the routed design
 
 source flow/load_clocked.tcl
-# Time at the Liberty tables' delays, as sign-off does
-aim_at_signoff_tables
 set block [ord::get_db_block]
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
