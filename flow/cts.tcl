@@ -49,6 +49,7 @@ write_db $::env(RESULTS_DIR)/5_1_tree.odb
 # Repair setup and hold
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_port_buffers $port_buffer_cell $clock_ports
 detailed_placement
 check_placement -verbose
 

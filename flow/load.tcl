@@ -1,6 +1,7 @@
 # Read libraries and design
 
 source flow/settings.tcl
+source flow/port_buffers.tcl
 set_thread_count $thread_count
 
 # Read views

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 
 # Repair setup
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers $port_buffer_cell $clock_ports
 detailed_placement
 check_placement -verbose
 

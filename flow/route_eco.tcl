@@ -131,6 +131,9 @@ foreach entry [lsort -unique $input_gates] {
   puts "ECO: gate $gate of the registers at $output_port moves towards $pin, [llength $repeaters] enable repeaters go"
 }
 
+# Put back any port buffer that repair took into logic
+restore_port_buffers $port_buffer_cell $clock_ports
+
 # Place and route the edits
 set edits [finish_routed_edits $extract_args]
 puts "ECO: edits placed and routed: $edits"

@@ -23,6 +23,7 @@ report_worst_slack -min
 repair_design_all_ports $repair_slew_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_port_buffers $port_buffer_cell $clock_ports
 detailed_placement
 check_placement -verbose
 

@@ -95,6 +95,9 @@ set place_density 0.60
 set area_per_period 20
 set repair_slew_margin 10
 set repair_cap_margin 10
+# Each signal port keeps a buffer of its own; the clock ports get the trees' roots.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_ports {clk axi_clk}
 # Repair works to a margin, since the clock trees' derates and skew take about 100 ps from placed slack.
 # On the pass-3 placement a 100 ps margin ended +47.5 ps placed and -57.7 ps after the trees (TNS -0.11 ns), against
 # +13.3 and -83.0 ps (TNS -10.2 ns) with none, and 160 ps ended worse. On the placement of pass 4 a 100 ps margin
