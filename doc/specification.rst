@@ -546,3 +546,19 @@ pins.
 
 Signals are routed on M1 to M7, and M8 and M9 carry power. The row buses run
 on M6 over the tiers and on M4 in the spine; the bus plan lists each bus.
+
+Power grid
+----------
+
+Each rail has M1 and M2 rails along the rows, M5 straps every 5.4 um and M6
+straps every 10.8 um, M7 straps 0.544 um wide every 10.8 um, and a mesh of
+2 um straps every 10 um on M8 (east-west) and M9 (north-south). Over each
+macro, M5 straps every 4.32 um tie the macro's M4 supply pins to the M6
+straps. The block's supply pins are its M9 straps, on which the chip drops its
+bumps: for the drop analysis each rail is fed on a 50 um lattice centred on
+the block, the ground lattice offset by half a pitch in both directions, each
+bump at the crossing of its rail's M9 and M8 straps nearest to it. The
+analysis counts every macro at its active power (4.5 mW for a 256x128 macro,
+2.5 mW for a 256x64), since a sustained fill stream reads one bank while it
+writes the other; with the cells' own power that is about 0.40 W, 2.7 W/mm2
+over the core. Static drop is at most 3% of the supply on each rail.

@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap5_width -pitch $strap5_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $strap6_width -pitch $strap6_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width $strap7_width -pitch $mesh_pitch -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width $strap7_width -pitch $strap7_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
