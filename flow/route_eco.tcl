@@ -67,16 +67,20 @@ if {[llength $spared_buffers]} {
 }
 
 # Speed up the gates that input pins open
-# The fastest threshold flavour has the shortest setup at the enable. A gate of output registers stands among its
-# registers, far from its pin, so it moves 55% of the way to the pin, with the logic between the pin's buffer and the
-# gate beside it and no repeater on its enable. The longer clock wire behind the gate sets its registers later, which
-# their output budgets leave room for. In trials on route-7, a move of 75% put the response registers 43 ps after the
+# The fastest threshold flavour and the plain gate have the shortest setup at the enable. A gate of output registers
+# stands among its registers, far from its pin, so it moves 55% of the way to the pin, with the logic between the
+# pin's buffer and the gate beside it and no repeater on its enable. The longer clock wire behind the gate sets its
+# registers later, which their output budgets leave room for. In trials on route-7, a move of 75% put the response registers 43 ps after the
 # mean clock arrival, against the 30 ps that port registers may stand from it, and 50% left the enable 0.6 ps short.
 foreach entry [lsort -unique $input_gates] {
   lassign $entry gate pin
   set inst [$block findInst $gate]
   set master [[$inst getMaster] getConstName]
   regsub {_(R|L)$} $master _SL fast_master
+  # The DC gates take 20 to 30 ps longer to set up their enable than the plain gates, which drive as much up to x5.
+  if {[regexp {^ICGx[0-9p]+DC_} $fast_master]} {
+    set fast_master ICGx5_ASAP7_75t_SL
+  }
   if {$fast_master ne $master} {
     replace_cell $gate $fast_master
     puts "ECO: gate $gate becomes $fast_master"

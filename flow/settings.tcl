@@ -75,7 +75,8 @@ set row_min_width 8.0
 # (run signoff-8), most of it spreading through the mesh from the feed points and along M7 to the M6 straps.
 # M8 and M9 carry power alone, so their straps take the widest metal that the rules allow, every 10 um, and M7's
 # stand every 10.8 um, one over each M6 pitch. M5 straps every 5.4 um halve the run along the rails to the nearest
-# strap; in trials on the eco-3 database they took the worst drop from 20.6 to 13.5 mV at the north channel tops.
+# strap; in trials on the eco-3 database they took the worst drop from 20.6 to 13.5 mV, at the ends of the macro
+# channels by the die's edges.
 set rail_width 0.018
 set rail_pitch 0.54
 set strap5_width 0.12
