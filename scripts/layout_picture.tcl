@@ -9,6 +9,13 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asa
 }
 read_def $env(LAYOUT_DEF)
 
+# Leave out the supply mesh
+# The M8 and M9 straps, 2 um wide every 10 um for each rail, cover the whole block and would hide the rest.
+set hidden {}
+foreach layer {V7 M8 V8 M9} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+
 # Write the picture
 puts "picture: writing $env(LAYOUT_PICTURE)"
-save_image -width 1400 $env(LAYOUT_PICTURE)
+save_image -width 1400 {*}$hidden $env(LAYOUT_PICTURE)
