@@ -512,6 +512,116 @@ in a scratch copy of the flow say so in their record.
      - 127 of 313 windows run
      - n/m
      - signoff_third.rst
+   * - grid-1
+     - aaa4f7d
+     - whole flow with the new power grid, every stage timed at the tables' delays, port buffers put back; GDS
+     - 100,911
+     - -46.74
+     - -0.147
+     - +5.02 ps
+     - 148
+     - 0
+     - 78,800, 52%
+     - power_grid.rst, timing_eco.rst
+   * - gates-1
+     - none (aaa4f7d and a trial script)
+     - grid-1 with the gates that input pins enable split into copies before the trees; stopped in routed repair
+     - 100,911
+     - -212.25 (global routing)
+     - -21.86
+     - +1.97 ps
+     - n/m
+     - n/m
+     - 78,514, 52%
+     - timing_eco.rst
+   * - split-1
+     - none (aaa4f7d and a trial script)
+     - timing ECO on grid-1 with those gates split over a level of their trees; GDS
+     - 100,911
+     - -75.36
+     - -2.304
+     - +0.51 ps
+     - 148 (grid-1)
+     - 0
+     - 78,829, 52%
+     - timing_eco.rst
+   * - eco-4
+     - d6b38aa
+     - timing ECO on grid-1 with the plain gate at the request entries; GDS
+     - 100,911
+     - -29.47
+     - -0.217
+     - +0.83 ps
+     - 148 (grid-1)
+     - 0
+     - 78,837, 52%
+     - timing_eco.rst
+   * - signoff-9
+     - 9c7fe2a (eco-3)
+     - whole sign-off; ended by the kernel's memory limit after power, before ir and routing
+     - 100,911
+     - -16.9 at SS, 180 endpoints
+     - -0.91
+     - -0.78 ps at FF
+     - n/m
+     - passed, 313 windows
+     - n/m
+     - signoff_fourth.rst
+   * - signoff-10, signoff-11
+     - aaa4f7d (grid-1)
+     - stopped after a few minutes for eco-4
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - not run
+     - n/m
+     - signoff_fourth.rst
+   * - signoff-12
+     - d6b38aa (eco-4)
+     - whole sign-off; ended by the kernel's memory limit after equiv
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - not run
+     - n/m
+     - signoff_fourth.rst
+   * - signoff-13
+     - d6b38aa (eco-4)
+     - layout, timing, power and ir checks, no drc
+     - 100,911
+     - -35.7 at SS, 356 endpoints
+     - -1.53
+     - +1.4 ps at FF (func)
+     - n/m
+     - not run
+     - n/m
+     - signoff_fourth.rst
+   * - signoff-14
+     - d6b38aa (eco-4)
+     - slack and electrical; stopped after 15 minutes to leave memory to signoff-15
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - not run
+     - n/m
+     - signoff_fourth.rst
+   * - signoff-15
+     - d6b38aa (eco-4)
+     - ir alone
+     - 100,911
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - not run
+     - n/m
+     - signoff_fourth.rst, power_grid.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

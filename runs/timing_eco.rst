@@ -202,3 +202,68 @@ enable and -0.2 to -15.0 ps at 179 request entry inputs, TNS -0.91 ns; every
 path inside the block met, the aligner and tag lookup paths that missed on
 eco-1 among them. On the input pins sign-off still reads up to 15 ps below
 the router, which is not explained yet.
+
+Runs grid-1 to eco-4
+--------------------
+
+Three changes came before run grid-1 (commit aaa4f7d, ``make final``, the
+whole flow from the floorplan): the new power grid (``power_grid.rst``),
+every stage's timing at the Liberty tables' delays (the aim hook now sets
+``-share 1`` for the clock trees, global routing and routed repair as well
+as the ECO), and a buffer put back at every signal port after each repair
+(repair had rebuilt req_valid's buffer into an AO21 and an OA21, which
+sign-off's electrical check failed on eco-3). The flow put back req_valid's
+buffer after placement and after the trees, and 53 request data buffers
+after global routing. The ECO's repair keeps 5 ps of hold in hand (was 3).
+
+grid-1 ended at -46.74 ps, TNS -0.147 ns, hold +5.02 ps, 78,800 um2, with no
+rule or wiring fault and every port buffered. Its misses are all on input
+and output pins: req_valid at the two request entry gates (-46.7 and
+-43.1 ps), rsp_ready at the response output gate (-39.3 ps), five response
+outputs (-5.9 to -0.3 ps) and one request data input (-0.2 ps). Read at the
+tables' delays from the trees on, the routed design missed at input pins
+by up to 52.4 ps with TNS -4.52 ns before the ECO.
+
+The entry gate's path shows where the time goes: the input delay counts
+from the mean clock arrival at the registers (370 ps), the gate sees the
+clock at 226 ps, 144 ps ahead, since two levels of buffers stand behind it;
+the data take 63 ps through the pin's buffer and an OA21, and the gate
+(ICGx8DC) asks 67.8 ps of setup.
+
+Two trials to let the gates see the clock later did not serve, and their
+scripts were not kept:
+
+- gates-1 split each gate that an input pin enables into copies of at most
+  80 registers before the trees were built (eight copies of each entry gate
+  and of the response and victim output gates). The tree builder copied
+  gates further (342 copies against 165), repair after the trees stopped at
+  -162.5 ps on a compressor path with TNS -17.8 ns, and global routing read
+  -212.3 ps. It was stopped in routed repair.
+- split-1 split each failing gate in the ECO over one level of its tree,
+  a copy in place of each buffer there and a buffer in the gate's place (four
+  copies of the response gate, three and four of the entry gates). The copies
+  saw the clock 34 ps later, but the enable logic then drove seven gates
+  across the entry registers: the OA21 took 76 ps and the wire to the far
+  copy 35 ps, and the repair ended at -75.36 ps, TNS -2.30 ns.
+
+eco-4 (commit d6b38aa) gives the two entry gates the plain ICGx5 in place of
+the ICGx8DC, whose enable setup is 20 to 30 ps longer in the Liberty tables,
+and keeps the rest of the ECO. The repair ended at -29.47 ps at the response
+gate, -16.7 and -13.7 ps at the entry gates, up to -11.0 ps at request data
+inputs and -10.5 ps at response outputs, TNS -0.217 ns, hold +0.83 ps,
+78,837 um2, with every port buffered and no rule or wiring fault.
+
+Sign-off's func SS report of eco-4 (run signoff-13) reads -35.7 ps at the
+response gate, -23.4 and -20.4 ps at the entry gates and down to -16.8 ps at
+353 request inputs, 356 ends and TNS -1.53 ns, all of them from input pins;
+every path inside the block and every output meets. That is 6 ps below the
+router at the gates, where eco-3 read 15 ps below, and more ends than on
+eco-3 (180, TNS -0.91 ns): the request inputs now carry their own buffers,
+and the trees' and global routing's repairs, timed at the tables' delays,
+kept the hold that the fast corner asks on them.
+
+What would close these ends is a change to the enables themselves: a gate
+that an input pin opens has the pin's 249 ps less its lead on the registers
+and its setup. Registering the enable, or gating these registers with a
+signal that does not wait for the pin in the same cycle, is an RTL change
+that the runs call for; it is listed in the pending slack row.
