@@ -195,9 +195,8 @@ its wires and times each bus stage at the slow corner with propagated clocks,
 scan enable held low, at the Liberty tables' delays. It writes the worst
 slack of each stage and its path to ``build/route/reports/bus_timing.txt``,
 with the full path reports beside it, and stops if a group of registers or a
-stage's paths cannot be found. The
-figures below are from run eco-3, the routed layout of commit 61630ac after its
-timing ECO, read at the Liberty tables' delays.
+stage's paths cannot be found. The figures below are from run eco-4, the
+routed layout of commit d6b38aa after its timing ECO.
 
 .. list-table::
    :header-rows: 1
@@ -208,64 +207,66 @@ timing ECO, read at the Liberty tables' delays.
      - Worst path
    * - set index to the SRAMs
      - 368
-     - +43.9
-     - tag lookup's posted entry address to tag SRAM 4 of bank 1
+     - +71.0
+     - AL line address to tag SRAM 4 of bank 0
    * - column loads and selects
-     - 85
-     - +13.3
-     - response stage read copy to data column 11's read gate
+     - 93
+     - +35.7
+     - response stage read copy to a copy of data column 11's read gate
    * - read row, west half, to the aligner
      - 579
-     - +5.4
-     - data column 1 to the aligner's output register
+     - +46.4
+     - data column 0 to the aligner's output register
    * - read row, east half, to the aligner
      - 604
-     - +2.7
-     - data column 10 to the aligner's output register
+     - +15.3
+     - data column 9 to the aligner's output register
    * - read row, west half, to the allocator
      - 1,199
-     - +104.4
+     - +146.2
      - data column 0 to the AL row register
    * - read row, east half, to the allocator
      - 1,200
-     - +111.2
-     - data column 9 to the AL row register
+     - +154.1
+     - data column 10 to the AL row register
    * - finished row, west half
      - 1,401
-     - +12.6
-     - A1 row register to data column 5's write register
+     - +2.7
+     - A1 row register to data column 7's write register
    * - finished row, east half
      - 1,394
-     - +62.1
-     - A1 row register to data column 8's write register
+     - +77.2
+     - A1 row register to data column 9's write register
    * - write registers, west half, to the SRAMs
      - 2,304
-     - +69.5
-     - data column 3's write register to its SRAM in bank 1
+     - +62.0
+     - data column 2's write register to its SRAM in bank 0
    * - write registers, east half, to the SRAMs
      - 2,304
-     - +57.6
-     - data column 10's write register to its SRAM in bank 1
+     - +41.9
+     - data column 8's write register to its SRAM in bank 1
    * - events to the counters
      - 523
-     - +46.3
-     - lines delta event to the occupancy counter
+     - +55.4
+     - line stored event to counter 4
    * - line to the response registers
      - 530
-     - +151.0
+     - +211.3
      - D3 line register to the response station
    * - victim line
      - 662
-     - +146.3
+     - +163.9
      - D3 line register to the victim station
 
-Every stage meets its cycle. The read row to the aligner keeps the least
-slack, 2.7 and 5.4 ps, then the finished row's west half and the column loads
-and selects, 12 to 14 ps. Earlier passes were read at 0.94 of the tables'
-delays, which the layout tool takes for sign-off's reading below 1.2 V. On run
-eco-1 that reading gave the east half's read row to the aligner +22.2 ps, and
-sign-off read the same path at -10.5 ps (run signoff-5). On run route-5,
-before setup repair worked to a margin, the read row to the aligner missed by
-86.1 ps, with 456 ps of its 311 um path in repeaters and wire, and the west
-half's write registers reached their SRAMs 44.5 ps late. A station on the read
-row, which the plan allows, is the fix if a later change takes its slack away.
+Every stage meets its cycle. The finished row's west half keeps the least
+slack, 2.7 ps, then the read row's east half to the aligner, 15.3 ps. On run
+eco-3, before the denser power grid and with the earlier stages repairing at
+0.94 of the tables' delays, the read row to the aligner kept 2.7 and 5.4 ps
+and the finished row's west half 12.6 ps; the layout tool takes 0.94 for
+sign-off's reading below 1.2 V, and on run eco-1 that reading gave the east
+half's read row to the aligner +22.2 ps where sign-off read -10.5 ps (run
+signoff-5). On run route-5, before setup repair worked to a margin, the read
+row to the aligner missed by 86.1 ps, with 456 ps of its 311 um path in
+repeaters and wire, and the west half's write registers reached their SRAMs
+44.5 ps late. A station on the read row, which the plan allows, is the fix if
+a later change takes its slack away.
