@@ -88,9 +88,10 @@ model or a flow run.
        sit on the balanced tree.
      - layout figures of run eco-3: port registers -13.1 to +28.7 ps from the
        mean arrival at SS and -10.5 to +22.0 ps at FF, the response registers
-       +13.1 to +28.7 ps after the ECO moved their gate; a move of 75% (run
-       eco-1) put them up to 45.4 ps after it. Sign-off's clock check of eco-3 is in run
-       signoff-7 (open)
+       +13.1 to +28.7 ps after the ECO moved their gate, and sign-off's clocks
+       check passed on eco-3 (run signoff-9). On eco-4 the same move puts the
+       response registers +25.7 to +45.3 ps after the mean at SS (open until
+       the RTL change in the pending slack row takes the move away)
    * - DR-10
      - A compaction shifter spread along the spine needs about 3,650 wires at
        the centre against about 1,170 tracks.
@@ -98,10 +99,11 @@ model or a flow run.
      - Compaction runs in the central region on the full row that stage AL
        brings. The finished row goes back out on M6 over the tiers and M4 in
        the spine.
-     - global routes of runs route-2 (overflow at 56%) and route-7 (72
-       tracks of overflow at 48%, clean in detail), and the bus plan's stage
-       timing on eco-3 at the Liberty tables' delays, where every bus stage
-       meets its cycle; open until global routing ends without overflow
+     - global routes of runs route-2 (overflow at 56%), route-7 (72 tracks
+       of overflow at 48%, clean in detail) and grid-1 (148 tracks with the
+       denser power grid, clean in detail), and the bus plan's stage timing
+       on eco-4 at the Liberty tables' delays, where every bus stage meets its
+       cycle; open until global routing ends without overflow
    * - DR-11
      - The cell ceiling of the limits is above what this machine can sign off
        in one level.
