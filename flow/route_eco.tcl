@@ -70,8 +70,9 @@ if {[llength $spared_buffers]} {
 # The fastest threshold flavour and the plain gate have the shortest setup at the enable. A gate of output registers
 # stands among its registers, far from its pin, so it moves 55% of the way to the pin, with the logic between the
 # pin's buffer and the gate beside it and no repeater on its enable. The longer clock wire behind the gate sets its
-# registers later, which their output budgets leave room for. In trials on route-7, a move of 75% put the response registers 43 ps after the
-# mean clock arrival, against the 30 ps that port registers may stand from it, and 50% left the enable 0.6 ps short.
+# registers later, which their output budgets leave room for. In trials on route-7, a move of 75% put the response
+# registers 43 ps after the mean clock arrival, against the 30 ps that port registers may stand from it, and 50% left
+# the enable 0.6 ps short. On eco-4 the 55% move puts them up to 45 ps after it.
 foreach entry [lsort -unique $input_gates] {
   lassign $entry gate pin
   set inst [$block findInst $gate]
