@@ -124,7 +124,8 @@ eco-4 could run alone beside signoff-13: signoff-15 (``--only ir``).
 
 .. code-block:: text
 
-   (no check had printed its line)
+   FAIL  ir           2 of 3 items passed, 4035 s
+           fail pending/*: nothing fails under the pending row llc_subbank:ir: remove the row
 
-The VDD analysis had finished when the session ended: 2.29% (16.0 mV) of the supply at worst
-(``ir/VDD.log``); the VSS analysis had not.
+Both rails pass: VDD 2.29% (16.0 mV at worst), VSS 2.52% (17.6 mV). The
+one failed item is the pending row that the commit still held for ir.

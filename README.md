@@ -44,11 +44,11 @@ listed in [signoff/pending](signoff/pending).
 | Outline | 3:1, 56% starting utilization | 56% does not route; core 673.4 x 224.4 um sized for 48%, 52% after routing | route-2, eco-4 |
 | SLVT share | at most 32% of cells | 30.4% of 147,404 logic cells | `make layout-figures` on eco-4 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | eco-4 |
-| Static IR drop | 3% per rail | eco-4: VDD 2.29% (16.0 mV) in sign-off's analysis, VSS not read before the session ended (the grid trial read 2.5%); eco-3: 13.98% on VDD, 14.67% on VSS | signoff-15 on eco-4; signoff-8 on eco-3 |
+| Static IR drop | 3% per rail | eco-4: VDD 2.29% (16.0 mV), VSS 2.52% (17.6 mV), ir passes; eco-3: 13.98% on VDD, 14.67% on VSS | signoff-15 on eco-4; signoff-8 on eco-3 |
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-9; `make check` at 4477d54 |
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-9; `make check` at 4477d54 |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on eco-3's 313 windows; not run on eco-4 | signoff-9 |
-| Sign-off | SIGNOFF PASS | no run reached a verdict on every check; on eco-3 slack and electrical fail and every other check that reported passes (ir and routing did not report); on eco-4 size, equiv, gatesim, grid, placement, power, crossings and lvs pass, and slack fails in the func SS report | signoff-9, signoff-13 |
+| Sign-off | SIGNOFF PASS | no run reached a verdict on every check; on eco-3 slack and electrical fail and every other check that reported passes (ir and routing did not report); on eco-4 size, equiv, gatesim, grid, placement, power, crossings, lvs and ir pass, and slack fails in the func SS report | signoff-9, signoff-13 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -98,8 +98,6 @@ Open, each listed in [signoff/pending](signoff/pending):
   four and a half hours here and its process grows to 15 to 23 GB; signoff-9
   lost ir and routing, and signoff-12 all but its first checks, to the
   kernel's memory limit while a second run ran beside them.
-- Static drop: sign-off reads eco-4's VDD at 2.29% against 3% (14% on
-  eco-3); its VSS analysis had not finished when the session ended.
 - Hold at FF is thin: sign-off read eco-3 0.78 ps short at four scan
   inputs; eco-4 meets in func mode by 1.4 ps, and its shift mode was not
   read.
