@@ -68,8 +68,9 @@ Closed: the specification and interface, the design review table, the
 full-size RTL with all 46 macros, the reference model and self-checking
 testbench (twelve runs, with the mutant check and coverage in CI), the Murphi
 models, synthesis under the machine's capacity, the floorplan and a supply
-grid for the macros' active power that meets the kit's via spacing, a buffer
-at every signal port, scan insertion with 16 chains, clock
+grid for the macros' active power (its drop reads 2.52% at worst on eco-4;
+the kit's rule deck has read the earlier grid, not this one), a buffer at
+every signal port, scan insertion with 16 chains, clock
 trees with useful skew for both clocks and the AXI tree brought to the core
 tree's mean arrival, global and detailed routing without violations, a
 scripted timing ECO on the routed database, every bus stage of the bus plan
