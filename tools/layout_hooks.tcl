@@ -55,6 +55,11 @@ proc finish_routed_edits {extract_args} {
   return [follow_edits -detailed -extract_args $extract_args]
 }
 
+# Mend the router's markers and open rings of wire
+proc mend_routes {} {
+  return [finish_route]
+}
+
 # Count opens, dead ends and rings in the wiring
 proc count_wiring_faults {} {
   return [check_wiring]
