@@ -175,3 +175,18 @@ the specification and the design as it stood.
      - The synchronized reset is ORed into the enable of every stage clock
        gate, the output gates included.
      - ``resets`` (reset with both ready pins held low)
+   * - DR-18
+     - A clock gate enabled from an input pin sets up against its own clock
+       pin, which leads its registers by the gate and the tree below it.
+       Sign-off's func SS report of eco-4 had the request entry gates,
+       enabled from ``req_valid``, 23.4 and 20.4 ps short and the response
+       output gate, enabled from ``rsp_ready``, 35.7 ps short (signoff-13).
+     - high
+     - The request entry gates open from ``req_ready`` and the write
+       pointer, and ``req_valid`` reaches only the entry's phase flip-flop.
+       The response output gate keeps ``rsp_ready`` at its enable (DR-6):
+       a load select at each of the 560 bits instead missed by more in
+       three layouts (runs rtl-1, rtl-3, rtl-10).
+     - ``backpressure``, ``random`` and run rtl-11, where the request pins
+       meet their registers and the response gate is the one end over
+       4.3 ps short (-54.8 ps); open for the response gate

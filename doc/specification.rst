@@ -435,7 +435,10 @@ Backpressure
 
 The pipeline never stalls on a ready pin. The response and victim outputs
 each have a two-entry buffer whose output register holds through its clock
-gate, enabled from the ready pin (load when empty or accepted). The pipeline
+gate, enabled from the ready pin (load when empty or accepted). The request
+buffer's entries are clocked from registers alone: the entry that the write
+pointer names loads the pins at every edge with ``req_ready`` high, and
+``req_valid`` only marks it full. The pipeline
 stalls one cycle after a buffer's registered occupancy reaches the level that
 leaves room only for what is already in flight. A blocked victim channel stops
 new requests only while a row write still has victims to read out of its A1

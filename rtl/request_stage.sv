@@ -55,6 +55,9 @@ module request_stage
   assign read_pointer = issue_phase[0] ^ issue_phase[1];
 
   // Load entries straight from the pins
+  // The write target loads the pins in every cycle with ready high, so the
+  // gate's enable comes from registers alone. req_valid reaches only the
+  // entry's phase, which marks the entry full.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_store
     logic phase;
     logic [1:0] opcode;
@@ -65,7 +68,7 @@ module request_stage
 
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable((req_valid & req_ready & (write_pointer == 1'(entry))) | reset),
+      .enable((req_ready & (write_pointer == 1'(entry))) | reset),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -75,7 +78,7 @@ module request_stage
         phase <= 1'b0;
       end
       else begin
-        phase <= ~phase;
+        phase <= phase ^ req_valid;
       end
     end
 
