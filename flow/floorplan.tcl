@@ -22,10 +22,8 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {$design_area / $utilization}]
-set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+set rows $core_rows
+set sites $core_sites
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_routing_tracks
@@ -38,8 +36,8 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "Core %.3f x %.3f um, %d rows of %d sites, design area %.1f um2" \
-  $core_width $core_height $rows $sites $design_area]
+puts [format "Core %.3f x %.3f um, %d rows of %d sites, design area %.1f um2, %.1f%% of the core" \
+  $core_width $core_height $rows $sites $design_area [expr {100.0 * $design_area / ($core_width * $core_height)}]]
 
 # Find macros
 foreach inst [$block getInsts] {
