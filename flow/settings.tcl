@@ -109,7 +109,10 @@ set area_per_period 20
 set repair_slew_margin 10
 set repair_cap_margin 10
 # Each signal port keeps a buffer of its own; the clock ports get the trees' roots.
-set port_buffer_cell BUFx2_ASAP7_75t_R
+# A buffer put back after a stage's repair keeps the size it is given, so it takes the size that repair gave most
+# port buffers. On run rtl-4 a BUFx2 put back at global routing drove a request input 63 um to its register in
+# 112 ps, and the request inputs that missed most were those put back.
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
 set clock_ports {clk axi_clk}
 # Repair works to a margin, since the clock trees' derates and skew take about 100 ps from placed slack.
 # On the pass-3 placement a 100 ps margin ended +47.5 ps placed and -57.7 ps after the trees (TNS -0.11 ns), against
