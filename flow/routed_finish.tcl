@@ -5,6 +5,11 @@
 filler_placement $filler_cells
 global_connect
 
+# Open rings of wire
+# The router closed rings on M1 at clock leaf pins in runs rtl-4 and rtl-5 (five and seven), which the wiring check
+# counts as faults.
+puts "Route markers left after mending: [mend_routes]"
+
 # Check the routes
 # The kit's layers carry no antenna rules, so the antenna check has nothing to count; it runs to show that.
 set antenna_faults [check_antennas -report_file $reports/${stage_name}_antennas.txt]
