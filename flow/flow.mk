@@ -2,7 +2,7 @@
 
 include flow/config.mk
 
-FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl $(FUNC_SDC)
+FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FUNC_SDC)
 ECO_DB := $(ROUTE_DIR)/8_eco.odb
 
 .PHONY: floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest
@@ -39,7 +39,7 @@ $(PLACE_DIR)/3_timing.odb: $(PLACE_DIR)/2_scan.odb $(FLOW_SCRIPTS) flow/place_ti
 $(PLACE_DEF): $(PLACE_DIR)/3_timing.odb $(FLOW_SCRIPTS) flow/place_detail.tcl | $(PLACE_DIR)
 	@if $(call fresh,$@,$^); then echo "detailed placement: inputs unchanged"; touch $@; else \
 	  $(call run_stage,detailed placement,flow/place_detail.tcl,$(PLACE_DIR)/4_place.log,$<) && \
-	  grep -h "^worst slack\|^tns\|^Design area" $(PLACE_DIR)/4_place.log && $(call record,$@,$^); fi
+	  grep -h "^Port registers\|^worst slack\|^tns\|^Design area" $(PLACE_DIR)/4_place.log && $(call record,$@,$^); fi
 
 $(PLACE_NETLIST): $(PLACE_DEF)
 

@@ -5,6 +5,12 @@ source flow/load.tcl
 set_routing_layers -signal [join $signal_layers -]
 set reports $::env(REPORTS_DIR)
 
+# Pull port registers to their pins
+# Port budgets hold only with the first and last registers near their pins. On run rtl-7, timing placement had left
+# 83 response output registers up to 148 um from the south edge, and their output paths missed by up to 63 ps.
+source flow/port_registers.tcl
+pull_port_registers {south_west south_east north} $port_reach
+
 # Legalize
 detailed_placement
 estimate_parasitics -placement

@@ -35,36 +35,7 @@ foreach columns [list $west_columns $east_columns] channel $channels {
 # Make the AXI end of the spine, below the columns' registers and beside the AXI pins
 set axi_region [make_region axi $core_x0 $spine_y0 [expr {$core_x0 + $axi_width}] [expr {$spine_y0 + $axi_height}]]
 
-# Find the flip-flops next to a port, through buffers and inverters
-proc port_flops {bterm} {
-  set flops {}
-  set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^DFF} $master]} {
-          if {([$bterm getIoType] eq "INPUT") == ([[$iterm getMTerm] getName] eq "D")} {
-            lappend flops $inst
-          }
-        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT")} {
-          foreach other [$inst getITerms] {
-            if {$other ne $iterm && [$other getSigType] eq "SIGNAL"} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $flops
-}
+source flow/port_registers.tcl
 
 # Put the registers of the core channels' ports next to their pins
 # Their budgets leave the pins about a third of a period, so these registers stand at the edge.

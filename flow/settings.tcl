@@ -56,6 +56,8 @@ set axi_units {u_axi_register_file u_event_counters u_axi_reset}
 set axi_width 60.0
 set axi_height 14.0
 set port_depth 24.0
+# Port registers farther than this from their pins are pulled to the edge beside them before legalization.
+set port_reach 60.0
 
 # Pins
 set pin_horizontal_layers {M4 M6}
