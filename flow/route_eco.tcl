@@ -67,16 +67,13 @@ if {[llength $spared_buffers]} {
 }
 
 # Speed up the gates that input pins open
-# The fastest threshold flavour and the plain gate have the shortest setup at the enable. A gate of output registers
-# stands among its registers, far from its pin, so it moves 55% of the way to the pin, with the logic between the
-# pin's buffer and the gate beside it and no repeater on its enable. The longer clock wire behind the gate sets its
-# registers later, which their output budgets leave room for. In trials on route-7, a move of 75% put the response
-# registers 43 ps after the mean clock arrival, against the 30 ps that port registers may stand from it, and 50% left
-# the enable 0.6 ps short. On eco-4 the 55% move puts them up to 45 ps after it.
+# The fastest threshold flavour and the plain gate have the shortest setup at the enable. The gates stay where they
+# are: moving the response output gate 55% of the way to rsp_ready (the ECO of runs eco-3 to rtl-9) set its
+# registers up to 45 ps after the mean clock arrival, and on rtl-9, whose port registers stand at their pins, it
+# took the gate from -66.3 to -39.5 ps and the response outputs from -7.8 to -21.6 ps, TNS from -0.17 to -3.53 ns.
 foreach entry [lsort -unique $input_gates] {
   lassign $entry gate pin
-  set inst [$block findInst $gate]
-  set master [[$inst getMaster] getConstName]
+  set master [[[$block findInst $gate] getMaster] getConstName]
   regsub {_(R|L)$} $master _SL fast_master
   # The DC gates take 20 to 30 ps longer to set up their enable than the plain gates, which drive as much up to x5.
   if {[regexp {^ICGx[0-9p]+DC_} $fast_master]} {
@@ -84,56 +81,8 @@ foreach entry [lsort -unique $input_gates] {
   }
   if {$fast_master ne $master} {
     replace_cell $gate $fast_master
-    puts "ECO: gate $gate becomes $fast_master"
+    puts "ECO: gate $gate of $pin becomes $fast_master"
   }
-  set output_port ""
-  foreach clock_pin [get_fanout -from [get_pins $gate/GCLK] -endpoints_only] {
-    foreach output [get_pins -quiet -of_objects [get_cells -quiet -of_objects $clock_pin] -filter "direction == output"] {
-      foreach load [get_fanout -from $output -endpoints_only -levels 2] {
-        if {[llength [get_ports -quiet [get_full_name $load]]]} {
-          set output_port [get_full_name $load]
-          break
-        }
-      }
-    }
-    if {$output_port ne ""} {
-      break
-    }
-  }
-  if {$output_port eq ""} {
-    continue
-  }
-  set repeaters {}
-  foreach cell [get_fanin -to [get_pins $gate/ENA] -only_cells] {
-    set name [get_full_name $cell]
-    if {[regexp {^(rebuffer|split)[0-9]+$} $name] && [string match BUF* [get_property $cell ref_name]]} {
-      lappend repeaters $name
-    }
-  }
-  if {[llength $repeaters]} {
-    remove_buffers {*}$repeaters
-  }
-  set pin_box [[$block findBTerm $pin] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [$inst getLocation] gate_x gate_y
-  set gate_x [expr {$pin_x + ($gate_x - $pin_x) * 9 / 20}]
-  set gate_y [expr {$pin_y + ($gate_y - $pin_y) * 9 / 20}]
-  $inst setLocation $gate_x $gate_y
-  $inst setPlacementStatus PLACED
-  set pin_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $pin]] -filter "direction == input"]]
-  set pin_cone [lmap cell [get_fanout -from [get_ports $pin] -only_cells] {get_full_name $cell}]
-  foreach cell [get_fanin -to [get_pins $gate/ENA] -only_cells] {
-    set name [get_full_name $cell]
-    if {$name in [list "" $gate {*}[lmap buffer $pin_buffers {get_full_name $buffer}]] || $name ni $pin_cone} {
-      continue
-    }
-    set logic [$block findInst $name]
-    $logic setLocation $gate_x $gate_y
-    $logic setPlacementStatus PLACED
-    puts "ECO: enable logic $name goes beside the gate"
-  }
-  puts "ECO: gate $gate of the registers at $output_port moves towards $pin, [llength $repeaters] enable repeaters go"
 }
 
 # Put back any port buffer that repair took into logic
