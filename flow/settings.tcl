@@ -16,7 +16,7 @@ set supply_layers {M8 M9}
 # overflowed by 76,839 tracks with 27% of the die over capacity; at 48% it overflowed by 1,444 (runs route-2, route-3).
 # The outline stays at the one that 48% gave the netlist of d169eb7 (673.434 x 224.370 um). Sized from each
 # netlist, one site more moved macros, pins and straps against the tracks: with the request entries' gate change
-# alone, global routing overflowed by 3,854 tracks against 130 (runs rtl-2 and grid-1).
+# alone, global routing overflowed by 3,793 tracks against 148 (runs rtl-2 and grid-1).
 set utilization 0.48
 set aspect_ratio 3.0
 set core_rows 831
