@@ -622,6 +622,127 @@ in a scratch copy of the flow say so in their record.
      - not run
      - n/m
      - signoff_fourth.rst, power_grid.rst
+   * - rtl-1
+     - none (5741bc7 and the working tree)
+     - request change and response select at each bit; stopped in repair after the ECO
+     - 102,062
+     - -156.19 (routed)
+     - -66.17
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-2
+     - none (5741bc7 and the working tree)
+     - request change; stopped in routed repair
+     - 101,034
+     - -128.30 (global routing)
+     - -6.67
+     - n/m
+     - 3,793
+     - 200 after 20 rounds
+     - n/m
+     - rtl_change.rst
+   * - rtl-3
+     - none (5741bc7 and a scratch copy)
+     - rtl-1 with rsp_ready as the last select; stopped in detailed routing
+     - 103,596
+     - -164.23 (global routing)
+     - -106.16
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-4
+     - none (a99e68f with the fixed outline)
+     - fixed outline; GDS
+     - 101,034
+     - -23.42
+     - -0.676
+     - +5.11 ps
+     - 456
+     - 0, five rings
+     - 78,668, 52%
+     - rtl_change.rst
+   * - rtl-5
+     - none (rtl-4 and BUFx6f port buffers)
+     - GDS
+     - 101,034
+     - -62.96
+     - -0.673
+     - +5.02 ps
+     - 456
+     - 0, seven rings
+     - 78,659, 52%
+     - rtl_change.rst
+   * - rtl-6
+     - none (rtl-5 and a response register region)
+     - stopped in detailed routing
+     - 101,034
+     - -530.34 (global routing)
+     - -77.40
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-7
+     - none (as ce2a6d2)
+     - rings opened; GDS
+     - 101,034
+     - -62.91
+     - -0.670
+     - +5.04 ps
+     - 456
+     - 0
+     - 78,659, 52%
+     - rtl_change.rst
+   * - rtl-8
+     - none (rtl-7 and a region over the east half)
+     - stopped at global routing
+     - 101,034
+     - -258.31 (global routing)
+     - n/m
+     - n/m
+     - 4,292
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-9
+     - none (as 76a27a2)
+     - port registers pulled to their pins; GDS
+     - 101,034
+     - -39.49
+     - -3.53
+     - +4.93 ps
+     - 438
+     - 0
+     - 78,794, 52%
+     - rtl_change.rst
+   * - rtl-10
+     - none (rtl-9 and the select of rtl-3)
+     - stopped in detailed routing
+     - 103,596
+     - -137.18 (global routing)
+     - -62.24
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-11
+     - 51aa5a8
+     - no gate move in the ECO; GDS
+     - 101,034
+     - -54.76
+     - -0.075
+     - +5.13 ps
+     - 438
+     - 0
+     - 78,777, 52%
+     - rtl_change.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

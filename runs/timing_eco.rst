@@ -112,14 +112,14 @@ The stage
 1. ``flow/route_eco.tcl`` times functional mode on extracted wires and sorts
    the setup misses that start at input pins. It takes out the hold buffers
    that those paths can spare, keeping 8 ps of hold at FF on every path
-   through each, gives each gate whose enable misses the fastest flavour,
-   and moves the gate of output registers towards its pin with the repeaters
-   on its enable taken out. It then places and routes
-   the edits.
-   Since run eco-2 the gate moves 55% of the way, and the inverter and NAND
-   between the pin's buffer and the gate go beside it.
+   through each, and gives each gate whose enable misses the fastest
+   flavour, the plain ICGx5 for a DC gate. It then places and routes the
+   edits. From run eco-2 to run rtl-9 it also moved the gate of output
+   registers 55% of the way towards its pin, with the logic between the
+   pin's buffer and the gate beside it and the repeaters on its enable taken
+   out.
 2. ``flow/eco_repair.tcl`` reads the design and its constraints again,
-   repairs on extracted wires to a 3 ps hold margin in up to four rounds,
+   repairs on extracted wires to a 5 ps hold margin in up to four rounds,
    fills the rows, checks antennas, the router's rules, placement and the
    wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
 
@@ -267,3 +267,9 @@ that an input pin opens has the pin's 249 ps less its lead on the registers
 and its setup. Registering the enable, or gating these registers with a
 signal that does not wait for the pin in the same cycle, is an RTL change
 that the runs call for; it is listed in the pending slack row.
+
+Since run rtl-11 (commit 51aa5a8) the request entry gates open from
+registers, and the stage no longer moves the response gate: with the port
+registers at their pins, the move cost the response outputs more than it
+gave the gate. The stage keeps the hold buffer sparing and the gate's
+fastest plain cell. ``rtl_change.rst`` has the runs.

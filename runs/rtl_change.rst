@@ -1,0 +1,186 @@
+Request entries clocked from registers
+======================================
+
+Sign-off's func SS report of eco-4 (signoff-13) had every miss at an input
+pin: the response output gate, enabled from ``rsp_ready``, 35.7 ps short,
+the two request entry gates, enabled from ``req_valid``, 23.4 and 20.4 ps
+short, and 353 request inputs to -16.8 ps. A gate sets up against its own
+clock pin, which leads its registers by the gate and the tree below it, so a
+pin that opens a gate has less of its 249 ps than a pin that meets a
+register. This record gives the RTL change that the runs called for, the
+trial of the same change at the response output, and the flow changes that
+the new netlist's layouts showed to be needed. Figures are the router's
+extraction of functional mode at SS with ``scan_en`` held low, as in
+runs.rst; overflow is the first global route's, before repair, in tracks.
+Runs rtl-1 to rtl-10 were made from working trees ahead of commit
+5741bc7, and the record gives what each held. rtl-11 is commit 51aa5a8,
+which a clean checkout rebuilt to the same figures.
+
+RTL change
+----------
+
+The request entry gates now open from ``req_ready`` and the write pointer.
+The entry that the write pointer names loads the pins at every edge with
+``req_ready`` high, and ``req_valid`` reaches only the entry's phase
+flip-flop, which marks it full. ``req_ready`` high means that the write
+target is empty, since ready is counted as if a request arrived whenever it
+is high. Synthesis gives 101,034 cells and 71,365.6 um2 (100,911 and
+71,359.8 before). The testbench's twelve runs pass, and sign-off's lock,
+design, bench, mutants and coverage checks pass on it with the same four
+surviving mutants.
+
+The response output register was given the same treatment in runs rtl-1,
+rtl-3 and rtl-10: its gate opened from its own state, and ``rsp_ready``
+selected between load and hold at each of its 560 bits. Every such run
+missed by far more than the gate did:
+
+* rtl-1: synthesis merged the select into ``~rsp_valid | rsp_ready`` ahead
+  of the fan-out, so the pin passed an OR2 (55 ps) and four inverters before
+  the select, 227 ps against the 167 ps left, with the registers clocked
+  49 ps ahead of the reference register.
+* rtl-3, with ``rsp_ready`` written as the last select and a copy of
+  ``rsp_valid`` for the hold side: the pin still crossed six buffer levels
+  to reach registers that placement had spread over the central region,
+  78 ps short after the trees.
+* In all three, repair at the trees took the target as out of reach with
+  over 500 ends of ``rsp_ready`` missing, stopped early, and left paths
+  inside the block up to 200 ps short that the gate version meets.
+
+The response register therefore keeps its gate enabled from ``rsp_ready``,
+as the specification and DR-6 have it.
+
+Flow changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause seen
+     - Effect
+   * - Outline fixed at 831 rows of 12,471 sites (673.434 x 224.370 um), the
+       one that 48% gave the netlist of d169eb7
+     - Sized from each netlist, the core grew by one site on rtl-2, which
+       moved macros, pins and straps against the tracks; global routing
+       overflowed by 3,793 tracks where grid-1 had 148, and detailed routing
+       left 200 violations after 20 rounds
+     - rtl-4, same netlist: 456 tracks, detailed routing clean
+   * - Port buffers put back after a repair are BUFx6f in place of BUFx2
+     - On rtl-4 a BUFx2 put back at global routing drove ``req_data[113]``
+       63 um to its register in 112 ps; the worst request inputs were the
+       13 put back there
+     - rtl-5: global routing -70.9 ps against -183.4 ps
+   * - Rings of wire opened before the routed checks
+     - The router closed five rings on M1 at clock leaf pins on rtl-4,
+       seven on rtl-5, which the wiring check counts as faults
+     - rtl-7: no wiring fault
+   * - Port registers beyond 60 um of their pins moved to the edge beside
+       them before legalization
+     - On rtl-7, 83 response output registers stood up to 148 um from the
+       south edge, and their output paths missed by up to 63 ps after the
+       ECO
+     - rtl-9: routed TNS -0.17 ns against -2.56 ns; every end but the
+       response gate within 8 ps
+   * - The ECO no longer moves the response output gate towards its pin
+     - On rtl-9 the move took the gate from -66.3 to -39.5 ps, the response
+       outputs from -7.8 to -21.6 ps and TNS from -0.17 to -3.53 ns
+     - run rtl-11
+
+Placement regions for the response registers (rtl-6 over the whole south pin
+span, rtl-8 over its east half) changed the global placement enough to crowd
+the central region's west edge, up to 151% of the tracks near (270, 141) um
+on rtl-6, and both were stopped at global routing.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Held
+     - After the trees
+     - Global routing
+     - Routed
+     - Final (after the ECO)
+   * - rtl-1
+     - request change, response select at each bit, outline from the netlist
+     - -71.68 ps, TNS -39.12 ns
+     - -256.98 ps, TNS -89.23 ns
+     - -156.19 ps, TNS -66.17 ns
+     - stopped in repair
+   * - rtl-2
+     - request change, outline from the netlist (one site wider)
+     - -59.64 ps, TNS -3.49 ns
+     - -128.30 ps, TNS -6.67 ns, 3,793 tracks
+     - 200 violations left after 20 rounds
+     - stopped
+   * - rtl-3
+     - rtl-1 with ``rsp_ready`` as the last select
+     - -161.91 ps, TNS -42.04 ns
+     - -164.23 ps, TNS -106.16 ns
+     - stopped
+     - n/m
+   * - rtl-4
+     - request change, fixed outline
+     - -80.95 ps, TNS -0.09 ns
+     - -183.42 ps, TNS -3.84 ns, 456 tracks
+     - -144.49 ps, TNS -2.87 ns
+     - -23.42 ps, TNS -0.68 ns, hold +5.11 ps, five rings
+   * - rtl-5
+     - rtl-4 with BUFx6f port buffers
+     - as rtl-4
+     - -70.94 ps, TNS -2.90 ns, 456 tracks
+     - -67.36 ps, TNS -2.56 ns
+     - -62.96 ps, TNS -0.67 ns, hold +5.02 ps, seven rings
+   * - rtl-6
+     - rtl-5 with a region for the response registers
+     - -37.74 ps, TNS -0.06 ns
+     - -530.34 ps, TNS -77.40 ns
+     - stopped
+     - n/m
+   * - rtl-7
+     - rtl-5 with rings opened
+     - as rtl-4
+     - as rtl-5
+     - as rtl-5
+     - -62.91 ps, TNS -0.67 ns, hold +5.04 ps, no wiring fault
+   * - rtl-8
+     - rtl-7 with a region over the east half of the south pins
+     - -93.85 ps
+     - -258.31 ps, 4,292 tracks
+     - stopped
+     - n/m
+   * - rtl-9
+     - rtl-7 with port registers pulled to their pins (907 moved)
+     - -80.02 ps, TNS -0.28 ns
+     - -81.89 ps, TNS -12.55 ns, 438 tracks
+     - -66.34 ps, TNS -0.17 ns
+     - -39.49 ps, TNS -3.53 ns, hold +4.93 ps, no wiring fault
+   * - rtl-10
+     - rtl-9 with the response select of rtl-3
+     - -103.60 ps, TNS -47.04 ns
+     - -137.18 ps, TNS -62.24 ns
+     - stopped
+     - n/m
+   * - rtl-11
+     - rtl-9 without the ECO's gate move
+     - as rtl-9
+     - as rtl-9
+     - as rtl-9
+     - -54.76 ps, TNS -0.08 ns, hold +5.13 ps, no wiring fault
+
+What is left
+------------
+
+On rtl-11 the response output gate is the one end more than 4.3 ps short:
+-54.8 ps, with TNS -0.08 ns over eight ends. Its enable arrives 61 ps after
+the pin through the pin's buffer and an OR2, but the gate's clock pin comes
+about 160 ps ahead of the mean arrival (the gate and three buffer levels
+under it for 560 registers) and the plain gate needs 40 ps of setup. The
+ECO's edits read it at -40.4 ps; its repair then moved the clocks of late
+registers, and the reference register of the port budgets, the one nearest
+the mean arrival, went from 349.0 to 363.2 ps. The next steps are gates of
+fewer registers each for the response output, so that each leads its
+registers by less, and a repair that keeps the mean arrival where the port
+budgets were set.
