@@ -169,6 +169,13 @@ Runs
      - as rtl-9
      - as rtl-9
      - -54.76 ps, TNS -0.08 ns, hold +5.13 ps, no wiring fault
+   * - rtl-12
+     - rtl-11 with the response output line behind four gates of a quarter
+       each, all enabled like the one gate
+     - -129.39 ps, TNS -13.68 ns
+     - -284.85 ps, TNS -64.08 ns, 2,181 tracks
+     - stopped
+     - n/m
 
 What is left
 ------------
@@ -183,4 +190,9 @@ registers, and the reference register of the port budgets, the one nearest
 the mean arrival, went from 349.0 to 363.2 ps. The next steps are gates of
 fewer registers each for the response output, so that each leads its
 registers by less, and a repair that keeps the mean arrival where the port
-budgets were set.
+budgets were set. Run rtl-12 tried the first with four gates, each enabled
+like the one gate: the rsp_valid register then drove five gates' enable
+logic, synthesis took its output pin as the latest path (50 ps short in its
+estimate) and built the rest of the netlist for that longer period, and the
+compressor's paths missed by 129 ps after the trees. A further try needs a
+copy of rsp_valid for the gates' enables.

@@ -743,6 +743,17 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 78,777, 52%
      - rtl_change.rst
+   * - rtl-12
+     - none (51aa5a8 and the working tree)
+     - four response output gates; stopped in detailed routing
+     - 101,107
+     - -284.85 (global routing)
+     - -64.08
+     - n/m
+     - 2,181
+     - n/m
+     - n/m
+     - rtl_change.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
