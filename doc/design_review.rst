@@ -86,12 +86,13 @@ model or a flow run.
      - medium
      - Port budgets count from the mean clock arrival, and the port registers
        sit on the balanced tree.
-     - layout figures of run eco-3: port registers -13.1 to +28.7 ps from the
-       mean arrival at SS and -10.5 to +22.0 ps at FF, the response registers
-       +13.1 to +28.7 ps after the ECO moved their gate, and sign-off's clocks
-       check passed on eco-3 (run signoff-9). On eco-4 the same move puts the
-       response registers +25.7 to +45.3 ps after the mean at SS (open until
-       the RTL change in the pending slack row takes the move away)
+     - layout figures of run rtl-11: port registers -6.6 to +29.0 ps from
+       the mean arrival at SS and -4.3 to +16.0 ps at FF, once the flow
+       pulled them to their pins and the ECO stopped moving the response
+       gate (on eco-4 that move had put the response registers up to
+       +45.3 ps). Sign-off's clocks check passed on eco-3 (signoff-9) and
+       failed on eco-4 for that move, 72 port registers beyond 35.45 ps
+       (signoff-16); it has not read rtl-11
    * - DR-10
      - A compaction shifter spread along the spine needs about 3,650 wires at
        the centre against about 1,170 tracks.
@@ -100,10 +101,11 @@ model or a flow run.
        brings. The finished row goes back out on M6 over the tiers and M4 in
        the spine.
      - global routes of runs route-2 (overflow at 56%), route-7 (72 tracks
-       of overflow at 48%, clean in detail) and grid-1 (148 tracks with the
-       denser power grid, clean in detail), and the bus plan's stage timing
-       on eco-4 at the Liberty tables' delays, where every bus stage meets its
-       cycle; open until global routing ends without overflow
+       of overflow at 48%, clean in detail), grid-1 (148 tracks with the
+       denser power grid) and rtl-11 (438 tracks, clean in detail), and the
+       bus plan's stage timing on eco-4 at the Liberty tables' delays, where
+       every bus stage meets its cycle; open until global routing ends
+       without overflow
    * - DR-11
      - The cell ceiling of the limits is above what this machine can sign off
        in one level.

@@ -754,6 +754,17 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - n/m
      - rtl_change.rst
+   * - signoff-16
+     - 5741bc7 (eco-4)
+     - whole sign-off; SIGNOFF FAIL (slack, clocks, a stale pending row)
+     - 100,911
+     - -35.7 at SS, 356 endpoints
+     - -1.53
+     - +1.4 ps at FF (func and shift)
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_fifth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
