@@ -47,16 +47,11 @@ if {$port_regions} {
     north [make_region port_north [expr {$core_x0 + $core_width / 2 - $pin_span(north) / 2}] [expr {$core_y1 - $port_depth}] \
       [expr {$core_x0 + $core_width / 2 + $pin_span(north) / 2}] $core_y1]]
   foreach {group edge} {south_west south south_east south north north} {
-    foreach pattern $pin_groups($group) {
-      foreach bterm [$block getBTerms] {
-        if {![string match $pattern [$bterm getName]] || [$bterm getName] in {rst_n}} {
-          continue
-        }
-        foreach inst [port_flops $bterm] {
-          if {![dict exists $port_registers [$inst getName]]} {
-            dict set port_registers [$inst getName] 1
-            [dict get $edge_regions $edge] addInst $inst
-          }
+    foreach bterm [group_ports $group] {
+      foreach inst [port_flops $bterm] {
+        if {![dict exists $port_registers [$inst getName]]} {
+          dict set port_registers [$inst getName] 1
+          [dict get $edge_regions $edge] addInst $inst
         }
       }
     }
