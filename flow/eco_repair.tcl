@@ -2,6 +2,7 @@
 
 source flow/load_clocked.tcl
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source flow/extracted_constraints.tcl
 
 # Repair on extracted wires
 # Sign-off read hold at FF 0.27 ps short at a request entry's scan input on run route-6, where the flow had repaired

@@ -74,12 +74,12 @@ $(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints
 # Timing ECO on the routed design
 eco: $(ECO_DB)
 
-$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/route_eco.tcl | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/route_eco.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "timing ECO: inputs unchanged"; touch $@; else \
 	  $(call run_stage,timing ECO,flow/route_eco.tcl,$(ROUTE_DIR)/8_1_eco.log,$<) && \
 	  grep -h "^ECO:\|^worst slack\|^tns" $(ROUTE_DIR)/8_1_eco.log && $(call record,$@,$^); fi
 
-$(ECO_DB): $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
+$(ECO_DB): $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair after the ECO: inputs unchanged"; touch $@; else \
 	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
 	  grep -h "^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi

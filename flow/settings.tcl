@@ -115,6 +115,10 @@ set repair_cap_margin 10
 # port buffers. On run rtl-4 a BUFx2 put back at global routing drove a request input 63 um to its register in
 # 112 ps, and the request inputs that missed most were those put back.
 set port_buffer_cell BUFx6f_ASAP7_75t_SL
+# The ECO gives the buffer of a pin that reaches a clock gate's scan enable alone this size (route_eco.tcl).
+set gate_pin_buffer_cell BUFx12f_ASAP7_75t_SL
+# The ECO puts this buffer in the place of a gate that it splits over the first level of the gate's tree.
+set split_buffer_cell BUFx12f_ASAP7_75t_SL
 set clock_ports {clk axi_clk}
 # Repair works to a margin, since the clock trees' derates and skew take about 100 ps from placed slack.
 # On the pass-3 placement a 100 ps margin ended +47.5 ps placed and -57.7 ps after the trees (TNS -0.11 ns), against
