@@ -176,6 +176,43 @@ Runs
      - -284.85 ps, TNS -64.08 ns, 2,181 tracks
      - stopped
      - n/m
+   * - rtl-13
+     - rtl-11 with the response line behind eight gates of 64 bits, each
+       enabled from a copy of ``rsp_valid`` of its own
+     - -161.57 ps, TNS -19.55 ns
+     - stopped
+     - n/m
+     - n/m
+   * - rtl-14
+     - rtl-11 with the response line behind sixteen gates of 32 bits and
+       the hit flag and ID behind one more, each with its own copy of
+       ``rsp_valid``; the first gate keeps ``rsp_valid``, the read phase
+       and the 54 stall copies
+     - -171.85 ps, TNS -23.94 ns
+     - -663.02 ps, TNS -179.46 ns, 928,309 tracks
+     - stopped
+     - n/m
+   * - rtl-15
+     - rtl-11's routed database; the ECO reads the port budgets on
+       extracted wires and moves ``rsp_ready`` to the gate's SE
+     - as rtl-11
+     - as rtl-11
+     - as rtl-11
+     - -34.20 ps, TNS -0.33 ns, hold +4.68 ps, no wiring fault
+   * - rtl-16
+     - rtl-15 with the port register walk through eight cells (990
+       registers moved) and routed repair on budgets read on extracted wires
+     - -79.85 ps, TNS -0.16 ns
+     - -87.56 ps, TNS -17.69 ns, 459 tracks
+     - -79.12 ps, TNS -13.57 ns
+     - -49.09 ps, TNS -7.10 ns, hold +5.01 ps
+   * - rtl-17
+     - rtl-15 with the pin's buffer a BUFx12f and the gate split over the
+       first level of its tree
+     - as rtl-11
+     - as rtl-11
+     - as rtl-11
+     - -8.13 ps, TNS -0.04 ns, hold +5.03 ps, no wiring fault
 
 What is left
 ------------
@@ -196,3 +233,47 @@ logic, synthesis took its output pin as the latest path (50 ps short in its
 estimate) and built the rest of the netlist for that longer period, and the
 compressor's paths missed by 129 ps after the trees. A further try needs a
 copy of rsp_valid for the gates' enables.
+
+Runs rtl-13 and rtl-14 gave each gate such a copy. Synthesis built 101,505
+cells (71,379.0 um2) and 101,669 cells (71,401.5 um2), 40 and 42 ps short
+in its estimate against 31 ps for rtl-11, so the copies kept the rest of
+the netlist as it was. After the trees both missed by far more than rtl-11
+(-80.02 ps), for three causes read in their paths:
+
+* The clock tree copied the gates next to their flip-flops wherever these
+  were spread: the first gate of rtl-13, whose flip-flops were the stall
+  copies in the central region and the hit flag and ID at the pins, into
+  seven, and the slice gates of both runs into two to four each (the
+  failing ends name 32 such copies on rtl-13 and 42 on rtl-14).
+  ``rsp_ready`` then reached some 30 to 60 gate enables across the central
+  region, 178 ps after the pin on rtl-13 and 240 ps on rtl-14.
+* Repair at the trees rebuilt the enables of equal gates into one NAND2
+  and a buffer tree, which undid the copies' separation.
+* A slice gate's clock pin still came about 100 ps ahead of the reference
+  register, and the clock tree sized the gates as DC cells, whose enable
+  needs 116 ps of setup until the ECO swaps them.
+
+On rtl-14 the new placement also crowded the central region's west edge
+again: the first global route overflowed by 928,309 tracks, up to 148% near
+(270.2, 71.8) um, where rtl-11 had 438 tracks. Both runs were stopped and
+the RTL stays at rtl-11. The crowding near x = 270 um, beside the west
+column of tag macros, has now come back in four placements (rtl-6, rtl-8,
+rtl-11's repair at 133% near (270.2, 6.8) um, rtl-14), so placement
+changes at the response output put routing at risk as much as timing.
+
+Runs rtl-15 to rtl-17 took the response gate on in the ECO instead
+(``timing_eco.rst``): rtl-17 reads -8.13 ps with TNS -0.04 ns from the same
+routed database as rtl-11. Run rtl-16 showed a fault in the port register
+walk: it follows buffers and inverters four cells deep, while repair had put
+the port buffer and four inverters between ``rsp_data[412]`` and its
+register, so 73 response registers (75 response ports in all, ``rsp_valid``
+among them) and nine victim registers were never pulled to their pins, and
+stood up to 157 um from the south edge. A walk of eight cells found all but
+``rsp_ready``'s and ``rsp_data[6]``'s, and pulled 990 registers against 907,
+but the new placement missed by more everywhere: -29.6 ps inside the block
+(request stage to compressor) and 453 request data inputs to -22.3 ps after
+the ECO, against rtl-11's internal paths within 4.3 ps; its routed repair
+had also put a BUFx12f between the response gate's OR2 and ENA, so the ECO
+left ``rsp_ready`` at ENA. The walk stays at
+four cells, and the fault stays listed in the pending slack row, since its
+mend has to come with a placement that holds the block's other paths.

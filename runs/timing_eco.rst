@@ -109,17 +109,22 @@ The stage
 
 ``make eco`` runs two sessions on the routed database.
 
-1. ``flow/route_eco.tcl`` times functional mode on extracted wires and sorts
-   the setup misses that start at input pins. It takes out the hold buffers
-   that those paths can spare, keeping 8 ps of hold at FF on every path
-   through each, and gives each gate whose enable misses the fastest
-   flavour, the plain ICGx5 for a DC gate. It then places and routes the
-   edits. From run eco-2 to run rtl-9 it also moved the gate of output
-   registers 55% of the way towards its pin, with the logic between the
-   pin's buffer and the gate beside it and the repeaters on its enable taken
-   out.
-2. ``flow/eco_repair.tcl`` reads the design and its constraints again,
-   repairs on extracted wires to a 5 ps hold margin in up to four rounds,
+1. ``flow/route_eco.tcl`` extracts the wires and then reads the
+   constraints again (``flow/extracted_constraints.tcl``), times functional
+   mode and sorts the setup misses that start at input pins. It takes out
+   the hold buffers that those paths can spare, keeping 8 ps of hold at FF
+   on every path through each, and gives each gate whose enable misses the
+   fastest flavour, the plain ICGx5 for a DC gate. Where the pin reaches
+   such a gate's ENA through an OR2 that drives ENA alone, the pin moves to
+   the gate's SE and ``scan_en`` to the OR2, the pin's buffer becomes a
+   BUFx12f, and the gate is split over the first level of its tree: a copy
+   of the gate in the place of each buffer that it drives, and a BUFx12f in
+   its own place. It then places and routes the edits. From run eco-2 to run
+   rtl-9 it also moved the gate of output registers 55% of the way towards
+   its pin, with the logic between the pin's buffer and the gate beside it
+   and the repeaters on its enable taken out.
+2. ``flow/eco_repair.tcl`` extracts and reads the design's constraints
+   again, repairs on extracted wires to a 5 ps hold margin in up to four rounds,
    fills the rows, checks antennas, the router's rules, placement and the
    wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
 
@@ -273,3 +278,55 @@ registers, and the stage no longer moves the response gate: with the port
 registers at their pins, the move cost the response outputs more than it
 gave the gate. The stage keeps the hold buffer sparing and the gate's
 fastest plain cell. ``rtl_change.rst`` has the runs.
+
+Runs rtl-15 to rtl-17
+---------------------
+
+Three causes in rtl-11's reading of the response gate (-54.76 ps) were open
+to edits on the routed database:
+
+* The port budgets count from the register whose clock stands nearest the
+  mean arrival, chosen when the constraints are read. Each routed session
+  read them straight after loading, on unloaded wires, while sign-off reads
+  its extracted parasitics first. Chosen on extracted wires, the reference
+  register's clock stood at 354 ps, and the ECO read rtl-11 at -69.67 ps,
+  TNS -0.26 ns, against -66.34 ps.
+* The pin reached the gate through its buffer and an OR2 with the
+  register side of the enable. The gate's SE input is ORed with ENA ahead of
+  the gate's latch, so the pin can reach SE directly while ``scan_en``, low
+  in functional mode and high in shift, takes the pin's place at the OR2.
+  The pin's BUFx6f then drove 91 um of wire to SE with a 77 ps slew, which
+  took SE's setup to 44 ps; a BUFx12f there gained 8.6 ps, a BUFx24 lost
+  2.2 ps against the BUFx12f, by the load that it puts on the pin.
+* The gate's clock pin stood 167 ps ahead of the reference register, by
+  its own 39 ps and three buffer levels to its registers. The first level is three buffers, one towards the pins and
+  two towards the stall copies in the central region. Copies of the gate in
+  their places see the clock one level later, and a buffer in the gate's
+  place keeps the registers' clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - After the edits
+     - After repair
+   * - rtl-15
+     - rtl-11's routed database; budgets on extracted wires, pin at SE
+     - -32.58 ps, TNS -0.35 ns
+     - -34.20 ps, TNS -0.33 ns, hold +4.68 ps
+   * - rtl-17
+     - rtl-15 with the pin's BUFx12f and the split over three copies
+     - -11.36 ps, TNS -0.16 ns
+     - -8.13 ps, TNS -0.04 ns, hold +5.03 ps
+
+On rtl-17 the copies' clock pins stand 28 ps later than the gate's did, and
+the response registers 11 ps earlier than on rtl-15: +3.6 to +17.0 ps from
+the reference register against +13.8 to +28.5 ps, by the router's reading.
+The two copies towards the central region miss by 8.1 ps, at the end of
+136 um of wire from the pin's buffer (71 ps slew, 48 ps setup). The other
+ends that miss on rtl-17 are five tag macro reads into the tag lookup
+(-5.4 ps), two response outputs whose registers stand 118 and 133 um from
+the south edge (-3.6 and -1.9 ps), five request inputs (-0.9 ps) and three
+paths inside the block within 0.4 ps.
+
