@@ -188,7 +188,12 @@ the specification and the design as it stood.
        pointer, and ``req_valid`` reaches only the entry's phase flip-flop.
        The response output gate keeps ``rsp_ready`` at its enable (DR-6):
        a load select at each of the 560 bits instead missed by more in
-       three layouts (runs rtl-1, rtl-3, rtl-10).
+       three layouts (runs rtl-1, rtl-3, rtl-10), and so did slices of the
+       gate in the RTL (runs rtl-13, rtl-14). The timing ECO takes the pin
+       to the gate's scan enable input past the OR2 and splits the gate over
+       the first level of its tree.
      - ``backpressure``, ``random`` and run rtl-11, where the request pins
-       meet their registers and the response gate is the one end over
-       4.3 ps short (-54.8 ps); open for the response gate
+       meet their registers; sign-off's equivalence and gate-level
+       simulation of rtl-17 (signoff-19). Open for the response gate: the
+       two copies towards the central region read -8.1 ps in the router's
+       extraction and -13.1 ps in sign-off's (rtl-17, signoff-20)

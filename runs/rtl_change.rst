@@ -213,6 +213,13 @@ Runs
      - as rtl-11
      - as rtl-11
      - -8.13 ps, TNS -0.04 ns, hold +5.03 ps, no wiring fault
+   * - rtl-18
+     - rtl-17 with 183 weak drivers on paths within 30 ps sized up in the
+       ECO
+     - as rtl-11
+     - as rtl-11
+     - as rtl-11
+     - -9.96 ps, TNS -0.055 ns, hold +5.14 ps, no wiring fault; not kept
 
 What is left
 ------------
@@ -266,14 +273,15 @@ Runs rtl-15 to rtl-17 took the response gate on in the ECO instead
 routed database as rtl-11. Run rtl-16 showed a fault in the port register
 walk: it follows buffers and inverters four cells deep, while repair had put
 the port buffer and four inverters between ``rsp_data[412]`` and its
-register, so 73 response registers (75 response ports in all, ``rsp_valid``
-among them) and nine victim registers were never pulled to their pins, and
-stood up to 157 um from the south edge. A walk of eight cells found all but
-``rsp_ready``'s and ``rsp_data[6]``'s, and pulled 990 registers against 907,
+register, so 73 response registers (``rsp_valid``'s among them) and nine
+victim registers were never pulled to their pins, and stood up to 157 um
+from the south edge. A walk of eight cells found the registers of every
+response port but ``rsp_ready``, which has none, and ``rsp_data[6]``, and
+pulled 990 registers against 907,
 but the new placement missed by more everywhere: -29.6 ps inside the block
 (request stage to compressor) and 453 request data inputs to -22.3 ps after
 the ECO, against rtl-11's internal paths within 4.3 ps; its routed repair
 had also put a BUFx12f between the response gate's OR2 and ENA, so the ECO
 left ``rsp_ready`` at ENA. The walk stays at
-four cells, and the fault stays listed in the pending slack row, since its
+four cells, and the fault stays listed in a pending row of its own, since its
 mend has to come with a placement that holds the block's other paths.

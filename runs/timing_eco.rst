@@ -330,3 +330,17 @@ ends that miss on rtl-17 are five tag macro reads into the tag lookup
 the south edge (-3.6 and -1.9 ps), five request inputs (-0.9 ps) and three
 paths inside the block within 0.4 ps.
 
+Sign-off read rtl-17's functional SS corner (signoff-20) at -19.4 ps on
+paths from one read row register to the aligner, where the router reads
++0.95 ps: its extraction gave the nets of two INVx1 repeaters on them 11%
+more capacitance (16.4 and 13.5 fF against 14.7 and 12.7 fF), and their
+edges of 140 and 168 ps made the most of it. It read the two gate copies at
+-13.1 ps against the router's -8.1 ps. Run rtl-18 gave the ECO a step that
+sized up every INVx1, INVx2 and BUFx2 with an edge over 100 ps on a path
+within 30 ps of the limit (183 cells): the router then read -9.96 ps, TNS
+-0.055 ns, with the response outputs whose registers stand away from the
+pins down to -11.1 ps, and the edits' global route overflowed 1,040 tracks
+before detailed routing mended them. Sign-off did not read rtl-18 (its run
+was stopped to keep the machine's memory for the whole run), and the step
+was not kept.
+
