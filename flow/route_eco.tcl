@@ -132,11 +132,11 @@ foreach entry [lsort -unique $input_gates] {
 }
 
 # Split the gate over the first level of its tree
-# The gate leads its registers by its own delay and the tree's levels under it: on rtl-15 its clock pin stood at
-# 216 ps, its registers at 367 to 378 ps, and the reference register at 354 ps, so the pin had 249 ps less that lead
-# and the setup. A copy of the gate takes the place of each buffer that the gate drives, and a buffer takes the gate's
-# place, so the registers keep their clock while each copy sees it one level later. The copies share the gate's
-# enable and scan enable nets.
+# The gate leads its registers by its own delay and the tree's levels under it: on rtl-15 its clock pin stood 167 ps
+# ahead of the reference register, by its own 39 ps and three buffer levels, so the pin had 249 ps less that lead and
+# the setup. A copy of the gate takes the place of each buffer that the gate drives, and a buffer takes the gate's
+# place, so the registers' clock moves little (11 ps earlier on rtl-17) while each copy sees it one level later (28 ps
+# later than the gate on rtl-15). The copies share the gate's enable and scan enable nets.
 proc split_gate {gate buffer_cell} {
   set block [ord::get_db_block]
   set gclk_net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
