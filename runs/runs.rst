@@ -765,6 +765,116 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_fifth.rst
+   * - rtl-13
+     - none (892d2e1 and the working tree)
+     - eight response line gates with copies of rsp_valid; stopped at global routing
+     - 101,505
+     - -161.57 (clock trees)
+     - -19.55
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-14
+     - none (892d2e1 and the working tree)
+     - sixteen response line gates and a hit/ID gate; stopped in detailed routing
+     - 101,669
+     - -663.02 (global routing)
+     - -179.46
+     - n/m
+     - 23,938 after repair
+     - n/m
+     - n/m
+     - rtl_change.rst
+   * - rtl-15
+     - none (892d2e1 and the working tree)
+     - ECO on rtl-11's routed database: budgets on extracted wires, rsp_ready at SE; GDS
+     - 101,034
+     - -34.20
+     - -0.33
+     - +4.68 ps
+     - 438
+     - 0
+     - 78,786, 52%
+     - timing_eco.rst
+   * - rtl-16
+     - none (892d2e1 and the working tree)
+     - port register walk of eight cells; GDS
+     - 101,034
+     - -49.09
+     - -7.10
+     - +5.01 ps
+     - 459
+     - 0
+     - 78,220, 52%
+     - rtl_change.rst
+   * - rtl-17
+     - 0bf5f44
+     - rtl-15 with the pin's BUFx12f and the gate split; GDS
+     - 101,034
+     - -8.13
+     - -0.039
+     - +5.03 ps
+     - 438
+     - 0
+     - 78,788, 52%
+     - timing_eco.rst
+   * - rtl-18
+     - none (95e2c05 and the working tree)
+     - rtl-17 with 183 weak drivers sized up in the ECO; GDS, not kept
+     - 101,034
+     - -9.96
+     - -0.055
+     - +5.14 ps
+     - 438
+     - 0
+     - 78,793, 52%
+     - timing_eco.rst
+   * - signoff-17
+     - 892d2e1 (rtl-11)
+     - whole sign-off; SIGNOFF OPEN (slack only)
+     - 101,034
+     - -44.3 at SS, 8 endpoints
+     - -0.117
+     - +2.1 ps (figure)
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_sixth.rst
+   * - signoff-18
+     - 892d2e1 (rtl-15)
+     - slack and clocks only; stopped after slack
+     - 101,034
+     - -33.3 at SS, 16 endpoints
+     - -0.127
+     - met
+     - n/m
+     - n/m
+     - n/m
+     - signoff_sixth.rst
+   * - signoff-19
+     - 95e2c05 (rtl-17)
+     - equivalence and gate-level simulation only; both pass
+     - 101,034
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_sixth.rst
+   * - signoff-20
+     - 95e2c05 (rtl-17)
+     - slack and clocks only; clocks without a verdict at this record
+     - 101,034
+     - -19.4 at SS, 9 endpoints
+     - -0.108
+     - +4.0 ps at FF (func and shift)
+     - n/m
+     - n/m
+     - n/m
+     - signoff_sixth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

@@ -8,24 +8,23 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-11](runs/layout_route.png)
+![Routed layout, run rtl-17](runs/layout_route.png)
 
-The picture shows run rtl-11 (commit 51aa5a8) after detailed routing and the
+The picture shows run rtl-17 (commit 0bf5f44) after detailed routing and the
 timing ECO, with the M8 and M9 supply mesh left out: bank 0 macros along the
 north edge, bank 1 along the south edge, the central region between the two
 halves and the spine between the tiers, with the M7 straps and routing over
-all. The design is **not signed off**. The first whole sign-off run to report
-on every check (signoff-16, on eco-4 at commit 5741bc7) passed all but slack
-and clocks. Slack missed setup at the functional SS corner at the
-clock gates that req_valid and rsp_ready open and at 353 request inputs
-(-35.7 ps, 356 ends, TNS -1.53 ns); hold met in both modes. Clocks found 72
-response port registers up to 45.3 ps from the mean clock arrival, against
-35.45 ps, where the timing ECO had moved their gate. Since then the request
-entries are clocked from registers alone, the flow keeps port registers at
-their pins, and the ECO no longer moves the gate. The router reads the
-resulting layout, rtl-11, at -54.8 ps at the response output gate, the one
-end more than 4.3 ps short (eight ends, TNS -0.08 ns). Sign-off has not read
-rtl-11. The misses are listed in [signoff/pending](signoff/pending).
+all. The design is **not signed off**. The whole sign-off run
+signoff-17 read rtl-11, the same routed database before the timing ECO's
+new edits at the response gate, with the verdict SIGNOFF OPEN: 27 checks
+pass, clocks and routing among them, none fails, and slack is open: the
+functional SS corner misses at 8 ends by 0.117 ns in all, the worst the
+response gate's enable (-44.3 ps). On rtl-17 sign-off's slack check
+(signoff-20) reads -19.4 ps on paths from one read row register to the
+aligner, which the router reads met, and -13.1 ps at the two copies of the
+response gate towards the central region (9 ends, TNS -0.108 ns); hold and
+shift mode meet in both layouts.
+The misses are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -35,19 +34,19 @@ rtl-11. The misses are listed in [signoff/pending](signoff/pending).
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -54.76 ps at the response output gate's enable, the seven other ends that miss within 4.3 ps, TNS -0.08 ns, on the router's extraction at the Liberty tables' delays | rtl-11, 51aa5a8 |
-| Setup slack, sign-off's reading | 0 | eco-4: -35.7 ps at the response output gate's enable, -23.4 and -20.4 ps at the request entry gates and to -16.8 ps at 353 request inputs, 356 ends, TNS -1.53 ns, every path inside the block met; shift mode met. rtl-11 not read | signoff-16 |
-| Hold slack at FF | 0 | rtl-11: +5.13 ps on the router's extraction. eco-4: +1.4 ps in sign-off's func and shift FF reports | rtl-11; signoff-16 |
-| Port registers from the mean clock arrival | within 30 ps | rtl-11: request -6.6 to +16.8 ps, response +16.5 to +29.0 ps, victim -1.5 to +25.2 ps at SS; sign-off's clocks check failed eco-4 (72 response registers to +45.3 ps, 35.45 allowed) | `make layout-figures` on rtl-11; signoff-16 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -8.13 ps at the two copies of the response output gate towards the central region, TNS -0.04 ns, on the router's extraction at the Liberty tables' delays (rtl-11: -54.76 ps) | rtl-17, 0bf5f44 |
+| Setup slack, sign-off's reading | 0 | rtl-17: -19.4 ps from a read row register to the aligner, -13.1 ps at the two gate copies, 9 of 49,678 ends, TNS -0.108 ns; shift mode met; rtl-11: -44.3 ps at the response gate's enable, 8 ends, TNS -0.117 ns | signoff-20; signoff-17 |
+| Hold slack at FF | 0 | rtl-17: +5.03 ps on the router's extraction; sign-off: +4.0 ps in the func and shift FF reports | rtl-17; signoff-20 |
+| Port registers from the mean clock arrival | within 30 ps | rtl-17: request -5.8 to +17.5 ps, response +3.1 to +15.7 ps, victim -1.2 to +25.7 ps at SS; sign-off's clocks check passes rtl-11 (29.0 ps at the worst, 35.45 allowed) | `make layout-figures` on rtl-17; signoff-17 |
 | Synthesized cells | about 80,000, at most about 110,000 on this machine | 101,034 | a99e68f onwards |
 | Outline | 3:1, 56% starting utilization | 56% does not route; core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52% after routing | route-2, rtl-11 |
-| SLVT share | at most 32% of cells | 28.6% of 150,890 logic cells | `make layout-figures` on rtl-11 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | rtl-11 |
-| Static IR drop | 3% per rail | eco-4: VDD 2.29% (16.0 mV), VSS 2.52% (17.6 mV), ir passes | signoff-15, signoff-16 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-16; `make check` at 51aa5a8 |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-16; `make check` at 51aa5a8 |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of eco-4's 1,564 windows, with the new grid | signoff-16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on eco-4: 25 checks pass, routing among them; slack and clocks fail (its electrical failure was a stale pending row); rtl-11 not read | signoff-16 |
+| SLVT share | at most 32% of cells | 28.5% of 150,883 logic cells | `make layout-figures` on rtl-17 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | rtl-17 |
+| Static IR drop | 3% per rail | rtl-11: VDD 2.15% (15.0 mV), VSS 2.63% (18.4 mV), ir passes | signoff-17 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-17; `make check` at 95e2c05 |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-17; `make check` at 95e2c05 |
+| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-11's 1,564 windows | signoff-17 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on rtl-11: 27 checks pass, none fails, slack open (-44.3 ps, 8 ends); rtl-17 read for slack (-19.4 ps, 9 ends), equivalence and gate-level simulation (pass) only | signoff-17; signoff-19, signoff-20 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -59,8 +58,9 @@ runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study in
 [runs/signoff_first.rst](runs/signoff_first.rst),
 [runs/signoff_second.rst](runs/signoff_second.rst),
 [runs/signoff_third.rst](runs/signoff_third.rst),
-[runs/signoff_fourth.rst](runs/signoff_fourth.rst) and
-[runs/signoff_fifth.rst](runs/signoff_fifth.rst), the power grid in
+[runs/signoff_fourth.rst](runs/signoff_fourth.rst),
+[runs/signoff_fifth.rst](runs/signoff_fifth.rst) and
+[runs/signoff_sixth.rst](runs/signoff_sixth.rst), the power grid in
 [runs/power_grid.rst](runs/power_grid.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -78,44 +78,53 @@ mean arrival, global and detailed routing without violations, a scripted
 timing ECO on the routed database, every bus stage of the bus plan within
 its cycle (on eco-4), three-stage reset synchronizers that sign-off's
 crossing check accepts, the final DEF, netlist and GDS, and the project's own
-scan shift, four-state reset and layout figure checks, which pass on rtl-11's
-final netlist and layout. The whole sign-off run signoff-16 passed every
-check of eco-4 but slack and clocks, routing included.
+scan shift, four-state reset and layout figure checks, which pass on rtl-17's
+final netlist and layout. Sign-off's equivalence and gate-level simulation
+checks pass on rtl-17's final netlist (signoff-19), with the timing ECO's
+edits at the response gate. The whole sign-off run signoff-17 read rtl-11.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Setup at the response output gate, which rsp_ready opens: -54.8 ps on
-  rtl-11 in the router's reading. The gate's clock pin comes about 160 ps
-  ahead of the mean arrival that the port budget counts from, since the
-  gate and three buffer levels under it serve 560 registers, and the plain
-  gate needs 40 ps of setup. Holding the 560 bits by a select at each bit
-  missed by more in three layouts (runs rtl-1, rtl-3, rtl-10); gates of
-  fewer registers each are the next step. The request entry gates are
-  closed by the RTL change, and the request pins meet their registers on
-  rtl-11.
-- Sign-off has not read rtl-11. Its last whole run (signoff-16, on eco-4)
-  ran over five hours beside the flow runs, and its process grew to 16 GB.
-  It failed clocks on eco-4 (response registers up to +45.3 ps from the mean
-  arrival, 35.45 ps allowed), which rtl-11's layout figures put within
-  +29.0 ps.
-- Global routing ends with 438 tracks of overflow on rtl-11 (148 on grid-1),
+- Setup at the response output gate, which rsp_ready opens. The timing ECO
+  now moves the pin to the gate's scan enable input, past the OR2, gives the
+  pin's buffer a BUFx12f and splits the gate over the first level of its
+  tree, so that each copy sees the clock one level later: rtl-17 reads
+  -8.1 ps at the two copies towards the central region in the router's
+  reading and -13.1 ps in sign-off's (rtl-11: -54.8 and -44.3 ps). Those
+  copies stand 136 um from the pin's buffer. They serve the 54 stall copies,
+  rsp_valid and the read phase in the central region, and 73 line registers
+  that the port register walk never pulled to the pins.
+- Sign-off reads paths from read row registers to the aligner up to 19.4 ps
+  short on rtl-17 where the router reads them met: its extraction gives the
+  nets of weak repeaters that repair left there about 11% more capacitance.
+- The port register walk follows four cells from a pin, and repair's
+  inverter pairs hid the registers of 73 response ports (rsp_valid among
+  them) and 9 victim ports from it. A walk of eight cells (run rtl-16)
+  pulled them, but that placement
+  missed by more everywhere, so the walk stays at four cells for now.
+- Sign-off has not read rtl-17 in a whole run; signoff-20 read its slack,
+  signoff-19 its equivalence and gate-level simulation. The whole run
+  signoff-17 read rtl-11 in 4 h 47 min.
+- Global routing ends with about 440 tracks of overflow (rtl-11, rtl-16),
   and small changes to the netlist or the placement move it a great deal:
-  regions for the response registers crowded the central region's west
-  edge to 151% (runs rtl-6, rtl-8). Detailed routing leaves no violation.
-- Hold at FF is thin: +1.4 ps in sign-off's reading of eco-4, +5.1 ps in the
-  router's reading of rtl-11.
+  slices of the response gate in the RTL (run rtl-14) crowded the central
+  region's west edge to 148% with 23,938 tracks left. Detailed routing
+  leaves no violation.
+- Hold at FF is thin: +5.0 ps in the router's reading of rtl-17.
 - The 56% starting outline does not route, so the fixed core holds 48%.
 
 ### Freeze figures
 
-The RTL is not frozen: the response output gate still misses, and the fix
-that the runs point to, gates of fewer registers each, is an RTL change. The
-RTL last changed in commit a99e68f and synthesizes to 101,034 cells and
-71,365.6 um2 of cells and macros (72,535.6 um2 with the taps that the
-floorplan counts). At 56% starting utilization and 3:1 that gives a core of
-623.1 x 207.9 um and a die of 625.2 x 210.1 um. The flow's core is fixed at
-673.4 x 224.4 um (die 675.6 x 226.5 um), 48% of the cells and macros, and
-the placed utilization is 51% (run rtl-11).
+The RTL is not frozen. The response output gate and the read row paths
+still miss, and the cleanest fix for the gate, keeping the stall copies out
+of the gate that rsp_ready opens, is an RTL change; two RTL tries at slicing
+the gate (runs rtl-13, rtl-14) missed by far more than the ECO. The RTL last
+changed in commit a99e68f and synthesizes to 101,034 cells and 71,365.6 um2
+of cells and macros (72,535.6 um2 with the taps that the floorplan counts).
+At 56% starting utilization and 3:1 that gives a core of 623.1 x 207.9 um
+and a die of 625.2 x 210.1 um. The flow's core is fixed at 673.4 x 224.4 um
+(die 675.6 x 226.5 um), 48% of the cells and macros, and the placed
+utilization is 51% (run rtl-17, 52.1% with the routed design's buffers).
 
 The block is built flat, so timing across a hierarchy has nothing to join:
 sign-off times the one flat layout.
