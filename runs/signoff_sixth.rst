@@ -133,7 +133,7 @@ Diagnosis and next fix
 
 Every miss left is on functional SS setup, in two groups. The response
 gate's copies towards the central region need about 13 ps: they serve the
-54 stall copies, ``rsp_valid``, the read phase and the 73 line registers
+54 stall copies, ``rsp_valid``, the read phase and the line registers
 that the port register walk missed, so they stand 136 um from the pin's
 buffer. Keeping those stall copies out of the gate that ``rsp_ready`` opens
 (RTL), and a port register walk that sees through inverter pairs, would

@@ -70,9 +70,10 @@ Closed: the specification and interface, the design review table, the
 full-size RTL with all 46 macros, the reference model and self-checking
 testbench (twelve runs, with the mutant check and coverage in CI), the Murphi
 models, synthesis under the machine's capacity, a fixed floorplan and a
-supply grid for the macros' active power (2.52% of drop at worst, and the
-kit's rule deck passes it, both on eco-4), a buffer at every signal port,
-port registers at their pins, scan insertion with 16 chains, clock trees
+supply grid for the macros' active power (2.63% of drop at worst, and the
+kit's rule deck passes it, both on rtl-11), a buffer at every signal port,
+port registers pulled to their pins (but those that the walk misses, below),
+scan insertion with 16 chains, clock trees
 with useful skew for both clocks and the AXI tree brought to the core tree's
 mean arrival, global and detailed routing without violations, a scripted
 timing ECO on the routed database, every bus stage of the bus plan within
@@ -92,16 +93,16 @@ Open, each listed in [signoff/pending](signoff/pending):
   -8.1 ps at the two copies towards the central region in the router's
   reading and -13.1 ps in sign-off's (rtl-11: -54.8 and -44.3 ps). Those
   copies stand 136 um from the pin's buffer. They serve the 54 stall copies,
-  rsp_valid and the read phase in the central region, and 73 line registers
-  that the port register walk never pulled to the pins.
+  rsp_valid and the read phase in the central region, and the line
+  registers that the port register walk never pulled to the pins.
 - Sign-off reads paths from read row registers to the aligner up to 19.4 ps
   short on rtl-17 where the router reads them met: its extraction gives the
   nets of weak repeaters that repair left there about 11% more capacitance.
 - The port register walk follows four cells from a pin, and repair's
   inverter pairs hid the registers of 73 response ports (rsp_valid among
   them) and 9 victim ports from it. A walk of eight cells (run rtl-16)
-  pulled them, but that placement
-  missed by more everywhere, so the walk stays at four cells for now.
+  pulled them, but that placement missed by more everywhere, so the walk
+  stays at four cells for now.
 - Sign-off has not read rtl-17 in a whole run; signoff-20 read its slack,
   signoff-19 its equivalence and gate-level simulation. The whole run
   signoff-17 read rtl-11 in 4 h 47 min.
