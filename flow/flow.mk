@@ -79,10 +79,26 @@ $(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.t
 	  $(call run_stage,timing ECO,flow/route_eco.tcl,$(ROUTE_DIR)/8_1_eco.log,$<) && \
 	  grep -h "^ECO:\|^worst slack\|^tns" $(ROUTE_DIR)/8_1_eco.log && $(call record,$@,$^); fi
 
-$(ECO_DB): $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_2_eco.odb: $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair after the ECO: inputs unchanged"; touch $@; else \
-	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
-	  grep -h "^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
+	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_2_eco.log,$<) && \
+	  grep -h "^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_2_eco.log && $(call record,$@,$^); fi
+
+$(ROUTE_DIR)/8_2_eco.def: $(ROUTE_DIR)/8_2_eco.odb
+
+# Parasitics of the kit's rules, extracted by OpenROAD (flow/kit_extract.tcl says why)
+$(ROUTE_DIR)/8_2_eco.spef: $(ROUTE_DIR)/8_2_eco.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "kit extraction: inputs unchanged"; touch $@; else \
+	  echo "kit extraction: flow/kit_extract.tcl, log in $(ROUTE_DIR)/8_2_kit.log"; \
+	  KIT_DEF=$< KIT_SPEF=$@.new $(KIT_EXTRACT) flow/kit_extract.tcl > $(ROUTE_DIR)/8_2_kit.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
+	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_2_kit.log || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
+	  mv $@.new $@ && $(call record,$@,$^); fi
+
+$(ECO_DB): $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_kit.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
+	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef; $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
+	  grep -h "^Kit parasitics\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
 
 # Routed design against the stage checks, the router's rules and the pending list
 check-routed: $(ECO_DB)

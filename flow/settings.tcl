@@ -152,6 +152,15 @@ set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set route_allow_congestion 1
 set route_time_limit 2700
 set routed_repair_rounds 2
+# Repair after the timing ECO
+# Sign-off read hold at FF 0.27 ps short at a request entry's scan input on run route-6, where the flow had repaired
+# hold to a margin of 0, and 0.78 ps short at four scan inputs of the response output registers on run eco-3, where
+# it had kept 3 ps in hand; the repairs after the ECO keep 5 ps.
+set eco_hold_margin 5
+set eco_repair_rounds 4
+# Setup slack that the repair on the kit's parasitics aims at: sign-off reads the same parasitics, and the stage
+# keeps a little for the wires of the cells that it adds, which it times on the layout tool's extraction.
+set kit_setup_margin 2
 # Each threshold flavour fills its own rows.
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
