@@ -285,3 +285,71 @@ had also put a BUFx12f between the response gate's OR2 and ENA, so the ECO
 left ``rsp_ready`` at ENA. The walk stays at
 four cells, and the fault stays listed in a pending row of its own, since its
 mend has to come with a placement that holds the block's other paths.
+
+Occupancy registers off the output gate
+---------------------------------------
+
+Sign-off's reading of rtl-17 (signoff-20) still missed at the two response
+gate copies towards the central region, by 13.1 ps. Their registers are the
+stall copies (``valid_copy`` and ``read_copy``, 25 each), ``rsp_valid``,
+``read_phase`` and 59 line registers that the port register walk leaves away
+from the pins. Run rtl-19 (commit none, a working tree at 14035a7) took the
+occupancy registers off the output gate: they load under a select from
+``output_load`` behind a gate of their own, which a registered enable opens
+while the buffer or the station holds a response. The output gate then
+clocks only the line, the hit flag and the ID. The bench passed all twelve
+tests on it. Synthesis gave 100,985 cells (21,871 registers) and
+71,373.5 um2.
+
+Its placement came through the clock trees about as well as rtl-11's did,
+but not through global routing, which overflowed at the west tag column's crossing of the spine
+once again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS
+     - After the trees
+     - Global routing overflow
+     - After repair on global routes
+   * - rtl-11
+     - none (commit 51aa5a8)
+     - +42.8 ps
+     - -80.0 ps, TNS -0.28 ns
+     - 438 tracks after 50 rounds
+     - -81.9 ps, TNS -12.5 ns
+   * - rtl-19
+     - occupancy registers behind their own gate
+     - -29.2 ps
+     - -69.0 ps, TNS -4.90 ns
+     - 12,984 tracks, ended after round 20, up to 145% near (270.2, 142.5) um
+     - -678.5 ps, TNS -71.7 ns
+   * - rtl-20
+     - rtl-19 with partial blockages of 30% in the spine across both tag
+       columns, 12 um beyond them, during global placement
+     - -47.4 ps
+     - -141.2 ps, TNS -26.3 ns
+     - 45,956 tracks, up to 191% near (270.2, 11.4) um
+     - -521.6 ps, TNS -274.1 ns
+   * - rtl-21
+     - rtl-19 with 5% of M5 to M7 kept for detailed routing, against 10%
+     - -29.2 ps
+     - -69.0 ps
+     - 6,680 tracks after 50 rounds, up to 146% near (270.2, 142.5) um
+     - -681.3 ps, TNS -100.7 ns
+
+The nets across the cut at x = 270 um grew by 4% against rtl-11's placement
+(4,518 against 4,350 by their pins' boxes), with the cells in the spine there
+no denser. Asking global routing for 50 rounds left rtl-19 as it was: the
+router ended after round 20 on its own. On rtl-20 the corridors emptied the
+spine at the tag columns (8 to 14% of the area in cells, against 44 to 53%),
+and the wires moved to the channel between the check and tag columns, which
+then overflowed more. The partial blockages also had to come off before
+legalization, since the placement check refuses the fixed taps and row ends
+under them. rtl-21 halved rtl-19's overflow, but the repair on those global
+routes still read -681 ps. All three were stopped before detailed routing,
+and the RTL stays at rtl-11's. The change itself stands: the stall copies
+cannot meet ``rsp_ready`` behind a gate that leads them by its tree, so the
+next attempt needs a placement with room at the tag columns' crossings.

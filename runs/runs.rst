@@ -831,6 +831,50 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 78,793, 52%
      - timing_eco.rst
+   * - rtl-19
+     - none (14035a7 and the working tree)
+     - occupancy registers behind their own gate; global routing, stopped
+     - 100,985
+     - -678.5 (global routes)
+     - -71.7
+     - n/m
+     - 12,984
+     - n/m
+     - 78,318, 52%
+     - rtl_change.rst
+   * - rtl-20
+     - none (14035a7 and the working tree)
+     - rtl-19 with spine corridors during global placement; global routing, stopped
+     - 100,985
+     - -521.6 (global routes)
+     - -274.1
+     - n/m
+     - 45,956
+     - n/m
+     - 78,437, 52%
+     - rtl_change.rst
+   * - rtl-21
+     - none (14035a7 and the working tree)
+     - rtl-19 with 5% of M5 to M7 kept; global routing, stopped
+     - 100,985
+     - -681.3 (global routes)
+     - -100.7
+     - n/m
+     - 6,680
+     - n/m
+     - 78,335, 52%
+     - rtl_change.rst
+   * - rtl-22
+     - 4ef56a3
+     - rtl-17 with the repair on the kit's parasitics; GDS
+     - 101,034
+     - -10.13 (-15.17 on the kit's parasitics)
+     - -0.146 (-0.069)
+     - +5.18 ps
+     - 438
+     - 0
+     - 79,008, 52%
+     - timing_eco.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)

@@ -344,3 +344,67 @@ before detailed routing mended them. Sign-off did not read rtl-18 (its run
 was stopped to keep the machine's memory for the whole run), and the step
 was not kept.
 
+
+Run rtl-22: repair on the kit's parasitics
+------------------------------------------
+
+Sign-off's SPEF of rtl-17, read into the layout tool's timer on the same
+database, gave sign-off's figures there (-19.90 ps, TNS -0.152 ns), so the
+gap was in the extraction and not in the timer. OpenROAD's extraction with
+the kit's rules file and via resistance, on the final DEF, writes the same
+SPEF as sign-off's (the same capacitance on all 90,170 nets over 0.5 fF
+that were compared). The layout tool's own
+extraction, with any of its options for exact pricing, neighbour reach or
+cover over blocks, read the two repeater nets at 14.74 and 12.71 fF where
+OpenROAD's gave 16.37 and 13.47 fF (pin loads included). Over all nets,
+OpenROAD's reads the median net about 8% lighter and 372 nets of over 3 fF
+more than 5% heavier, up to 20%. Of those, 102 lie within 20 um of the
+north or south edge and 63 mostly over the macros.
+
+The ECO therefore ends with a stage that times OpenROAD's extraction
+(commit 4ef56a3): the repaired database goes out as DEF, comes back as
+SPEF, and the layout tool repairs setup to a 2 ps margin and hold to 5 ps
+on it, then routes its edits. rtl-22 is rtl-17's routed database with this
+stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of rtl-17 and rtl-22
+     - Setup (SS)
+     - TNS
+     - Hold (FF)
+   * - rtl-17, the layout tool's extraction
+     - -8.07 ps
+     - -0.038 ns
+     - +5.03 ps
+   * - rtl-17, OpenROAD's extraction
+     - -19.90 ps
+     - -0.152 ns
+     - +3.98 ps
+   * - rtl-22, OpenROAD's extraction, new nets on the layout tool's
+     - -15.17 ps
+     - -0.069 ns
+     - +5.14 ps
+   * - rtl-22, the layout tool's extraction
+     - -10.13 ps
+     - -0.146 ns
+     - +5.18 ps
+
+A trial of the same repair on rtl-17, extracted again by OpenROAD after its
+edits, read -15.15 ps, TNS -0.066 ns over 12 ends: the two gate copies
+towards the central region at -15.15 and -15.12 ps, five tag macro reads
+into the tag lookup to -8.15 ps (the macros' timing is typical only), the
+read row paths to the aligner within 1.9 ps and one response output at
+-0.63 ps. At the copies the pin's BUFx12f reaches the scan enable through
+136 um of wire with an 88.7 ps edge in OpenROAD's extraction (71 ps in the
+layout tool's), which takes the enable's setup to 48.6 ps. Repair changed
+nothing there, and asking for M6 and M7 on that net left its wires and
+timing as they were.
+
+Two other edits were tried on that trial and not kept. A BUFx4 in front of
+the copy that clocks the stall copies left the other copy at -15.8 ps and
+moved misses to ``rsp_valid``, whose register hangs on the delayed copy
+(-13.9 ps at the output), and to the stall copies' paths into the
+allocator (-7.5 ps). Sizing alone
+on OpenROAD's parasitics changed two cells and reached -15.17 ps.
