@@ -1,15 +1,11 @@
 # Repair on the kit's parasitics
-# The last repair of the routed design times the parasitics that OpenROAD extracts with the kit's rules
-# (flow/kit_extract.tcl), the extraction that sign-off's parasitics come from. The earlier routed stages time the
-# layout tool's own extraction, which read nets over the macros and along the die's edges up to 20% lighter: on
-# run rtl-17 sign-off read -19.9 ps on paths from a read row register to the aligner that the flow had met by
-# 0.95 ps.
 
 source flow/load_clocked.tcl
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Read the kit's parasitics, then the constraints
-# The port budgets count from the register whose clock stands nearest the mean arrival, chosen when the constraints
+# These are the parasitics that OpenROAD extracts with the kit's rules (flow/kit_extract.tcl), as sign-off does. The
+# port budgets count from the register whose clock stands nearest the mean arrival, chosen when the constraints
 # are read, so they are read on the parasitics that the stage times (flow/extracted_constraints.tcl says why).
 # Nets that the file lacks, those of cells that this stage adds, keep the layout tool's extraction.
 proc read_kit_parasitics {} {

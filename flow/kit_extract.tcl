@@ -1,9 +1,6 @@
-# Extraction with the kit's rules, for the last repair of the routed design
-# Run in OpenROAD on the DEF of the routed design. The layout tool's own extraction read the nets that run over the
-# macros and along the die's edges up to 20% lighter than OpenROAD's extraction with the kit's rules, which the
-# sign-off parasitics come from: on run rtl-17, two INVx1 repeaters over the data macros carried 15.76 and 12.28 fF
-# against 14.12 and 11.52 fF, and a path that the layout tool met by 0.95 ps missed by 19.9 ps.
+# Extraction with the kit's rules
 
+# Read the routed design
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -28,6 +25,10 @@ if {$cuts == 0} {
 puts "Via resistance set on $cuts cut layers"
 
 # Extract the one corner of the kit's rules
+# OpenROAD runs this extraction, not the layout tool, because sign-off's parasitics come from it: the layout tool's own
+# read nets over the macros and along the die's edges up to 20% lighter. On run rtl-17 two INVx1 repeaters over the
+# data macros carried 15.76 and 12.28 fF of wire here against 14.12 and 11.52 fF, and a path that the layout tool met
+# by 0.95 ps missed by 19.9 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(KIT_SPEF)
