@@ -195,8 +195,8 @@ its wires and times each bus stage at the slow corner with propagated clocks,
 scan enable held low, at the Liberty tables' delays. It writes the worst
 slack of each stage and its path to ``build/route/reports/bus_timing.txt``,
 with the full path reports beside it, and stops if a group of registers or a
-stage's paths cannot be found. The figures below are from run eco-4, the
-routed layout of commit d6b38aa after its timing ECO.
+stage's paths cannot be found. The figures below are from run rtl-22, the
+routed layout of commit 4ef56a3 after its timing ECO and last repair.
 
 .. list-table::
    :header-rows: 1
@@ -207,65 +207,64 @@ routed layout of commit d6b38aa after its timing ECO.
      - Worst path
    * - set index to the SRAMs
      - 368
-     - +71.0
-     - AL line address to tag SRAM 4 of bank 0
+     - +2.3
+     - the tag store's clearing walk to tag SRAM 4 of bank 1
    * - column loads and selects
-     - 93
-     - +35.7
-     - response stage read copy to a copy of data column 11's read gate
+     - 88
+     - +7.3
+     - response stage write copy to data column 11's read gate
    * - read row, west half, to the aligner
-     - 579
-     - +46.4
-     - data column 0 to the aligner's output register
+     - 580
+     - +0.7
+     - data column 7 to the aligner's output register
    * - read row, east half, to the aligner
-     - 604
-     - +15.3
-     - data column 9 to the aligner's output register
+     - 593
+     - +1.0
+     - data column 10 to the aligner's output register
    * - read row, west half, to the allocator
-     - 1,199
-     - +146.2
-     - data column 0 to the AL row register
+     - 1,191
+     - +103.9
+     - data column 5 to the AL row register
    * - read row, east half, to the allocator
-     - 1,200
-     - +154.1
-     - data column 10 to the AL row register
+     - 1,189
+     - +63.2
+     - data column 9 to the AL row register
    * - finished row, west half
-     - 1,401
-     - +2.7
-     - A1 row register to data column 7's write register
+     - 1,396
+     - +30.8
+     - A1 row register to check column 0's write register
    * - finished row, east half
-     - 1,394
-     - +77.2
+     - 1,413
+     - +35.2
      - A1 row register to data column 9's write register
    * - write registers, west half, to the SRAMs
      - 2,304
-     - +62.0
+     - +56.8
      - data column 2's write register to its SRAM in bank 0
    * - write registers, east half, to the SRAMs
      - 2,304
-     - +41.9
-     - data column 8's write register to its SRAM in bank 1
+     - +18.5
+     - data column 14's write register to its SRAM in bank 1
    * - events to the counters
      - 523
-     - +55.4
-     - line stored event to counter 4
+     - +49.6
+     - line count event to the occupancy counter
    * - line to the response registers
-     - 530
-     - +211.3
+     - 542
+     - +142.8
      - D3 line register to the response station
    * - victim line
-     - 662
-     - +163.9
-     - D3 line register to the victim station
+     - 652
+     - +124.5
+     - D3 line register to a victim output register's scan input
 
-Every stage meets its cycle. The finished row's west half keeps the least
-slack, 2.7 ps, then the read row's east half to the aligner, 15.3 ps. On run
-eco-3, before the denser power grid and with the earlier stages repairing at
-0.94 of the tables' delays, the read row to the aligner kept 2.7 and 5.4 ps
-and the finished row's west half 12.6 ps; the layout tool takes 0.94 for
-sign-off's reading below 1.2 V, and on run eco-1 that reading gave the east
-half's read row to the aligner +22.2 ps where sign-off read -10.5 ps (run
-signoff-5). On run route-5, before setup repair worked to a margin, the read
+Every stage meets its cycle in the router's extraction. The read rows to the
+aligner keep the least slack, 0.7 and 1.0 ps, then the set index, 2.3 ps.
+Sign-off's extraction reads two read row paths to the aligner 1.2 and 0.5 ps
+short on rtl-22 (run signoff-22), after the last repair has timed that
+extraction; on rtl-17, before it, sign-off read them up to 19.4 ps short
+(signoff-20). On run eco-4 the finished row's west half kept the least, 2.7 ps.
+On run route-5, before setup repair worked to a margin, the read
 row to the aligner missed by 86.1 ps, with 456 ps of its 311 um path in
 repeaters and wire, and the west half's write registers reached their SRAMs
 44.5 ps late. A station on the read row, which the plan allows, is the fix if

@@ -196,4 +196,8 @@ the specification and the design as it stood.
        meet their registers; sign-off's equivalence and gate-level
        simulation of rtl-17 (signoff-19). Open for the response gate: the
        two copies towards the central region read -8.1 ps in the router's
-       extraction and -13.1 ps in sign-off's (rtl-17, signoff-20)
+       extraction and -13.1 ps in sign-off's (rtl-17, signoff-20), and
+       -12.8 ps in sign-off's after the last repair on the kit's
+       parasitics (rtl-22, signoff-22). Taking the stall copies off the
+       gate in the RTL (runs rtl-19 to rtl-21) overflowed global routing,
+       so the RTL keeps them there

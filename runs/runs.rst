@@ -919,6 +919,39 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - n/m
      - signoff_sixth.rst
+   * - signoff-21
+     - 14035a7 (rtl-17)
+     - whole sign-off; slack open, no verdict on the rest at this record
+     - 101,034
+     - -19.4 at SS, 9 endpoints
+     - -0.108
+     - n/m
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_seventh.rst
+   * - signoff-22
+     - 4ef56a3 (rtl-22)
+     - slack only
+     - 101,034
+     - -12.8 at SS, 4 endpoints
+     - -0.027
+     - +5.1 ps (figure)
+     - n/m
+     - n/m
+     - n/m
+     - signoff_seventh.rst
+   * - signoff-23
+     - 4ef56a3 (rtl-22)
+     - equivalence and gate-level simulation only; both pass
+     - 101,034
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_seventh.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

@@ -390,9 +390,14 @@ stage.
      - -10.13 ps
      - -0.146 ns
      - +5.18 ps
+   * - rtl-22, sign-off (signoff-22)
+     - -12.8 ps
+     - -0.027 ns
+     - +5.1 ps
 
-A trial of the same repair on rtl-17, extracted again by OpenROAD after its
-edits, read -15.15 ps, TNS -0.066 ns over 12 ends: the two gate copies
+Sign-off misses rtl-22 at four ends: the two gate copies and two read row
+paths to the aligner, by 1.2 and 0.5 ps. A trial of the same repair on
+rtl-17, extracted again by OpenROAD after its edits, read -15.15 ps, TNS -0.066 ns over 12 ends: the two gate copies
 towards the central region at -15.15 and -15.12 ps, five tag macro reads
 into the tag lookup to -8.15 ps (the macros' timing is typical only), the
 read row paths to the aligner within 1.9 ps and one response output at
@@ -408,3 +413,40 @@ moved misses to ``rsp_valid``, whose register hangs on the delayed copy
 (-13.9 ps at the output), and to the stall copies' paths into the
 allocator (-7.5 ps). Sizing alone
 on OpenROAD's parasitics changed two cells and reached -15.17 ps.
+
+Three more edits at the copies were tried on rtl-22 in scratch sessions,
+each read on OpenROAD's extraction of its result, and none was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Worst setup
+     - Where
+   * - a BUFx12f halfway to the two copies, the enable's nets on M6 and M7
+       at twice the width and spacing
+     - -24.97 ps
+     - the copies: the repeater and its input wire took 35 ps, so the
+       enable came 13 ps later despite its 26 ps edge
+   * - each copy split again over the one buffer that it drives
+     - -31.54 ps
+     - the new copies, which stand farther from the pin, and the far response
+       registers' outputs (-14.4 ps)
+   * - the buffer under each copy removed and a BUFx4 put before its clock
+       pin
+     - -56.92 ps
+     - the far response registers' outputs: the copy needs as long to
+       drive the four leaf buffers as it and the buffer did, so the BUFx4's
+       50 ps fell on the registers
+
+The copies sit where the clock tree needs them, by their registers in the
+central region, 130 um from the pin, and lead those registers by about
+118 ps.
+No edit of the routed tree moves one without moving the other, so the fix
+stays in the RTL.
+
+A second round of the repair, on sign-off's own SPEF of rtl-22, changed no
+cell: setup repair stopped at the gate copies, since further steps gained
+less than they cost. Asking it also to close the ends within its reach and
+to pay five times as much area for a share of the period left it the same, and OpenROAD's extraction of the result read
+the read row paths to the aligner within 2.8 ps, as before.

@@ -8,22 +8,19 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-17](runs/layout_route.png)
+![Routed layout, run rtl-22](runs/layout_route.png)
 
-The picture shows run rtl-17 (commit 0bf5f44) after detailed routing and the
-timing ECO, with the M8 and M9 supply mesh left out: bank 0 macros along the
-north edge, bank 1 along the south edge, the central region between the two
-halves and the spine between the tiers, with the M7 straps and routing over
-all. The design is **not signed off**. The whole sign-off run
-signoff-17 read rtl-11, the same routed database before the timing ECO's
-new edits at the response gate, with the verdict SIGNOFF OPEN: 27 checks
-pass, clocks and routing among them, none fails, and slack is open: the
-functional SS corner misses at 8 ends by 0.117 ns in all, the worst the
-response gate's enable (-44.3 ps). On rtl-17 sign-off's slack check
-(signoff-20) reads -19.4 ps on paths from one read row register to the
-aligner, which the router reads met, and -13.1 ps at the two copies of the
-response gate towards the central region (9 ends, TNS -0.108 ns); hold and
-shift mode meet in both layouts.
+The picture shows run rtl-22 (commit 4ef56a3) after detailed routing, the
+timing ECO and the last repair on the kit's parasitics, with the M8 and M9
+supply mesh left out: bank 0 macros along the north edge, bank 1 along the
+south edge, the central region between the two halves and the spine between
+the tiers, with the M7 straps and routing over all. The design is **not
+signed off**. Sign-off's slack check on rtl-22 (signoff-22) finds the
+functional SS corner 12.8 ps short at the two copies of the response gate
+towards the central region and 1.2 and 0.5 ps short on two read row paths,
+TNS -0.027 ns over these 4 ends; hold and shift mode meet. The whole sign-off run signoff-21 on
+rtl-17, the same routed database before the last repair, had passed every
+check that had finished and had slack open when this was written.
 The misses are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -34,19 +31,19 @@ The misses are listed in [signoff/pending](signoff/pending).
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -8.13 ps at the two copies of the response output gate towards the central region, TNS -0.04 ns, on the router's extraction at the Liberty tables' delays (rtl-11: -54.76 ps) | rtl-17, 0bf5f44 |
-| Setup slack, sign-off's reading | 0 | rtl-17: -19.4 ps from a read row register to the aligner, -13.1 ps at the two gate copies, 9 of 49,678 ends, TNS -0.108 ns; shift mode met; rtl-11: -44.3 ps at the response gate's enable, 8 ends, TNS -0.117 ns | signoff-20; signoff-17 |
-| Hold slack at FF | 0 | rtl-17: +5.03 ps on the router's extraction; sign-off: +4.0 ps in the func and shift FF reports | rtl-17; signoff-20 |
-| Port registers from the mean clock arrival | within 30 ps | rtl-17: request -5.8 to +17.5 ps, response +3.1 to +15.7 ps, victim -1.2 to +25.7 ps at SS; sign-off's clocks check passes rtl-11 (29.0 ps at the worst, 35.45 allowed) | `make layout-figures` on rtl-17; signoff-17 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -15.17 ps at the two copies of the response output gate towards the central region, TNS -0.069 ns, on OpenROAD's extraction with the kit's rules, which the last repair times; -10.13 ps, TNS -0.146 ns on the router's own extraction (rtl-17: -19.90 and -8.07 ps) | rtl-22, 4ef56a3 |
+| Setup slack, sign-off's reading | 0 | rtl-22: -12.8 ps at the two gate copies, -1.2 and -0.5 ps on two read row paths to the aligner, 4 of 49,678 ends, TNS -0.027 ns; shift mode met; rtl-17: -19.4 ps from a read row register to the aligner, 9 ends, TNS -0.108 ns | signoff-22; signoff-20 |
+| Hold slack at FF | 0 | rtl-22: +5.18 ps on the router's extraction, +5.14 ps on the kit's; sign-off: +5.1 ps | rtl-22; signoff-22 |
+| Port registers from the mean clock arrival | within 30 ps | rtl-22: request -5.9 to +17.5 ps, response +3.2 to +15.8 ps, victim -1.2 to +25.8 ps at SS; sign-off's clocks check passes rtl-11 (29.0 ps at the worst, 35.45 allowed) | `make layout-figures` on rtl-22; signoff-17 |
 | Synthesized cells | about 80,000, at most about 110,000 on this machine | 101,034 | a99e68f onwards |
-| Outline | 3:1, 56% starting utilization | 56% does not route; core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52% after routing | route-2, rtl-11 |
-| SLVT share | at most 32% of cells | 28.5% of 150,883 logic cells | `make layout-figures` on rtl-17 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | rtl-17 |
-| Static IR drop | 3% per rail | rtl-11: VDD 2.15% (15.0 mV), VSS 2.63% (18.4 mV), ir passes | signoff-17 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-17; `make check` at 95e2c05 |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-17; `make check` at 95e2c05 |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-11's 1,564 windows | signoff-17 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN on rtl-11: 27 checks pass, none fails, slack open (-44.3 ps, 8 ends); rtl-17 read for slack (-19.4 ps, 9 ends), equivalence and gate-level simulation (pass) only | signoff-17; signoff-19, signoff-20 |
+| Outline | 3:1, 56% starting utilization | 56% does not route; core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52% after routing | route-2, rtl-22 |
+| SLVT share | at most 32% of cells | 28.0% of 153,650 logic cells | `make layout-figures` on rtl-22 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1 | rtl-22 |
+| Static IR drop | 3% per rail | rtl-17: VDD 2.19% (15.3 mV), VSS 2.63% (18.4 mV), ir passes | signoff-21 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-21; `make check` at 194a2b4 |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-21; `make check` at 194a2b4 |
+| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-17's 1,564 windows | signoff-21 |
+| Sign-off | SIGNOFF PASS | not signed off: rtl-22 read for slack (-12.8 ps, 4 ends), equivalence and gate-level simulation (pass); the whole run signoff-21 on rtl-17 passed every check that had finished when this was written, with slack open; signoff-17 on rtl-11: SIGNOFF OPEN, 27 checks pass, none fails, slack open | signoff-22, signoff-23; signoff-21; signoff-17 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -59,8 +56,9 @@ runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study in
 [runs/signoff_second.rst](runs/signoff_second.rst),
 [runs/signoff_third.rst](runs/signoff_third.rst),
 [runs/signoff_fourth.rst](runs/signoff_fourth.rst),
-[runs/signoff_fifth.rst](runs/signoff_fifth.rst) and
-[runs/signoff_sixth.rst](runs/signoff_sixth.rst), the power grid in
+[runs/signoff_fifth.rst](runs/signoff_fifth.rst),
+[runs/signoff_sixth.rst](runs/signoff_sixth.rst) and
+[runs/signoff_seventh.rst](runs/signoff_seventh.rst), the power grid in
 [runs/power_grid.rst](runs/power_grid.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -71,61 +69,68 @@ full-size RTL with all 46 macros, the reference model and self-checking
 testbench (twelve runs, with the mutant check and coverage in CI), the Murphi
 models, synthesis under the machine's capacity, a fixed floorplan and a
 supply grid for the macros' active power (2.63% of drop at worst, and the
-kit's rule deck passes it, both on rtl-11), a buffer at every signal port,
+kit's rule deck passes it, both on rtl-17), a buffer at every signal port,
 port registers pulled to their pins (but those that the walk misses, below),
 scan insertion with 16 chains, clock trees
 with useful skew for both clocks and the AXI tree brought to the core tree's
 mean arrival, global and detailed routing without violations, a scripted
-timing ECO on the routed database, every bus stage of the bus plan within
-its cycle (on eco-4), three-stage reset synchronizers that sign-off's
-crossing check accepts, the final DEF, netlist and GDS, and the project's own
-scan shift, four-state reset and layout figure checks, which pass on rtl-17's
-final netlist and layout. Sign-off's equivalence and gate-level simulation
-checks pass on rtl-17's final netlist (signoff-19), with the timing ECO's
-edits at the response gate. The whole sign-off run signoff-17 read rtl-11.
+timing ECO on the routed database with a last repair on the parasitics that
+sign-off reads, every bus stage of the bus plan within its cycle in the
+router's extraction (on rtl-22), three-stage reset synchronizers that
+sign-off's crossing check accepts, the final DEF, netlist and GDS, and the
+project's own scan shift, four-state reset and layout figure checks, which
+pass on rtl-22's final netlist and layout. Sign-off's equivalence and
+gate-level simulation checks pass on rtl-22's final netlist (signoff-23).
 
 Open, each listed in [signoff/pending](signoff/pending):
 
 - Setup at the response output gate, which rsp_ready opens. The timing ECO
-  now moves the pin to the gate's scan enable input, past the OR2, gives the
+  moves the pin to the gate's scan enable input, past the OR2, gives the
   pin's buffer a BUFx12f and splits the gate over the first level of its
-  tree, so that each copy sees the clock one level later: rtl-17 reads
-  -8.1 ps at the two copies towards the central region in the router's
-  reading and -13.1 ps in sign-off's (rtl-11: -54.8 and -44.3 ps). Those
-  copies stand 136 um from the pin's buffer. They serve the 54 stall copies,
-  rsp_valid and the read phase in the central region, and the line
-  registers that the port register walk never pulled to the pins.
-- Sign-off reads paths from read row registers to the aligner up to 19.4 ps
-  short on rtl-17 where the router reads them met: its extraction gives the
-  nets of weak repeaters that repair left there about 11% more capacitance.
+  tree, so that each copy sees the clock one level later. Sign-off reads
+  the two copies towards the central region at -12.8 ps on rtl-22
+  (rtl-11: -44.3 ps at the single gate). Those copies stand 136 um from the
+  pin's buffer, by the 54 stall copies, rsp_valid, the read phase and the
+  line registers that the port register walk never pulled to the pins, and
+  lead those registers by about 118 ps. Edits of the routed tree there
+  missed by more, and the RTL change that takes the occupancy registers off
+  the gate (runs rtl-19 to rtl-21) overflowed global routing.
+- Two read row paths to the aligner miss by 1.2 and 0.5 ps in sign-off's
+  reading of rtl-22. The router's own extraction reads nets over the macros
+  and along the north and south edges lighter than sign-off's, so the last
+  repair times OpenROAD's extraction with the kit's rules, which sign-off
+  uses; on rtl-17 these paths missed by up to 19.4 ps.
 - The port register walk follows four cells from a pin, and repair's
   inverter pairs hid the registers of 73 response ports (rsp_valid among
   them) and 9 victim ports from it. A walk of eight cells (run rtl-16)
   pulled them, but that placement missed by more everywhere, so the walk
   stays at four cells for now.
-- Sign-off has not read rtl-17 in a whole run; signoff-20 read its slack,
-  signoff-19 its equivalence and gate-level simulation. The whole run
-  signoff-17 read rtl-11 in 4 h 47 min.
-- Global routing ends with about 440 tracks of overflow (rtl-11, rtl-16),
+- Sign-off has not read rtl-22 in a whole run; signoff-22 read its slack.
+  The whole run signoff-21 read rtl-17, the same routed database before the
+  last repair.
+- Global routing ends with about 440 tracks of overflow (rtl-11, whose
+  routed database the ECO runs up to rtl-22 share),
   and small changes to the netlist or the placement move it a great deal:
-  slices of the response gate in the RTL (run rtl-14) crowded the central
-  region's west edge to 148% with 23,938 tracks left. Detailed routing
+  the RTL changes of runs rtl-14 and rtl-19 left 23,938 and 12,984 tracks
+  where the spine crosses the west column of tag macros. Detailed routing
   leaves no violation.
-- Hold at FF is thin: +5.0 ps in the router's reading of rtl-17.
+- Hold at FF is thin: +5.1 ps in sign-off's reading of rtl-22.
 - The 56% starting outline does not route, so the fixed core holds 48%.
 
 ### Freeze figures
 
-The RTL is not frozen. The response output gate and the read row paths
+The RTL is not frozen. The response output gate and two read row paths
 still miss, and the cleanest fix for the gate, keeping the stall copies out
-of the gate that rsp_ready opens, is an RTL change; two RTL tries at slicing
-the gate (runs rtl-13, rtl-14) missed by far more than the ECO. The RTL last
-changed in commit a99e68f and synthesizes to 101,034 cells and 71,365.6 um2
-of cells and macros (72,535.6 um2 with the taps that the floorplan counts).
-At 56% starting utilization and 3:1 that gives a core of 623.1 x 207.9 um
-and a die of 625.2 x 210.1 um. The flow's core is fixed at 673.4 x 224.4 um
-(die 675.6 x 226.5 um), 48% of the cells and macros, and the placed
-utilization is 51% (run rtl-17, 52.1% with the routed design's buffers).
+of the gate that rsp_ready opens, is an RTL change. Two RTL tries at slicing
+the gate (runs rtl-13, rtl-14) missed by far more than the ECO, and the
+change that takes the occupancy registers off the gate (runs rtl-19 to
+rtl-21) overflowed global routing. The RTL last changed in commit a99e68f
+and synthesizes to 101,034 cells and 71,365.6 um2 of cells and macros
+(72,535.6 um2 with the taps that the floorplan counts). At 56% starting
+utilization and 3:1 that gives a core of 623.1 x 207.9 um and a die of
+625.2 x 210.1 um. The flow's core is fixed at 673.4 x 224.4 um (die
+675.6 x 226.5 um), 48% of the cells and macros, and the placed utilization
+is 51% (run rtl-11's placement, 52.3% with rtl-22's routed buffers).
 
 The block is built flat, so timing across a hierarchy has nothing to join:
 sign-off times the one flat layout.
