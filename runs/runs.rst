@@ -921,11 +921,11 @@ in a scratch copy of the flow say so in their record.
      - signoff_sixth.rst
    * - signoff-21
      - 14035a7 (rtl-17)
-     - whole sign-off; slack open, no verdict on the rest at this record
+     - whole sign-off; SIGNOFF OPEN (slack only)
      - 101,034
      - -19.4 at SS, 9 endpoints
      - -0.108
-     - n/m
+     - +4.0 ps (figure)
      - n/m
      - passed (313 windows)
      - n/m

@@ -11,7 +11,10 @@ that a pending row names print as OPEN.
 signoff-21: whole run on rtl-17
 -------------------------------
 
-``-j 6 --record`` at commit 14035a7 with rtl-17's layout. Its checks so far:
+``-j 6 --record`` at commit 14035a7 with rtl-17's layout. It ran 4 h 58 min,
+and its verdict is SIGNOFF OPEN: 27 checks pass, none fails, and slack is
+open, the one check that a pending row names. ``runs/signoff.csv`` holds the
+21 figures that ``--record`` wrote.
 
 .. code-block:: text
 
@@ -43,11 +46,24 @@ signoff-21: whole run on rtl-17
            miss, by 0.1082 ns in all [open]
    PASS  corners      11 of 11 items passed, 8453 s
    PASS  ir           2 of 2 items passed, 9890 s
+   PASS  exceptions   3 of 3 items passed, 15838 s
+   PASS  clocks       16 of 16 items passed, 15840 s
+   PASS  constrained  19 of 19 items passed, 15840 s
+   PASS  sdc          21 of 21 items passed, 15843 s
+   PASS  macros       11 of 11 items passed, 16179 s
+   PASS  routing      6 of 6 items passed, 17862 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN llc_subbank (not signed off): 27 passed; open: slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Slack reads rtl-17 as signoff-20 did. The IR drop is VDD 2.19% (15.3 mV)
-and VSS 2.63% (18.4 mV), and the rule deck ran on 313 of the die's 1,564
-windows. Clocks, routing, the constraint audits and macros had no verdict
-when this record was written.
+Slack reads rtl-17 as signoff-20 did, and the least hold slack is 4.0 ps
+(figure ``hold_slack_ns``). The ECO's edits at the response gate pass every
+other check: clocks (the port registers within the bar), routing, the rule
+deck on 313 of the die's 1,564 windows, LVS, the IR drop (VDD 2.19%, 15.3 mV,
+and VSS 2.63%, 18.4 mV), the electrical limits and the constraint audits.
 
 signoff-22: slack on rtl-22
 ---------------------------

@@ -18,9 +18,10 @@ the tiers, with the M7 straps and routing over all. The design is **not
 signed off**. Sign-off's slack check on rtl-22 (signoff-22) finds the
 functional SS corner 12.8 ps short at the two copies of the response gate
 towards the central region and 1.2 and 0.5 ps short on two read row paths,
-TNS -0.027 ns over these 4 ends; hold and shift mode meet. The whole sign-off run signoff-21 on
-rtl-17, the same routed database before the last repair, had passed every
-check that had finished and had slack open when this was written.
+TNS -0.027 ns over these 4 ends; hold and shift mode meet. The whole sign-off run signoff-21 read
+rtl-17, the same routed database before the last repair, with the verdict
+SIGNOFF OPEN: 27 checks pass, clocks, routing, rules, LVS and IR drop among
+them, none fails, and slack is open (-19.4 ps, 9 ends).
 The misses are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -34,7 +35,7 @@ The misses are listed in [signoff/pending](signoff/pending).
 | Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -15.17 ps at the two copies of the response output gate towards the central region, TNS -0.069 ns, on OpenROAD's extraction with the kit's rules, which the last repair times; -10.13 ps, TNS -0.146 ns on the router's own extraction (rtl-17: -19.90 and -8.07 ps) | rtl-22, 4ef56a3 |
 | Setup slack, sign-off's reading | 0 | rtl-22: -12.8 ps at the two gate copies, -1.2 and -0.5 ps on two read row paths to the aligner, 4 of 49,678 ends, TNS -0.027 ns; shift mode met; rtl-17: -19.4 ps from a read row register to the aligner, 9 ends, TNS -0.108 ns | signoff-22; signoff-20 |
 | Hold slack at FF | 0 | rtl-22: +5.18 ps on the router's extraction, +5.14 ps on the kit's; sign-off: +5.1 ps | rtl-22; signoff-22 |
-| Port registers from the mean clock arrival | within 30 ps | rtl-22: request -5.9 to +17.5 ps, response +3.2 to +15.8 ps, victim -1.2 to +25.8 ps at SS; sign-off's clocks check passes rtl-11 (29.0 ps at the worst, 35.45 allowed) | `make layout-figures` on rtl-22; signoff-17 |
+| Port registers from the mean clock arrival | within 30 ps | rtl-22: request -5.9 to +17.5 ps, response +3.2 to +15.8 ps, victim -1.2 to +25.8 ps at SS; sign-off's clocks check passes rtl-17 | `make layout-figures` on rtl-22; signoff-21 |
 | Synthesized cells | about 80,000, at most about 110,000 on this machine | 101,034 | a99e68f onwards |
 | Outline | 3:1, 56% starting utilization | 56% does not route; core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52% after routing | route-2, rtl-22 |
 | SLVT share | at most 32% of cells | 28.0% of 153,650 logic cells | `make layout-figures` on rtl-22 |
@@ -43,7 +44,7 @@ The misses are listed in [signoff/pending](signoff/pending).
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | check passed, four survivors listed (26 of 30, 20 of 20 in signoff-5) | signoff-21; `make check` at 194a2b4 |
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-21; `make check` at 194a2b4 |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-17's 1,564 windows | signoff-21 |
-| Sign-off | SIGNOFF PASS | not signed off: rtl-22 read for slack (-12.8 ps, 4 ends), equivalence and gate-level simulation (pass); the whole run signoff-21 on rtl-17 passed every check that had finished when this was written, with slack open; signoff-17 on rtl-11: SIGNOFF OPEN, 27 checks pass, none fails, slack open | signoff-22, signoff-23; signoff-21; signoff-17 |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN on rtl-17, 27 checks pass, none fails, slack open (-19.4 ps, 9 ends); rtl-22 read for slack (-12.8 ps, 4 ends), equivalence and gate-level simulation (pass) | signoff-21; signoff-22, signoff-23 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -105,9 +106,10 @@ Open, each listed in [signoff/pending](signoff/pending):
   them) and 9 victim ports from it. A walk of eight cells (run rtl-16)
   pulled them, but that placement missed by more everywhere, so the walk
   stays at four cells for now.
-- Sign-off has not read rtl-22 in a whole run; signoff-22 read its slack.
-  The whole run signoff-21 read rtl-17, the same routed database before the
-  last repair.
+- Sign-off has not read rtl-22 in a whole run; signoff-22 read its slack
+  and signoff-23 its equivalence and gate-level simulation. The whole run
+  signoff-21 read rtl-17, the same routed database before the last repair
+  (SIGNOFF OPEN, slack only), in 4 h 58 min.
 - Global routing ends with about 440 tracks of overflow (rtl-11, whose
   routed database the ECO runs up to rtl-22 share),
   and small changes to the netlist or the placement move it a great deal:
