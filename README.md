@@ -18,10 +18,11 @@ the tiers, with the M7 straps and routing over all. The design is **not
 signed off**. Sign-off's slack check on rtl-22 (signoff-22) finds the
 functional SS corner 12.8 ps short at the two copies of the response gate
 towards the central region and 1.2 and 0.5 ps short on two read row paths,
-TNS -0.027 ns over these 4 ends; hold and shift mode meet. The whole sign-off run signoff-21 read
-rtl-17, the same routed database before the last repair, with the verdict
-SIGNOFF OPEN: 27 checks pass, clocks, routing, rules, LVS and IR drop among
-them, none fails, and slack is open (-19.4 ps, 9 ends).
+TNS -0.027 ns over these 4 ends; hold and shift mode meet. The whole
+sign-off run signoff-21 read rtl-17, the same routed database before the
+last repair, with the verdict SIGNOFF OPEN: 27 checks pass, clocks,
+routing, rules, LVS and IR drop among them, none fails, and slack is open
+(-19.4 ps, 9 ends).
 The misses are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
