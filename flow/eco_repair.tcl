@@ -3,6 +3,37 @@
 source flow/load_clocked.tcl
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 source flow/extracted_constraints.tcl
+source flow/gate_copies.tcl
+
+# Mend the gate copies that input pins miss
+# The copies of the response output gate towards the central region lead their registers by their tree, so rsp_ready
+# reaches their scan enable late: on rtl-22 sign-off read them at -12.8 ps (run signoff-22), and no edit of their
+# tree alone gained time without taking it from their registers. Each such copy now takes its clock later by a
+# buffer, by what its enable misses and gate_margin more. Its line registers that cannot launch that much later
+# move to their pins with the inverters after them, onto the tree of the copy by the pins; the ones that stay may
+# launch up to gate_launch_margin short, since the rounds below mend such paths. On run rtl-23 a BUFx6f gave the
+# copies 22.9 and 22.0 ps, 13 of one copy's 59 line registers moved, the stall copy read_copy[3] was left 3.8 ps
+# short, and the rounds ended at -4.9 ps on the router's extraction, at tag macro reads, with both copies met.
+# Trials on the same database that moved all 59 registers overflowed global routing at the response pins: by
+# 2,105 tracks (-245 ps before repair) with the registers at the pins and their inverters left behind, and by 893 tracks with
+# the registers 40 um from the pins and their inverters beside them.
+set gate_pull_depth 40.0
+set gate_leaf_share 4
+set gate_margin 8.0
+set gate_launch_margin -15.0
+set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+begin_routed_edits
+if {[mend_gate_copies $gate_pull_depth $gate_leaf_share $gate_margin $gate_launch_margin $gate_delay_cells]} {
+  set edits [finish_routed_edits $extract_args]
+  puts "Gate copies: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
+    [dict get $edits violations] violations"
+  source flow/extracted_constraints.tcl
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  unset_case_analysis [get_ports scan_en]
+}
 
 # Repair on extracted wires
 # Shift paths are free for hold repair.

@@ -79,10 +79,10 @@ $(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.t
 	  $(call run_stage,timing ECO,flow/route_eco.tcl,$(ROUTE_DIR)/8_1_eco.log,$<) && \
 	  grep -h "^ECO:\|^worst slack\|^tns" $(ROUTE_DIR)/8_1_eco.log && $(call record,$@,$^); fi
 
-$(ROUTE_DIR)/8_2_eco.odb: $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_2_eco.odb: $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/gate_copies.tcl flow/eco_repair.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair after the ECO: inputs unchanged"; touch $@; else \
 	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_2_eco.log,$<) && \
-	  grep -h "^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_2_eco.log && $(call record,$@,$^); fi
+	  grep -h "^Gate copies: .* [a-z]*$$\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_2_eco.log && $(call record,$@,$^); fi
 
 $(ROUTE_DIR)/8_2_eco.def: $(ROUTE_DIR)/8_2_eco.odb
 

@@ -1,0 +1,285 @@
+# Clock gate copies that input pins miss
+# The procedures here serve the repair after the timing ECO (flow/eco_repair.tcl), which says why.
+
+# Registers under a clock net, through the buffers and inverters of its tree, with the nets that reach them
+proc tree_sinks {net_name} {
+  set registers {}
+  set leaves {}
+  set buffers {}
+  set front [list $net_name]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set leaf 0
+      foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+          lappend buffers [get_full_name $cell]
+          lappend next [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } else {
+          lappend registers [get_full_name $cell]
+          set leaf 1
+        }
+      }
+      if {$leaf} {
+        lappend leaves $net
+      }
+    }
+    set front $next
+  }
+  return [list $registers $leaves $buffers]
+}
+
+# The output port that a register drives through buffers and inverters alone, up to eight cells deep, and the cells
+# on the way but the port's own buffer
+# Every load on the way must be a buffer, an inverter, a scan input or the port: a register that also feeds logic stays.
+proc register_port {register} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $register]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set port ""
+  set chain {}
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || $port ne ""} {
+          return ""
+        }
+        set port $bterm
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set chain [lsearch -all -inline -not -exact $chain [[$iterm getInst] getName]]
+          }
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[regexp {^SDF} [[$cell getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+          return ""
+        }
+        lappend chain [$cell getName]
+        foreach other [$cell getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[llength $nets] || $port eq ""} {
+    return ""
+  }
+  return [list $port $chain]
+}
+
+# Centre of a cell in microns
+proc cell_xy {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Least setup slack of the paths that start at these registers
+proc worst_launch {registers} {
+  set worst 1e9
+  foreach register $registers {
+    foreach path_end [find_timing_paths -from [get_pins $register/CLK] -path_delay max -corner slow] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+# Least setup slack at a clock gate's enables
+proc gate_slack {gate} {
+  set worst 1e9
+  foreach pin {SE ENA} {
+    foreach path_end [find_timing_paths -to [get_pins $gate/$pin] -path_delay max -corner slow] {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+  }
+  return $worst
+}
+
+# Latest clock arrival at a pin
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max]
+}
+
+# Mend the copies of gates that an input pin opens and misses
+# Everything is timed before the first edit. A copy takes its clock later by a buffer, by at least what its enable
+# misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
+# delay move next to their pins, with the buffers and inverters after them, onto the tree of a copy that meets;
+# its other registers may end up to launch_margin short, for the repair that follows. A copy whose registers all
+# move goes, with its tree.
+proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set_case_analysis 0 [get_ports scan_en]
+  set missing {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $gate_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {![llength [get_ports -quiet [get_full_name [get_property $path_end startpoint]]]]} {
+      continue
+    }
+    lappend missing [get_full_name $cell]
+  }
+  set missing [lsort -unique $missing]
+  puts "Gate copies: [llength $missing] within $gate_margin ps of missing from input pins: $missing"
+  # Plan each copy on the timing before the edits
+  set plans {}
+  foreach gate $missing {
+    set se_net [get_full_name [get_nets -of_objects [get_pins $gate/SE]]]
+    set home_leaves {}
+    foreach pin [get_pins -of_objects [get_nets $se_net] -filter "direction == input"] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell in $missing || ![string match ICG* [get_property [get_cells $cell] ref_name]]} {
+        continue
+      }
+      lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $cell/GCLK]]]] sib_registers sib_leaves sib_buffers
+      foreach leaf $sib_leaves {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+        lappend home_leaves [list $leaf {*}[cell_xy [get_full_name $driver]]]
+      }
+    }
+    lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]] registers leaves buffers
+    set launches {}
+    set ports {}
+    foreach register $registers {
+      dict set launches $register [worst_launch [list $register]]
+      set found [expr {[llength $home_leaves] ? [register_port $register] : ""}]
+      if {$found ne ""} {
+        dict set ports $register $found
+      }
+    }
+    set slack [gate_slack $gate]
+    puts [format "Gate copies: %s at %.2f ps, %d registers (%d at ports), %d buffers, %d leaves of copies that meet;\
+      its registers launch at %.2f ps at least" $gate $slack [llength $registers] [dict size $ports] [llength $buffers] \
+      [llength $home_leaves] [tcl::mathfunc::min {*}[dict values $launches]]]
+    lappend plans [list $gate $slack $launches $ports $buffers $home_leaves]
+  }
+  # Delay each copy's clock while the timing is whole, and choose the registers that move
+  set moves {}
+  foreach plan $plans {
+    lassign $plan gate slack launches ports buffers home_leaves
+    set need [expr {$gate_margin - $slack}]
+    set before [clock_arrival $gate/CLK]
+    lassign [cell_xy $gate] gx gy
+    set delay [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
+      -location [list $gx [expr {$gy + 0.27}]] -buffer_name gate_delay]]
+    set chosen ""
+    foreach cell $delay_cells {
+      replace_cell $delay $cell
+      set added [expr {[clock_arrival $gate/CLK] - $before}]
+      puts [format "Gate copies: %s before %s adds %.2f ps" $cell $gate $added]
+      if {$added >= $need && ($chosen eq "" || $added < $chosen_added)} {
+        set chosen $cell
+        set chosen_added $added
+      }
+    }
+    if {$chosen eq ""} {
+      error "Gate copies: no delay cell adds the [format %.2f $need] ps that $gate needs"
+    }
+    replace_cell $delay $chosen
+    set pulls {}
+    set kept {}
+    set short {}
+    dict for {register launch} $launches {
+      if {$launch - $chosen_added >= 0} {
+        lappend kept $register
+      } elseif {[dict exists $ports $register]} {
+        lappend pulls [list $register {*}[dict get $ports $register]]
+      } elseif {$launch - $chosen_added >= $launch_margin} {
+        lappend kept $register
+      } else {
+        lappend short $register
+      }
+    }
+    if {[llength $short]} {
+      remove_buffers {*}[list $delay]
+      puts [format "Gate copies: %s needs %.2f ps later, which %d registers that stay cannot take: left as it is" \
+        $gate $chosen_added [llength $short]]
+      continue
+    }
+    if {![llength $kept]} {
+      remove_buffers {*}[list $delay]
+      puts "Gate copies: every register of $gate moves, so it takes no delay"
+    } else {
+      set_dont_touch [get_cells $delay]
+      puts [format "Gate copies: %s takes %s; enable %.2f ps, its %d staying registers launch at %.2f ps at least" \
+        $gate $chosen [gate_slack $gate] [llength $kept] [worst_launch $kept]]
+    }
+    lappend moves [list $gate $kept $pulls $buffers $home_leaves]
+  }
+  # Pull the port registers, and take away the copies left without registers
+  foreach move $moves {
+    lassign $move gate kept pulls buffers home_leaves
+    set added {}
+    foreach entry $pulls {
+      lassign $entry register bterm chain
+      set box [$bterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set ty [expr {$py < ([$die yMax] / 2.0 / $dbu) ? $py + $pull_depth : $py - $pull_depth}]
+      # The nearest leaf of a copy that meets, each taking a few registers at most
+      set best ""
+      set best_distance 1e9
+      foreach leaf_entry $home_leaves {
+        lassign $leaf_entry leaf lx ly
+        if {[dict exists $added $leaf] && [dict get $added $leaf] >= $leaf_share} {
+          continue
+        }
+        set distance [expr {abs($lx - $px) + abs($ly - $ty)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      dict incr added $best
+      lassign [cell_xy $register] rx ry
+      disconnect_pin [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] $register/CLK
+      connect_pin $best $register/CLK
+      # The register and the buffers and inverters after it go next to the pin; the port's buffer stays there
+      foreach cell [concat [list $register] $chain] {
+        set inst [$block findInst $cell]
+        $inst setLocation [expr {round($px * $dbu)}] [expr {round($ty * $dbu)}]
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "Gate copies: %s from (%.1f, %.1f) to its pin %s at (%.1f, %.1f) with %d cells after it, clocked by %s" \
+        $register $rx $ry [$bterm getName] $px $py [llength $chain] $best]
+    }
+    if {[llength $kept]} {
+      continue
+    }
+    foreach cell [concat $buffers [list $gate]] {
+      foreach pin [get_pins -of_objects [get_cells $cell]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+          disconnect_pin [get_full_name $net] [get_full_name $pin]
+        }
+      }
+      delete_instance $cell
+    }
+    puts "Gate copies: $gate goes with the [llength $buffers] buffers of its tree, its [llength $pulls] registers at their pins"
+  }
+  unset_case_analysis [get_ports scan_en]
+  return [llength $moves]
+}
