@@ -74,7 +74,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/7_1_route.odb $(FLOW_SCRIPTS) flow/clocked_constraints
 # Timing ECO on the routed design
 eco: $(ECO_DB)
 
-$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/route_eco.tcl | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_1_eco.odb: $(ROUTE_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/extracted_constraints.tcl flow/load_clocked.tcl flow/hold_spare.tcl flow/route_eco.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "timing ECO: inputs unchanged"; touch $@; else \
 	  $(call run_stage,timing ECO,flow/route_eco.tcl,$(ROUTE_DIR)/8_1_eco.log,$<) && \
 	  grep -h "^ECO:\|^worst slack\|^tns" $(ROUTE_DIR)/8_1_eco.log && $(call record,$@,$^); fi
@@ -95,7 +95,7 @@ $(ROUTE_DIR)/8_2_eco.spef: $(ROUTE_DIR)/8_2_eco.def flow/config.mk flow/kit_extr
 	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_2_kit.log || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
 	  mv $@.new $@ && $(call record,$@,$^); fi
 
-$(ECO_DB): $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/eco_kit.tcl | $(ROUTE_DIR)
+$(ECO_DB): $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/hold_spare.tcl flow/eco_kit.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
 	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef; $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
 	  grep -h "^Kit parasitics\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi

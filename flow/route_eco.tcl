@@ -31,33 +31,11 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -g
 puts "ECO: [llength $input_gates] clock gates and [llength $input_ends] register inputs miss setup from input pins"
 
 # Pick the hold buffers that the input paths can spare
-# Repair names its hold buffers hold<number>. Hold repair on estimated wires padded the request inputs further than
-# the extracted layout needs. On run route-7 they kept 25 to 37 ps of hold at FF while their setup failed by up to
-# 11 ps. A buffer goes where every path through it keeps hold_keep ps at FF after all the buffers taken from it.
+# Hold repair on estimated wires padded the request inputs further than the extracted layout needs. On run route-7
+# they kept 25 to 37 ps of hold at FF while their setup failed by up to 11 ps.
+source flow/hold_spare.tcl
 set hold_keep 8.0
-array set spared {}
-foreach path_end $input_ends {
-  set taken 0.0
-  foreach point [get_property $path_end points] {
-    if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
-      continue
-    }
-    if {[info exists spared($buffer)]} {
-      set taken [expr {$taken + $spared($buffer)}]
-      continue
-    }
-    set hold_path [find_timing_paths -path_delay min -corner fast -through [get_pins $buffer/Y]]
-    foreach hold_point [get_property $hold_path points] {
-      set arrival([get_full_name [get_property $hold_point pin]]) [get_property $hold_point arrival]
-    }
-    set delay [expr {$arrival($buffer/Y) - $arrival($buffer/A)}]
-    if {[get_property $hold_path slack] - $taken - $delay >= $hold_keep} {
-      set spared($buffer) $delay
-      set taken [expr {$taken + $delay}]
-    }
-  }
-}
-set spared_buffers [lsort [array names spared]]
+set spared_buffers [spare_hold_buffers $input_ends $hold_keep]
 puts "ECO: [llength $spared_buffers] hold buffers go from the input paths"
 
 # Open the edits

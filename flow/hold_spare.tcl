@@ -1,0 +1,72 @@
+# Hold buffers that input paths can spare
+
+# The worst setup path to each end that an input pin reaches within slack_max ps, in the functional mode
+# It holds scan_en low and leaves it so, for the steps that follow; the caller frees it.
+proc input_path_ends {slack_max} {
+  set_case_analysis 0 [get_ports scan_en]
+  set path_ends {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1] {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path_end startpoint]]]]} {
+      lappend path_ends $path_end
+    }
+  }
+  return $path_ends
+}
+
+# The hold buffers on these setup paths that can go, each path keeping hold_keep ps of hold at FF
+# Repair names its hold buffers hold<number>. A buffer goes where every path through it keeps hold_keep ps at FF
+# after all the buffers taken from it.
+proc spare_hold_buffers {path_ends hold_keep} {
+  array set spared {}
+  foreach path_end $path_ends {
+    set taken 0.0
+    foreach point [get_property $path_end points] {
+      if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+        continue
+      }
+      if {[info exists spared($buffer)]} {
+        set taken [expr {$taken + $spared($buffer)}]
+        continue
+      }
+      set hold_path [find_timing_paths -path_delay min -corner fast -through [get_pins $buffer/Y]]
+      foreach hold_point [get_property $hold_path points] {
+        set arrival([get_full_name [get_property $hold_point pin]]) [get_property $hold_point arrival]
+      }
+      set delay [expr {$arrival($buffer/Y) - $arrival($buffer/A)}]
+      if {[get_property $hold_path slack] - $taken - $delay >= $hold_keep} {
+        set spared($buffer) $delay
+        set taken [expr {$taken + $delay}]
+      }
+    }
+  }
+  return [lsort [array names spared]]
+}
+
+# Hold buffers on these setup paths that can take a faster threshold flavour, each path keeping hold_keep ps at FF
+# A buffer that cannot go may still give up some of its delay: it moves from RVT to LVT, and on to SLVT, while the
+# hold through it stays at hold_keep ps or more. Returns the buffers changed.
+proc speed_hold_buffers {path_ends hold_keep} {
+  set changed {}
+  foreach path_end $path_ends {
+    foreach point [get_property $path_end points] {
+      if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+        continue
+      }
+      set master [get_property [get_cells $buffer] ref_name]
+      while {[regexp {^(.*)_(R|L)$} $master -> stem flavour]} {
+        set faster [expr {$flavour eq "R" ? "${stem}_L" : "${stem}_SL"}]
+        replace_cell $buffer $faster
+        set hold_path [find_timing_paths -path_delay min -corner fast -through [get_pins $buffer/Y]]
+        if {[get_property $hold_path slack] < $hold_keep} {
+          replace_cell $buffer $master
+          break
+        }
+        set master $faster
+        if {$buffer ni $changed} {
+          lappend changed $buffer
+        }
+      }
+    }
+  }
+  return $changed
+}
