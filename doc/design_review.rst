@@ -200,4 +200,7 @@ the specification and the design as it stood.
        -12.8 ps in sign-off's after the last repair on the kit's
        parasitics (rtl-22, signoff-22). Taking the stall copies off the
        gate in the RTL (runs rtl-19 to rtl-21) overflowed global routing,
-       so the RTL keeps them there
+       so the RTL keeps them there. The repair after the timing ECO now
+       delays the clock of each copy that the pin misses and moves the
+       line registers that cannot take the delay to their pins: on rtl-26
+       every setup end meets in sign-off's reading (signoff-27)

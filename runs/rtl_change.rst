@@ -353,3 +353,52 @@ routes still read -681 ps. All three were stopped before detailed routing,
 and the RTL stays at rtl-11's. The change itself stands: the stall copies
 cannot meet ``rsp_ready`` behind a gate that leads them by its tree, so the
 next attempt needs a placement with room at the tag columns' crossings.
+
+Where the crossing's wires come from
+------------------------------------
+
+A count of the nets on rtl-11's placement (its detailed placement database,
+by their pins' boxes) that cross the whole west tag column (x from 270 to
+287 um) sorts them by their westmost pin: 2,613 start in the channel between
+the west check column and the tag column (x from 247 to 270 um), 244 in the
+check column and 390 further west. The channel holds 14,197 cells, 11,997 of
+them logic that synthesis left unnamed and 1,113 of them registers of the
+segment allocator: the placer spreads central logic into the channels beside
+the central region, and each such cell's nets cross the tag column, where
+only M6 runs east-west over the macros. Of the 431 nets on the west tag
+macros' pins, 66 cross the column.
+
+Two trials took rtl-19's netlist (commit none, working trees at f9db742)
+through global routing at a placement density of 0.70 in place of 0.60, so
+that the central region keeps more of its logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS
+     - After the trees
+     - Global routing overflow
+     - After repair on global routes
+   * - rtl-24
+     - rtl-19 at density 0.70
+     - -37.1 ps
+     - -98.1 ps, TNS -21.7 ns
+     - 3,265 tracks on 3,013 gcell edges, up to 138% near (270.2, 6.8) um
+     - -123.9 ps, TNS -45.9 ns
+   * - rtl-25
+     - rtl-24 with the port register walk at eight cells
+     - -120.7 ps
+     - -153.1 ps, TNS -14.9 ns
+     - 3,893 tracks on 3,635 gcell edges, up to 147% near (387.6, 22.8) um
+     - -132.5 ps, TNS -22.0 ns
+
+The denser placement took the channel's cells from 14,197 to 10,584, but the
+nets that cross the column from the channel fell only from 2,613 to 2,553.
+rtl-24 overflowed a quarter as much as rtl-19 and still far more than
+rtl-11; on rtl-25 the walk pulled 914 registers to the south edge (against
+711), and the response pins' area overflowed most. Both were stopped at
+global routing, and the density stays at 0.60. The gate copies were mended
+on the routed database instead ("Timing ECO on the routed design", run
+rtl-23).

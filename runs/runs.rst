@@ -875,6 +875,51 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,008, 52%
      - timing_eco.rst
+   * - rtl-23
+     - a24b523
+     - rtl-22's timing ECO database with the gate copies mended before the
+       repair rounds; GDS
+     - 101,034
+     - -10.05 (-7.35 on the kit's parasitics)
+     - -0.075 (-0.025)
+     - +5.05 ps
+     - 438
+     - 0
+     - 79,013, 52%
+     - timing_eco.rst
+   * - rtl-24
+     - none
+     - global routing; rtl-19 at placement density 0.70
+     - 100,985
+     - -123.9 (global routes)
+     - -45.9
+     - n/m
+     - 3,265
+     - n/m
+     - 78,192, 52%
+     - rtl_change.rst
+   * - rtl-25
+     - none
+     - global routing; rtl-24 with the port register walk at eight cells
+     - 100,985
+     - -132.5 (global routes)
+     - -22.0
+     - n/m
+     - 3,893
+     - n/m
+     - 78,017, 52%
+     - rtl_change.rst
+   * - rtl-26
+     - 07a8f46
+     - rtl-23 with hold padding taken off the input paths within 4 ps; GDS
+     - 101,034
+     - -10.14 (-7.33 on the kit's parasitics)
+     - -0.044 (-0.025)
+     - +5.35 ps
+     - 438
+     - 0
+     - 79,012, 52%
+     - timing_eco.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
@@ -952,6 +997,61 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - n/m
      - signoff_seventh.rst
+   * - signoff-24
+     - f9db742 (rtl-22)
+     - whole sign-off; SIGNOFF OPEN (slack only)
+     - 101,034
+     - -12.8 at SS, 4 endpoints
+     - -0.027
+     - +5.1 ps (figure)
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_eighth.rst
+   * - signoff-25
+     - a24b523 (rtl-23)
+     - slack and electrical only
+     - 101,034
+     - -2.07 at SS, 25 endpoints
+     - -0.024
+     - +4.7 ps (figure)
+     - n/m
+     - n/m
+     - n/m
+     - signoff_eighth.rst
+   * - signoff-26
+     - a24b523 (rtl-23)
+     - equivalence and gate-level simulation only; both pass
+     - 101,034
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_eighth.rst
+   * - signoff-27
+     - 07a8f46 (rtl-26)
+     - slack and electrical only; func FF not read at this record
+     - 101,034
+     - +1.4 at SS, no end misses
+     - 0
+     - +4.6 ps (shift FF)
+     - n/m
+     - n/m
+     - n/m
+     - signoff_eighth.rst
+   * - signoff-28
+     - 07a8f46 (rtl-26)
+     - equivalence and gate-level simulation only; both pass
+     - 101,034
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_eighth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

@@ -450,3 +450,123 @@ cell: setup repair stopped at the gate copies, since further steps gained
 less than they cost. Asking it also to close the ends within its reach and
 to pay five times as much area for a share of the period left it the same, and OpenROAD's extraction of the result read
 the read row paths to the aligner within 2.8 ps, as before.
+
+Run rtl-23: gate copies mended before the repair rounds
+-------------------------------------------------------
+
+A listing of each copy's registers on the router's extraction of rtl-22's
+timing ECO database (8_1_eco) showed where the registers bind. Of the 70
+registers under the copy that clocks the stall copies, only one launches
+within 26 ps of its capture (``read_copy[3]`` into the allocator's
+``take_newest[9]``, +8.3 ps, through an INVx2 that drives 25.7 fF with a
+148 ps edge); of the other copy's 59 line registers, 13 launch within 17 ps,
+the other 46 with 24.6 ps or more. Every register under both copies has
+80 ps or more of setup slack at its own input. A later clock therefore costs
+the copies' registers little, but for those 14.
+
+The repair after the timing ECO now mends such copies first (commit
+a24b523, flow/gate_copies.tcl): each copy that an input pin misses or meets
+within 8 ps takes a buffer before its clock pin, the smallest of five sizes
+that adds what it misses plus those 8 ps. Its port registers whose outputs
+reach only their port and that could not launch that much later move 40 um
+from their pins, with the inverters after them, onto the leaves of the copy
+by the pins (four registers a leaf at most); other registers may be left
+15 ps short for the repair rounds that follow. A copy whose registers all
+move goes, with its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rtl-23, router's extraction
+     - Copy towards the aligner
+     - Copy of the stall copies
+   * - enable before
+     - -8.14 ps
+     - -8.11 ps
+   * - buffer before the clock pin
+     - BUFx6f, 22.9 ps
+     - BUFx6f, 22.0 ps
+   * - enable after
+     - +12.99 ps
+     - +11.93 ps
+   * - registers moved to their pins
+     - 13 of 59
+     - none of 70
+   * - least launch slack of the registers that stay
+     - +10.24 ps
+     - -3.82 ps (``read_copy[3]``)
+
+The edits routed with 40 tracks of global overflow and no rule violation,
+at -63.7 ps before the rounds; the four rounds ended at -4.89 ps, TNS
+-0.015 ns, hold +5.09 ps, with the worst ends at tag macro reads into the
+tag lookup. The repair on the kit's parasitics followed as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading of rtl-23
+     - Setup (SS)
+     - TNS
+     - Hold (FF)
+   * - the layout tool's extraction
+     - -10.05 ps
+     - -0.075 ns
+     - +5.05 ps
+   * - OpenROAD's extraction, new nets on the layout tool's
+     - -7.47 ps
+     - -0.026 ns
+     - +5.00 ps
+   * - OpenROAD's extraction of the final database, in the layout tool's timer
+     - -7.35 ps
+     - -0.025 ns
+     - +4.71 ps
+
+On OpenROAD's extraction of the final database the seven ends that miss are
+all tag macro reads from ``u_bank1_tag1`` into the tag lookup, whose timing
+views are typical only; the gate copies and the read row paths meet. The
+layout tool's own extraction reads its worst end from the tag lookup's
+``rd_start[3]`` into the aligner (-10.05 ps).
+
+Sign-off read rtl-23 (signoff-25, slack and electrical only): electrical
+passes, and setup at SS misses at 25 of 49,678 ends by 2.07 ps at worst, TNS
+-0.024 ns. Its report lists the five worst, all request inputs into the
+request entries
+(``req_data[315]`` at -2.07 ps, ``req_data[466]`` -1.7, ``req_addr[33]``,
+``req_data[313]`` and ``req_data[490]`` -1.4); the other 20 ends, within
+1.4 ps, are not named, so whether the gate copies were among them is not
+known from this run. Hold at FF +4.7 ps, shift mode met. Sign-off counted the port budgets from
+``data_column[7].write_inverted[74]``, whose clock it reads 2.2 ps later
+than the register that this flow's timer chose
+(``data_column[8].row_inverted[109]``); both stand nearest the mean clock
+arrival of 329.5 ps by their own reading. Read into the layout tool's timer,
+sign-off's own SPEF gave those inputs +0.05 to +0.72 ps, each behind three
+or four hold buffers with 17 to 22 ps of hold at FF. Equivalence and
+gate-level simulation pass on rtl-23's final netlist (signoff-26).
+
+Run rtl-26: hold padding off the input paths within reach
+---------------------------------------------------------
+
+Those request inputs read 12 to 25 ps of setup and 10 to 14 ps of hold on
+the kit stage's input database, and 0.3 to 1.9 ps of setup and 17 to 22 ps
+of hold after its setup and hold repairs. The kit stage now follows its hold
+repair with the sparing step of the timing ECO on the input paths within
+4 ps of missing, keeping 8 ps of hold at FF, and then moves the hold buffers
+that must stay from RVT to LVT or SLVT while the hold through each stays at
+8 ps or more (commit 07a8f46, flow/hold_spare.tcl). On rtl-26, which is
+rtl-23 with this step, 7 hold buffers went from 42 such paths and 75 took a
+faster flavour on 35. OpenROAD's extraction of the final database, in the
+layout tool's timer, reads the five worst request inputs of signoff-25 at
++4.7 to +33.4 ps of setup and +8.1 to +14.7 ps of hold; its worst ends are
+the same seven tag macro reads (-7.33 ps, TNS -0.025 ns) and its least hold
++4.63 ps, on a shift path into a request entry. The layout tool's own
+extraction reads -10.14 ps, TNS -0.044 ns, hold +5.35 ps.
+
+Scratch trials on the same database, not kept: the copies' 59 line registers
+all moved to their pins without their inverters (global overflow 2,105
+tracks, -245 ps before the rounds, since each output then ran back to its
+old inverters); all 59 moved 40 um from the pins with their inverters (893
+tracks, -126 ps). A second look at the enable's wiring on rtl-22 showed that
+the earlier request for M6 and M7 had left the net as it was because its
+wires were kept; with them destroyed, the net rerouted on M5 to M7 at twice
+the width and spacing read -11.90 ps against -15.15 ps, not enough alone,
+and was not kept.
