@@ -109,7 +109,7 @@ check-routed: $(ECO_DB)
 check-routed-selftest: $(ECO_DB)
 	@mkdir -p $(ROUTE_DIR)/selftest
 	@sed -e 's/^worst slack max .*/worst slack max -12.5/' $(ROUTE_DIR)/8_eco.log > $(ROUTE_DIR)/selftest/negative.log
-	@grep -v "^llc_subbank:slack " signoff/pending > $(ROUTE_DIR)/selftest/pending
+	@grep -v "^router_slack " signoff/pending > $(ROUTE_DIR)/selftest/pending
 	@printf "violation type: Short\n  srcs: net1 net2\n" > $(ROUTE_DIR)/selftest/drc.rpt
 	@if scripts/check_routed.sh $(ROUTE_DIR)/selftest/negative.log $(ROUTE_DIR)/reports/eco_drc_final.rpt $(ROUTE_DIR)/selftest/pending > $(ROUTE_DIR)/selftest/slack.txt; then \
 	  echo "check-routed-selftest: the check passed negative slack without a pending row, which is bad"; exit 1; fi

@@ -49,7 +49,7 @@ else
   for slack in "$setup" "$hold"; do
     case $slack in
       -*)
-        grep -q "^llc_subbank:slack " "$pending" || fault "slack $slack ps is negative and $pending has no llc_subbank:slack row"
+        grep -q "^router_slack " "$pending" || fault "slack $slack ps is negative and $pending has no router_slack row"
         ;;
     esac
   done
