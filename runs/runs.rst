@@ -1032,11 +1032,11 @@ in a scratch copy of the flow say so in their record.
      - signoff_eighth.rst
    * - signoff-27
      - 07a8f46 (rtl-26)
-     - slack and electrical only; func FF not read at this record
+     - slack and electrical only; every timing item met, the check failed on its stale pending row
      - 101,034
      - +1.4 at SS, no end misses
      - 0
-     - +4.6 ps (shift FF)
+     - +4.6 ps (figure)
      - n/m
      - n/m
      - n/m

@@ -100,20 +100,18 @@ rtl-26's layout at commit 07a8f46.
 
 .. code-block:: text
 
-   (the check's summary had not printed at this record; from its reports)
-   func SS setup:  +0.0014 ns at worst, req_data[397] to
-                   u_request_stage.entry_store[0].data[397]$_DFF_P_/D
-   func SS hold:   +0.0172 ns      func TT setup: +0.0539 ns, hold +0.0108 ns
-   shift SS setup: +0.2407 ns, hold +0.0172 ns
-   shift FF setup: +0.2925 ns, hold +0.0046 ns
-   func FF:        running
+   PASS  electrical   13 of 13 items passed, 6179 s
+   FAIL  slack        36 of 37 items passed, 6182 s
+           fail pending/*: nothing fails under the pending row
+           llc_subbank:slack: remove the row
+   figures: period_ns=0.709 setup_slack_ns=0.001417 hold_slack_ns=0.004631
 
    PASS  equiv        6 of 6 items passed, 370 s
    PASS  gatesim      24 of 24 items passed, 893 s
 
-Sign-off meets setup at every end of rtl-26: the worst five ends in its
-functional SS report are request inputs at +1.4 to +1.9 ps, and the AXI
-inputs follow at +100 ps. The lines above are taken from the reports that
-the run had written when this record was made; the functional FF report,
-the last, had not ended, so hold in the functional mode and the check's
-verdict are not in this record.
+Every timing item of the slack check passes on rtl-26, in both modes and at
+every corner: setup +1.4 ps at worst (the five worst ends in the functional
+SS report are request inputs at +1.4 to +1.9 ps, and the AXI inputs follow
+at +100 ps) and hold +4.6 ps. The one item that fails is the pending list's:
+its row for slack had nothing left to cover. The row was removed after this
+run, and the slack check has not been run again since.

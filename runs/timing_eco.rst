@@ -561,6 +561,10 @@ the same seven tag macro reads (-7.33 ps, TNS -0.025 ns) and its least hold
 +4.63 ps, on a shift path into a request entry. The layout tool's own
 extraction reads -10.14 ps, TNS -0.044 ns, hold +5.35 ps.
 
+Sign-off's slack check read rtl-26 (signoff-27) with every timing item met
+in both modes and at every corner: setup +1.4 ps at worst, at request
+inputs, and hold +4.6 ps.
+
 Scratch trials on the same database, not kept: the copies' 59 line registers
 all moved to their pins without their inverters (global overflow 2,105
 tracks, -245 ps before the rounds, since each output then ran back to its
