@@ -43,6 +43,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 source flow/hold_spare.tcl
 set input_setup_margin 4.0
 set hold_keep 8.0
+set_case_analysis 0 [get_ports scan_en]
 set input_ends [input_path_ends $input_setup_margin]
 set spared_buffers [spare_hold_buffers $input_ends $hold_keep]
 puts "Kit parasitics: [llength $spared_buffers] hold buffers go from [llength $input_ends] input paths within $input_setup_margin ps"

@@ -84,6 +84,7 @@ $(ROUTE_DIR)/8_2_eco.odb: $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_
 	  $(call run_stage,repair after the ECO,flow/eco_repair.tcl,$(ROUTE_DIR)/8_2_eco.log,$<) && \
 	  grep -h "^Gate copies: .* [a-z]*$$\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_2_eco.log && $(call record,$@,$^); fi
 
+# The repair stage writes its DEF beside its database.
 $(ROUTE_DIR)/8_2_eco.def: $(ROUTE_DIR)/8_2_eco.odb
 
 # Parasitics of the kit's rules, extracted by OpenROAD (flow/kit_extract.tcl says why)

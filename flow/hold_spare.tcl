@@ -1,9 +1,8 @@
 # Hold buffers that input paths can spare
 
-# The worst setup path to each end that an input pin reaches within slack_max ps, in the functional mode
-# It holds scan_en low and leaves it so, for the steps that follow; the caller frees it.
+# The worst setup path to each end that an input pin reaches within slack_max ps
+# The caller holds scan_en low, so that these are the functional mode's paths.
 proc input_path_ends {slack_max} {
-  set_case_analysis 0 [get_ports scan_en]
   set path_ends {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1] {
     if {[llength [get_ports -quiet [get_full_name [get_property $path_end startpoint]]]]} {
@@ -13,17 +12,25 @@ proc input_path_ends {slack_max} {
   return $path_ends
 }
 
+# List the hold buffers on a path, in path order
+# Repair names its hold buffers hold<number>.
+proc path_hold_buffers {path_end} {
+  set buffers {}
+  foreach point [get_property $path_end points] {
+    if {[regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+      lappend buffers $buffer
+    }
+  }
+  return $buffers
+}
+
 # The hold buffers on these setup paths that can go, each path keeping hold_keep ps of hold at FF
-# Repair names its hold buffers hold<number>. A buffer goes where every path through it keeps hold_keep ps at FF
-# after all the buffers taken from it.
+# A buffer goes where every path through it keeps hold_keep ps at FF after all the buffers taken from it.
 proc spare_hold_buffers {path_ends hold_keep} {
   array set spared {}
   foreach path_end $path_ends {
     set taken 0.0
-    foreach point [get_property $path_end points] {
-      if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
-        continue
-      }
+    foreach buffer [path_hold_buffers $path_end] {
       if {[info exists spared($buffer)]} {
         set taken [expr {$taken + $spared($buffer)}]
         continue
@@ -44,14 +51,17 @@ proc spare_hold_buffers {path_ends hold_keep} {
 
 # Hold buffers on these setup paths that can take a faster threshold flavour, each path keeping hold_keep ps at FF
 # A buffer that cannot go may still give up some of its delay: it moves from RVT to LVT, and on to SLVT, while the
-# hold through it stays at hold_keep ps or more. Returns the buffers changed.
+# hold through it stays at hold_keep ps or more. Each buffer is tried once, on the first path through it, because a
+# later path would only try again the flavour that failed. Returns the buffers changed.
 proc speed_hold_buffers {path_ends hold_keep} {
+  array set tried {}
   set changed {}
   foreach path_end $path_ends {
-    foreach point [get_property $path_end points] {
-      if {![regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> buffer]} {
+    foreach buffer [path_hold_buffers $path_end] {
+      if {[info exists tried($buffer)]} {
         continue
       }
+      set tried($buffer) 1
       set master [get_property [get_cells $buffer] ref_name]
       while {[regexp {^(.*)_(R|L)$} $master -> stem flavour]} {
         set faster [expr {$flavour eq "R" ? "${stem}_L" : "${stem}_SL"}]
@@ -62,11 +72,9 @@ proc speed_hold_buffers {path_ends hold_keep} {
           break
         }
         set master $faster
-        if {$buffer ni $changed} {
-          lappend changed $buffer
-        }
+        lappend changed $buffer
       }
     }
   }
-  return $changed
+  return [lsort -unique $changed]
 }

@@ -14,16 +14,13 @@ report_worst_slack -min
 report_tns
 
 # Sort the ends that input pins miss
+source flow/hold_spare.tcl
 set input_gates {}
 set input_ends {}
-foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set start [get_full_name [get_property $path_end startpoint]]
-  if {![llength [get_ports -quiet $start]]} {
-    continue
-  }
+foreach path_end [input_path_ends 0] {
   set cell [get_cells -of_objects [get_property $path_end endpoint]]
   if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend input_gates [list [get_full_name $cell] $start]
+    lappend input_gates [list [get_full_name $cell] [get_full_name [get_property $path_end startpoint]]]
   } else {
     lappend input_ends $path_end
   }
@@ -33,7 +30,6 @@ puts "ECO: [llength $input_gates] clock gates and [llength $input_ends] register
 # Pick the hold buffers that the input paths can spare
 # Hold repair on estimated wires padded the request inputs further than the extracted layout needs. On run route-7
 # they kept 25 to 37 ps of hold at FF while their setup failed by up to 11 ps.
-source flow/hold_spare.tcl
 set hold_keep 8.0
 set spared_buffers [spare_hold_buffers $input_ends $hold_keep]
 puts "ECO: [llength $spared_buffers] hold buffers go from the input paths"
