@@ -70,3 +70,39 @@ synthesized cells in that run) took the overflow of the same floorplan and
 settings from 301,788 to 60,820 tracks, and 10% of the die over capacity.
 Keeping a tenth rather than a quarter of the tracks on M5 to M7, which carry
 no cell pins and run over the macros, took it to 19,222.
+
+The 56% outline on the final netlist
+------------------------------------
+
+Run outline-56 repeated floorplan, placement, clock trees and global routing
+of the netlist that the RTL freeze figures count (101,034 synthesized cells)
+with the core sized for 56% at 3:1, in a scratch copy of commit 8d81166 with
+four threads. Only the outline changed: 770 rows of 11,538 sites, a core of
+623.052 x 207.900 um, pin channels of 18.63 um in the west half and
+15.28 um in the east half (23.65 and 20.30 um in the flow's core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 48%, the flow's core (same commit, eight threads)
+     - 56% (outline-56)
+   * - Detailed placement
+     - +42.8 ps, 51% utilization
+     - +57.7 ps, 59% utilization
+   * - Clock trees
+     - -80.0 ps, TNS -0.28 ns
+     - -93.8 ps, TNS -4.99 ns
+   * - Global routing overflow
+     - 421 tracks, 13.8% of the die over capacity, up to 129%
+     - 48,540 tracks, 24.0% of the die over capacity, up to 151% near
+       (261.1, 93.5) um
+   * - After repair on the global routes
+     - -81.9 ps, TNS -12.5 ns, 414 tracks left
+     - -236.9 ps, TNS -139.2 ns
+
+The overflow sits where it sits at 48%, on the central region's west edge
+beside the west tag column, and M6 carries most of it (18,033 tracks). The
+run was stopped at global routing. The outline that 56% gives does not route
+with the present flow, as route-2 found on an earlier netlist (76,839
+tracks), so the flow keeps the core at 48%.

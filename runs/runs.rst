@@ -920,6 +920,17 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,012, 52%
      - timing_eco.rst
+   * - outline-56
+     - none
+     - global routing; the core sized for 56% at 3:1 (623.1 x 207.9 um), four threads
+     - 101,034
+     - -236.9 (global routes)
+     - -139.2
+     - +0.20 ps
+     - 48,540
+     - n/m
+     - 78,376, 61%
+     - congestion.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
