@@ -84,3 +84,20 @@ than the ten cycles that the interface requires, since the register clears
 itself by the second reset edge while the counters stay in reset. The
 inverted loop flag only rewrites forwarding selects that are always written
 again before the next A1 load.
+
+Probe of the stuck macro enable
+-------------------------------
+
+A bench probe looked for a check within the specification that would catch
+the stuck tag macro enable (survivors 12 and 17 of the draw that
+signoff-5 and later runs share). The SRAM models counted the clock edges at
+which their enable was high, and the bench failed if any macro was enabled
+between the sixth edge of a held core reset and its release. The unmutated
+design failed it in all twelve runs, with all 46 macros enabled on each of
+the 18 edges: reset sets the walk flag, which turns on every bank's port
+guess, and the macro clock gates open on reset as well. The stuck enable
+therefore differs from the design only on the edge at which a gate first
+opens on reset, before the walk flag is set, and in reads that the
+specification allows ("a macro may read a row that no stage takes"). The
+probe was not kept, since no check drawn from the specification can see the
+difference, and the two survivors stay listed.
