@@ -89,8 +89,8 @@ Probe of the stuck macro enable
 -------------------------------
 
 A bench probe looked for a check within the specification that would catch
-the stuck tag macro enable (survivors 12 and 17 of the draw that
-signoff-5 and later runs share). The SRAM models counted the clock edges at
+the stuck tag macro enable (survivors 12 and 17 of sign-off's draw, as
+signoff-30 lists them). The SRAM models counted the clock edges at
 which their enable was high, and the bench failed if any macro was enabled
 between the sixth edge of a held core reset and its release. The unmutated
 design failed it in all twelve runs, with all 46 macros enabled on each of
