@@ -264,7 +264,8 @@ Sign-off's extraction reads two read row paths to the aligner 1.2 and 0.5 ps
 short on rtl-22 (run signoff-22), after the last repair has timed that
 extraction; on rtl-17, before it, sign-off read them up to 19.4 ps short
 (signoff-20). On rtl-26 every setup end meets in sign-off's reading
-(signoff-27); the stage figures above were not taken again on that layout. On
+(signoff-27 and the whole run signoff-30); the stage figures above were not
+taken again on that layout. On
 run eco-4 the finished row's west half kept the least, 2.7 ps.
 On run route-5, before setup repair worked to a margin, the read
 row to the aligner missed by 86.1 ps, with 456 ps of its 311 um path in

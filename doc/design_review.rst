@@ -203,4 +203,5 @@ the specification and the design as it stood.
        so the RTL keeps them there. The repair after the timing ECO now
        delays the clock of each copy that the pin misses and moves the
        line registers that cannot take the delay to their pins: on rtl-26
-       every setup end meets in sign-off's reading (signoff-27)
+       every setup end meets in sign-off's reading (signoff-27), and the
+       whole run signoff-30 passes it

@@ -1063,6 +1063,17 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - n/m
      - signoff_eighth.rst
+   * - signoff-30
+     - 304d3fd (rtl-26)
+     - whole sign-off; SIGNOFF PASS
+     - 101,034
+     - +1.4 at SS, no end misses
+     - 0
+     - +4.6 ps (figure)
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_ninth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
