@@ -17,8 +17,8 @@ south edge, the central region between the two halves and the spine between
 the tiers, with the M7 straps and routing over all. The design is
 **signed off**: the whole sign-off run signoff-30 on rtl-26 gave SIGNOFF PASS,
 with every check that applies passing, timing in both modes (`func`,
-`shift`) at the slow and fast corners. Setup is met by +1.4 ps at worst, at request inputs at the
-functional SS corner, and hold by +4.6 ps at FF.
+`shift`) at the slow and fast corners. Setup is met by +1.4 ps at worst, at
+request inputs at the functional SS corner, and hold by +4.6 ps at FF.
 The items that remain open beside sign-off, the 56% outline among them, are
 listed in [signoff/pending](signoff/pending).
 
