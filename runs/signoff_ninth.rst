@@ -2,13 +2,15 @@ Sign-off run 30
 ===============
 
 This record gives the whole sign-off run on rtl-26, the layout that the flow
-of commit 07a8f46 builds and that every later commit rebuilds unchanged. The
-run used ``signoff run signoff/llc_subbank.toml -j 6 --record`` in a
-snapshot of commit 304d3fd, with rtl-26's synthesized netlist and final DEF,
-GDS and netlist copied beside it. The continuous-integration check and the
-outline trial outline-56 ran beside it, so its length says little about a
-run alone. signoff-29, a slack run started as the previous session ended,
-was stopped with it and gave no verdict.
+of commit 07a8f46 builds. Later commits rebuild it: the stage logs of clean
+builds at 304d3fd and 4b25e20 print the same stage slacks and repair counts,
+and the rerun of the timing ECO stages at 8d81166 gave the same database, DEF
+and netlist bit for bit. The run used ``signoff run signoff/llc_subbank.toml
+-j 6 --record`` in a snapshot of commit 304d3fd, with rtl-26's synthesized
+netlist and final DEF, GDS and netlist copied beside it. The
+continuous-integration check and the outline trial outline-56 ran beside it,
+so its length says little about a run alone. signoff-29, a slack run started
+as the previous session ended, was stopped with it and gave no verdict.
 
 signoff-30: whole run on rtl-26
 -------------------------------
