@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 80,000 cells; ceiling twice that
-cells = 160000
+# Planned size, about 80,000 cells
+cells = 80000
 
 # The AXI clock is divided from the core clock outside the block and is synchronous to it
 related_clocks = [["clk", "axi_clk"]]
