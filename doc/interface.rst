@@ -184,10 +184,11 @@ Requests
      - ``rsp_hit`` and the line if present, else ``rsp_hit`` low and zero data
    * - 1 fill
      - stores the line; a new line is clean, a present line keeps its dirty
-       state
+       state; the super-block becomes the most recently used one of its row
      - ``rsp_hit`` high
    * - 2 write
-     - stores the line as dirty
+     - stores the line as dirty; the super-block becomes the most recently
+       used one of its row
      - ``rsp_hit`` high
    * - 3 invalidate
      - removes the line; a dirty line is sent on the victim channel

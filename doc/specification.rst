@@ -378,19 +378,31 @@ victim channel and has not yet been accepted there. The invalidate that
 follows an uncorrectable error is an internal request, issued ahead of new
 requests, that takes the row write path.
 
+Until A1 knows whether a row write sends victims, no request issues in the
+row write's RD and AL cycles when the tag row read at TA says that it may.
+It may for an invalidate of a dirty line, and for a fill or write whose row
+holds a dirty line in a super-tag other than its own and which may evict:
+its super-block is new and no super-tag is free, or the row's lines end
+beyond segment 24. The row read at TA lacks the row writes of its row that
+were in flight at issue. Behind any of them the eviction terms are taken as
+true, and behind a write of the row every row write may send a victim.
+
 Posted LRU updates
 ~~~~~~~~~~~~~~~~~~
 
-A read hit makes super-tag i the most recently used one of its row. Each bank
-has a one-entry posted buffer that holds the row number and the new word of
-tag macro 4, which holds the LRU bits. A later hit to the same row merges into
-it; a hit to another row while the buffer is full is dropped. The buffer is
-written on a cycle in which its bank's port is free, and it is discarded when
-a row write to its row issues. A hit posts no update when a row write to its
-row has issued at or before the hit's RD edge and is not yet written, and a
-discard takes priority over a post in the same cycle. The LRU order may therefore lag under
-load; it only chooses victims, and never changes data or hit results of lines
-that are present.
+A read hit makes super-tag i the most recently used one of its row, and so
+does the final pass of a fill or write whose line super-tag i takes, in the
+tag row that it writes. Invalidates and eviction passes leave the order alone.
+
+For read hits, each bank has a one-entry posted buffer that holds the row
+number and the new word of tag macro 4, which holds the LRU bits. A later hit
+to the same row merges into it; a hit to another row while the buffer is full
+is dropped. The buffer is written on a cycle in which its bank's port is
+free, and it is discarded when a row write to its row issues. A hit posts no
+update when a row write to its row has issued at or before the hit's RD edge
+and is not yet written, and a discard takes priority over a post in the same
+cycle. The LRU order may therefore lag under load; it only chooses victims,
+and never changes data or hit results of lines that are present.
 
 Evictions
 ~~~~~~~~~

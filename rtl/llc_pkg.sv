@@ -86,6 +86,26 @@ package llc_pkg;
     return joined;
   endfunction
 
+  // Make one super-tag newer than each other
+  function automatic logic [LRU_BITS-1:0] make_newest(input logic [LRU_BITS-1:0] order, input logic [1:0] used);
+    logic [LRU_BITS-1:0] result;
+    int pair;
+    result = order;
+    pair = 0;
+    for (int first = 0; first < SUPER_TAGS; first++) begin
+      for (int second = first + 1; second < SUPER_TAGS; second++) begin
+        if (used == 2'(first)) begin
+          result[pair] = 1'b1;
+        end
+        if (used == 2'(second)) begin
+          result[pair] = 1'b0;
+        end
+        pair++;
+      end
+    end
+    return result;
+  endfunction
+
   // Count flagged words ahead of each word
   // Bit m of word i's result is set when at least m flagged words stand below word i.
   function automatic logic [LINE_WORDS-1:0][DICTIONARY_ENTRIES:0] words_ahead(input logic [LINE_WORDS-1:0] flags);

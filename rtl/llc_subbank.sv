@@ -112,6 +112,9 @@ module llc_subbank
   logic ta_valid;
   logic ta_read;
   logic ta_store;
+  logic ta_row_pending;
+  logic ta_row_written;
+  logic [2:0] stage_writes;
   logic rd_may_victim;
   logic [COLUMNS:0] ta_bank;
   logic [LINE_ADDR_BITS-1:0] ta_line_address;
@@ -287,6 +290,8 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
+    .ta_row_pending(ta_row_pending),
+    .ta_row_written(ta_row_written),
     .ta_bank_copies(ta_bank),
     .ta_line_address(ta_line_address),
     .ta_write_count(ta_write_count),
@@ -308,6 +313,7 @@ module llc_subbank
     .a1_row_index(a1_row_index),
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
+    .stage_writes(stage_writes),
     .al_to_a1(al_to_a1),
     .hold(hold),
     .booked(booked),
@@ -421,6 +427,8 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
+    .ta_row_pending(ta_row_pending),
+    .ta_row_written(ta_row_written),
     .ta_line_address(ta_line_address),
     .tag_row(tag_row),
     .rd_hit(rd_hit),
@@ -498,6 +506,7 @@ module llc_subbank
     .a1_row_index(a1_row_index),
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
+    .stage_writes(stage_writes),
     .hold(hold),
     .booked(booked),
     .write_count(write_count),

@@ -29,6 +29,8 @@ module pipeline_control
   output logic ta_valid,
   output logic ta_read,
   output logic ta_store,
+  output logic ta_row_pending,
+  output logic ta_row_written,
   output logic [COLUMNS:0] ta_bank_copies,
   output logic [LINE_ADDR_BITS-1:0] ta_line_address,
   output logic [3:0] ta_write_count,
@@ -54,6 +56,7 @@ module pipeline_control
   input  logic [ROW_INDEX_BITS-1:0] a1_row_index,
   input  logic a2_valid,
   input  logic [ROW_INDEX_BITS-1:0] a2_row_index,
+  input  logic [2:0] stage_writes,
   input  logic al_to_a1,
   input  logic hold,
   input  logic [1:0] booked,
@@ -242,6 +245,8 @@ module pipeline_control
   logic candidate_bank;
   logic candidate_write;
   logic write_row_match;
+  logic dirty_row_match;
+  logic [PENDING-1:0] pending_writes;
   logic read_row_match;
   logic victim_row_match;
   logic [READS_IN_FLIGHT-1:0] read_flight_valid;
@@ -278,11 +283,15 @@ module pipeline_control
   assign read_flight_row[2] = aligned_side[SIDE_LINE + 2 +: ROW_INDEX_BITS];
   assign read_flight_row[3] = checked_side[SIDE_LINE + 2 +: ROW_INDEX_BITS];
 
+  assign pending_writes = {stage_writes, rd_opcode == OP_WRITE, ta_opcode == OP_WRITE};
+
   always_comb begin
     write_row_match = 1'b0;
+    dirty_row_match = 1'b0;
     for (int stage = 0; stage < PENDING; stage++) begin
       if (pending_valid[stage] && pending_row[stage] == candidate_row) begin
         write_row_match = 1'b1;
+        dirty_row_match = dirty_row_match | pending_writes[stage];
       end
     end
   end
@@ -391,6 +400,8 @@ module pipeline_control
   always_ff @(posedge ta_clk) begin
     ta_read <= ~candidate_write;
     ta_store <= ~candidate_internal & ((head_opcode == OP_FILL) | (head_opcode == OP_WRITE));
+    ta_row_pending <= write_row_match;
+    ta_row_written <= dirty_row_match;
     ta_write <= candidate_write;
     ta_internal <= candidate_internal;
     ta_respond <= ~candidate_internal;

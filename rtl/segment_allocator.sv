@@ -32,6 +32,7 @@ module segment_allocator
   output logic [ROW_INDEX_BITS-1:0] a1_row_index,
   output logic a2_valid,
   output logic [ROW_INDEX_BITS-1:0] a2_row_index,
+  output logic [2:0] stage_writes,
   output logic hold,
   output logic [1:0] booked,
   output logic [3:0] write_count,
@@ -923,6 +924,11 @@ module segment_allocator
         write_tag_row[SUPER_TAG_BITS*index +: SUPER_TAG_BITS] = '0;
       end
     end
+
+    // Make the stored line's super-tag the newest
+    if (a1_set_slot) begin
+      write_tag_row[LRU_LSB +: LRU_BITS] = make_newest(a1_tag_row[LRU_LSB +: LRU_BITS], a1_target);
+    end
     write_tag_row[TAG_ROW_BITS-1:LRU_LSB + LRU_BITS] = '0;
   end
 
@@ -978,6 +984,7 @@ module segment_allocator
   assign newest_tag_row = written_tag_row;
 
   assign a2_row_index = a2_line_address[2 +: ROW_INDEX_BITS];
+  assign stage_writes = {a2_opcode == OP_WRITE, a1_opcode == OP_WRITE, al_opcode == OP_WRITE};
 
   // Mark the copy in A2 written at its write edge
   assign written_now = write_now | copy_written;

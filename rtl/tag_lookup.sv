@@ -14,6 +14,8 @@ module tag_lookup
   input  logic ta_valid,
   input  logic ta_read,
   input  logic ta_store,
+  input  logic ta_row_pending,
+  input  logic ta_row_written,
   input  logic [LINE_ADDR_BITS-1:0] ta_line_address,
   input  logic [TAG_ROW_BITS-1:0] tag_row,
 
@@ -37,26 +39,6 @@ module tag_lookup
 );
 
   localparam int LRU_WORD_LSB = (TAG_MACROS - 1) * 64;
-
-  // Make one super-tag newer than each other
-  function automatic logic [LRU_BITS-1:0] make_newest(input logic [LRU_BITS-1:0] order, input logic [1:0] used);
-    logic [LRU_BITS-1:0] result;
-    int pair;
-    result = order;
-    pair = 0;
-    for (int first = 0; first < SUPER_TAGS; first++) begin
-      for (int second = first + 1; second < SUPER_TAGS; second++) begin
-        if (used == 2'(first)) begin
-          result[pair] = 1'b1;
-        end
-        if (used == 2'(second)) begin
-          result[pair] = 1'b0;
-        end
-        pair++;
-      end
-    end
-    return result;
-  endfunction
 
   logic [TAG_BITS-1:0] request_tag;
   logic [1:0] request_line;
@@ -94,30 +76,45 @@ module tag_lookup
   assign lookup_hit = |match;
 
   // Tell early whether the row write may send a victim
-  // An invalidate of a dirty line sends one; a fill or write may evict any
-  // other super-tag holding a dirty line. Issue stops on this guess until A1
-  // knows, so that few responses get ahead of the victim.
+  // An invalidate of a dirty line sends one. A fill or write sends one only
+  // when it evicts another super-tag that holds a dirty line, which needs a
+  // new super-block in a row without a free super-tag, or a row whose lines
+  // end beyond the room that the largest line leaves. The row read at TA
+  // misses the row writes of its row that were in flight at issue: a write
+  // among them turns the guess on, and any of them leaves only the dirty
+  // term for a fill or write. Issue stops on this guess until A1 knows, so that no later request of
+  // the row gets its response ahead of the victim.
   logic [SUPER_TAGS-1:0] owner;
+  logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
+  logic [SUPER_TAGS-1:0] full_lines;
   logic store_victim;
   logic rd_store;
   logic rd_store_victim;
+  logic rd_row_written;
   logic [2:0] rd_size_field;
 
   for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
+    logic [3:0] line_valid;
     logic [3:0] dirty_valid;
+    logic [3:0] line_late;
 
     for (genvar line = 0; line < 4; line++) begin : line_check
       localparam int FIELD_LSB = SUPER_TAG_BITS * index + TAG_BITS + LINE_STATE_BITS * line;
 
+      assign line_valid[line] = tag_row[FIELD_LSB];
       assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
+      assign line_late[line] = tag_row[FIELD_LSB] & ((6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3])) >= 6'(ROW_SEGS - LINE_SEGS));
     end
 
     assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
+    assign present[index] = |line_valid;
     assign dirty_lines[index] = |dirty_valid;
+    assign full_lines[index] = |line_late;
   end
 
-  assign store_victim = |(dirty_lines & ~owner);
+  assign store_victim = (|(dirty_lines & ~owner) & (ta_row_pending | |full_lines))
+                        | (|dirty_lines & &present & ~|(owner & present));
 
   // Stage RD registers
   clock_gate u_rd_gate (
@@ -140,6 +137,7 @@ module tag_lookup
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
     rd_store_victim <= store_victim;
+    rd_row_written <= ta_row_written;
     rd_dirty <= hit_field[1];
     rd_start <= hit_field[6:2];
     rd_size_field <= hit_field[9:7];
@@ -150,7 +148,7 @@ module tag_lookup
 
   // Finish the size and victim guess after the register
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
-  assign rd_may_victim = rd_store ? rd_store_victim : (rd_hit & rd_dirty);
+  assign rd_may_victim = rd_row_written | (rd_store ? rd_store_victim : (rd_hit & rd_dirty));
 
   // Posted LRU buffer of each bank
   // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
