@@ -106,17 +106,10 @@ check-routed: $(ECO_DB)
 	@scripts/check_routed.sh $(ROUTE_DIR)/8_eco.log $(ROUTE_DIR)/reports/eco_drc_final.rpt signoff/pending
 
 # Show the routed check failing on bad input
-# A log with negative slack against a pending list without its row, and a rule report with one violation.
-check-routed-selftest: $(ECO_DB)
-	@mkdir -p $(ROUTE_DIR)/selftest
-	@sed -e 's/^worst slack max .*/worst slack max -12.5/' $(ROUTE_DIR)/8_eco.log > $(ROUTE_DIR)/selftest/negative.log
-	@grep -v "^router_slack " signoff/pending > $(ROUTE_DIR)/selftest/pending
-	@printf "violation type: Short\n  srcs: net1 net2\n" > $(ROUTE_DIR)/selftest/drc.rpt
-	@if scripts/check_routed.sh $(ROUTE_DIR)/selftest/negative.log $(ROUTE_DIR)/reports/eco_drc_final.rpt $(ROUTE_DIR)/selftest/pending > $(ROUTE_DIR)/selftest/slack.txt; then \
-	  echo "check-routed-selftest: the check passed negative slack without a pending row, which is bad"; exit 1; fi
-	@if scripts/check_routed.sh $(ROUTE_DIR)/8_eco.log $(ROUTE_DIR)/selftest/drc.rpt signoff/pending > $(ROUTE_DIR)/selftest/drc.txt; then \
-	  echo "check-routed-selftest: the check passed a rule violation, which is bad"; exit 1; fi
-	@echo "check-routed-selftest: the check failed both bad inputs, as it should"
+# Stage logs written in the stage's format: setup worse than the router_slack row, negative hold, a missing or
+# unread reading and a rule violation must fail, and readings within the row must pass.
+check-routed-selftest:
+	@scripts/check_routed_selftest.sh $(ROUTE_DIR)/selftest
 
 # Final views and GDS
 final: $(FINAL_GDS)

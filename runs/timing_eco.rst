@@ -129,8 +129,9 @@ The stage
    wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
 
 ``make check-routed`` then reads the stage log and the router's rule report,
-and fails on a wiring fault, a rule violation, a missing stage check, or
-negative slack that ``signoff/pending`` does not list.
+and fails on a wiring fault, a rule violation, a missing stage check, setup
+slack worse than the figure of the router_slack row in ``signoff/pending``, or
+negative hold.
 
 Run eco-1
 ---------

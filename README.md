@@ -163,8 +163,9 @@ floorplan and scan check with its self-test, the equivalence proof of the
 placed netlist against the RTL, the scan shift of the placed netlist with its
 self-test, the flow on through clock trees, routing and the timing ECO, and
 the routed check with its self-test (`make check-routed`: wiring faults, the
-router's rule violations, and negative slack that
-[signoff/pending](signoff/pending) does not list). It passed from a clean
+router's rule violations, setup slack worse than the figure of the
+router_slack row in [signoff/pending](signoff/pending), and any negative
+hold). It passed from a clean
 checkout of commit 4b25e20 in 2,532 s.
 
     make signoff
