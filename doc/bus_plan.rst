@@ -196,7 +196,9 @@ scan enable held low, at the Liberty tables' delays. It writes the worst
 slack of each stage and its path to ``build/route/reports/bus_timing.txt``,
 with the full path reports beside it, and stops if a group of registers or a
 stage's paths cannot be found. The figures below are from run rtl-22, the
-routed layout of commit 4ef56a3 after its timing ECO and last repair.
+routed layout of commit 4ef56a3 after its timing ECO and last repair. The
+SRAMs have a typical-corner view only, which the constraints derate by 10%,
+so the slack of stages that start or end at an SRAM is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +266,8 @@ Sign-off's extraction reads two read row paths to the aligner 1.2 and 0.5 ps
 short on rtl-22 (run signoff-22), after the last repair has timed that
 extraction; on rtl-17, before it, sign-off read them up to 19.4 ps short
 (signoff-20). On rtl-26 every setup end meets in sign-off's reading
-(signoff-27 and the whole run signoff-30); the stage figures above were not
-taken again on that layout. On
+(signoff-27 and the whole run signoff-30), the SRAM paths as estimates on
+the same view; the stage figures above were not taken again on that layout. On
 run eco-4 the finished row's west half kept the least, 2.7 ps.
 On run route-5, before setup repair worked to a margin, the read
 row to the aligner missed by 86.1 ps, with 456 ps of its 311 um path in

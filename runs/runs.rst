@@ -4,6 +4,8 @@ Runs
 Each row is one run of the flow on the full-size ``llc_subbank`` at 709 ps.
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
 fast corner (FF), with 5% derates and 21 ps setup and 8 ps hold uncertainty.
+The SRAMs have a typical-corner view only, derated by 10% at every corner,
+so in every run the slack of paths to and from the SRAMs is an estimate.
 Placed runs time estimated wires with ideal clocks, so hold, overflow and DRC
 are not measured there (n/m). Clock tree runs time propagated clocks on
 estimated wires, global routing runs the global routes, and routed runs the

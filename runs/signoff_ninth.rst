@@ -54,10 +54,11 @@ signoff-30: whole run on rtl-26
    SIGNOFF PASS llc_subbank: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
-Every check that applies passes, and the verdict is SIGNOFF PASS. The
-slack check reads the same figures as signoff-27 on the same layout: setup
-+1.4 ps at worst, at request inputs at the functional SS corner, and hold
-+4.6 ps at FF, in both modes. In the functional reports, the worst setup path
+Every check that applies passes, and the verdict is SIGNOFF PASS, with the
+slack of the SRAM paths an estimate on the macros' typical-only view, which
+the constraints derate by 10%. The slack check reads the same figures as
+signoff-27 on the same layout: setup +1.4 ps at worst, at request inputs at
+the functional SS corner, and hold +4.6 ps at FF, in both modes. In the functional reports, the worst setup path
 at SS runs from req_data[397] to u_request_stage.entry_store[0].data[397]
 (+1.4 ps), and the next four are request inputs within +1.9 ps; the worst
 hold path at FF runs between the request entries, from

@@ -558,7 +558,8 @@ rtl-23 with this step, 7 hold buffers went from 42 such paths and 75 took a
 faster flavour on 35. OpenROAD's extraction of the final database, in the
 layout tool's timer, reads the five worst request inputs of signoff-25 at
 +4.7 to +33.4 ps of setup and +8.1 to +14.7 ps of hold; its worst ends are
-the same seven tag macro reads (-7.33 ps, TNS -0.025 ns) and its least hold
+the same seven tag macro reads (-7.33 ps, TNS -0.025 ns, an estimate on the
+SRAMs' typical-only view) and its least hold
 +4.63 ps, on a shift path into a request entry. The layout tool's own
 extraction reads -10.14 ps, TNS -0.044 ns, hold +5.35 ps.
 

@@ -15,10 +15,14 @@ timing ECO and the last repair on the kit's parasitics, with the M8 and M9
 supply mesh left out: bank 0 macros along the north edge, bank 1 along the
 south edge, the central region between the two halves and the spine between
 the tiers, with the M7 straps and routing over all. The design is
-**signed off**: the whole sign-off run signoff-30 on rtl-26 gave SIGNOFF PASS,
-with every check that applies passing, timing in both modes (`func`,
-`shift`) at the slow and fast corners. Setup is met by +1.4 ps at worst, at
-request inputs at the functional SS corner, and hold by +4.6 ps at FF.
+**signed off, with the timing of its SRAM paths an estimate**: the whole
+sign-off run signoff-30 on rtl-26 gave SIGNOFF PASS, with every check that
+applies passing, timing in both modes (`func`, `shift`) at the slow and fast
+corners. Setup is met by +1.4 ps at worst, at request inputs at the
+functional SS corner, and hold by +4.6 ps at FF. The SRAM macros have a view
+at the typical corner only, which the constraints use at every corner with
+the macro delays derated by 10%, so slack on paths to and from the SRAMs is
+an estimate, and so are the macros' power and drop.
 The items that remain open beside sign-off, the 56% outline among them, are
 listed in [signoff/pending](signoff/pending).
 
@@ -30,19 +34,19 @@ listed in [signoff/pending](signoff/pending).
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -7.33 ps at seven tag macro reads into the tag lookup, TNS -0.025 ns, on OpenROAD's extraction with the kit's rules read into the router's timer; -10.14 ps, TNS -0.044 ns on the router's own extraction (rtl-22: -15.17 ps at the response gate copies and -10.13 ps) | rtl-26, 07a8f46 |
-| Setup slack, sign-off's reading | 0 | rtl-26: +1.4 ps at SS at request inputs, every end met in both modes and at both corners; rtl-23: -2.07 ps at request inputs, 25 of 49,678 ends; rtl-22: -12.8 ps at the two response gate copies, 4 ends | signoff-30; signoff-25; signoff-24 |
-| Hold slack at FF | 0 | rtl-26: +4.6 ps in sign-off's reading; +5.35 ps on the router's extraction, +4.63 ps on the kit's in the router's timer | signoff-30; rtl-26 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -7.33 ps (estimate, SRAM reads) at seven tag macro reads into the tag lookup, TNS -0.025 ns, on OpenROAD's extraction with the kit's rules read into the router's timer; -10.14 ps, TNS -0.044 ns on the router's own extraction (rtl-22: -15.17 ps at the response gate copies and -10.13 ps) | rtl-26, 07a8f46 |
+| Setup slack, sign-off's reading | 0 | rtl-26: +1.4 ps at SS at request inputs, every end met in both modes and at both corners, SRAM paths as estimates; rtl-23: -2.07 ps at request inputs, 25 of 49,678 ends; rtl-22: -12.8 ps at the two response gate copies, 4 ends | signoff-30; signoff-25; signoff-24 |
+| Hold slack at FF | 0 | rtl-26: +4.6 ps in sign-off's reading, SRAM paths as estimates; +5.35 ps on the router's extraction, +4.63 ps on the kit's in the router's timer | signoff-30; rtl-26 |
 | Port registers from the mean clock arrival | within 30 ps | rtl-26: request -6.3 to +17.4 ps, response +2.7 to +26.0 ps, victim -1.2 to +25.5 ps at SS; sign-off's clocks check passes rtl-26 | `make layout-figures` on rtl-26; signoff-30 |
 | Synthesized cells | about 80,000, at most about 110,000 on this machine | 101,034 | a99e68f onwards |
 | Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the final netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.3% after routing | outline-56, route-2, rtl-26 |
 | SLVT share | at most 32% of cells | 28.0% of 153,709 logic cells | `make layout-figures` on rtl-26 |
 | Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-26 | rtl-26; signoff-30 |
-| Static IR drop | 3% per rail | rtl-26: VDD 2.20% (15.4 mV), VSS 2.63% (18.4 mV), ir passes | signoff-30 |
+| Static IR drop | 3% per rail | rtl-26: VDD 2.20% (15.4 mV), VSS 2.63% (18.4 mV), ir passes, macro power estimated | signoff-30 |
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-30; `make check` |
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-30; `make check` |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-26's 1,564 windows | signoff-30 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-26 | signoff-30 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-26, SRAM timing estimated | signoff-30 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -79,15 +83,16 @@ database with a last repair on the parasitics that sign-off reads, every bus
 stage of the bus plan within its cycle in the router's extraction (on
 rtl-22), three-stage reset synchronizers that sign-off's crossing check
 accepts, and the final DEF, netlist and GDS. Sign-off passes rtl-26 in the
-whole run signoff-30, and the project's own scan shift, four-state reset and
+whole run signoff-30 (SRAM timing an estimate), and the project's own scan shift, four-state reset and
 layout figure checks pass on its final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
 - The router's own extraction reads rtl-26 at -10.14 ps (tag lookup into the
   aligner), and OpenROAD's kit extraction in the router's timer at -7.33 ps
-  at seven tag macro reads. Sign-off meets both, and the routed check asks
-  for the router_slack row while the router's reading is negative.
+  at seven tag macro reads, an estimate on the SRAMs' typical view. Sign-off
+  meets both, and the routed check fails setup worse than the figure of the
+  router_slack row.
 - Setup and hold margins are thin in sign-off's reading: +1.4 ps at request
   inputs and +4.6 ps of hold at FF.
 - Port budgets count from the register nearest the mean clock arrival, and
