@@ -196,9 +196,10 @@ Requests
 A fill or write may evict other super-blocks of its row, chosen least
 recently used first; each of their dirty lines is sent on the victim channel,
 and clean lines leave silently. Each response carries the ``req_id`` of its
-request, and responses come in request order, one for each request. An
-uncontended read answers in ten cycles: a request taken at edge E is answered
-by a response that the slice takes at edge E+10 when ``rsp_ready`` is high.
+request, and responses come in request order, one for each request. A read
+answers in ten cycles when it waits at RQ for none of the reasons listed
+under Where requests meet and ``rsp_ready`` stays high: a request taken at
+edge E is then answered by a response that the slice takes at edge E+10.
 The sub-bank takes one read per cycle and one fill or write every two cycles.
 
 A line that is present but has an uncorrectable ECC error reads as a miss and
@@ -220,7 +221,7 @@ Where requests meet
      - each sees the row as all earlier requests left it; a read waits until
        an earlier row write to its row is done
    * - Requests to the same bank, other rows
-     - no effect on results; a read may wait one cycle for a booked write
+     - no effect on results; a request may wait one cycle for a booked write
    * - Fill or write meeting a read in flight
      - the read returns the data from before the fill if it was taken before
        it, and after it if taken after it
@@ -246,16 +247,65 @@ Where requests meet
      - requests, responses and stored lines are kept; control bits return
        to their reset values from the next request
 
+A request waits at RQ, the head of the request buffer, while any of the
+reasons below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that wait
+     - Reason
+     - Wait
+   * - every request
+     - the response buffer is full (``rsp_ready`` low) with a response
+       about to enter it
+     - until the buffer has room
+   * - every new request
+     - an internal invalidate after an uncorrectable read is queued
+     - until the invalidate issues
+   * - every request
+     - a row write that carries victims or takes further eviction passes
+     - until its last pass
+   * - fill or write
+     - a row write that may send a victim, judged from the tag row read at
+       TA: an invalidate of a dirty line, a fill or write whose row has a
+       dirty line in another super-tag and which may evict (its
+       super-block is new and no super-tag is free, the row's lines end
+       beyond segment 24, or a row write of its row was in flight when it
+       issued), and any row write issued while a write of its row was in
+       flight
+     - two cycles
+   * - every request to the bank
+     - a booked row write of its bank
+     - one cycle
+   * - every request to the row
+     - a dirty line of its row waits to be taken on the victim channel
+     - until the cycle after the slice takes it
+   * - read
+     - a row write to its row is in flight
+     - until the row is written
+   * - fill, write or invalidate
+     - a row write issued in the cycle before, or one still waiting to
+       enter A1
+     - one cycle, or until it enters A1
+   * - fill, write or invalidate
+     - a read of its row at TA, or a read hit of its row between RD and EC
+     - until the read has passed EC
+
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Hold each low for at
 least ten cycles of its own clock, with the clock running. ``req_ready`` goes
 low at the second ``clk`` edge after ``rst_n`` is sampled low and stays low
-after release while the tag store is cleared (256 cycles). A request in the
-first cycle that ``req_ready`` is high is served normally. The AXI ready
-outputs go low by the second ``axi_clk`` edge after either reset is sampled
-low, and come back at the third ``axi_clk`` edge after both are high.
+after release while the tag store is cleared. It rises at the 259th ``clk``
+edge after the edge that samples ``rst_n`` high: three synchronizer stages,
+then a walk of 256 cycles. A request in the first cycle that ``req_ready`` is
+high is served normally. The AXI ready outputs go low by the second
+``axi_clk`` edge after either reset is sampled low, and come back at the
+third ``axi_clk`` edge after the one that samples ``axi_rst_n`` high, or the
+second ``axi_clk`` edge after the ``clk`` edge that samples ``rst_n`` high,
+whichever is later.
 Every control output has a known value from the end of a reset of the minimum
 length: ``rsp_valid``, ``rsp_hit`` and ``vic_valid`` are low (``rsp_hit`` is
 low whenever ``rsp_valid`` is), and the AXI
@@ -270,7 +320,8 @@ The AXI4-Lite slave has 32-bit registers at word addresses; ``awaddr`` and
 Addresses that are not listed read as zero and answer with SLVERR (2); all
 others answer OKAY (0). A write to a read-only register is ignored and
 answers OKAY. Counters count up, saturate at their top value, and are cleared
-by a write of any value to them or by a core reset.
+by a core reset. A write to a counter clears it, whatever its value and
+``wstrb``.
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +340,9 @@ by a write of any value to them or by a core reset.
      - CTRL
      - RW
      - 0x00000003
-     - bit 0 COMPRESS_EN: new lines are compressed; bit 1 COUNT_EN: event
-       counters count
+     - bit 0 COMPRESS_EN: lines are compressed, and every line stored while
+       it is off, present or not, is stored raw; bit 1 COUNT_EN: event
+       counters count; bits 31:2 read as zero
    * - 0x008
      - STATUS
      - RO, W1C
@@ -341,3 +393,12 @@ by a write of any value to them or by a core reset.
 CORRECTED counts each segment corrected. The occupancy register follows
 every row write and is cleared only by a core reset. COUNT_EN stops the
 event counters but not OCCUPANCY.
+
+The counters and OCCUPANCY lag the events by registered stages, so a read
+during traffic may leave out events of requests in flight. A fill or write
+that evicts is counted pass by pass as its row write goes on, and its last
+pass reaches the counters up to five cycles after its response has been
+taken. A victim reaches VICTIMS three cycles after it has been taken. A
+register read whose address is taken six or more ``clk`` cycles after the
+last response and the last victim have been taken returns exact counters and
+OCCUPANCY.

@@ -184,8 +184,9 @@ bit 64 in word order, each starting where the previous one ended. The size is
 the number of segments that the codes and payloads reach, at least one. A
 line whose coded size would exceed seven segments is stored raw in eight
 segments, exactly as it arrived, without codes. A stored size of eight always
-means raw. When compression is turned off in the control register, every new
-line is stored raw. Unused bits of a line's last segment are zero.
+means raw. When compression is turned off in the control register, every line
+stored while it is off, present or not, is stored raw. Unused bits of a line's
+last segment are zero.
 
 Error correction
 ----------------
@@ -279,9 +280,10 @@ w = 16.
      - RS
      - response register drives ``rsp_*``
 
-The slice samples the response at edge E+10, so an uncontended read answers
-in exactly ten cycles. A read miss answers at the same latency with
-``rsp_hit`` low. The aligner rotates the row down by the line's start, so
+The slice samples the response at edge E+10, so a read that waits at RQ for
+none of the reasons that the interface specification lists answers in
+exactly ten cycles while ``rsp_ready`` is high. A read miss answers at the
+same latency with ``rsp_hit`` low. The aligner rotates the row down by the line's start, so
 segment i of its output is row segment (start + i) mod 32. D1 sums the payload
 lengths of word pairs with the same parallel prefix as the compressor's C2. A
 raw line takes its fixed offsets after the sums, so the size stays off the
