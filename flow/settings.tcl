@@ -139,7 +139,8 @@ set signoff_aim 1
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set axi_delay_buffer BUFx4_ASAP7_75t_R
 set axi_delay_step 20
-# Timing that foretells sign-off already holds what switching neighbours take from hold.
+# The hold repairs up to the first routed repair work to zero slack, which already carries the constraints' 8 ps of
+# hold uncertainty. The repairs after the timing ECO, on extracted wires and on the kit's parasitics, keep eco_hold_margin.
 set hold_margin 0
 
 # Routing
