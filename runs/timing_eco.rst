@@ -129,8 +129,9 @@ The stage
    wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
 
 ``make check-routed`` then reads the stage log and the router's rule report,
-and fails on a wiring fault, a rule violation, a missing stage check, or
-negative slack that ``signoff/pending`` does not list.
+and fails on a wiring fault, a rule violation, a missing stage check, setup
+slack worse than the figure of the router_slack row in ``signoff/pending``, or
+negative hold.
 
 Run eco-1
 ---------
@@ -557,7 +558,8 @@ rtl-23 with this step, 7 hold buffers went from 42 such paths and 75 took a
 faster flavour on 35. OpenROAD's extraction of the final database, in the
 layout tool's timer, reads the five worst request inputs of signoff-25 at
 +4.7 to +33.4 ps of setup and +8.1 to +14.7 ps of hold; its worst ends are
-the same seven tag macro reads (-7.33 ps, TNS -0.025 ns) and its least hold
+the same seven tag macro reads (-7.33 ps, TNS -0.025 ns, an estimate on the
+SRAMs' typical-only view) and its least hold
 +4.63 ps, on a shift path into a request entry. The layout tool's own
 extraction reads -10.14 ps, TNS -0.044 ns, hold +5.35 ps.
 
