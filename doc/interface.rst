@@ -267,7 +267,7 @@ reasons below holds.
    * - every request
      - a row write that carries victims or takes further eviction passes
      - until its last pass
-   * - fill or write
+   * - every request
      - a row write that may send a victim, judged from the tag row read at
        TA: an invalidate of a dirty line, a fill or write whose row has a
        dirty line in another super-tag and which may evict (its
@@ -275,7 +275,7 @@ reasons below holds.
        beyond segment 24, or a row write of its row was in flight when it
        issued), and any row write issued while a write of its row was in
        flight
-     - two cycles
+     - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank
      - one cycle
