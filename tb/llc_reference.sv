@@ -1165,7 +1165,7 @@ package llc_reference;
     endfunction
 
     // Check a response against every possible state and keep those that agree.
-    // Later reads of a row must follow its victims, while row writes that already issued may pass them.
+    // Every later request of a row must follow its victims.
     function bit check_response(input longint request, input logic [1:0] opcode, input logic [45:0] address,
                                 input bit hit, input logic [511:0] data);
       int row;
@@ -1190,7 +1190,7 @@ package llc_reference;
           end
         end
         foreach (state.victims[victim]) begin
-          if (opcode == 0 && state.victims[victim].serial < request) begin
+          if (state.victims[victim].serial < request) begin
             if (agrees) begin
               victim_late = 1;
             end
