@@ -1032,7 +1032,7 @@ package llc_reference;
       state.responses.push_back(response);
     endfunction
 
-    // Store a line, evicting least recently used super-tags one pass at a time
+    // Store a line as the newest super-tag, evicting least recently used super-tags one pass at a time
     function void store_one(input row_candidate start_state, input int row, input logic [28:0] tag,
                             input int line, input logic [511:0] line_data, input int new_size, input bit write,
                             input longint request, ref row_candidate results [$]);
@@ -1067,6 +1067,7 @@ package llc_reference;
           state.valid[target][line] = 1;
           state.size[target][line] = new_size;
           state.data[target][line] = line_data;
+          state.lru_set = lru_use_set(state.lru_set, target);
           if (count_enable) begin
             state.count(COUNT_LINES_STORED, 1);
           end
