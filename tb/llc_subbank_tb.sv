@@ -166,6 +166,7 @@ module llc_subbank_tb;
     longint last_row_write_cycle = -1000;
     longint last_row_write_response_cycle = -1000;
     longint last_victim_cycle = -1000;
+    longint victim_cycles [logic [45:0]];
     longint last_progress_cycle = 0;
     longint flips_changed_cycle = -1000;
     longint requests_accepted = 0;
@@ -350,6 +351,7 @@ module llc_subbank_tb;
           last_victim_cycle = cycle;
           last_progress_cycle = cycle;
           victims_seen++;
+          victim_cycles[{vic_addr[45:6], 6'b0}] = cycle;
           if (vic_addr[5:0] != 0) begin
             fail($sformatf("victim address %h has low bits set", vic_addr));
           end
@@ -1738,6 +1740,121 @@ module llc_subbank_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // victim_order
+    //--------------------------------------------------------------------------
+
+    // Fail unless a line's victim was taken before the response of a marked later request to its row
+    function automatic void expect_victim_first(input logic [45:0] victim, input int mark, input string where);
+      logic [45:0] key;
+      key = {victim[45:6], 6'b0};
+      expect_marks(mark, 1, where);
+      if (!victim_cycles.exists(key)) begin
+        fail($sformatf("%s: victim %h never taken", where, key));
+      end
+      progress($sformatf("victim taken at cycle %0d, the later request answered at %0d", victim_cycles[key],
+                         mark_responses[mark][0]));
+      if (victim_cycles[key] >= mark_responses[mark][0]) begin
+        fail($sformatf("%s: later request to row %0d answered at cycle %0d, its victim %h taken at %0d", where,
+                       address_row(victim), mark_responses[mark][0], key, victim_cycles[key]));
+      end
+    endfunction
+
+    task automatic test_victim_order();
+      int row;
+      logic [28:0] tags [2];
+      logic [45:0] target;
+      logic [45:0] others [2];
+      string where;
+      string channel;
+      int gap;
+      bit blocked;
+
+      watchdog_cycles = cycle + 20000;
+
+      // Write, invalidate and fill one super-block back to back
+      // Take both victim slots first in the third variant, with lines of two other rows held at the channel.
+      for (int variant = 0; variant < 3; variant++) begin
+        case (variant)
+          0: where = "victim channel open";
+          1: where = "victim channel blocked";
+          default: where = "victim slots full";
+        endcase
+        progress($sformatf("write, invalidate and fill of one super-block, %s", where));
+        row = fresh_row();
+        tags[0] = fresh_tag();
+        target = line_address(tags[0], row, 1);
+        if (variant == 2) begin
+          for (int index = 0; index < 2; index++) begin
+            others[index] = line_address(fresh_tag(), fresh_row(), index);
+            write_line(others[index], line_of_size(5));
+          end
+          wait_idle();
+        end
+        clear_marks();
+        if (variant > 0) begin
+          vic_mode = READY_LOW;
+        end
+        if (variant == 2) begin
+          invalidate_line(others[0]);
+          invalidate_line(others[1]);
+          wait_requests_sent();
+          cycles(20);
+        end
+        push_request(OP_WRITE, target, line_of_size(4), 0, 1);
+        push_request(OP_INVALIDATE, target, '0, 0, 1);
+        push_request(OP_FILL, line_address(tags[0], row, 2), line_of_size(3), 0, 2);
+        wait_requests_sent();
+        progress($sformatf("requests taken at +0, +%0d and +%0d", mark_accepts[1][1] - mark_accepts[1][0],
+                           mark_accepts[2][0] - mark_accepts[1][0]));
+        if (variant > 0) begin
+          cycles(variant == 1 ? 30 : 120);
+          vic_mode = READY_HIGH;
+        end
+        wait_idle();
+        expect_victim_first(target, 2, where);
+      end
+
+      // Write a line, then evict its super-block by a fill one to three cycles later and fill the row again
+      // Three raw lines and the written raw line fill the row, so the fill must evict the written line's super-block
+      // whatever the LRU order.
+      for (int variant = 0; variant < 6; variant++) begin
+        gap = variant % 3;
+        blocked = variant >= 3;
+        channel = "open";
+        if (blocked) begin
+          channel = "blocked";
+        end
+        where = $sformatf("write and an evicting fill at +%0d, victim channel %s", gap + 1, channel);
+        progress(where);
+        row = fresh_row();
+        tags[0] = fresh_tag();
+        tags[1] = fresh_tag();
+        for (int line = 0; line < 4; line++) begin
+          if (line != 1) begin
+            fill_line(line_address(tags[0], row, line), line_of_size(8));
+          end
+        end
+        wait_idle();
+        clear_marks();
+        target = line_address(tags[0], row, 1);
+        if (blocked) begin
+          vic_mode = READY_LOW;
+        end
+        write_line(target, line_of_size(8));
+        fill_line(line_address(tags[1], row, 0), line_of_size(2), gap);
+        push_request(OP_FILL, line_address(tags[1], row, 1), line_of_size(3), 0, 2);
+        wait_requests_sent();
+        if (blocked) begin
+          cycles(40);
+          vic_mode = READY_HIGH;
+        end
+        wait_idle();
+        expect_known(target, 0, where);
+        expect_victim_first(target, 2, where);
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
     // ecc
     //--------------------------------------------------------------------------
 
@@ -2643,7 +2760,11 @@ module llc_subbank_tb;
         "resets": test_resets();
         "backpressure": test_backpressure();
         "same_row": test_same_row();
-        "evictions": test_evictions();
+        "evictions": begin
+          test_evictions();
+          test_victim_order();
+        end
+        "victim_order": test_victim_order();
         "ecc": test_ecc();
         "compression": test_compression();
         "registers": test_registers();
