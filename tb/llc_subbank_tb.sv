@@ -1855,6 +1855,83 @@ module llc_subbank_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // fill_rate
+    //--------------------------------------------------------------------------
+
+    task automatic test_fill_rate();
+      int rows [$];
+      logic [28:0] tags [2];
+      real interval;
+      int stream_index;
+      int mark;
+      int distance;
+      int latency;
+      string bank;
+      string limit;
+
+      watchdog_cycles = cycle + 20000;
+      tags = '{fresh_tag(), fresh_tag()};
+
+      // Write one dirty line into super-tag 0 of 208 empty rows of both banks
+      progress("one dirty line in super-tag 0 of 208 rows");
+      flush_lines();
+      for (int index = 0; index < 208; index++) begin
+        rows.push_back(2 * index + index % 2);
+        write_line(line_address(tags[0], rows[index], index % 4), line_of_size(random_range(1, 8)));
+      end
+      wait_idle();
+
+      // Fill a new super-block into 200 of them back to back
+      progress("fills of a new super-block into 200 of the rows, back to back");
+      clear_marks();
+      for (int index = 0; index < 200; index++) begin
+        push_request(OP_FILL, line_address(tags[1], rows[index], (index + 1) % 4), line_of_size(random_range(1, 8)), 0,
+                     1);
+      end
+      wait_idle();
+      expect_marks(1, 200, "fills behind dirty lines");
+      for (int index = 0; index < 200; index++) begin
+        expect_known(line_address(tags[0], rows[index], index % 4), 1, "fills behind dirty lines");
+      end
+      interval = mean_interval(mark_accepts[1]);
+      progress($sformatf("200 fills taken one every %0.3f cycles", interval));
+      if (interval > 2.0) begin
+        fail($sformatf("fills of new super-blocks into rows with a dirty line taken one every %0.3f cycles, not 2",
+                       interval));
+      end
+
+      // Read a row of either bank one to four cycles after a fill into one of the last eight rows
+      progress("reads taken one to four cycles after such a fill");
+      for (int index = 0; index < 8; index++) begin
+        stream_index = 20 * index + (index % 2 == 0 ? 1 - rows[200 + index] % 2 : rows[200 + index] % 2);
+        mark = 2;
+        bank = "other";
+        limit = "10";
+        if (index % 2 == 1) begin
+          mark = 3;
+          bank = "same";
+          limit = "at most 11";
+        end
+        clear_marks();
+        push_request(OP_FILL, line_address(tags[1], rows[200 + index], (index + 1) % 4), line_of_size(4), 0, 4);
+        read_line(line_address(tags[1], rows[stream_index], (stream_index + 1) % 4), index / 2, mark);
+        wait_idle();
+        expect_marks(mark, 1, "read behind a fill");
+        distance = int'(mark_accepts[mark][0] - mark_accepts[4][0]);
+        latency = mark_latencies[mark][0];
+        if (distance != index / 2 + 1) begin
+          fail($sformatf("bench: read taken %0d cycles after the fill, not %0d", distance, index / 2 + 1));
+        end
+        progress($sformatf("read of row %0d, %s bank, taken at +%0d, answered in %0d cycles", rows[stream_index], bank,
+                           distance, latency));
+        if (mark == 2 ? latency != 10 : latency > 11) begin
+          fail($sformatf("read of row %0d taken %0d cycles after a fill into row %0d answered in %0d cycles, not %s",
+                         rows[stream_index], distance, rows[200 + index], latency, limit));
+        end
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
     // ecc
     //--------------------------------------------------------------------------
 
@@ -2759,12 +2836,16 @@ module llc_subbank_tb;
         "workload": test_workload();
         "resets": test_resets();
         "backpressure": test_backpressure();
-        "same_row": test_same_row();
+        "same_row": begin
+          test_same_row();
+          test_fill_rate();
+        end
         "evictions": begin
           test_evictions();
           test_victim_order();
         end
         "victim_order": test_victim_order();
+        "fill_rate": test_fill_rate();
         "ecc": test_ecc();
         "compression": test_compression();
         "registers": test_registers();
