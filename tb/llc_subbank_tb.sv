@@ -233,6 +233,7 @@ module llc_subbank_tb;
     logic drive_rready = 0;
     bit seen_rsp_valid = 0;
     bit seen_vic_valid = 0;
+    logic [45:0] seen_vic_addr = 0;
     bit accepted_at_walk_end = 0;
 
     // random traffic pool and rows that tests have used
@@ -285,6 +286,7 @@ module llc_subbank_tb;
       cycle++;
       seen_rsp_valid = rsp_valid;
       seen_vic_valid = vic_valid;
+      seen_vic_addr = {vic_addr[45:6], 6'b0};
 
       // Track the core reset at the pins
       if (rst_n !== 1'b1) begin
@@ -1932,6 +1934,75 @@ module llc_subbank_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // lru_order
+    //--------------------------------------------------------------------------
+
+    task automatic test_lru_order();
+      int row;
+      logic [28:0] tags [6];
+      logic [45:0] lines [6];
+      string names [6];
+      string evicted;
+
+      watchdog_cycles = cycle + 20000;
+      names = '{"A", "B", "C", "D", "E", "F"};
+
+      // Write one small line of each of six new super-blocks into an empty row, 30 cycles apart
+      // Hold each victim at the pins to see which super-block it comes from.
+      progress("writes of new super-blocks A to F into an empty row");
+      row = fresh_row();
+      for (int index = 0; index < 6; index++) begin
+        tags[index] = fresh_tag();
+        lines[index] = line_address(tags[index], row, index % 4);
+        if (index >= 4) begin
+          vic_mode = READY_LOW;
+        end
+        write_line(lines[index], line_of_size(2));
+        wait_requests_sent();
+        cycles(30);
+        if (index >= 4) begin
+          if (!seen_vic_valid) begin
+            fail($sformatf("write of %s sent no victim in 30 cycles", names[index]));
+          end
+          evicted = $sformatf("%h", seen_vic_addr);
+          foreach (lines[other]) begin
+            if (seen_vic_addr == lines[other]) begin
+              evicted = names[other];
+            end
+          end
+          progress($sformatf("write of %s evicts %s", names[index], evicted));
+          if (seen_vic_addr != lines[index - 4]) begin
+            fail($sformatf("write of %s evicted %s, not %s, the least recently used super-block", names[index],
+                           evicted, names[index - 4]));
+          end
+          vic_mode = READY_HIGH;
+          wait_idle();
+        end
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        expect_known(lines[index], index >= 2, "writes of A to F");
+      end
+
+      // Fill the same way into another row and read the six lines afterwards
+      progress("fills of new super-blocks A to F into an empty row");
+      row = fresh_row();
+      for (int index = 0; index < 6; index++) begin
+        tags[index] = fresh_tag();
+        lines[index] = line_address(tags[index], row, index % 4);
+        fill_line(lines[index], line_of_size(2), index > 0 ? 30 : 0);
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        read_line(lines[index]);
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        expect_known(lines[index], index >= 2, "fills of A to F");
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
     // ecc
     //--------------------------------------------------------------------------
 
@@ -2843,9 +2914,11 @@ module llc_subbank_tb;
         "evictions": begin
           test_evictions();
           test_victim_order();
+          test_lru_order();
         end
         "victim_order": test_victim_order();
         "fill_rate": test_fill_rate();
+        "lru_order": test_lru_order();
         "ecc": test_ecc();
         "compression": test_compression();
         "registers": test_registers();
