@@ -1032,7 +1032,7 @@ package llc_reference;
       state.responses.push_back(response);
     endfunction
 
-    // Store a line, evicting least recently used super-tags one pass at a time
+    // Store a line as the newest super-tag, evicting least recently used super-tags one pass at a time
     function void store_one(input row_candidate start_state, input int row, input logic [28:0] tag,
                             input int line, input logic [511:0] line_data, input int new_size, input bit write,
                             input longint request, ref row_candidate results [$]);
@@ -1067,6 +1067,7 @@ package llc_reference;
           state.valid[target][line] = 1;
           state.size[target][line] = new_size;
           state.data[target][line] = line_data;
+          state.lru_set = lru_use_set(state.lru_set, target);
           if (count_enable) begin
             state.count(COUNT_LINES_STORED, 1);
           end
@@ -1165,7 +1166,7 @@ package llc_reference;
     endfunction
 
     // Check a response against every possible state and keep those that agree.
-    // Later reads of a row must follow its victims, while row writes that already issued may pass them.
+    // Every later request of a row must follow its victims.
     function bit check_response(input longint request, input logic [1:0] opcode, input logic [45:0] address,
                                 input bit hit, input logic [511:0] data);
       int row;
@@ -1190,7 +1191,7 @@ package llc_reference;
           end
         end
         foreach (state.victims[victim]) begin
-          if (opcode == 0 && state.victims[victim].serial < request) begin
+          if (state.victims[victim].serial < request) begin
             if (agrees) begin
               victim_late = 1;
             end

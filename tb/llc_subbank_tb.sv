@@ -166,6 +166,7 @@ module llc_subbank_tb;
     longint last_row_write_cycle = -1000;
     longint last_row_write_response_cycle = -1000;
     longint last_victim_cycle = -1000;
+    longint victim_cycles [logic [45:0]];
     longint last_progress_cycle = 0;
     longint flips_changed_cycle = -1000;
     longint requests_accepted = 0;
@@ -232,6 +233,7 @@ module llc_subbank_tb;
     logic drive_rready = 0;
     bit seen_rsp_valid = 0;
     bit seen_vic_valid = 0;
+    logic [45:0] seen_vic_addr = 0;
     bit accepted_at_walk_end = 0;
 
     // random traffic pool and rows that tests have used
@@ -284,6 +286,7 @@ module llc_subbank_tb;
       cycle++;
       seen_rsp_valid = rsp_valid;
       seen_vic_valid = vic_valid;
+      seen_vic_addr = {vic_addr[45:6], 6'b0};
 
       // Track the core reset at the pins
       if (rst_n !== 1'b1) begin
@@ -350,6 +353,7 @@ module llc_subbank_tb;
           last_victim_cycle = cycle;
           last_progress_cycle = cycle;
           victims_seen++;
+          victim_cycles[{vic_addr[45:6], 6'b0}] = cycle;
           if (vic_addr[5:0] != 0) begin
             fail($sformatf("victim address %h has low bits set", vic_addr));
           end
@@ -1738,6 +1742,267 @@ module llc_subbank_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // victim_order
+    //--------------------------------------------------------------------------
+
+    // Fail unless a line's victim was taken before the response of a marked later request to its row
+    function automatic void expect_victim_first(input logic [45:0] victim, input int mark, input string where);
+      logic [45:0] key;
+      key = {victim[45:6], 6'b0};
+      expect_marks(mark, 1, where);
+      if (!victim_cycles.exists(key)) begin
+        fail($sformatf("%s: victim %h never taken", where, key));
+      end
+      progress($sformatf("victim taken at cycle %0d, the later request answered at %0d", victim_cycles[key],
+                         mark_responses[mark][0]));
+      if (victim_cycles[key] >= mark_responses[mark][0]) begin
+        fail($sformatf("%s: later request to row %0d answered at cycle %0d, its victim %h taken at %0d", where,
+                       address_row(victim), mark_responses[mark][0], key, victim_cycles[key]));
+      end
+    endfunction
+
+    task automatic test_victim_order();
+      int row;
+      logic [28:0] tags [2];
+      logic [45:0] target;
+      logic [45:0] others [2];
+      string where;
+      string channel;
+      int gap;
+      bit blocked;
+
+      watchdog_cycles = cycle + 20000;
+
+      // Write, invalidate and fill one super-block back to back
+      // Take both victim slots first in the third variant, with lines of two other rows held at the channel.
+      for (int variant = 0; variant < 3; variant++) begin
+        case (variant)
+          0: where = "victim channel open";
+          1: where = "victim channel blocked";
+          default: where = "victim slots full";
+        endcase
+        progress($sformatf("write, invalidate and fill of one super-block, %s", where));
+        row = fresh_row();
+        tags[0] = fresh_tag();
+        target = line_address(tags[0], row, 1);
+        if (variant == 2) begin
+          for (int index = 0; index < 2; index++) begin
+            others[index] = line_address(fresh_tag(), fresh_row(), index);
+            write_line(others[index], line_of_size(5));
+          end
+          wait_idle();
+        end
+        clear_marks();
+        if (variant > 0) begin
+          vic_mode = READY_LOW;
+        end
+        if (variant == 2) begin
+          invalidate_line(others[0]);
+          invalidate_line(others[1]);
+          wait_requests_sent();
+          cycles(20);
+        end
+        push_request(OP_WRITE, target, line_of_size(4), 0, 1);
+        push_request(OP_INVALIDATE, target, '0, 0, 1);
+        push_request(OP_FILL, line_address(tags[0], row, 2), line_of_size(3), 0, 2);
+        wait_requests_sent();
+        progress($sformatf("requests taken at +0, +%0d and +%0d", mark_accepts[1][1] - mark_accepts[1][0],
+                           mark_accepts[2][0] - mark_accepts[1][0]));
+        if (variant > 0) begin
+          cycles(variant == 1 ? 30 : 120);
+          vic_mode = READY_HIGH;
+        end
+        wait_idle();
+        expect_victim_first(target, 2, where);
+      end
+
+      // Write a line, then evict its super-block by a fill one to three cycles later and fill the row again
+      // Three raw lines and the written raw line fill the row, so the fill must evict the written line's super-block
+      // whatever the LRU order.
+      for (int variant = 0; variant < 6; variant++) begin
+        gap = variant % 3;
+        blocked = variant >= 3;
+        channel = "open";
+        if (blocked) begin
+          channel = "blocked";
+        end
+        where = $sformatf("write and an evicting fill at +%0d, victim channel %s", gap + 1, channel);
+        progress(where);
+        row = fresh_row();
+        tags[0] = fresh_tag();
+        tags[1] = fresh_tag();
+        for (int line = 0; line < 4; line++) begin
+          if (line != 1) begin
+            fill_line(line_address(tags[0], row, line), line_of_size(8));
+          end
+        end
+        wait_idle();
+        clear_marks();
+        target = line_address(tags[0], row, 1);
+        if (blocked) begin
+          vic_mode = READY_LOW;
+        end
+        write_line(target, line_of_size(8));
+        fill_line(line_address(tags[1], row, 0), line_of_size(2), gap);
+        push_request(OP_FILL, line_address(tags[1], row, 1), line_of_size(3), 0, 2);
+        wait_requests_sent();
+        if (blocked) begin
+          cycles(40);
+          vic_mode = READY_HIGH;
+        end
+        wait_idle();
+        expect_known(target, 0, where);
+        expect_victim_first(target, 2, where);
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // fill_rate
+    //--------------------------------------------------------------------------
+
+    task automatic test_fill_rate();
+      int rows [$];
+      logic [28:0] tags [2];
+      real interval;
+      int stream_index;
+      int mark;
+      int distance;
+      int latency;
+      string bank;
+      string limit;
+
+      watchdog_cycles = cycle + 20000;
+      tags = '{fresh_tag(), fresh_tag()};
+
+      // Write one dirty line into super-tag 0 of 208 empty rows of both banks
+      progress("one dirty line in super-tag 0 of 208 rows");
+      flush_lines();
+      for (int index = 0; index < 208; index++) begin
+        rows.push_back(2 * index + index % 2);
+        write_line(line_address(tags[0], rows[index], index % 4), line_of_size(random_range(1, 8)));
+      end
+      wait_idle();
+
+      // Fill a new super-block into 200 of them back to back
+      progress("fills of a new super-block into 200 of the rows, back to back");
+      clear_marks();
+      for (int index = 0; index < 200; index++) begin
+        push_request(OP_FILL, line_address(tags[1], rows[index], (index + 1) % 4), line_of_size(random_range(1, 8)), 0,
+                     1);
+      end
+      wait_idle();
+      expect_marks(1, 200, "fills behind dirty lines");
+      for (int index = 0; index < 200; index++) begin
+        expect_known(line_address(tags[0], rows[index], index % 4), 1, "fills behind dirty lines");
+      end
+      interval = mean_interval(mark_accepts[1]);
+      progress($sformatf("200 fills taken one every %0.3f cycles", interval));
+      if (interval > 2.0) begin
+        fail($sformatf("fills of new super-blocks into rows with a dirty line taken one every %0.3f cycles, not 2",
+                       interval));
+      end
+
+      // Read a row of either bank one to four cycles after a fill into one of the last eight rows
+      progress("reads taken one to four cycles after such a fill");
+      for (int index = 0; index < 8; index++) begin
+        stream_index = 20 * index + (index % 2 == 0 ? 1 - rows[200 + index] % 2 : rows[200 + index] % 2);
+        mark = 2;
+        bank = "other";
+        limit = "10";
+        if (index % 2 == 1) begin
+          mark = 3;
+          bank = "same";
+          limit = "at most 11";
+        end
+        clear_marks();
+        push_request(OP_FILL, line_address(tags[1], rows[200 + index], (index + 1) % 4), line_of_size(4), 0, 4);
+        read_line(line_address(tags[1], rows[stream_index], (stream_index + 1) % 4), index / 2, mark);
+        wait_idle();
+        expect_marks(mark, 1, "read behind a fill");
+        distance = int'(mark_accepts[mark][0] - mark_accepts[4][0]);
+        latency = mark_latencies[mark][0];
+        if (distance != index / 2 + 1) begin
+          fail($sformatf("bench: read taken %0d cycles after the fill, not %0d", distance, index / 2 + 1));
+        end
+        progress($sformatf("read of row %0d, %s bank, taken at +%0d, answered in %0d cycles", rows[stream_index], bank,
+                           distance, latency));
+        if (mark == 2 ? latency != 10 : latency > 11) begin
+          fail($sformatf("read of row %0d taken %0d cycles after a fill into row %0d answered in %0d cycles, not %s",
+                         rows[stream_index], distance, rows[200 + index], latency, limit));
+        end
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // lru_order
+    //--------------------------------------------------------------------------
+
+    task automatic test_lru_order();
+      int row;
+      logic [28:0] tags [6];
+      logic [45:0] lines [6];
+      string names [6];
+      string evicted;
+
+      watchdog_cycles = cycle + 20000;
+      names = '{"A", "B", "C", "D", "E", "F"};
+
+      // Write one small line of each of six new super-blocks into an empty row, 30 cycles apart
+      // Hold each victim at the pins to see which super-block it comes from.
+      progress("writes of new super-blocks A to F into an empty row");
+      row = fresh_row();
+      for (int index = 0; index < 6; index++) begin
+        tags[index] = fresh_tag();
+        lines[index] = line_address(tags[index], row, index % 4);
+        if (index >= 4) begin
+          vic_mode = READY_LOW;
+        end
+        write_line(lines[index], line_of_size(2));
+        wait_requests_sent();
+        cycles(30);
+        if (index >= 4) begin
+          if (!seen_vic_valid) begin
+            fail($sformatf("write of %s sent no victim in 30 cycles", names[index]));
+          end
+          evicted = $sformatf("%h", seen_vic_addr);
+          foreach (lines[other]) begin
+            if (seen_vic_addr == lines[other]) begin
+              evicted = names[other];
+            end
+          end
+          progress($sformatf("write of %s evicts %s", names[index], evicted));
+          if (seen_vic_addr != lines[index - 4]) begin
+            fail($sformatf("write of %s evicted %s, not %s, the least recently used super-block", names[index],
+                           evicted, names[index - 4]));
+          end
+          vic_mode = READY_HIGH;
+          wait_idle();
+        end
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        expect_known(lines[index], index >= 2, "writes of A to F");
+      end
+
+      // Fill the same way into another row and read the six lines afterwards
+      progress("fills of new super-blocks A to F into an empty row");
+      row = fresh_row();
+      for (int index = 0; index < 6; index++) begin
+        tags[index] = fresh_tag();
+        lines[index] = line_address(tags[index], row, index % 4);
+        fill_line(lines[index], line_of_size(2), index > 0 ? 30 : 0);
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        read_line(lines[index]);
+      end
+      wait_idle();
+      foreach (lines[index]) begin
+        expect_known(lines[index], index >= 2, "fills of A to F");
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
     // ecc
     //--------------------------------------------------------------------------
 
@@ -2642,8 +2907,18 @@ module llc_subbank_tb;
         "workload": test_workload();
         "resets": test_resets();
         "backpressure": test_backpressure();
-        "same_row": test_same_row();
-        "evictions": test_evictions();
+        "same_row": begin
+          test_same_row();
+          test_fill_rate();
+        end
+        "evictions": begin
+          test_evictions();
+          test_victim_order();
+          test_lru_order();
+        end
+        "victim_order": test_victim_order();
+        "fill_rate": test_fill_rate();
+        "lru_order": test_lru_order();
         "ecc": test_ecc();
         "compression": test_compression();
         "registers": test_registers();
