@@ -201,7 +201,8 @@ request, and responses come in request order, one for each request. A read
 answers in ten cycles when it waits at RQ for none of the reasons listed
 under Where requests meet and ``rsp_ready`` stays high: a request taken at
 edge E is then answered by a response that the slice takes at edge E+10.
-The sub-bank takes one read per cycle and one fill or write every two cycles.
+The sub-bank takes one read per cycle and one fill or write every two cycles
+while none of them waits for a reason listed under Where requests meet.
 
 A line that is present but has an uncorrectable ECC error reads as a miss and
 is removed. If it was dirty its data is lost, the sticky bit
