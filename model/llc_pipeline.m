@@ -4,10 +4,13 @@ const
   -- COPY_LIFETIME true keeps the row copy in the column write registers
   -- after its write edge, and false drops it there. COPY_AT_AL false lets
   -- only A1 take the copy, never the AL load. LRU_DISCARD false keeps a
-  -- posted LRU word when a row write to its row issues.
+  -- posted LRU word when a row write to its row issues. GUESS_IN_FLIGHT
+  -- false takes the early victim guess from the row read at TA alone and
+  -- counts every fill or write with a dirty line in another super-tag.
   COPY_LIFETIME: true;
   COPY_AT_AL: true;
   LRU_DISCARD: true;
+  GUESS_IN_FLIGHT: true;
 
   REQUEST_BUDGET: 4;
   INPUT_DEPTH: 2;
@@ -252,6 +255,15 @@ begin
     | (stage_a2.valid & stage_a2.request.row = row);
 end;
 
+function write_of_row_pending(row: RowIndex): boolean;
+begin
+  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.op = WRITE)
+    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.op = WRITE)
+    | (stage_al.valid & stage_al.request.row = row & stage_al.request.op = WRITE)
+    | (stage_a1.valid & stage_a1.request.row = row & stage_a1.request.op = WRITE)
+    | (stage_a2.valid & stage_a2.request.row = row & stage_a2.request.op = WRITE);
+end;
+
 function victim_of_row(row: RowIndex): boolean;
 begin
   for index: 0..READOUT_DEPTH-1 do
@@ -293,9 +305,27 @@ begin
 end;
 
 -- Tag lookup's guess at TA that the row write may send a victim
-function may_victim(var state: RowState; request: Request): boolean;
+-- The row read at TA lacks the row writes of its row in flight at issue.
+-- Behind any of them (pending) a fill or write counts as one that may evict,
+-- and behind a write (written) every row write may send a victim.
+function may_victim(var state: RowState; request: Request;
+                    pending: boolean; written: boolean): boolean;
+var
+  dirty_other: boolean;
+  dirty_any: boolean;
+  owned: boolean;
+  crowded: boolean;
 begin
+  if GUESS_IN_FLIGHT & written then
+    return true;
+  end;
+  dirty_other := false;
+  dirty_any := false;
+  owned := false;
   for index: SuperTag do
+    if tag_holds(state, index, request.block) then
+      owned := true;
+    end;
     for slot: Slot do
       if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
         if request.op = INVALIDATE then
@@ -303,12 +333,23 @@ begin
             return true;
           end;
         elsif state.tag[index].block != request.block then
-          return true;
+          dirty_other := true;
         end;
+        dirty_any := true;
       end;
     end;
   end;
-  return false;
+  if request.op = INVALIDATE | !GUESS_IN_FLIGHT then
+    return dirty_other;
+  end;
+
+  -- Evict only for a new super-block in a row without a free super-tag, or
+  -- for a row without room for the largest line. Lines are packed from the
+  -- row start, so the RTL's lines that end beyond segment 24 of 32 are here a
+  -- row using more than ROW_CAPACITY less the largest line.
+  crowded := used_size(state) + size_of(1) > ROW_CAPACITY;
+  return (dirty_other & (pending | crowded))
+    | (dirty_any & !tag_free(state, 0) & !tag_free(state, 1) & !owned);
 end;
 
 procedure clear_tag(var state: RowState; index: SuperTag);
@@ -587,6 +628,8 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     hit_tag: SuperTag;
     data: Value;
     new_ta: EarlyStage;
+    row_pending: boolean;
+    row_written: boolean;
     new_a1: LateStage;
     moved: boolean;
     drained: boolean;
@@ -696,7 +739,11 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         new_ta.request := head;
         new_ta.row := macro[head.row];
         new_ta.count := write_count;
-        new_ta.may_victim := may_victim(macro[head.row], head);
+        row_pending := row_write_pending(head.row);
+        row_written := write_of_row_pending(head.row);
+        new_ta.may_victim := may_victim(macro[head.row], head, row_pending, row_written);
+        cover "victim guess from a row write in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, false, false);
         new_ta.from_copy := false;
       end;
     end;
