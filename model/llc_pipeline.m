@@ -264,6 +264,14 @@ begin
     | (stage_a2.valid & stage_a2.request.row = row & stage_a2.request.op = WRITE);
 end;
 
+-- Tell whether a request of the row after seq is in TA, RD or AL
+function later_row_write(row: RowIndex; seq: Seq): boolean;
+begin
+  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.seq > seq)
+    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.seq > seq)
+    | (stage_al.valid & stage_al.request.row = row & stage_al.request.seq > seq);
+end;
+
 function victim_of_row(row: RowIndex): boolean;
 begin
   for index: 0..READOUT_DEPTH-1 do
@@ -630,6 +638,7 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     new_ta: EarlyStage;
     row_pending: boolean;
     row_written: boolean;
+    victims_before: 0..READOUT_DEPTH;
     new_a1: LateStage;
     moved: boolean;
     drained: boolean;
@@ -825,7 +834,18 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
       if !matches_reference(working, pass_request.row) then
         error "row write at A1 lost an earlier row write";
       end;
+      victims_before := readout_count;
       done := allocate(working, pass_request);
+
+      -- Check that no later request of the row has issued
+      -- Its response slot was fixed at TA, so it would be answered ahead of
+      -- the victim. Reads of the row wait for its row writes, so only row
+      -- writes in TA to AL and the head issuing at this edge can be later.
+      if readout_count > victims_before
+         & (later_row_write(pass_request.row, pass_request.seq)
+            | (issue & head.row = pass_request.row)) then
+        error "request of a row issued before its victim was accepted";
+      end;
       cover "second eviction pass" !done & loop;
       undefine new_a1;
       new_a1.valid := true;
@@ -911,6 +931,9 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     if issue then
       if head.seq != next_response then
         error "response out of request order";
+      end;
+      if victim_of_row(head.row) then
+        error "request of a row issued before its victim was accepted";
       end;
       next_response := next_response + 1;
     end;

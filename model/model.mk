@@ -11,9 +11,11 @@ MODEL_CC ?= cc
 MODEL_PYTHON ?= python3
 MODEL_VARIANT_BUDGET ?= 2
 
-# Failing variants and the error that each must report
+# Failing variants, the error that each must report and the budget of a
+# variant that needs more requests than MODEL_VARIANT_BUDGET
 MODEL_VARIANTS := messages_victim_passes messages_slice_waits \
-                  pipeline_copy_write_edge pipeline_no_lru_discard
+                  pipeline_copy_write_edge pipeline_no_lru_discard \
+                  pipeline_guess_ignores_flight
 
 messages_victim_passes_BASE := llc_messages
 messages_victim_passes_FROM := VICTIM_WAIT: true;
@@ -35,8 +37,15 @@ pipeline_no_lru_discard_FROM := LRU_DISCARD: true;
 pipeline_no_lru_discard_TO := LRU_DISCARD: false;
 pipeline_no_lru_discard_ERROR := invariant "macros hold every row write" failed
 
+pipeline_guess_ignores_flight_BASE := llc_pipeline
+pipeline_guess_ignores_flight_FROM := GUESS_IN_FLIGHT: true;
+pipeline_guess_ignores_flight_TO := GUESS_IN_FLIGHT: false;
+pipeline_guess_ignores_flight_BUDGET := 3
+pipeline_guess_ignores_flight_ERROR := request of a row issued before its victim was accepted
+
 # Check a failing variant on one thread, so that its trace is the shortest
 model_threads = $(if $(filter $(MODEL_VARIANTS),$(1)),1,$(MODEL_THREADS))
+model_budget = $(or $($(1)_BUDGET),$(MODEL_VARIANT_BUDGET))
 
 # The message model has no cycles, so a state without a rule is a deadlock.
 # The pipeline model always has a clock rule and checks progress itself.
@@ -64,9 +73,9 @@ $(MODEL_BUILD)/$(1).m: $(MODEL_SOURCE)/$($(1)_BASE).m | $(MODEL_BUILD)
 	@echo "model: deriving $(1) ($($(1)_TO))"
 	grep -qx '  $($(1)_FROM)' $$<
 	sed -e 's/^  $($(1)_FROM)/  $($(1)_TO)/' \
-	  -e 's/^  REQUEST_BUDGET: .*;/  REQUEST_BUDGET: $(MODEL_VARIANT_BUDGET);/' $$< > $$@
+	  -e 's/^  REQUEST_BUDGET: .*;/  REQUEST_BUDGET: $(call model_budget,$(1));/' $$< > $$@
 	grep -qx '  $($(1)_TO)' $$@
-	grep -qx '  REQUEST_BUDGET: $(MODEL_VARIANT_BUDGET);' $$@
+	grep -qx '  REQUEST_BUDGET: $(call model_budget,$(1));' $$@
 endef
 $(foreach variant,$(MODEL_VARIANTS),$(eval $(call model_variant,$(variant))))
 
