@@ -56,7 +56,7 @@ model: $(MODEL_BUILD)/llc_messages.pass $(MODEL_BUILD)/llc_pipeline.pass \
        $(addprefix $(MODEL_BUILD)/,$(addsuffix .fail,$(MODEL_VARIANTS)))
 	@echo "model: summary"
 	@for name in llc_messages llc_pipeline $(MODEL_VARIANTS); do \
-	  printf '  %-26s %s\n' $$name "$$(grep -h 'rules fired in' $(MODEL_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	  printf '  %-30s %s\n' $$name "$$(grep -h 'rules fired in' $(MODEL_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	done
 	@echo "model: both models pass and every failing variant fails as expected"
 

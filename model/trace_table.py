@@ -71,8 +71,11 @@ def main():
         if previous.get("stage_a2.valid") == "true" and (
                 state.get("stage_a2.request.seq") != previous.get("stage_a2.request.seq")
                 or state.get("stage_a2.valid") != "true"):
-            events.append(f"#{previous['stage_a2.request.seq']} writes row "
-                          f"{previous['stage_a2.request.row']}")
+            if previous.get("stage_a2.final") == "true":
+                events.append(f"#{previous['stage_a2.request.seq']} writes row "
+                              f"{previous['stage_a2.request.row']}")
+            else:
+                events.append(f"#{previous['stage_a2.request.seq']} passes again")
         for bank in (0, 1):
             key = f"posted[{bank}]"
             if previous.get(f"{key}.valid") != "true" and state.get(f"{key}.valid") == "true":
