@@ -17,7 +17,7 @@ the top of the repository::
     make model
 
 The target is not part of CI. It generates C from each model, compiles it
-with ``cc -O2 -mcx16``, runs both models on 4 threads and then four failing
+with ``cc -O2 -mcx16``, runs both models on 4 threads and then five failing
 variants on one thread, so that their counterexamples are the shortest. It
 fails if a property fails in either model, if a model gives no verdict, if a
 scenario that the model covers is no longer reached, or if a failing variant
@@ -37,26 +37,25 @@ edges, made by ``model/trace_table.py``.
      - threads of the two real runs
    * - ``MODEL_VARIANT_BUDGET``
      - 2
-     - requests that a failing variant may send
+     - requests that a failing variant may send, unless the variant sets its
+       own (``pipeline_guess_ignores_flight`` sends three)
    * - ``MODEL_SET_BYTES``
      - 2000000000
      - initial size of the seen-state set
 
 Each failing variant is the real model with one constant changed, so you
 can also check it by hand. Set ``VICTIM_WAIT``, ``SLICE_WAITS_FOR_RESPONSE``,
-``COPY_LIFETIME`` or ``LRU_DISCARD`` at the top of the model file. A fifth
-pipeline variant, ``COPY_AT_AL`` set to false, is not part of the target,
-because it needs three requests and the target gives each variant two. Run it
-by hand with ``REQUEST_BUDGET`` set to 3.
+``COPY_LIFETIME``, ``LRU_DISCARD`` or ``GUESS_IN_FLIGHT`` at the top of the
+model file. A further pipeline variant, ``COPY_AT_AL`` set to false, is not
+part of the target. Run it by hand with ``REQUEST_BUDGET`` set to 3.
 
 Results
 -------
 
-The figures come from one ``make model`` run of the pipeline model with the
-single row copy, on the 15-core build machine with Rumur v2025.02.02, while
-other jobs shared the machine, so times vary by a minute or so. The last row
-is a run by hand of the same model file, derived as the section above says
-and checked on one thread.
+The figures come from ``make model MODEL_THREADS=4`` on commit eedf568, on
+the 15-core build machine with Rumur v2025.02.02. Times vary with the load of
+the machine. The last row is a run by hand of the model file of that commit,
+derived as the section above says and checked on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +69,12 @@ and checked on one thread.
      - no error
      - 11,206,871
      - 39,739,892
-     - 110 s
+     - 54 s
    * - ``llc_pipeline``
      - no error
-     - 3,033,651
-     - 8,925,883
-     - 73 s
+     - 3,078,590
+     - 8,993,694
+     - 41 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
@@ -88,21 +87,26 @@ and checked on one thread.
      - 0 s
    * - ``pipeline_copy_write_edge``
      - fails as expected
-     - 5,061
-     - 9,242
+     - 5,067
+     - 9,245
      - 0 s
    * - ``pipeline_no_lru_discard``
      - fails as expected
-     - 5,692
-     - 10,572
-     - 1 s
+     - 5,698
+     - 10,578
+     - 0 s
+   * - ``pipeline_guess_ignores_flight``
+     - fails as expected
+     - 152,721
+     - 383,143
+     - 7 s
    * - ``COPY_AT_AL`` false, by hand
      - fails as expected
-     - 106,955
-     - 247,322
-     - 8 s
+     - 107,040
+     - 247,606
+     - 4 s
 
-The whole target took 6 minutes 10 seconds, most of it compiling the
+The whole target took 3 minutes 31 seconds, most of it compiling the
 generated C. Every cover statement of both models was reached, so the
 scenarios below really occur in the explored states.
 
@@ -207,6 +211,21 @@ write a posted LRU word if its bank's port is free.
        row write that may send a victim, the booked write edge, the
        same-row waits, one row write in TA, and no row write while C3 holds
        a line that does not move to A1
+   * - Early victim guess
+     - the tag lookup's guess, taken at issue from the row read at TA and
+       from the row writes of the same row between TA and A2. It holds for
+       an invalidate of a dirty line, and for a fill or write with a dirty
+       line in the other super-tag when its super-block is new and both
+       super-tags are taken, or when the row uses more than two units.
+       Behind a row write of the row in flight the last two conditions
+       count as true, and behind a write of the row every row write holds.
+
+The room condition stands for the RTL's lines that end beyond segment 24.
+The RTL packs lines without gaps, and a line fits while the end of the last
+line plus its size stays within the row's 32 segments. The largest line takes
+eight, so a row whose lines end by segment 24 has room for any line. The
+model has no segments and its lines take one or two of four units, so a row
+that uses at most two units has room for any line.
 
 A further eviction pass goes from A2 back to A1 and works on the copy that
 its pass before left, as in the RTL. A fill of super-block 2 into the full
@@ -233,6 +252,14 @@ evictions.
      - requests reach TA in request order, one an edge. Every response
        leaves a fixed number of edges after its TA, so this fixes the
        response order.
+   * - Victim order
+     - no request issues while a dirty victim of its row waits in the
+       readout or the victim buffer, and no pass at A1 sends a dirty
+       victim while a later request of its row is in TA, RD or AL or
+       issues at that edge. The later request's response slot is fixed at
+       its TA, so this checks that a dirty victim is accepted on the victim
+       channel before any later request to its row is answered. Reads of
+       the row wait for its row writes, so only row writes can be later.
    * - No deadlock
      - an edge without a new request and with ``vic_ready`` high always
        moves some work, unless everything has drained
@@ -284,7 +311,7 @@ each of them.
 Counterexamples
 ---------------
 
-The real configuration of both models passes. The five failing variants
+The real configuration of both models passes. The six failing variants
 below show why the specification's rules are needed. Repeat each sequence
 in the top-level testbench. In the pipeline tables E is the edge at which the
 slice's first request is taken.
@@ -432,6 +459,48 @@ row of bank 0 from E+3 to E+6. Then read the invalidated line at
 E+10 or later. It must miss. Repeat with the invalidate taken at E+1, so
 that it issues at the hit's RD edge.
 
+Victim guess without the row writes in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pipeline_guess_ignores_flight`` takes the early victim guess from the row
+read at TA alone and holds every fill or write with a dirty line in the
+other super-tag. It needs three requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E
+     - write of row 0, super-block 0 line 1, taken. The row is full, so the
+       write evicts super-tag 1 with its dirty line in a first pass and
+       stores the line in a second one.
+   * - E+1
+     - the write reaches TA, and an invalidate of the same line is taken
+   * - E+2
+     - fill of row 0, super-block 0 line 0, taken
+   * - E+2 to E+7
+     - the invalidate waits at RQ, behind the write in TA and then for the
+       write's early hold, victim readout and second pass
+   * - E+8
+     - the write's victim is accepted, and the invalidate reaches TA and
+       reads the row without the write. It finds the line clean and guesses
+       no victim.
+   * - E+9
+     - the write writes row 0
+   * - E+10
+     - nothing holds the fill, which reaches TA
+   * - E+11
+     - the invalidate's A1 works on the write's copy, finds the line dirty
+       and sends it as a victim after the fill's response slot was fixed
+
+With the terms for row writes in flight, the invalidate issues behind a
+write of its row and counts as one that may send a victim, so the fill waits
+at RQ until the victim is accepted. In the testbench, hold ``vic_ready`` low,
+write a line, invalidate it one cycle later and fill another line of its
+row one cycle after that. The fill must be answered only after the
+invalidate's victim is accepted.
+
 Findings for the specification and the RTL
 ------------------------------------------
 
@@ -463,10 +532,47 @@ Findings for the specification and the RTL
 * No row write may issue while C3 holds a line that does not move to A1 at
   that edge. Without this rule, four requests issue a row write into a held
   compressor (run by hand).
-* The early hold for a row write that may send a victim is not needed for
-  any property that the pipeline model checks. Without it a run by hand on
-  four threads finds no error in 5,542,493 states, and only the cover of
-  that wait goes unreached.
+* The victim order check needs the early hold and every term of its guess.
+  Each run by hand below changes one thing in the model file of commit
+  eedf568 and runs on one thread, except the last, which adds a check that
+  every pass that sends a victim had its guess on and runs on four threads.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run by hand
+       - Requests
+       - Outcome
+       - States
+       - Trace
+     * - no early hold
+       - 2
+       - fails: a write that evicts super-tag 1, and a fill of the row
+         that issues while the write is in AL
+       - 2,004
+       - 5 edges
+     * - guess without the terms for row writes in flight
+       - 3
+       - fails with the variant's three requests
+       - 152,793
+       - 12 edges
+     * - guess without the term for a write in flight
+       - 4
+       - fails with the variant's three requests
+       - 1,649,791
+       - 12 edges
+     * - guess without the term for any row write in flight
+       - 4
+       - fails: an invalidate, then a fill that adds a line and a write
+         that issues behind it, guesses from the row without that line
+         that it has room, and evicts a dirty super-tag
+       - 2,219,964
+       - 14 edges
+     * - full guess, every pass with a victim checked against it
+       - 4
+       - no error, so the guess misses no victim in any reached state
+       - 3,207,547
+       - none
 
 What the models leave out
 -------------------------
@@ -494,9 +600,12 @@ invariant, a response taken from the wrong buffer entry breaks the order
 check, reads without the same-row wait return a stale value, reads without
 the booking take a port that a row write uses, row writes without the
 two-stage rule break that invariant, and a read that never issues trips the
-deadlock check. For the pipeline model's copy checks, a row write that
-enters A1 while A1 moves on breaks the two-stage invariant, a copy loaded
-with the wrong row breaks the A2 invariant, row writes issued during a hold
-break the held-compressor check, and with that check removed they overwrite
-a row write waiting at AL, and with that check removed too they take the
-wrong line from C3.
+deadlock check. Without the wait at RQ for an unaccepted victim, a fill
+issues behind the victim of an invalidate and breaks the victim order check
+at issue (two requests, 3,234 states, a run by hand on commit eedf568).
+Without the early hold it breaks at A1, as the findings above give. For the
+pipeline model's copy checks, a row write that enters A1 while A1 moves on
+breaks the two-stage invariant, a copy loaded with the wrong row breaks the
+A2 invariant, row writes issued during a hold break the held-compressor
+check, and with that check removed they overwrite a row write waiting at AL,
+and with that check removed too they take the wrong line from C3.
