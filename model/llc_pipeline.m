@@ -4,10 +4,13 @@ const
   -- COPY_LIFETIME true keeps the row copy in the column write registers
   -- after its write edge, and false drops it there. COPY_AT_AL false lets
   -- only A1 take the copy, never the AL load. LRU_DISCARD false keeps a
-  -- posted LRU word when a row write to its row issues.
+  -- posted LRU word when a row write to its row issues. GUESS_IN_FLIGHT
+  -- false takes the early victim guess from the row read at TA alone and
+  -- counts every fill or write with a dirty line in another super-tag.
   COPY_LIFETIME: true;
   COPY_AT_AL: true;
   LRU_DISCARD: true;
+  GUESS_IN_FLIGHT: true;
 
   REQUEST_BUDGET: 4;
   INPUT_DEPTH: 2;
@@ -252,6 +255,23 @@ begin
     | (stage_a2.valid & stage_a2.request.row = row);
 end;
 
+function write_of_row_pending(row: RowIndex): boolean;
+begin
+  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.op = WRITE)
+    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.op = WRITE)
+    | (stage_al.valid & stage_al.request.row = row & stage_al.request.op = WRITE)
+    | (stage_a1.valid & stage_a1.request.row = row & stage_a1.request.op = WRITE)
+    | (stage_a2.valid & stage_a2.request.row = row & stage_a2.request.op = WRITE);
+end;
+
+-- Tell whether a request of the row after seq is in TA, RD or AL
+function later_row_write(row: RowIndex; seq: Seq): boolean;
+begin
+  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.seq > seq)
+    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.seq > seq)
+    | (stage_al.valid & stage_al.request.row = row & stage_al.request.seq > seq);
+end;
+
 function victim_of_row(row: RowIndex): boolean;
 begin
   for index: 0..READOUT_DEPTH-1 do
@@ -293,9 +313,27 @@ begin
 end;
 
 -- Tag lookup's guess at TA that the row write may send a victim
-function may_victim(var state: RowState; request: Request): boolean;
+-- The row read at TA lacks the row writes of its row in flight at issue.
+-- Behind any of them (pending) a fill or write counts as one that may evict,
+-- and behind a write (written) every row write may send a victim.
+function may_victim(var state: RowState; request: Request;
+                    pending: boolean; written: boolean): boolean;
+var
+  dirty_other: boolean;
+  dirty_any: boolean;
+  owned: boolean;
+  crowded: boolean;
 begin
+  if GUESS_IN_FLIGHT & written then
+    return true;
+  end;
+  dirty_other := false;
+  dirty_any := false;
+  owned := false;
   for index: SuperTag do
+    if tag_holds(state, index, request.block) then
+      owned := true;
+    end;
     for slot: Slot do
       if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
         if request.op = INVALIDATE then
@@ -303,12 +341,23 @@ begin
             return true;
           end;
         elsif state.tag[index].block != request.block then
-          return true;
+          dirty_other := true;
         end;
+        dirty_any := true;
       end;
     end;
   end;
-  return false;
+  if request.op = INVALIDATE | !GUESS_IN_FLIGHT then
+    return dirty_other;
+  end;
+
+  -- Evict only for a new super-block in a row without a free super-tag, or
+  -- for a row without room for the largest line. Lines are packed from the
+  -- row start, so the RTL's lines that end beyond segment 24 of 32 are here a
+  -- row using more than ROW_CAPACITY less the largest line.
+  crowded := used_size(state) + size_of(1) > ROW_CAPACITY;
+  return (dirty_other & (pending | crowded))
+    | (dirty_any & !tag_free(state, 0) & !tag_free(state, 1) & !owned);
 end;
 
 procedure clear_tag(var state: RowState; index: SuperTag);
@@ -587,6 +636,9 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     hit_tag: SuperTag;
     data: Value;
     new_ta: EarlyStage;
+    row_pending: boolean;
+    row_written: boolean;
+    victims_before: 0..READOUT_DEPTH;
     new_a1: LateStage;
     moved: boolean;
     drained: boolean;
@@ -696,7 +748,11 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         new_ta.request := head;
         new_ta.row := macro[head.row];
         new_ta.count := write_count;
-        new_ta.may_victim := may_victim(macro[head.row], head);
+        row_pending := row_write_pending(head.row);
+        row_written := write_of_row_pending(head.row);
+        new_ta.may_victim := may_victim(macro[head.row], head, row_pending, row_written);
+        cover "victim guess from a row write in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, false, false);
         new_ta.from_copy := false;
       end;
     end;
@@ -778,7 +834,18 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
       if !matches_reference(working, pass_request.row) then
         error "row write at A1 lost an earlier row write";
       end;
+      victims_before := readout_count;
       done := allocate(working, pass_request);
+
+      -- Check that no later request of the row has issued
+      -- Its response slot was fixed at TA, so it would be answered ahead of
+      -- the victim. Reads of the row wait for its row writes, so only row
+      -- writes in TA to AL and the head issuing at this edge can be later.
+      if readout_count > victims_before
+         & (later_row_write(pass_request.row, pass_request.seq)
+            | (issue & head.row = pass_request.row)) then
+        error "request of a row issued before its victim was accepted";
+      end;
       cover "second eviction pass" !done & loop;
       undefine new_a1;
       new_a1.valid := true;
@@ -864,6 +931,9 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     if issue then
       if head.seq != next_response then
         error "response out of request order";
+      end;
+      if victim_of_row(head.row) then
+        error "request of a row issued before its victim was accepted";
       end;
       next_response := next_response + 1;
     end;
