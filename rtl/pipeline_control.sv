@@ -315,8 +315,8 @@ module pipeline_control
   end
 
   // Hold early for a row write that may send a victim
-  // From RD until A1 decides, so that at most the request issued right
-  // behind it gets its response ahead of the victim.
+  // From RD until A1 decides, so that only a read of another row, issued
+  // right behind it, gets its response ahead of the victim.
   logic early_hold;
   logic al_may_victim;
   logic early_clk;
