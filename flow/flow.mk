@@ -5,7 +5,7 @@ include flow/config.mk
 FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FUNC_SDC)
 ECO_DB := $(ROUTE_DIR)/8_eco.odb
 
-.PHONY: floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest
+.PHONY: register-places floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest
 
 $(SYNTH_DIR) $(FLOW_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR):
 	@mkdir -p $@/reports
@@ -21,10 +21,16 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/region
 # Placement
 place: $(PLACE_DEF)
 
-$(PLACE_DIR)/2_global.odb: $(FLOORPLAN_DB) $(FLOW_SCRIPTS) flow/place_global.tcl | $(PLACE_DIR)
+$(PLACE_DIR)/2_global.odb: $(FLOORPLAN_DB) $(FLOW_SCRIPTS) flow/place_global.tcl flow/register_places.txt | $(PLACE_DIR)
 	@if $(call fresh,$@,$^); then echo "global placement: inputs unchanged"; touch $@; else \
 	  $(call run_stage,global placement,flow/place_global.tcl,$(PLACE_DIR)/2_global.log,$<) && \
-	  grep -h "GPL-1019\|GPL-1018" $(PLACE_DIR)/2_global.log && $(call record,$@,$^); fi
+	  grep -h "^Register places\|GPL-1019\|GPL-1018" $(PLACE_DIR)/2_global.log && $(call record,$@,$^); fi
+
+# Register places for the next global placement, from this layout's global placement
+# flow/register_places.txt is generated and committed; run this only to move the seed to a new layout.
+register-places: $(PLACE_DIR)/2_global.odb
+	@test -n "$(PLACE_SOURCE)" || { echo "register-places: give PLACE_SOURCE, the run and commit of this layout"; exit 1; }
+	python3 scripts/register_places.py $(PLACE_DIR)/2_global.def flow/register_places.txt "$(PLACE_SOURCE)"
 
 $(PLACE_DIR)/2_scan.odb: $(PLACE_DIR)/2_global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl | $(PLACE_DIR)
 	@if $(call fresh,$@,$^); then echo "scan stitching: inputs unchanged"; touch $@; else \
