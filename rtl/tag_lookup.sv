@@ -82,15 +82,19 @@ module tag_lookup
   // end beyond the room that the largest line leaves. The row read at TA
   // misses the row writes of its row that were in flight at issue: a write
   // among them turns the guess on, and any of them leaves only the dirty
-  // term for a fill or write. Issue stops on this guess until A1 knows, so that no later request of
-  // the row gets its response ahead of the victim.
+  // term for a fill or write. Issue stops on this guess until A1 knows, so
+  // that no later request of the row gets its response ahead of the victim.
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
   logic [SUPER_TAGS-1:0] full_lines;
-  logic store_victim;
+  logic other_dirty;
+  logic full_dirty;
+  logic row_tight;
   logic rd_store;
-  logic rd_store_victim;
+  logic rd_other_dirty;
+  logic rd_full_dirty;
+  logic rd_row_tight;
   logic rd_row_written;
   logic [2:0] rd_size_field;
 
@@ -113,8 +117,10 @@ module tag_lookup
     assign full_lines[index] = |line_late;
   end
 
-  assign store_victim = (|(dirty_lines & ~owner) & (ta_row_pending | |full_lines))
-                        | (|dirty_lines & &present & ~|(owner & present));
+  // Register the terms apart, so that the tag compare drives no deeper logic than before
+  assign other_dirty = |(dirty_lines & ~owner);
+  assign full_dirty = |dirty_lines & &present & ~|owner;
+  assign row_tight = ta_row_pending | |full_lines;
 
   // Stage RD registers
   clock_gate u_rd_gate (
@@ -136,7 +142,9 @@ module tag_lookup
   always_ff @(posedge rd_clk) begin
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
-    rd_store_victim <= store_victim;
+    rd_other_dirty <= other_dirty;
+    rd_full_dirty <= full_dirty;
+    rd_row_tight <= row_tight;
     rd_row_written <= ta_row_written;
     rd_dirty <= hit_field[1];
     rd_start <= hit_field[6:2];
@@ -148,7 +156,7 @@ module tag_lookup
 
   // Finish the size and victim guess after the register
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
-  assign rd_may_victim = rd_row_written | (rd_store ? rd_store_victim : (rd_hit & rd_dirty));
+  assign rd_may_victim = rd_row_written | (rd_store ? ((rd_other_dirty & rd_row_tight) | rd_full_dirty) : (rd_hit & rd_dirty));
 
   // Posted LRU buffer of each bank
   // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
