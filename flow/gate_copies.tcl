@@ -186,6 +186,7 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
     set delay [get_full_name [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
       -location [list $gx [expr {$gy + 0.27}]] -buffer_name gate_delay]]
     set chosen ""
+    set longest ""
     foreach cell $delay_cells {
       replace_cell $delay $cell
       set added [expr {[clock_arrival $gate/CLK] - $before}]
@@ -194,9 +195,17 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
         set chosen $cell
         set chosen_added $added
       }
+      if {$longest eq "" || $added > $longest_added} {
+        set longest $cell
+        set longest_added $added
+      }
     }
+    # Take the longest delay where none covers the need, and leave the rest to the repair rounds
     if {$chosen eq ""} {
-      error "Gate copies: no delay cell adds the [format %.2f $need] ps that $gate needs"
+      set chosen $longest
+      set chosen_added $longest_added
+      puts [format "Gate copies: no delay cell adds the %.2f ps that %s needs; %s adds %.2f ps" \
+        $need $gate $chosen $chosen_added]
     }
     replace_cell $delay $chosen
     set pulls {}
