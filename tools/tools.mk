@@ -27,25 +27,45 @@ SYNTH_SDC_FAULT := SDC-00[0-9]
 # Synthesis reads a copy of the RTL, which the equivalence check then proves the netlist against, so that
 # edits made while the flow runs cannot part the two.
 RTL_SNAPSHOT = $(SYNTH_DIR)/rtl
+SYNTH_RTL_DIR = $(SYNTH_DIR)/rtl_build
+FROZEN_SNAPSHOT = $(SYNTH_DIR)/frozen_rtl
+SYNTH_FROZEN_DIR = $(SYNTH_DIR)/frozen_build
+
+# $(call synthesize,WHAT,SNAPSHOT,OUT)
+synthesize = echo "synth: $(SYNTH_TOOL) on $(1), log in $(3)/synth.log"; mkdir -p $(3) && \
+  SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(3) SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_SOURCES="$(addprefix $(2)/,$(RTL_FILES))" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+  SYNTH_CELL_LEFS="$(SC_LEFS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+  $(SYNTH_TOOL) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -n 30 $(3)/synth.log; exit 1; }; \
+  grep -h "FLOW-040\|PROOF-001" $(3)/synth.log; \
+  if grep -q "$(SYNTH_SDC_FAULT)" $(3)/synth.log; then grep "$(SYNTH_SDC_FAULT)" $(3)/synth.log | head -n 5; \
+    echo "synth: a constraint could not be read"; exit 1; fi
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl flow/config.mk $(FUNC_SDC) | $(SYNTH_DIR)
-	@if $(call fresh,$@,$^); then echo "synth: inputs unchanged"; touch $@; else \
-	  echo "synth: $(SYNTH_TOOL) on $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"; \
+# Synthesize the RTL
+$(SYNTH_RTL_DIR)/$(DESIGN_TOP).v: $(RTL_FILES) tools/synth.tcl flow/config.mk $(FUNC_SDC) | $(SYNTH_DIR)
+	@if $(call fresh,$@,$^); then echo "synth: RTL inputs unchanged"; touch $@; else \
 	  rm -rf $(RTL_SNAPSHOT) && mkdir -p $(RTL_SNAPSHOT) && cp --parents $(RTL_FILES) $(RTL_SNAPSHOT) && \
-	  SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	  SYNTH_SOURCES="$(addprefix $(RTL_SNAPSHOT)/,$(RTL_FILES))" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
-	  SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-	  SYNTH_CELL_LEFS="$(SC_LEFS)" SYNTH_MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
-	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }; \
-	  grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log; \
-	  if grep -q "$(SYNTH_SDC_FAULT)" $(SYNTH_DIR)/synth.log; then grep "$(SYNTH_SDC_FAULT)" $(SYNTH_DIR)/synth.log | head -n 5; \
-	    echo "synth: a constraint could not be read"; exit 1; fi; \
-	  $(call record,$@,$^); fi
+	  $(call synthesize,the RTL,$(RTL_SNAPSHOT),$(SYNTH_RTL_DIR)) && $(call record,$@,$^); fi
 
-# Cells by unit
-# A second synthesis keeps the module borders, only to count the cells of each unit.
+# Synthesize the RTL of the freeze, which the patch gives from a copy of the RTL
+$(SYNTH_FROZEN_DIR)/$(DESIGN_TOP).v: $(RTL_FILES) eco/frozen_rtl.patch tools/synth.tcl flow/config.mk $(FUNC_SDC) | $(SYNTH_DIR)
+	@if $(call fresh,$@,$^); then echo "synth: frozen RTL inputs unchanged"; touch $@; else \
+	  rm -rf $(FROZEN_SNAPSHOT) && mkdir -p $(FROZEN_SNAPSHOT) && cp --parents $(RTL_FILES) $(FROZEN_SNAPSHOT) && \
+	  patch -p1 -s -d $(FROZEN_SNAPSHOT) --no-backup-if-mismatch < eco/frozen_rtl.patch && \
+	  $(call synthesize,the RTL of the freeze,$(FROZEN_SNAPSHOT),$(SYNTH_FROZEN_DIR)) && $(call record,$@,$^); fi
+
+# Carry the changes of the RTL into the netlist of the freeze
+# Cells of the frozen netlist that still serve stay, so that placement can start from the layout of the freeze.
+$(SYNTH_NETLIST): $(SYNTH_FROZEN_DIR)/$(DESIGN_TOP).v $(SYNTH_RTL_DIR)/$(DESIGN_TOP).v tools/netlist_eco.tcl | $(SYNTH_DIR)
+	@if $(call fresh,$@,$^); then echo "netlist ECO: inputs unchanged"; touch $@; else \
+	  echo "netlist ECO: $(PNR_TOOL) tools/netlist_eco.tcl, log in $(SYNTH_DIR)/netlist_eco.log"; \
+	  ECO_BASE=$< ECO_TARGET=$(word 2,$^) ECO_OUT=$@ $(PNR) tools/netlist_eco.tcl > $(SYNTH_DIR)/netlist_eco.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/netlist_eco.log; exit 1; }; \
+	  grep -h "^Netlist ECO" $(SYNTH_DIR)/netlist_eco.log && $(call record,$@,$^); fi
+
 synth-units: $(SYNTH_DIR)/units/units.txt
 
 $(SYNTH_DIR)/units/units.txt: $(RTL_FILES) tools/synth.tcl tools/unit_cells.py $(FUNC_SDC) | $(SYNTH_DIR)
@@ -75,7 +95,7 @@ $(EQUIV_RESULT): $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/strip_sc
 	  $(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIBS)) --remove-port scan_out \
 	    -o build/eqcheck/in/reference.v $(addprefix $(RTL_SNAPSHOT)/,$(RTL_FILES)) > build/eqcheck/ref.log 2>&1 || { tail -n 20 build/eqcheck/ref.log; exit 1; }; \
 	  python3 tools/strip_scan_outputs.py $(EQUIV_NETLIST) build/eqcheck/in/placed.v && \
-	  cp -r $(SYNTH_DIR)/stages build/eqcheck/in/stages && \
+	  cp -r $(SYNTH_RTL_DIR)/stages build/eqcheck/in/stages && \
 	  sed -e "s|@LIBS@|$(foreach lib,$(LIB_FILES) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" \
 	      -e "s|@THREADS@|$(EQUIV_THREADS)|; s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/eqcheck.yaml > build/eqcheck/job.yaml && \
 	  echo "eqcheck: $(EQUIV_TOOL) on $(EQUIV_NETLIST), log in build/eqcheck/eqcheck.log" && \
