@@ -6,6 +6,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/own_checks.mk
