@@ -44,8 +44,10 @@ if step "flow through placement" make synth synth-units floorplan place; then
   step "scan shift of the placed netlist" make scan-check scan-check-selftest NETLIST=build/place/4_place.v
   if step "flow through routing and the timing ECO" make cts groute route eco; then
     step "routed design check" make check-routed check-routed-selftest
+    step "hand-off views and pin order" make -j 2 final views check-pin-order check-pin-order-selftest
   else
     skip "routed design check"
+    skip "hand-off views and pin order"
   fi
 else
   skip "early sign-off on the placed DEF"
@@ -54,6 +56,7 @@ else
   skip "scan shift of the placed netlist"
   skip "flow through routing and the timing ECO"
   skip "routed design check"
+  skip "hand-off views and pin order"
 fi
 
 echo "check: $(( $(date +%s) - start )) s in all, $passed passed, $failed failed"
