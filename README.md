@@ -145,9 +145,9 @@ sign-off times the one flat layout.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, pins, scan, placement, clock tree, routing and final-view scripts |
 | `tools/` | everything that names the team's synthesis, layout and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `scripts/` | test command, floorplan and scan check, reset and scan shift checks, layout figures, power feed points, layout picture |
+| `scripts/` | test command, pin order, floorplan and scan check, reset and scan shift checks, layout figures, power feed points, layout picture |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | specification, interface, design review, bus plan, model results |
+| `doc/` | specification, interface, design review, bus plan, model results, integration notes ([doc/integration.rst](doc/integration.rst)) |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -164,8 +164,10 @@ placed netlist against the RTL, the scan shift of the placed netlist with its
 self-test, the flow on through clock trees, routing and the timing ECO, and
 the routed check with its self-test (`make check-routed`: wiring faults, the
 router's rule violations, and negative slack that
-[signoff/pending](signoff/pending) does not list). It passed from a clean
-checkout of commit 4b25e20 in 2,532 s.
+[signoff/pending](signoff/pending) does not list), then the final stage, the
+hand-off views and the pin order check with its self-test. It passed from a
+clean checkout of commit 4b25e20 in 2,532 s, before the views step was
+added. That step took 8 minutes on the build of commit 628eac5.
 
     make signoff
 
@@ -181,8 +183,11 @@ lines. Other targets: `make bench`, `make unit`, `make model` (the Murphi
 models, outside CI), `make synth`, `make place`, `make cts`, `make groute`,
 `make route`, `make eco` (the timing ECO on the routed design, described in
 [runs/timing_eco.rst](runs/timing_eco.rst)), `make check-routed`,
-`make final`, `make bus-timing` (stage timing of the bus plan on the routed
-design, also part of `make signoff`), `make picture-final`.
+`make final`, `make views` (the hand-off views in `build/final`, described in
+[doc/integration.rst](doc/integration.rst)), `make pin-order` and
+`make check-pin-order` (the pin order in `flow/pin_order.txt`),
+`make bus-timing` (stage timing of the bus plan on the routed design, also
+part of `make signoff`), `make picture-final`.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and which the project does not wrap or copy; Verilator;
