@@ -53,8 +53,8 @@ it in ``build/final``.
 The GDS, netlist and DEF come from ``make final``. The timing models,
 constraints and clock reports of a corner come from one session of their own,
 which holds only that corner's Liberty. With ``make -j 2``, the final stage and
-the views took 8 minutes: 2.3 minutes of extraction and 5.7 minutes for the
-two corner sessions side by side.
+the views took 8 and 9.5 minutes in two runs: about 2.5 minutes of extraction
+and 6 minutes for the two corner sessions side by side.
 
 ``make check-pin-order`` compares the pins of a new final layout with
 ``flow/pin_order.txt`` and fails on any difference, so a change of the

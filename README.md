@@ -167,7 +167,8 @@ router's rule violations, and negative slack that
 [signoff/pending](signoff/pending) does not list), then the final stage, the
 hand-off views and the pin order check with its self-test. It passed from a
 clean checkout of commit 4b25e20 in 2,532 s, before the views step was
-added. That step took 8 minutes on the build of commit 628eac5.
+added. That step took 8 and 9.5 minutes in two runs on the build of commit
+628eac5.
 
     make signoff
 
