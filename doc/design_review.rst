@@ -205,3 +205,53 @@ the specification and the design as it stood.
        line registers that cannot take the delay to their pins: on rtl-26
        every setup end meets in sign-off's reading (signoff-27), and the
        whole run signoff-30 passes it
+
+Cases found after the freeze
+----------------------------
+
+Three more cases were found in the frozen RTL by working request sequences
+through it. The change that mends them was worked through the same cases in
+the pipeline model and the testbench before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - A write of line X, an invalidate of X and a fill of another line of
+       X's super-block, taken on three edges in a row: the invalidate reads
+       the tag row before the write reaches it, guesses that it sends no
+       victim, and the fill is answered before X reaches the victim channel
+       (with the channel blocked, over 100 cycles before). The same happens
+       when a fill right behind the write evicts X's super-block.
+     - high
+     - Issue records whether a row write of the candidate's row is in
+       flight, and whether one of them is a write. Behind a write every row
+       write may send a victim; behind any other the eviction terms of the
+       guess count as true. A write right behind a write of its row
+       therefore waits two cycles (a stream of writes into one row runs at
+       one every 3.95 cycles).
+     - ``evictions`` (victim order steps), pipeline model (victim order
+       property, failing variant ``pipeline_guess_ignores_flight``)
+   * - DR-20
+     - Fills of new super-blocks into rows that have free super-tags and a
+       dirty line in another super-tag are taken one every 3.97 cycles, and
+       a read of the other bank two cycles after such a fill answers in 12.
+     - medium
+     - A fill or write counts as one that may send a victim only where it
+       may evict: its super-block is new and no super-tag is free, or the
+       row's lines end beyond segment 24.
+     - ``same_row`` (fill rate and read latency steps)
+   * - DR-21
+     - A row that takes only fills evicts the super-block that it brought
+       in last, because a new super-block takes the LRU place of the
+       super-tag that it fills.
+     - medium
+     - The final pass of a fill or write makes its super-tag the most
+       recently used one.
+     - ``evictions`` (LRU steps), the reference model's LRU sets
