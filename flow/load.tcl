@@ -3,6 +3,11 @@
 source flow/settings.tcl
 source flow/port_buffers.tcl
 set_thread_count $thread_count
+# Work harder in placement and repair
+# At normal effort, placement from the freeze's layout left TNS -4.2 ns after the clock trees (run rtl-30), and
+# the repairs did not win it back; high effort, which places again around new logic and adds setup repair,
+# left -0.10 ns there (run rtl-31).
+set_effort high
 
 # Read views
 read_lef $::env(TECH_LEF)
