@@ -5,6 +5,12 @@ proc align_routing_tracks {} {
   align_tracks
 }
 
+# Raise the effort of every later step
+# High effort places again around new logic and adds to setup repair, for two to six times the run time.
+proc raise_layout_effort {} {
+  set_effort high
+}
+
 # Set the repair prices and let repair copy registers with far loads
 proc set_repair_prices {area_per_period} {
   set_opt_config -area_per_period $area_per_period -copy_registers any
