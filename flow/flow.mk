@@ -2,7 +2,7 @@
 
 include flow/config.mk
 
-FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FUNC_SDC)
+FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FUNC_SDC) $(LAYOUT_HOOKS)
 ECO_DB := $(ROUTE_DIR)/8_eco.odb
 
 .PHONY: register-places floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest

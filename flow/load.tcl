@@ -3,11 +3,6 @@
 source flow/settings.tcl
 source flow/port_buffers.tcl
 set_thread_count $thread_count
-# Work harder in placement and repair
-# At normal effort, placement from the freeze's layout left TNS -4.2 ns after the clock trees (run rtl-30), and
-# the repairs did not win it back; high effort, which places again around new logic and adds setup repair,
-# left -0.10 ns there (run rtl-31).
-set_effort high
 
 # Read views
 read_lef $::env(TECH_LEF)
@@ -39,6 +34,10 @@ if {[info exists load_netlist]} {
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(SDC_FILE)
 source $::env(LAYOUT_HOOKS)
+# Work harder in placement and repair
+# At the tool's normal effort, placement from the freeze's layout left TNS -4.2 ns after the clock trees (run
+# rtl-30), and the repairs did not win it back; at high effort it left -0.10 ns there (run rtl-31).
+raise_layout_effort
 source $::env(PLATFORM_DIR)/setRC.tcl
 # The platform leaves M8 and M9 without resistance, which stops drop analysis; give them the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
