@@ -933,6 +933,74 @@ in a scratch copy of the flow say so in their record.
      - n/m
      - 78,376, 61%
      - congestion.rst
+   * - rtl-27
+     - 168971e
+     - detailed routing, stopped; the victim order change placed afresh
+     - 101,153
+     - -189.9 (global routes)
+     - -46.6
+     - n/m
+     - 7,109
+     - 321,331 before the sixth pass
+     - 78,448, 52%
+     - victim_order.rst
+   * - rtl-28
+     - cc6628f
+     - timing ECO; placement started from rtl-26's registers
+     - 101,153
+     - -54.66
+     - -1.90
+     - +0.11 ps
+     - 386
+     - 0
+     - 78,745, 52%
+     - victim_order.rst
+   * - rtl-29
+     - none
+     - GDS; the guess terms in registers of their own, the gate copy step
+       taking the longest delay
+     - 100,880
+     - -35.81 (-34.06 on the kit's parasitics)
+     - -2.64 (-1.51)
+     - +5.45 ps (-5.28 ps)
+     - 233
+     - 0
+     - 78,719, 52%
+     - victim_order.rst
+   * - rtl-30
+     - 15120fd
+     - timing ECO, stopped; the netlist of the freeze with the change
+       carried in
+     - 101,148
+     - -107.75
+     - -38.07
+     - -33.69 ps
+     - 295
+     - n/m
+     - n/m
+     - victim_order.rst
+   * - rtl-31
+     - none (a scratch copy of 15120fd at high effort, seven threads)
+     - GDS; rtl-30 at high effort in every step
+     - 101,148
+     - -2.93 (-4.45 on the kit's parasitics)
+     - -0.011 (-0.004)
+     - +7.96 ps (+7.67 ps)
+     - 260
+     - 0
+     - 78,769, 52%
+     - victim_order.rst
+   * - rtl-32
+     - 3d1170d
+     - GDS; rtl-31 with a gate margin of 5 ps after the timing ECO
+     - 101,148
+     - +1.38 (+2.64 on the kit's parasitics)
+     - 0 (0)
+     - +7.70 ps (+7.53 ps)
+     - 260
+     - 0
+     - 78,754, 52%
+     - victim_order.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)

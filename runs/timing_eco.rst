@@ -129,9 +129,9 @@ The stage
    wiring, and writes ``build/route/8_eco.odb``, ``.def`` and ``.v``.
 
 ``make check-routed`` then reads the stage log and the router's rule report,
-and fails on a wiring fault, a rule violation, a missing stage check, setup
-slack worse than the figure of the router_slack row in ``signoff/pending``, or
-negative hold.
+and fails on a wiring fault, a rule violation, a missing stage check,
+negative setup slack or setup slack worse than the figure of a router_slack
+row in ``signoff/pending`` where one stands, or negative hold.
 
 Run eco-1
 ---------
