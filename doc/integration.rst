@@ -5,8 +5,8 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit 628eac5, final stage, unless a row
-says otherwise.
+The figures come from the build of commit 3d1170d (run rtl-32), final stage,
+unless a row says otherwise.
 
 Views
 -----
@@ -52,9 +52,10 @@ it in ``build/final``.
 
 The GDS, netlist and DEF come from ``make final``. The timing models,
 constraints and clock reports of a corner come from one session of their own,
-which holds only that corner's Liberty. With ``make -j 2``, the final stage and
-the views took 8 and 9.5 minutes in two runs: about 2.5 minutes of extraction
-and 6 minutes for the two corner sessions side by side.
+which holds only that corner's Liberty. With ``make -j 2``, the views took 8 to
+10 minutes in three runs on the builds of commits 628eac5 and 3d1170d: about
+2.5 minutes of extraction and 6 minutes for the two corner sessions side by
+side.
 
 ``make check-pin-order`` compares the pins of a new final layout with
 ``flow/pin_order.txt`` and fails on any difference, so a change of the
@@ -86,13 +87,13 @@ east edges.
      - 338.384 to 387.792
    * - North
      - victim channel (``vic_*``)
-     - 288.464 to 387.792
+     - 288.588 to 387.792
    * - West
      - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite slave (``s_axi_*``)
      - 85.116 to 100.048
    * - East
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 85.116 to 124.284
+     - 85.116 to 122.960
 
 The spans on the south and north edges count from the west edge, those on the
 west and east edges from the south edge. The request and response pins
@@ -110,8 +111,8 @@ M8, M7, M6 and M5 down to the M1 and M2 rails, and the SRAMs join it on M4 and
 M5. Drop your bumps or your Pad layer grid onto these M9 straps through V9.
 The drop analysis of the block feeds each net from bumps on a 50 um lattice,
 the ``VSS`` lattice offset by half a pitch in both directions. On that feed,
-sign-off run signoff-30 on run rtl-26 read a static drop of 2.20% on ``VDD``
-and 2.63% on ``VSS``, against the specification's 3%.
+sign-off run signoff-32 on run rtl-32 read a static drop of 2.17% on ``VDD``
+and 2.55% on ``VSS``, against the specification's 3%.
 
 Clocks and resets
 -----------------
@@ -157,11 +158,11 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 329.5 ps
-     - 219.5 ps
+     - 325.5 ps
+     - 217.1 ps
    * - ``axi_clk``
-     - 344.7 ps
-     - 222.5 ps
+     - 344.4 ps
+     - 216.4 ps
 
 The port budgets of each clock count from the register whose clock arrives
 nearest that mean, so a register on the chip side that talks to the block
@@ -189,23 +190,23 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 243.9 ps
-     - 45.5 ps
+     - 246.5 ps
+     - 56.4 ps
    * - ``clk`` to ``axi_clk``
      - FF
-     - 414.7 ps
-     - 22.2 ps
+     - 420.7 ps
+     - 34.1 ps
    * - ``axi_clk`` to ``clk``
      - SS
-     - 184.6 ps
-     - 131.5 ps
+     - 210.6 ps
+     - 138.1 ps
    * - ``axi_clk`` to ``clk``
      - FF
-     - 439.2 ps
-     - 44.3 ps
+     - 462.8 ps
+     - 39.2 ps
 
-The chip must therefore bring ``axi_clk`` to its pin no more than 22.2 ps
-after ``clk`` and no more than 44.3 ps before it, at every corner. Both bounds
+The chip must therefore bring ``axi_clk`` to its pin no more than 34.1 ps
+after ``clk`` and no more than 39.2 ps before it, at every corner. Both bounds
 come from hold at FF. The block's own AXI tree is already delayed to the core
 tree's mean arrival, so route ``clk`` and the divider's output to the two pins
 with matched delays.
@@ -236,5 +237,5 @@ Time scan shift on the netlist and the SPEF with ``constraints/shift.sdc``
 inputs, since a driver's delay would enter every arc of its port, the clock
 ports' included. The constraints files keep the ``BUFx4_ASAP7_75t_R``
 drivers and the 10 fF loads of the block's own constraints. The sessions that
-wrote the views read the final layout at +1.42 ps of setup at SS and
-+4.63 ps of hold at FF.
+wrote the views read the final layout at +5.07 ps of setup at SS and
++6.06 ps of hold at FF.

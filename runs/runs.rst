@@ -1144,6 +1144,28 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_ninth.rst
+   * - signoff-31
+     - 33f40dc (rtl-31)
+     - whole sign-off, stopped after DRC, before the timing checks
+     - 101,148
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_tenth.rst
+   * - signoff-32
+     - 3d1170d (rtl-32)
+     - whole sign-off, not ended when recorded; every check reported passed, routing, goals and record not reported
+     - 101,148
+     - +5.1 at SS, no end misses
+     - 0
+     - +6.1 ps
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_tenth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

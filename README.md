@@ -8,23 +8,25 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-26](runs/layout_route.png)
+![Routed layout, run rtl-32](runs/layout_route.png)
 
-The picture shows run rtl-26 (commit 07a8f46) after detailed routing, the
-timing ECO and the last repair on the kit's parasitics, with the M8 and M9
-supply mesh left out: bank 0 macros along the north edge, bank 1 along the
-south edge, the central region between the two halves and the spine between
-the tiers, with the M7 straps and routing over all. The design is
-**signed off, with the timing of its SRAM paths an estimate**: the whole
-sign-off run signoff-30 on rtl-26 gave SIGNOFF PASS, with every check that
-applies passing, timing in both modes (`func`, `shift`) at the slow and fast
-corners. Setup is met by +1.4 ps at worst, at request inputs at the
-functional SS corner, and hold by +4.6 ps at FF. The SRAM macros have a view
-at the typical corner only, which the constraints use at every corner with
-the macro delays derated by 10%, so slack on paths to and from the SRAMs is
-an estimate, and so are the macros' power and drop.
-The items that remain open beside sign-off, the 56% outline among them, are
-listed in [signoff/pending](signoff/pending).
+The picture shows run rtl-32 after detailed routing, the timing ECO and the
+last repair on the kit's parasitics, with the M8 and M9 supply mesh left out:
+bank 0 macros along the north edge, bank 1 along the south edge, the central
+region between the two halves and the spine between the tiers, with the M7
+straps and routing over all. The whole sign-off run signoff-32 on rtl-32 had
+not ended when this commit was made. Every check that it had reported passed
+(lock, size, coverage, design, structure, bench, equiv, placement, gatesim,
+rtl, mutants, lvs, grid, crossings, drc, power, electrical, parasitics, slack,
+corners, macros, exceptions, clocks, constrained, sdc, ir), and routing, goals
+and record had not reported, so the design is **not yet signed off** at this
+commit. In that run's slack check, setup is met by +5.1 ps at worst, at
+request inputs at the functional SS corner, and hold by +6.1 ps at FF. The SRAM
+macros have a view at the typical corner only, which the constraints use at
+every corner with the macro delays derated by 10%, so slack on paths to and
+from the SRAMs is an estimate, and so are the macros' power and drop. The
+items that remain open beside sign-off, the 56% outline among them, are listed
+in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -32,27 +34,29 @@ listed in [signoff/pending](signoff/pending).
 |---|---|---|---|
 | Hit latency, request pin to response pin | 10 cycles, constant | 10, every uncontended hit | testbench `workload` |
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
-| Non-evicting fill interval | 2 cycles | 1.996 | testbench `workload` |
+| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line | testbench `workload`, `same_row` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -7.33 ps (estimate, SRAM reads) at seven tag macro reads into the tag lookup, TNS -0.025 ns, on OpenROAD's extraction with the kit's rules read into the router's timer; -10.14 ps, TNS -0.044 ns on the router's own extraction (rtl-22: -15.17 ps at the response gate copies and -10.13 ps) | rtl-26, 07a8f46 |
-| Setup slack, sign-off's reading | 0 | rtl-26: +1.4 ps at SS at request inputs, every end met in both modes and at both corners, SRAM paths as estimates; rtl-23: -2.07 ps at request inputs, 25 of 49,678 ends; rtl-22: -12.8 ps at the two response gate copies, 4 ends | signoff-30; signoff-25; signoff-24 |
-| Hold slack at FF | 0 | rtl-26: +4.6 ps in sign-off's reading, SRAM paths as estimates; +5.35 ps on the router's extraction, +4.63 ps on the kit's in the router's timer | signoff-30; rtl-26 |
-| Port registers from the mean clock arrival | within 30 ps | rtl-26: request -6.3 to +17.4 ps, response +2.7 to +26.0 ps, victim -1.2 to +25.5 ps at SS; sign-off's clocks check passes rtl-26 | `make layout-figures` on rtl-26; signoff-30 |
-| Synthesized cells | about 80,000, at most about 110,000 on this machine | 101,034 | a99e68f onwards |
-| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the final netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.3% after routing | outline-56, route-2, rtl-26 |
-| SLVT share | at most 32% of cells | 28.0% of 153,709 logic cells | `make layout-figures` on rtl-26 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-26 | rtl-26; signoff-30 |
-| Static IR drop | 3% per rail | rtl-26: VDD 2.20% (15.4 mV), VSS 2.63% (18.4 mV), ir passes, macro power estimated | signoff-30 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-30; `make check` |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-30; `make check` |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-26's 1,564 windows | signoff-30 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-26, SRAM timing estimated | signoff-30 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | +2.64 ps (estimate, SRAM paths as in every row), every end met, on OpenROAD's extraction with the kit's rules read into the router's timer; +1.38 ps at request inputs on the router's own extraction | rtl-32 |
+| Setup slack, sign-off's reading | 0 | rtl-32: +5.1 ps at SS at request inputs, every end met in both modes and at every corner, SRAM paths as estimates; rtl-26: +1.4 ps (signoff-30) | signoff-32 |
+| Hold slack at FF | 0 | rtl-32: +6.1 ps at request inputs in sign-off's reading; +7.70 ps on the router's extraction, +7.53 ps on the kit's in the router's timer | signoff-32; rtl-32 |
+| Port registers from the mean clock arrival | within 30 ps | request -6.9 to +18.3 ps, response -8.2 to +28.4 ps, victim -15.1 to +5.6 ps at SS; sign-off's clocks check passes rtl-32 | `make layout-figures` on rtl-32; signoff-32 |
+| Synthesized cells | about 80,000; the size check allows 1.5 times | 101,148 (the freeze's 101,034 with the later RTL changes carried in) | rtl-32 |
+| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.1% after routing | outline-56, route-2, rtl-32 |
+| SLVT share | at most 32% of cells | 26.7% of 146,955 logic cells | `make layout-figures` on rtl-32 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1, no router rule violation; sign-off's routing check had not reported at this commit | rtl-32; signoff-32 |
+| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 2.55% (17.9 mV), ir passes, macro power estimated | signoff-32 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-32; `make check` |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-32; `make check` |
+| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-32's 1,564 windows | signoff-32 |
+| Sign-off | SIGNOFF PASS | rtl-32: not ended at this commit, every check reported passed; rtl-26 of the frozen RTL: SIGNOFF PASS (signoff-30) | signoff-32; signoff-30 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
 [runs/timing_eco.rst](runs/timing_eco.rst), the request entry change and the
 flow changes that its layouts called for in
-[runs/rtl_change.rst](runs/rtl_change.rst), the clock tree and repair margin
+[runs/rtl_change.rst](runs/rtl_change.rst), the victim order change and the
+layouts that took it to GDS in [runs/victim_order.rst](runs/victim_order.rst),
+the clock tree and repair margin
 runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study
 and the outline trial at 56% in [runs/congestion.rst](runs/congestion.rst),
 the sign-off runs in
@@ -63,8 +67,9 @@ the sign-off runs in
 [runs/signoff_fifth.rst](runs/signoff_fifth.rst),
 [runs/signoff_sixth.rst](runs/signoff_sixth.rst),
 [runs/signoff_seventh.rst](runs/signoff_seventh.rst),
-[runs/signoff_eighth.rst](runs/signoff_eighth.rst) and
-[runs/signoff_ninth.rst](runs/signoff_ninth.rst), the power grid in
+[runs/signoff_eighth.rst](runs/signoff_eighth.rst),
+[runs/signoff_ninth.rst](runs/signoff_ninth.rst) and
+[runs/signoff_tenth.rst](runs/signoff_tenth.rst), the power grid in
 [runs/power_grid.rst](runs/power_grid.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -79,57 +84,49 @@ port registers pulled to their pins (but those that the walk misses, below),
 scan insertion with 16 chains, clock trees with useful skew for both clocks
 and the AXI tree brought to the core tree's mean arrival, global and
 detailed routing without violations, a scripted timing ECO on the routed
-database with a last repair on the parasitics that sign-off reads, every bus
-stage of the bus plan within its cycle in the router's extraction (on
-rtl-22), three-stage reset synchronizers that sign-off's crossing check
-accepts, and the final DEF, netlist and GDS. Sign-off passes rtl-26 in the
-whole run signoff-30 (SRAM timing an estimate), and the project's own scan shift, four-state reset and
-layout figure checks pass on its final netlist and layout.
+database with a last repair on the parasitics that sign-off reads,
+three-stage reset synchronizers that sign-off's crossing check accepts, the
+final DEF, netlist and GDS, and the hand-off views with the pin order.
+Every check that the whole run signoff-32 on rtl-32 had reported at this
+commit passed (SRAM timing an estimate), and the project's own scan shift, four-state reset and layout
+figure checks pass on its final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- The router's own extraction reads rtl-26 at -10.14 ps (tag lookup into the
-  aligner), and OpenROAD's kit extraction in the router's timer at -7.33 ps
-  at seven tag macro reads, an estimate on the SRAMs' typical view. Sign-off
-  meets both, and the routed check fails setup worse than the figure of the
-  router_slack row.
-- Setup and hold margins are thin in sign-off's reading: +1.4 ps at request
-  inputs and +4.6 ps of hold at FF.
+- Setup and hold margins are thin in sign-off's reading (+5.1 ps of setup at request inputs and +6.1 ps of hold at FF).
 - Port budgets count from the register nearest the mean clock arrival, and
-  sign-off chose one 2.2 ps later than the router did on rtl-23. The kit
-  stage keeps 4 ps on input paths, and output paths have no such guard.
+  the router's timer and sign-off may choose different ones. The kit stage
+  keeps 4 ps on input paths, and output paths have no such guard.
 - The port register walk follows four cells from a pin, and repair's
-  inverter pairs hid the registers of 73 response ports (rsp_valid among
-  them) and 9 victim ports from it. A walk of eight cells (runs rtl-16 and
-  rtl-25) pulled them, but those placements missed by more everywhere, so
-  the walk stays at four cells. The repair after the timing ECO moves 13 of
-  them to their pins on the routed database.
-- Global routing ends with about 440 tracks of overflow (rtl-11, whose
-  routed database the ECO runs up to rtl-26 share), and small changes to
-  the netlist or the placement move it a great deal. The RTL changes of
-  runs rtl-14 and rtl-19 left 23,938 and 12,984 tracks where the spine
-  crosses the west column of tag macros, and rtl-19's netlist at a placement
-  density of 0.70 (rtl-24) left 3,265. About 2,600 of the nets that cross
-  that column start from central logic that placement spreads into the pin
-  channel beside it. Detailed routing leaves no violation.
+  inverter pairs hide some response and victim registers from it. A walk of
+  eight cells (runs rtl-16 and rtl-25) pulled them, but those placements
+  missed by more everywhere, so the walk stays at four cells.
+- Global routing ends with 260 tracks of overflow (rtl-32), and small changes
+  to the netlist or the placement move it a great deal: the victim order
+  change placed afresh left 7,109 tracks (rtl-27). Placement therefore starts
+  from the registers of rtl-26, and detailed routing leaves no violation.
 - The 56% starting outline does not route (48,540 tracks of overflow on the
-  final netlist, run outline-56), so the fixed core holds 48%.
+  freeze's netlist, run outline-56), so the fixed core holds 48%.
 - Four mutants survive, none of them visible within the specification.
+- A write behind a write of its row waits two cycles for the victim guess,
+  so a stream of writes into one row runs at one every 3.95 cycles (DR-19).
 
-### RTL freeze
+### RTL freeze and later changes
 
-The RTL is frozen at commit a99e68f, since the sign-off runs call for no
-further change to it. The change that would take the occupancy registers
-off the response gate (runs rtl-19 to rtl-21, rtl-24, rtl-25) is not made,
-because its placements overflow global routing and the gate meets by the
-ECO instead. Later RTL changes need a reason from a report, a review or a
-failing test.
+The RTL was frozen at commit a99e68f. Three faults found after the freeze
+(DR-19 to DR-21: the order of a victim behind a row write in flight, the fill
+rate behind dirty rows, and the LRU order of fills and writes) are mended in
+the RTL. The flow synthesizes the RTL of the freeze from a patch
+(`eco/frozen_rtl.patch`, written by `make frozen-patch`), carries the changes
+into that netlist, and starts placement from the registers of rtl-26
+(`flow/register_places.txt`), so that the layout keeps the arrangement that
+routes. The equivalence check proves the netlist against the RTL.
 
 | Figure | Value |
 |---|---|
-| Synthesized cells | 101,034 |
-| Synthesized area | 71,365.6 um2 of cells and macros, 72,535.6 um2 with the taps that the floorplan counts |
-| Placed utilization | 51% of the flow's core (52.3% after routing, rtl-26) |
+| Synthesized cells | 101,148 (101,034 at the freeze, 100,880 by a fresh synthesis of the RTL) |
+| Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,548.9 um2 with the change and the taps that the floorplan counts |
+| Placed utilization | 51% of the flow's core (52.1% after routing, rtl-32) |
 | Outline at 56% and 3:1 | core 623.1 x 207.9 um, die 625.2 x 210.1 um (131,355 um2); does not route (outline-56) |
 | Outline of the flow | core 673.4 x 224.4 um, die 675.6 x 226.5 um (153,042 um2), 48% of the cells and macros |
 
@@ -168,10 +165,12 @@ floorplan and scan check with its self-test, the equivalence proof of the
 placed netlist against the RTL, the scan shift of the placed netlist with its
 self-test, the flow on through clock trees, routing and the timing ECO, and
 the routed check with its self-test (`make check-routed`: wiring faults, the
-router's rule violations, setup slack worse than the figure of the
-router_slack row in [signoff/pending](signoff/pending), and any negative
-hold), then the final stage, the hand-off views and the pin order check with
-its self-test.
+router's rule violations, negative setup slack, or setup slack worse than
+the figure of a router_slack row in [signoff/pending](signoff/pending) where
+one stands, and any negative hold), then the final stage, the hand-off views
+and the pin order check with its self-test. It passed 12 of 12 steps from a
+clean clone of commit 3782de8 in 1,928 s, and that build's GDS is rtl-32's,
+byte for byte.
 
     make signoff
 
