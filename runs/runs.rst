@@ -1157,7 +1157,7 @@ in a scratch copy of the flow say so in their record.
      - signoff_tenth.rst
    * - signoff-32
      - 3d1170d (rtl-32)
-     - whole sign-off, not ended when recorded; every check reported passed, routing, goals and record not reported
+     - whole sign-off; SIGNOFF PASS
      - 101,148
      - +5.1 at SS, no end misses
      - 0

@@ -46,13 +46,18 @@ signoff-32: whole run on rtl-32
    PASS  constrained  19 of 19 items passed, 8951 s
    PASS  sdc          21 of 21 items passed, 8953 s
    PASS  ir           2 of 2 items passed, 9357 s
+   PASS  routing      6 of 6 items passed, 10517 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS llc_subbank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run had not ended when this record was written, so it gives no verdict.
-The lines above are all that it had printed: every check that it had reported
-passed, and routing, goals and record had not reported. A second run with
-``--only ir,routing,macros,goals`` was started beside it to hasten those
-checks and had reported only macros (pass). Since the run did not end, it
-wrote no figures to ``runs/signoff.csv``, which still holds signoff-30's.
+Every check that applies passes, and the verdict is SIGNOFF PASS, with the
+slack of the SRAM paths an estimate on the macros' typical-only view, which
+the constraints derate by 10%. A second run with ``--only
+ir,routing,macros,goals`` was started beside it to hasten those checks and
+was stopped after it had reported macros (pass).
 
 In the functional reports, the worst setup path at SS runs from
 req_data[437] to u_request_stage.entry_store[1].data[437] (+5.1 ps), and the
@@ -67,7 +72,8 @@ random cycles; the deck ran on 313 of the die's 1,564 windows, and its
 304,615 markers lie in 16 rules that stock blocks break too; the macros are
 black boxes taken as their LEF pins in DRC and LVS, and their timing, power
 and drop are estimates from typical views. Static IR drop reads VDD 2.17%
-(15.2 mV) and VSS 2.55% (17.9 mV), against 2.20% and 2.63% on rtl-26.
+(15.2 mV) and VSS 2.55% (17.9 mV), against 2.20% and 2.63% on rtl-26, and
+power 404.0 mW. The run wrote its 21 figures to ``runs/signoff.csv``.
 
 Against signoff-30 on rtl-26:
 

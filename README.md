@@ -14,14 +14,12 @@ The picture shows run rtl-32 after detailed routing, the timing ECO and the
 last repair on the kit's parasitics, with the M8 and M9 supply mesh left out:
 bank 0 macros along the north edge, bank 1 along the south edge, the central
 region between the two halves and the spine between the tiers, with the M7
-straps and routing over all. The whole sign-off run signoff-32 on rtl-32 had
-not ended when this commit was made. Every check that it had reported passed
-(lock, size, coverage, design, structure, bench, equiv, placement, gatesim,
-rtl, mutants, lvs, grid, crossings, drc, power, electrical, parasitics, slack,
-corners, macros, exceptions, clocks, constrained, sdc, ir), and routing, goals
-and record had not reported, so the design is **not yet signed off** at this
-commit. In that run's slack check, setup is met by +5.1 ps at worst, at
-request inputs at the functional SS corner, and hold by +6.1 ps at FF. The SRAM
+straps and routing over all. The design is **signed off, with the timing of
+its SRAM paths an estimate**: the whole sign-off run signoff-32 on rtl-32 gave
+SIGNOFF PASS, with every check that applies passing, timing in both modes
+(`func`, `shift`) at the slow and fast corners. Setup is met by +5.1 ps at
+worst, at request inputs at the functional SS corner, and hold by +6.1 ps at
+FF. The SRAM
 macros have a view at the typical corner only, which the constraints use at
 every corner with the macro delays derated by 10%, so slack on paths to and
 from the SRAMs is an estimate, and so are the macros' power and drop. The
@@ -43,12 +41,12 @@ in [signoff/pending](signoff/pending).
 | Synthesized cells | about 80,000; the size check allows 1.5 times | 101,148 (the freeze's 101,034 with the later RTL changes carried in) | rtl-32 |
 | Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.1% after routing | outline-56, route-2, rtl-32 |
 | SLVT share | at most 32% of cells | 26.7% of 146,955 logic cells | `make layout-figures` on rtl-32 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1, no router rule violation; sign-off's routing check had not reported at this commit | rtl-32; signoff-32 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-32 | rtl-32; signoff-32 |
 | Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 2.55% (17.9 mV), ir passes, macro power estimated | signoff-32 |
 | Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-32; `make check` |
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-32; `make check` |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-32's 1,564 windows | signoff-32 |
-| Sign-off | SIGNOFF PASS | rtl-32: not ended at this commit, every check reported passed; rtl-26 of the frozen RTL: SIGNOFF PASS (signoff-30) | signoff-32; signoff-30 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-32, SRAM timing estimated | signoff-32 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -87,8 +85,8 @@ detailed routing without violations, a scripted timing ECO on the routed
 database with a last repair on the parasitics that sign-off reads,
 three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
-Every check that the whole run signoff-32 on rtl-32 had reported at this
-commit passed (SRAM timing an estimate), and the project's own scan shift, four-state reset and layout
+Sign-off passes rtl-32 in the whole run signoff-32 (SRAM timing an
+estimate), and the project's own scan shift, four-state reset and layout
 figure checks pass on its final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
