@@ -112,9 +112,12 @@ module llc_subbank
   logic ta_valid;
   logic ta_read;
   logic ta_store;
-  logic ta_row_pending;
-  logic ta_row_written;
+  logic [1:0] ta_row_writes;
+  logic [1:0] ta_other_writes;
+  logic ta_written_other;
+  logic ta_written_line;
   logic [2:0] stage_writes;
+  logic [TAG_BITS+1:0] stage_tag_line [3];
   logic rd_may_victim;
   logic [COLUMNS:0] ta_bank;
   logic [LINE_ADDR_BITS-1:0] ta_line_address;
@@ -290,8 +293,10 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
-    .ta_row_pending(ta_row_pending),
-    .ta_row_written(ta_row_written),
+    .ta_row_writes(ta_row_writes),
+    .ta_other_writes(ta_other_writes),
+    .ta_written_other(ta_written_other),
+    .ta_written_line(ta_written_line),
     .ta_bank_copies(ta_bank),
     .ta_line_address(ta_line_address),
     .ta_write_count(ta_write_count),
@@ -314,6 +319,7 @@ module llc_subbank
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
     .stage_writes(stage_writes),
+    .stage_tag_line(stage_tag_line),
     .al_to_a1(al_to_a1),
     .hold(hold),
     .booked(booked),
@@ -427,8 +433,10 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
-    .ta_row_pending(ta_row_pending),
-    .ta_row_written(ta_row_written),
+    .ta_row_writes(ta_row_writes),
+    .ta_other_writes(ta_other_writes),
+    .ta_written_other(ta_written_other),
+    .ta_written_line(ta_written_line),
     .ta_line_address(ta_line_address),
     .tag_row(tag_row),
     .rd_hit(rd_hit),
@@ -507,6 +515,7 @@ module llc_subbank
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
     .stage_writes(stage_writes),
+    .stage_tag_line(stage_tag_line),
     .hold(hold),
     .booked(booked),
     .write_count(write_count),

@@ -29,8 +29,10 @@ module pipeline_control
   output logic ta_valid,
   output logic ta_read,
   output logic ta_store,
-  output logic ta_row_pending,
-  output logic ta_row_written,
+  output logic [1:0] ta_row_writes,
+  output logic [1:0] ta_other_writes,
+  output logic ta_written_other,
+  output logic ta_written_line,
   output logic [COLUMNS:0] ta_bank_copies,
   output logic [LINE_ADDR_BITS-1:0] ta_line_address,
   output logic [3:0] ta_write_count,
@@ -57,6 +59,7 @@ module pipeline_control
   input  logic a2_valid,
   input  logic [ROW_INDEX_BITS-1:0] a2_row_index,
   input  logic [2:0] stage_writes,
+  input  logic [TAG_BITS+1:0] stage_tag_line [3],
   input  logic al_to_a1,
   input  logic hold,
   input  logic [1:0] booked,
@@ -135,6 +138,13 @@ module pipeline_control
   output logic signed [6:0] segments_delta_event,
   output logic signed [5:0] lines_delta_event
 );
+
+  // Count row writes in flight, up to three
+  function automatic logic [1:0] count_to_three(input logic [PENDING-1:0] flags);
+    int total;
+    total = $countones(flags);
+    return total > 3 ? 2'd3 : 2'(total);
+  endfunction
 
   // read side sideband fields
   localparam int SIDE_LINE = 0;
@@ -245,8 +255,11 @@ module pipeline_control
   logic candidate_bank;
   logic candidate_write;
   logic write_row_match;
-  logic dirty_row_match;
+  logic [PENDING-1:0] row_matches;
+  logic [PENDING-1:0] block_matches;
+  logic [PENDING-1:0] line_matches;
   logic [PENDING-1:0] pending_writes;
+  logic [TAG_BITS+1:0] pending_tag_line [PENDING];
   logic read_row_match;
   logic victim_row_match;
   logic [READS_IN_FLIGHT-1:0] read_flight_valid;
@@ -284,17 +297,22 @@ module pipeline_control
   assign read_flight_row[3] = checked_side[SIDE_LINE + 2 +: ROW_INDEX_BITS];
 
   assign pending_writes = {stage_writes, rd_opcode == OP_WRITE, ta_opcode == OP_WRITE};
+  assign pending_tag_line[0] = {ta_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], ta_line_address[1:0]};
+  assign pending_tag_line[1] = {rd_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], rd_line_address[1:0]};
+  assign pending_tag_line[2] = stage_tag_line[0];
+  assign pending_tag_line[3] = stage_tag_line[1];
+  assign pending_tag_line[4] = stage_tag_line[2];
 
+  // Compare the row writes in flight with the candidate's row, super-block and line
   always_comb begin
-    write_row_match = 1'b0;
-    dirty_row_match = 1'b0;
     for (int stage = 0; stage < PENDING; stage++) begin
-      if (pending_valid[stage] && pending_row[stage] == candidate_row) begin
-        write_row_match = 1'b1;
-        dirty_row_match = dirty_row_match | pending_writes[stage];
-      end
+      row_matches[stage] = pending_valid[stage] && pending_row[stage] == candidate_row;
+      block_matches[stage] = pending_tag_line[stage][TAG_BITS+1:2] == candidate_line[LINE_ADDR_BITS-1 -: TAG_BITS];
+      line_matches[stage] = block_matches[stage] && pending_tag_line[stage][1:0] == candidate_line[1:0];
     end
   end
+
+  assign write_row_match = |row_matches;
 
   always_comb begin
     read_row_match = 1'b0;
@@ -400,8 +418,10 @@ module pipeline_control
   always_ff @(posedge ta_clk) begin
     ta_read <= ~candidate_write;
     ta_store <= ~candidate_internal & ((head_opcode == OP_FILL) | (head_opcode == OP_WRITE));
-    ta_row_pending <= write_row_match;
-    ta_row_written <= dirty_row_match;
+    ta_row_writes <= count_to_three(row_matches);
+    ta_other_writes <= count_to_three(row_matches & ~block_matches);
+    ta_written_other <= |(row_matches & pending_writes & ~block_matches);
+    ta_written_line <= |(row_matches & pending_writes & line_matches);
     ta_write <= candidate_write;
     ta_internal <= candidate_internal;
     ta_respond <= ~candidate_internal;

@@ -14,8 +14,10 @@ module tag_lookup
   input  logic ta_valid,
   input  logic ta_read,
   input  logic ta_store,
-  input  logic ta_row_pending,
-  input  logic ta_row_written,
+  input  logic [1:0] ta_row_writes,
+  input  logic [1:0] ta_other_writes,
+  input  logic ta_written_other,
+  input  logic ta_written_line,
   input  logic [LINE_ADDR_BITS-1:0] ta_line_address,
   input  logic [TAG_ROW_BITS-1:0] tag_row,
 
@@ -76,51 +78,81 @@ module tag_lookup
   assign lookup_hit = |match;
 
   // Tell early whether the row write may send a victim
-  // An invalidate of a dirty line sends one. A fill or write sends one only
-  // when it evicts another super-tag that holds a dirty line, which needs a
-  // new super-block in a row without a free super-tag, or a row whose lines
-  // end beyond the room that the largest line leaves. The row read at TA
-  // misses the row writes of its row that were in flight at issue: a write
-  // among them turns the guess on, and any of them leaves only the dirty
-  // term for a fill or write. Issue stops on this guess until A1 knows, so
-  // that no later request of the row gets its response ahead of the victim.
+  // An invalidate sends its own line if that line is dirty. A fill or write
+  // of super-block S sends a victim only when it evicts another super-tag
+  // that holds a dirty line, and it evicts only when S needs a super-tag and
+  // none is free, or when its line does not fit in the row's segments. The
+  // row read at TA misses the row writes of its row that were in flight at
+  // issue, which come as counts and flags from issue: each of them adds at
+  // most one line's segments to the row and takes at most one free
+  // super-tag, and only a write makes a line dirty, in its own super-block;
+  // three or more of them count as a full row.
+  // So an invalidate also guesses a victim behind a write of its own line in
+  // flight, and a fill or write guesses one where another super-block may be
+  // dirty and the row may run out of room after the writes in flight: a line
+  // that ends beyond segment 24 less a line's segments for each of them, or
+  // fewer free super-tags than the writes in flight of other super-blocks,
+  // and S, if it is not present, need. Issue stops on this guess until A1
+  // knows, so that no later request of the row gets its response ahead of
+  // the victim.
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
-  logic [SUPER_TAGS-1:0] full_lines;
+  logic [SUPER_TAGS-1:0] late_lines [3];
   logic other_dirty;
-  logic full_dirty;
-  logic row_tight;
+  logic segments_tight;
+  logic tags_tight;
+  logic [2:0] free_tags;
+  logic [2:0] other_tags;
   logic rd_store;
   logic rd_other_dirty;
-  logic rd_full_dirty;
   logic rd_row_tight;
-  logic rd_row_written;
+  logic rd_written_line;
   logic [2:0] rd_size_field;
 
   for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
     logic [3:0] line_valid;
     logic [3:0] dirty_valid;
-    logic [3:0] line_late;
+    logic [5:0] line_last [4];
 
     for (genvar line = 0; line < 4; line++) begin : line_check
       localparam int FIELD_LSB = SUPER_TAG_BITS * index + TAG_BITS + LINE_STATE_BITS * line;
 
       assign line_valid[line] = tag_row[FIELD_LSB];
       assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
-      assign line_late[line] = tag_row[FIELD_LSB] & ((6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3])) >= 6'(ROW_SEGS - LINE_SEGS));
+      assign line_last[line] = 6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3]);
+    end
+
+    // Lines whose last segment is at or beyond 24, 16 and 8
+    for (genvar writes = 0; writes < 3; writes++) begin : late_check
+      logic [3:0] line_late;
+
+      for (genvar line = 0; line < 4; line++) begin : line_late_check
+        assign line_late[line] = line_valid[line] & (line_last[line] >= 6'(ROW_SEGS - LINE_SEGS * (writes + 1)));
+      end
+
+      assign late_lines[writes][index] = |line_late;
     end
 
     assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
     assign present[index] = |line_valid;
     assign dirty_lines[index] = |dirty_valid;
-    assign full_lines[index] = |line_late;
   end
 
-  // Register the terms apart, so that the tag compare drives no deeper logic than before
-  assign other_dirty = |(dirty_lines & ~owner);
-  assign full_dirty = |dirty_lines & &present & ~|owner;
-  assign row_tight = ta_row_pending | |full_lines;
+  // Register the terms apart, so that the tag compare only selects at the end
+  assign other_dirty = |(dirty_lines & ~owner) | ta_written_other;
+  assign free_tags = 3'($countones(~present));
+  assign other_tags = 3'(ta_other_writes);
+  assign tags_tight = |(owner & present) ? (free_tags < other_tags) : (free_tags <= other_tags);
+
+  always_comb begin
+    case (ta_row_writes)
+      2'd0: segments_tight = |late_lines[0];
+      2'd1: segments_tight = |late_lines[1];
+      2'd2: segments_tight = |late_lines[2];
+      default: segments_tight = 1'b1;
+    endcase
+  end
 
   // Stage RD registers
   clock_gate u_rd_gate (
@@ -143,9 +175,8 @@ module tag_lookup
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
     rd_other_dirty <= other_dirty;
-    rd_full_dirty <= full_dirty;
-    rd_row_tight <= row_tight;
-    rd_row_written <= ta_row_written;
+    rd_row_tight <= segments_tight | tags_tight;
+    rd_written_line <= ta_written_line;
     rd_dirty <= hit_field[1];
     rd_start <= hit_field[6:2];
     rd_size_field <= hit_field[9:7];
@@ -156,7 +187,7 @@ module tag_lookup
 
   // Finish the size and victim guess after the register
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
-  assign rd_may_victim = rd_row_written | (rd_store ? ((rd_other_dirty & rd_row_tight) | rd_full_dirty) : (rd_hit & rd_dirty));
+  assign rd_may_victim = rd_store ? (rd_other_dirty & rd_row_tight) : ((rd_hit & rd_dirty) | rd_written_line);
 
   // Posted LRU buffer of each bank
   // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
