@@ -1861,6 +1861,7 @@ module llc_subbank_tb;
     //--------------------------------------------------------------------------
 
     task automatic test_fill_rate();
+      int row;
       int rows [$];
       logic [28:0] tags [2];
       real interval;
@@ -1870,6 +1871,7 @@ module llc_subbank_tb;
       int latency;
       string bank;
       string limit;
+      string stream;
 
       watchdog_cycles = cycle + 20000;
       tags = '{fresh_tag(), fresh_tag()};
@@ -1930,6 +1932,78 @@ module llc_subbank_tb;
           fail($sformatf("read of row %0d taken %0d cycles after a fill into row %0d answered in %0d cycles, not %s",
                          rows[stream_index], distance, rows[200 + index], latency, limit));
         end
+      end
+
+      // Fill four lines of a new super-block into each of 200 rows with one dirty line, back to back
+      progress("fills of four lines of a new super-block into 200 rows with a dirty line, back to back");
+      watchdog_cycles = cycle + 30000;
+      flush_lines();
+      tags = '{fresh_tag(), fresh_tag()};
+      rows.delete();
+      for (int index = 0; index < 200; index++) begin
+        rows.push_back(2 * index + index % 2);
+        write_line(line_address(tags[0], rows[index], 0), line_of_size(1));
+      end
+      wait_idle();
+      clear_marks();
+      foreach (rows[index]) begin
+        for (int line = 0; line < 4; line++) begin
+          push_request(OP_FILL, line_address(tags[1], rows[index], line), line_of_size(random_range(1, 2)), 0, 1);
+        end
+      end
+      wait_idle();
+      expect_marks(1, 800, "four fills a row behind a dirty line");
+      interval = mean_interval(mark_accepts[1]);
+      progress($sformatf("800 fills taken one every %0.3f cycles", interval));
+      if (interval > 2.0) begin
+        fail($sformatf("fills of four lines of a new super-block into rows with a dirty line taken one every %0.3f cycles, not 2",
+                       interval));
+      end
+
+      // Write, then fill or write at random, four lines of one super-block into each of 200 empty rows
+      for (int mixed = 0; mixed < 2; mixed++) begin
+        stream = mixed ? "fills and writes" : "writes";
+        progress($sformatf("%s of four lines of one super-block into 200 empty rows, back to back", stream));
+        watchdog_cycles = cycle + 30000;
+        flush_lines();
+        clear_marks();
+        foreach (rows[index]) begin
+          for (int line = 0; line < 4; line++) begin
+            push_request(mixed && random_chance(50) ? OP_FILL : OP_WRITE, line_address(tags[mixed], rows[index], line),
+                         line_of_size(random_range(1, 2)), 0, 1);
+          end
+        end
+        wait_idle();
+        expect_marks(1, 800, "four stores a row");
+        interval = mean_interval(mark_accepts[1]);
+        progress($sformatf("800 %s taken one every %0.3f cycles", stream, interval));
+        if (interval > 2.0) begin
+          fail($sformatf("%s of four lines of one super-block into empty rows taken one every %0.3f cycles, not 2",
+                         stream, interval));
+        end
+      end
+
+      // Read a row of the other bank three cycles after the second of two writes into an empty row
+      progress("read of the other bank three cycles after two writes into an empty row");
+      watchdog_cycles = cycle + 20000;
+      row = 401;
+      clear_marks();
+      push_request(OP_WRITE, line_address(tags[0], row, 0), line_of_size(2), 0, 2);
+      push_request(OP_WRITE, line_address(tags[0], row, 1), line_of_size(2), 0, 2);
+      read_line(line_address(tags[1], rows[0], 0), 2, 3);
+      wait_idle();
+      expect_marks(2, 2, "two writes into an empty row");
+      expect_marks(3, 1, "read behind two writes");
+      distance = int'(mark_accepts[3][0] - mark_accepts[2][1]);
+      latency = mark_latencies[3][0];
+      progress($sformatf("writes taken at +0 and +%0d, read of row %0d at +%0d after the second, answered in %0d cycles",
+                         mark_accepts[2][1] - mark_accepts[2][0], rows[0], distance, latency));
+      if (distance != 3) begin
+        fail($sformatf("bench: read taken %0d cycles after the second write, not 3", distance));
+      end
+      if (latency != 10) begin
+        fail($sformatf("read of row %0d taken three cycles after two writes into row %0d answered in %0d cycles, not 10",
+                       rows[0], row, latency));
       end
     endtask
 
