@@ -398,9 +398,11 @@ event counters but not OCCUPANCY.
 
 The counters and OCCUPANCY lag the events by registered stages, so a read
 during traffic may leave out events of requests in flight. A fill or write
-that evicts is counted pass by pass as its row write goes on, and its last
-pass reaches the counters up to five cycles after its response has been
-taken. A victim reaches VICTIMS three cycles after it has been taken. A
+that evicts is counted pass by pass as its row write goes on. Its row write
+ends only once its victims have left the row, so its last pass reaches the
+counters up to five cycles after its response has been taken, or, when it
+sends victims, by the cycle in which its last victim is taken, whichever is
+later. A victim reaches VICTIMS three cycles after it has been taken. A
 register read whose address is taken six or more ``clk`` cycles after the
 last response and the last victim have been taken returns exact counters and
 OCCUPANCY.
