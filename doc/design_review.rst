@@ -230,12 +230,12 @@ the pipeline model and the testbench before its layout.
        (with the channel blocked, over 100 cycles before). The same happens
        when a fill right behind the write evicts X's super-block.
      - high
-     - Issue records whether a row write of the candidate's row is in
-       flight, and whether one of them is a write. Behind a write every row
-       write may send a victim; behind any other the eviction terms of the
-       guess count as true. A write right behind a write of its row
-       therefore waits two cycles (a stream of writes into one row runs at
-       one every 3.95 cycles).
+     - Issue records the row writes of the candidate's row in flight: how
+       many, how many of other super-blocks, whether one of those is a
+       write, and whether one is a write of the candidate's own line. The
+       invalidate then guesses a victim behind the write of its line, and
+       the fill guesses one behind a write of another super-block whose
+       row may run out of room after the row writes in flight.
      - ``evictions`` (victim order steps), pipeline model (victim order
        property, failing variant ``pipeline_guess_ignores_flight``)
    * - DR-20
@@ -255,3 +255,17 @@ the pipeline model and the testbench before its layout.
      - The final pass of a fill or write makes its super-tag the most
        recently used one.
      - ``evictions`` (LRU steps), the reference model's LRU sets
+   * - DR-22
+     - Behind a row write of their row in flight, fills and writes wait for
+       the victim guess where no victim can come: four fills a row of a new
+       super-block into rows with a dirty line, and four writes a row into
+       empty rows, are taken one every 3.49 cycles, and a read of the other
+       bank three cycles after two writes into an empty row answers in 12.
+     - medium
+     - The guess counts the row writes in flight instead of taking any of
+       them as a possible eviction (DR-19): each adds at most eight
+       segments and takes at most one free super-tag, and only a write of
+       another super-block can make the line that a fill or write evicts
+       dirty.
+     - ``same_row`` (four fills or writes a row, the read behind two
+       writes), ``evictions`` (victim order steps)

@@ -201,8 +201,9 @@ request, and responses come in request order, one for each request. A read
 answers in ten cycles when it waits at RQ for none of the reasons listed
 under Where requests meet and ``rsp_ready`` stays high: a request taken at
 edge E is then answered by a response that the slice takes at edge E+10.
-The sub-bank takes one read per cycle and one fill or write every two cycles
-while none of them waits for a reason listed under Where requests meet.
+The sub-bank takes one read per cycle and one fill or write every two cycles,
+also when the fills and writes follow one another into one row, while none of
+them waits for a reason listed under Where requests meet.
 
 A line that is present but has an uncorrectable ECC error reads as a miss and
 is removed. If it was dirty its data is lost, the sticky bit
@@ -270,12 +271,15 @@ reasons below holds.
      - until its last pass
    * - every request
      - a row write that may send a victim, judged from the tag row read at
-       TA: an invalidate of a dirty line, a fill or write whose row has a
-       dirty line in another super-tag and which may evict (its
-       super-block is new and no super-tag is free, the row's lines end
-       beyond segment 24, or a row write of its row was in flight when it
-       issued), and any row write issued while a write of its row was in
-       flight
+       TA and the row writes of its row in flight when it issued: an
+       invalidate of a dirty line or of a line that a write in flight
+       writes, and a fill or write that may meet a dirty line of another
+       super-block (in the tag row, or from a write in flight) and may
+       evict, because its row may run out of super-tags (fewer are free
+       than the row writes in flight of other super-blocks and its own
+       super-block, if new, need) or of segments (a line ends beyond
+       segment 24, less eight segments for each row write in flight, and
+       three or more in flight count as a full row)
      - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank

@@ -381,13 +381,24 @@ follows an uncorrectable error is an internal request, issued ahead of new
 requests, that takes the row write path.
 
 Until A1 knows whether a row write sends victims, no request issues in the
-row write's RD and AL cycles when the tag row read at TA says that it may.
-It may for an invalidate of a dirty line, and for a fill or write whose row
-holds a dirty line in a super-tag other than its own and which may evict:
-its super-block is new and no super-tag is free, or the row's lines end
-beyond segment 24. The row read at TA lacks the row writes of its row that
-were in flight at issue. Behind any of them the eviction terms are taken as
-true, and behind a write of the row every row write may send a victim.
+row write's RD and AL cycles when the guess made at TA says that it may. An
+invalidate may send its line when the tag row read at TA has it dirty. A fill
+or write of super-block S may send a victim only if it evicts another
+super-tag that holds a dirty line, and it evicts only if S needs a super-tag
+and none is free, or if its line does not fit in the row's segments.
+
+The tag row read at TA lacks the row writes of its row that were in flight at
+issue. Issue therefore records how many of them there are, how many are of
+other super-blocks, whether one of those others is a write, and whether one
+is a write of the request's own line. Each row write adds at most one line of
+eight segments and takes at most one free super-tag, and only a write makes
+a line dirty, in its own super-block. An invalidate also guesses a victim
+behind a write of its own line. A fill or write guesses one where another
+super-block may hold a dirty line (in the tag row, or from a write in flight)
+and the row may run out of room: a line ends at or beyond segment 24, 16 or 8
+behind none, one or two row writes in flight (three or more count as a full
+row), or fewer super-tags are free than the row writes in flight of other
+super-blocks and S, if not present, need.
 
 Posted LRU updates
 ~~~~~~~~~~~~~~~~~~
