@@ -5,8 +5,8 @@ const
   -- after its write edge, and false drops it there. COPY_AT_AL false lets
   -- only A1 take the copy, never the AL load. LRU_DISCARD false keeps a
   -- posted LRU word when a row write to its row issues. GUESS_IN_FLIGHT
-  -- false takes the early victim guess from the row read at TA alone and
-  -- counts every fill or write with a dirty line in another super-tag.
+  -- false takes the early victim guess from the row read at TA alone, as if
+  -- no row write of its row were in flight.
   COPY_LIFETIME: true;
   COPY_AT_AL: true;
   LRU_DISCARD: true;
@@ -19,6 +19,12 @@ const
   ROW_CAPACITY: 4;
   COUNT_RANGE: 16;
   IDLE: 23;
+
+  -- Issue counts the row writes in flight up to two, where the RTL counts
+  -- up to three. Two of them and the new line may need six units of the
+  -- row's four, and two of other super-blocks and the new one three
+  -- super-tags of two, so the top count is tight in both terms, as in the RTL.
+  FLIGHT_LIMIT: 2;
 
 type
   -- rows 0 and 1 in bank 0, row 2 in bank 1
@@ -35,6 +41,7 @@ type
 
   -- Row writes done so far, which the RTL counts modulo COUNT_RANGE
   WriteCount: 0..REQUEST_BUDGET;
+  FlightCount: 0..FLIGHT_LIMIT;
 
   -- Menu entries 0 to 19 go to row 0. Entries 20 and 21 read rows 1 and 2,
   -- and entry 22 writes row 1.
@@ -64,6 +71,15 @@ type
     tag: array [SuperTag] of TagEntry;
     mru: SuperTag;
     data: array [SuperTag] of array [Slot] of Value;
+  end;
+
+  -- Row writes of the head's row in flight from TA to A2, as issue
+  -- registers them for the victim guess
+  Flight: record
+    writes: FlightCount;
+    other_writes: FlightCount;
+    written_other: boolean;
+    written_line: boolean;
   end;
 
   -- TA, RD and AL of a row write. The row is the one read at TA, and from
@@ -255,15 +271,6 @@ begin
     | (stage_a2.valid & stage_a2.request.row = row);
 end;
 
-function write_of_row_pending(row: RowIndex): boolean;
-begin
-  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.op = WRITE)
-    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.op = WRITE)
-    | (stage_al.valid & stage_al.request.row = row & stage_al.request.op = WRITE)
-    | (stage_a1.valid & stage_a1.request.row = row & stage_a1.request.op = WRITE)
-    | (stage_a2.valid & stage_a2.request.row = row & stage_a2.request.op = WRITE);
-end;
-
 -- Tell whether a request of the row after seq is in TA, RD or AL
 function later_row_write(row: RowIndex; seq: Seq): boolean;
 begin
@@ -312,52 +319,108 @@ begin
   return written_after(copy.index, stage.count);
 end;
 
+procedure clear_flight(var flight: Flight);
+begin
+  flight.writes := 0;
+  flight.other_writes := 0;
+  flight.written_other := false;
+  flight.written_line := false;
+end;
+
+-- Add the row write of one stage if it is of the request's row
+procedure note_flight(var flight: Flight; valid: boolean; pending: Request; request: Request);
+begin
+  if !valid then
+    return;
+  end;
+  if pending.row != request.row then
+    return;
+  end;
+  if flight.writes < FLIGHT_LIMIT then
+    flight.writes := flight.writes + 1;
+  end;
+  if pending.block != request.block then
+    if flight.other_writes < FLIGHT_LIMIT then
+      flight.other_writes := flight.other_writes + 1;
+    end;
+    if pending.op = WRITE then
+      flight.written_other := true;
+    end;
+  elsif pending.op = WRITE & pending.slot = request.slot then
+    flight.written_line := true;
+  end;
+end;
+
+-- Sum up the row writes of the request's row in flight at issue
+function writes_in_flight(request: Request): Flight;
+var
+  flight: Flight;
+begin
+  clear_flight(flight);
+  if GUESS_IN_FLIGHT then
+    note_flight(flight, stage_ta.valid, stage_ta.request, request);
+    note_flight(flight, stage_rd.valid, stage_rd.request, request);
+    note_flight(flight, stage_al.valid, stage_al.request, request);
+    note_flight(flight, stage_a1.valid, stage_a1.request, request);
+    note_flight(flight, stage_a2.valid, stage_a2.request, request);
+  end;
+  return flight;
+end;
+
 -- Tag lookup's guess at TA that the row write may send a victim
 -- The row read at TA lacks the row writes of its row in flight at issue.
--- Behind any of them (pending) a fill or write counts as one that may evict,
--- and behind a write (written) every row write may send a victim.
-function may_victim(var state: RowState; request: Request;
-                    pending: boolean; written: boolean): boolean;
+-- Each of them adds at most one line of at most size_of(1) units and takes
+-- at most one free super-tag, and only a write makes a line dirty.
+function may_victim(var state: RowState; request: Request; flight: Flight): boolean;
 var
   dirty_other: boolean;
-  dirty_any: boolean;
   owned: boolean;
-  crowded: boolean;
+  free_tags: 0..2;
+  needed_tags: 0..FLIGHT_LIMIT+1;
+  segments_tight: boolean;
+  tags_tight: boolean;
 begin
-  if GUESS_IN_FLIGHT & written then
-    return true;
-  end;
-  dirty_other := false;
-  dirty_any := false;
-  owned := false;
-  for index: SuperTag do
-    if tag_holds(state, index, request.block) then
-      owned := true;
+  -- Invalidate of a dirty line, or behind a write of its line
+  if request.op = INVALIDATE then
+    for index: SuperTag do
+      if tag_holds(state, index, request.block)
+         & state.tag[index].line[request.slot].valid
+         & state.tag[index].line[request.slot].dirty then
+        return true;
+      end;
     end;
-    for slot: Slot do
-      if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
-        if request.op = INVALIDATE then
-          if state.tag[index].block = request.block & slot = request.slot then
-            return true;
-          end;
-        elsif state.tag[index].block != request.block then
+    return flight.written_line;
+  end;
+
+  -- Fill or write that may evict a dirty super-tag
+  dirty_other := flight.written_other;
+  owned := false;
+  free_tags := 0;
+  for index: SuperTag do
+    if tag_free(state, index) then
+      free_tags := free_tags + 1;
+    elsif tag_holds(state, index, request.block) then
+      owned := true;
+    else
+      for slot: Slot do
+        if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
           dirty_other := true;
         end;
-        dirty_any := true;
       end;
     end;
   end;
-  if request.op = INVALIDATE | !GUESS_IN_FLIGHT then
-    return dirty_other;
-  end;
 
-  -- Evict only for a new super-block in a row without a free super-tag, or
-  -- for a row without room for the largest line. Lines are packed from the
-  -- row start, so the RTL's lines that end beyond segment 24 of 32 are here a
-  -- row using more than ROW_CAPACITY less the largest line.
-  crowded := used_size(state) + size_of(1) > ROW_CAPACITY;
-  return (dirty_other & (pending | crowded))
-    | (dirty_any & !tag_free(state, 0) & !tag_free(state, 1) & !owned);
+  -- Lines are packed from the row start, so the RTL's lines that end beyond
+  -- segment 24 less eight segments for each row write in flight are here a
+  -- row using more than ROW_CAPACITY less the largest line for the request
+  -- and for each of them.
+  segments_tight := used_size(state) + (flight.writes + 1) * size_of(1) > ROW_CAPACITY;
+  needed_tags := flight.other_writes;
+  if !owned then
+    needed_tags := needed_tags + 1;
+  end;
+  tags_tight := free_tags < needed_tags;
+  return dirty_other & (segments_tight | tags_tight);
 end;
 
 procedure clear_tag(var state: RowState; index: SuperTag);
@@ -636,8 +699,8 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     hit_tag: SuperTag;
     data: Value;
     new_ta: EarlyStage;
-    row_pending: boolean;
-    row_written: boolean;
+    flight: Flight;
+    reduced: Flight;
     victims_before: 0..READOUT_DEPTH;
     new_a1: LateStage;
     moved: boolean;
@@ -748,12 +811,30 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         new_ta.request := head;
         new_ta.row := macro[head.row];
         new_ta.count := write_count;
-        row_pending := row_write_pending(head.row);
-        row_written := write_of_row_pending(head.row);
-        new_ta.may_victim := may_victim(macro[head.row], head, row_pending, row_written);
-        cover "victim guess from a row write in flight"
-          new_ta.may_victim & !may_victim(macro[head.row], head, false, false);
+        flight := writes_in_flight(head);
+        new_ta.may_victim := may_victim(macro[head.row], head, flight);
         new_ta.from_copy := false;
+
+        -- Cover the guesses that the row writes in flight turn on
+        -- The count of other super-blocks never turns one on alone here. The
+        -- segment term is tight behind one row write in flight unless the row
+        -- is empty, and behind two always, and an empty row has a super-tag
+        -- free for that row write and one for the new super-block.
+        clear_flight(reduced);
+        cover "victim guess from a row write in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
+        reduced := flight;
+        reduced.written_line := false;
+        cover "victim guess only from a write of its line in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
+        reduced := flight;
+        reduced.written_other := false;
+        cover "victim guess only from a write of another super-block in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
+        reduced := flight;
+        reduced.writes := 0;
+        cover "victim guess only from the segments of the row writes in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
       end;
     end;
 
