@@ -52,7 +52,7 @@ part of the target. Run it by hand with ``REQUEST_BUDGET`` set to 3.
 Results
 -------
 
-The figures come from ``make model MODEL_THREADS=4`` on commit eedf568, on
+The figures come from ``make model MODEL_THREADS=4`` on commit 73c26f9, on
 the 15-core build machine with Rumur v2025.02.02. Times vary with the load of
 the machine. The last row is a run by hand of the model file of that commit,
 derived as the section above says and checked on one thread.
@@ -69,44 +69,44 @@ derived as the section above says and checked on one thread.
      - no error
      - 11,206,871
      - 39,739,892
-     - 54 s
+     - 55 s
    * - ``llc_pipeline``
      - no error
-     - 3,078,590
-     - 8,993,694
-     - 41 s
+     - 3,077,664
+     - 8,991,843
+     - 42 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
      - 34,349
-     - 0 s
+     - 1 s
    * - ``messages_slice_waits``
      - fails as expected
      - 9,212
      - 20,436
-     - 0 s
+     - 1 s
    * - ``pipeline_copy_write_edge``
      - fails as expected
-     - 5,067
-     - 9,245
+     - 5,061
+     - 9,242
      - 0 s
    * - ``pipeline_no_lru_discard``
      - fails as expected
-     - 5,698
-     - 10,578
-     - 0 s
+     - 5,692
+     - 10,572
+     - 1 s
    * - ``pipeline_guess_ignores_flight``
      - fails as expected
-     - 152,721
+     - 152,793
      - 383,143
      - 7 s
    * - ``COPY_AT_AL`` false, by hand
      - fails as expected
-     - 107,040
-     - 247,606
+     - 106,955
+     - 247,322
      - 4 s
 
-The whole target took 3 minutes 31 seconds, most of it compiling the
+The whole target took 3 minutes 23 seconds, most of it compiling the
 generated C. Every cover statement of both models was reached, so the
 scenarios below really occur in the explored states.
 
@@ -213,19 +213,43 @@ write a posted LRU word if its bank's port is free.
        a line that does not move to A1
    * - Early victim guess
      - the tag lookup's guess, taken at issue from the row read at TA and
-       from the row writes of the same row between TA and A2. It holds for
-       an invalidate of a dirty line, and for a fill or write with a dirty
-       line in the other super-tag when its super-block is new and both
-       super-tags are taken, or when the row uses more than two units.
-       Behind a row write of the row in flight the last two conditions
-       count as true, and behind a write of the row every row write holds.
+       from the row writes of the same row between TA and A2, as the next
+       table gives
 
-The room condition stands for the RTL's lines that end beyond segment 24.
-The RTL packs lines without gaps, and a line fits while the end of the last
-line plus its size stays within the row's 32 segments. The largest line takes
-eight, so a row whose lines end by segment 24 has room for any line. The
-model has no segments and its lines take one or two of four units, so a row
-that uses at most two units has room for any line.
+The row read at TA lacks the row writes of its row that are in flight at
+issue. Issue therefore counts them, and counts those of other super-blocks,
+and notes whether one of the others is a write and whether one is a write of
+the request's own line. Each row write in flight adds at most one line and
+takes at most one free super-tag, and only a write makes a line dirty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Guesses a victim when
+   * - Invalidate
+     - its line is dirty in the row read at TA, or a write of that line is
+       in flight
+   * - Fill or write of super-block S
+     - another super-block may be dirty and the row may run out of room.
+       Another super-block may be dirty when a super-tag that does not hold
+       S has a dirty line in the row read at TA, or when a write of another
+       super-block is in flight. The row may run out of room when the units
+       in use plus two for the request and two for each row write in flight
+       exceed four, or when fewer super-tags are free than the row writes of
+       other super-blocks in flight need, plus one if S is not in the row.
+   * - Read
+     - never
+
+The units stand for the RTL's segments. The RTL packs lines without gaps,
+and a line fits while the end of the last line plus its size stays within
+the row's 32 segments. The largest line takes eight, so the RTL counts the
+row as tight when a line ends at or beyond segment 24, 16 or 8 behind none,
+one or two row writes in flight, and always behind three. The model has no
+segments and its lines take one or two of four units, so it adds two units
+for the request and two for each row write in flight. Two row writes in
+flight already fill the model's row, in units and in super-tags, so its
+counts stop at two where the RTL's stop at three.
 
 A further eviction pass goes from A2 back to A1 and works on the copy that
 its pass before left, as in the RTL. A fill of super-block 2 into the full
@@ -463,8 +487,8 @@ Victim guess without the row writes in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``pipeline_guess_ignores_flight`` takes the early victim guess from the row
-read at TA alone and holds every fill or write with a dirty line in the
-other super-tag. It needs three requests.
+read at TA alone, as if no row write of its row were in flight. It needs
+three requests.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +519,11 @@ other super-tag. It needs three requests.
        and sends it as a victim after the fill's response slot was fixed
 
 With the terms for row writes in flight, the invalidate issues behind a
-write of its row and counts as one that may send a victim, so the fill waits
-at RQ until the victim is accepted. In the testbench, hold ``vic_ready`` low,
-write a line, invalidate it one cycle later and fill another line of its
-row one cycle after that. The fill must be answered only after the
-invalidate's victim is accepted.
+write of its own line and counts as one that may send a victim, so the fill
+waits at RQ until the victim is accepted. In the testbench, hold
+``vic_ready`` low, write a line, invalidate it one cycle later and fill
+another line of its row one cycle after that. The fill must be answered only
+after the invalidate's victim is accepted.
 
 Findings for the specification and the RTL
 ------------------------------------------
@@ -532,10 +556,11 @@ Findings for the specification and the RTL
 * No row write may issue while C3 holds a line that does not move to A1 at
   that edge. Without this rule, four requests issue a row write into a held
   compressor (run by hand).
-* The victim order check needs the early hold and every term of its guess.
-  Each run by hand below changes one thing in the model file of commit
-  eedf568 and runs on one thread, except the last, which adds a check that
-  every pass that sends a victim had its guess on and runs on four threads.
+* The victim order check needs the early hold and every term of its guess
+  that the model can decide. Each run by hand below changes one thing in
+  the model file of commit 73c26f9. The runs that fail use one thread and
+  the runs that pass use four. The last run adds a check that every pass
+  that sends a victim had its guess on.
 
   .. list-table::
      :header-rows: 1
@@ -556,23 +581,46 @@ Findings for the specification and the RTL
        - fails with the variant's three requests
        - 152,793
        - 12 edges
-     * - guess without the term for a write in flight
+     * - guess without the write of its own line in flight
        - 4
        - fails with the variant's three requests
        - 1,649,791
        - 12 edges
-     * - guess without the term for any row write in flight
+     * - guess without the writes of other super-blocks in flight
        - 4
-       - fails: an invalidate, then a fill that adds a line and a write
-         that issues behind it, guesses from the row without that line
-         that it has room, and evicts a dirty super-tag
-       - 2,219,964
+       - fails: an invalidate of the dirty line of super-block 1 leaves two
+         units in use, a write of that line follows, and a write that
+         grows the line of super-block 0 issues behind it. The second write
+         finds super-block 1 clean in the row it read and evicts it with
+         the line that the first write made dirty.
+       - 2,230,806
        - 14 edges
+     * - guess without the count in units
+       - 4
+       - fails: the same invalidate and write of super-block 1, then a
+         write that grows the other line of super-block 1. It finds two
+         units in use in the row it read, guesses that its line fits, and
+         evicts the dirty line of super-block 0.
+       - 2,233,351
+       - 14 edges
+     * - guess without the count in super-tags
+       - 4
+       - no error, in the same states as the real model
+       - 3,077,664
+       - none
      * - full guess, every pass with a victim checked against it
        - 4
        - no error, so the guess misses no victim in any reached state
-       - 3,207,547
+       - 3,178,361
        - none
+
+* The model cannot tell whether the guess needs the count of row writes of
+  other super-blocks in flight. At its sizes that count never turns the
+  guess on alone. Behind one row write in flight the unit term is tight
+  unless the row is empty, and an empty row has a free super-tag for that
+  write and one for the request. Behind two the unit term is always tight.
+  The RTL's row has four super-tags and room for four of the largest
+  lines, so the count can decide there. The model does not check that case.
 
 What the models leave out
 -------------------------
@@ -602,7 +650,7 @@ the booking take a port that a row write uses, row writes without the
 two-stage rule break that invariant, and a read that never issues trips the
 deadlock check. Without the wait at RQ for an unaccepted victim, a fill
 issues behind the victim of an invalidate and breaks the victim order check
-at issue (two requests, 3,234 states, a run by hand on commit eedf568).
+at issue (two requests, 3,234 states, a run by hand on commit 73c26f9).
 Without the early hold it breaks at A1, as the findings above give. For the
 pipeline model's copy checks, a row write that enters A1 while A1 moves on
 breaks the two-stage invariant, a copy loaded with the wrong row breaks the
