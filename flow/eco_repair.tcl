@@ -19,9 +19,10 @@ source flow/gate_copies.tcl
 # the registers 40 um from the pins and their inverters beside them.
 set gate_pull_depth 40.0
 set gate_leaf_share 4
-# A copy within gate_margin of missing is mended too and takes no moved registers. On rtl-31 the copy by the pins
-# stood at +6.2 ps, inside a margin of 8 ps, so the far copy's 70 port registers had no tree to go to, and it was
-# left at -6.4 ps in OpenROAD's timer. With 5 ps the copy by the pins took 32 of them and both met.
+# A copy that meets takes moved registers, and one within gate_margin of missing takes its margin only where its
+# registers can launch that much later. On rtl-35 the copy by the pins stood at +2.9 ps and its registers could
+# launch 9.1 ps later, where the shortest delay adds 22.2 ps, and the far copy's port registers could launch only
+# 5.9 ps later where it needed 25.9 ps.
 set gate_margin 5.0
 set gate_launch_margin -15.0
 set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

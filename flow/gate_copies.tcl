@@ -125,7 +125,8 @@ proc clock_arrival {pin} {
 # misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
 # delay move next to their pins, with the buffers and inverters after them, onto the tree of a copy that meets;
 # its other registers may end up to launch_margin short, for the repair that follows. A copy whose registers all
-# move goes, with its tree.
+# move goes, with its tree. A copy that meets within gate_margin is delayed only where all its registers can
+# launch that much later.
 proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -151,7 +152,7 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
     set home_leaves {}
     foreach pin [get_pins -of_objects [get_nets $se_net] -filter "direction == input"] {
       set cell [get_full_name [get_cells -of_objects $pin]]
-      if {$cell in $missing || ![string match ICG* [get_property [get_cells $cell] ref_name]]} {
+      if {$cell eq $gate || ![string match ICG* [get_property [get_cells $cell] ref_name]] || [gate_slack $cell] < 0} {
         continue
       }
       lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $cell/GCLK]]]] sib_registers sib_leaves sib_buffers
@@ -226,6 +227,13 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
       remove_buffers {*}[list $delay]
       puts [format "Gate copies: %s needs %.2f ps later, which %d registers that stay cannot take: left as it is" \
         $gate $chosen_added [llength $short]]
+      continue
+    }
+    # A copy that meets takes its margin only where every register launches that much later in time
+    if {$slack >= 0 && [tcl::mathfunc::min {*}[dict values $launches]] < $chosen_added} {
+      remove_buffers {*}[list $delay]
+      puts [format "Gate copies: %s meets, and its registers cannot launch %.2f ps later: left as it is" \
+        $gate $chosen_added]
       continue
     }
     if {![llength $kept]} {
