@@ -25,9 +25,13 @@ set gate_leaf_share 4
 # 5.9 ps later where it needed 25.9 ps.
 set gate_margin 5.0
 set gate_launch_margin -15.0
+# Sign-off holds the port registers' clocks within 30 ps of the registers' mean arrival. On rtl-37 the far copy's
+# delay set its staying port registers up to 36.7 ps after it, in OpenROAD's reading at SS.
+set gate_port_window 30.0
 set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 begin_routed_edits
-if {[mend_gate_copies $gate_pull_depth $gate_leaf_share $gate_margin $gate_launch_margin $gate_delay_cells]} {
+if {[mend_gate_copies $gate_pull_depth $gate_leaf_share $gate_margin $gate_launch_margin $gate_port_window \
+      $gate_delay_cells]} {
   set edits [finish_routed_edits $extract_args]
   puts "Gate copies: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
     [dict get $edits violations] violations"

@@ -124,10 +124,11 @@ proc clock_arrival {pin} {
 # Everything is timed before the first edit. A copy takes its clock later by a buffer, by at least what its enable
 # misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
 # delay move next to their pins, with the buffers and inverters after them, onto the tree of a copy that meets;
-# its other registers may end up to launch_margin short, for the repair that follows. A copy whose registers all
+# its other registers may end up to launch_margin short, for the repair that follows. A port register also moves
+# where the delay would set its clock more than port_window after the registers' mean arrival. A copy whose registers all
 # move goes, with its tree. A copy that meets within gate_margin is delayed only where all its registers can
 # launch that much later.
-proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cells} {
+proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin port_window delay_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -144,6 +145,13 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
     lappend missing [get_full_name $cell]
   }
   set missing [lsort -unique $missing]
+  # Clock arrivals of the registers at the slow corner, midway between early and late, as the port budgets count them
+  set arrivals {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+    dict set arrivals [get_full_name $pin] $time
+  }
+  set mean_arrival [tcl::mathfunc::double [tcl::mathop::+ {*}[dict values $arrivals]]]
+  set mean_arrival [expr {$mean_arrival / [dict size $arrivals]}]
   puts "Gate copies: [llength $missing] within $gate_margin ps of missing from input pins: $missing"
   # Plan each copy on the timing before the edits
   set plans {}
@@ -164,23 +172,25 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
     lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]] registers leaves buffers
     set launches {}
     set ports {}
+    set offsets {}
     foreach register $registers {
       dict set launches $register [worst_launch [list $register]]
-      set found [expr {[llength $home_leaves] ? [register_port $register] : ""}]
+      set found [register_port $register]
       if {$found ne ""} {
         dict set ports $register $found
+        dict set offsets $register [expr {[dict get $arrivals $register/CLK] - $mean_arrival}]
       }
     }
     set slack [gate_slack $gate]
     puts [format "Gate copies: %s at %.2f ps, %d registers (%d at ports), %d buffers, %d leaves of copies that meet;\
       its registers launch at %.2f ps at least" $gate $slack [llength $registers] [dict size $ports] [llength $buffers] \
       [llength $home_leaves] [tcl::mathfunc::min {*}[dict values $launches]]]
-    lappend plans [list $gate $slack $launches $ports $buffers $home_leaves]
+    lappend plans [list $gate $slack $launches $ports $offsets $buffers $home_leaves]
   }
   # Delay each copy's clock while the timing is whole, and choose the registers that move
   set moves {}
   foreach plan $plans {
-    lassign $plan gate slack launches ports buffers home_leaves
+    lassign $plan gate slack launches ports offsets buffers home_leaves
     set need [expr {$gate_margin - $slack}]
     set before [clock_arrival $gate/CLK]
     lassign [cell_xy $gate] gx gy
@@ -213,11 +223,13 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
     set kept {}
     set short {}
     dict for {register launch} $launches {
-      if {$launch - $chosen_added >= 0} {
+      set port [dict exists $ports $register]
+      set late [expr {$port && [dict get $offsets $register] + $chosen_added > $port_window}]
+      if {$launch - $chosen_added >= 0 && !$late} {
         lappend kept $register
-      } elseif {[dict exists $ports $register]} {
+      } elseif {$port && [llength $home_leaves]} {
         lappend pulls [list $register {*}[dict get $ports $register]]
-      } elseif {$launch - $chosen_added >= $launch_margin} {
+      } elseif {$launch - $chosen_added >= $launch_margin && !$late} {
         lappend kept $register
       } else {
         lappend short $register
@@ -230,7 +242,7 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin delay_cel
       continue
     }
     # A copy that meets takes its margin only where every register launches that much later in time
-    if {$slack >= 0 && [tcl::mathfunc::min {*}[dict values $launches]] < $chosen_added} {
+    if {$slack >= 0 && ([llength $pulls] || [tcl::mathfunc::min {*}[dict values $launches]] < $chosen_added)} {
       remove_buffers {*}[list $delay]
       puts [format "Gate copies: %s meets, and its registers cannot launch %.2f ps later: left as it is" \
         $gate $chosen_added]
