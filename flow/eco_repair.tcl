@@ -25,8 +25,9 @@ set gate_leaf_share 4
 # 5.9 ps later where it needed 25.9 ps.
 set gate_margin 5.0
 set gate_launch_margin -15.0
-# Sign-off holds the port registers' clocks within 30 ps of the registers' mean arrival. On rtl-37 the far copy's
-# delay set its staying port registers up to 36.7 ps after it, in OpenROAD's reading at SS.
+# The plan keeps the port registers' clocks within about 30 ps of the registers' mean arrival, and sign-off within
+# 5% of the period (35.45 ps). On rtl-37 the far copy's delay set its staying port registers up to 36.7 ps after
+# it, in OpenROAD's reading at SS.
 set gate_port_window 30.0
 set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 begin_routed_edits
