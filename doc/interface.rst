@@ -277,9 +277,9 @@ reasons below holds.
        super-block (in the tag row, or from a write in flight) and may
        evict, because its row may run out of super-tags (fewer are free
        than the row writes in flight of other super-blocks and its own
-       super-block, if new, need) or of segments (a line ends beyond
-       segment 24, less eight segments for each row write in flight, and
-       three or more in flight count as a full row)
+       super-block, if new, need) or of segments (a line's last segment is
+       segment 24 or later, less eight segments for each row write in
+       flight, and three or more in flight count as a full row)
      - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank

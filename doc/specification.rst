@@ -395,9 +395,9 @@ eight segments and takes at most one free super-tag, and only a write makes
 a line dirty, in its own super-block. An invalidate also guesses a victim
 behind a write of its own line. A fill or write guesses one where another
 super-block may hold a dirty line (in the tag row, or from a write in flight)
-and the row may run out of room: a line ends at or beyond segment 24, 16 or 8
-behind none, one or two row writes in flight (three or more count as a full
-row), or fewer super-tags are free than the row writes in flight of other
+and the row may run out of room: a line's last segment is segment 24, 16 or 8
+or later behind none, one or two row writes in flight (three or more count as
+a full row), or fewer super-tags are free than the row writes in flight of other
 super-blocks and S, if not present, need.
 
 Posted LRU updates
