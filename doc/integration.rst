@@ -5,7 +5,7 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit 3d1170d (run rtl-32), final stage,
+The figures come from the build of commit 9cb9ccb (run rtl-38), final stage,
 unless a row says otherwise.
 
 Views
@@ -87,13 +87,13 @@ east edges.
      - 338.384 to 387.792
    * - North
      - victim channel (``vic_*``)
-     - 288.588 to 387.792
+     - 287.824 to 387.228
    * - West
      - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite slave (``s_axi_*``)
      - 85.116 to 100.048
    * - East
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 85.116 to 122.960
+     - 85.116 to 114.128
 
 The spans on the south and north edges count from the west edge, those on the
 west and east edges from the south edge. The request and response pins
@@ -158,11 +158,11 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 325.5 ps
-     - 217.1 ps
+     - 340.8 ps
+     - 224.8 ps
    * - ``axi_clk``
-     - 344.4 ps
-     - 216.4 ps
+     - 356.3 ps
+     - 223.8 ps
 
 The port budgets of each clock count from the register whose clock arrives
 nearest that mean, so a register on the chip side that talks to the block
@@ -190,23 +190,23 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 246.5 ps
-     - 56.4 ps
+     - 187.1 ps
+     - 58.6 ps
    * - ``clk`` to ``axi_clk``
      - FF
-     - 420.7 ps
-     - 34.1 ps
+     - 388.8 ps
+     - 30.9 ps
    * - ``axi_clk`` to ``clk``
      - SS
-     - 210.6 ps
-     - 138.1 ps
+     - 194.8 ps
+     - 143.9 ps
    * - ``axi_clk`` to ``clk``
      - FF
-     - 462.8 ps
-     - 39.2 ps
+     - 454.4 ps
+     - 45.7 ps
 
-The chip must therefore bring ``axi_clk`` to its pin no more than 34.1 ps
-after ``clk`` and no more than 39.2 ps before it, at every corner. Both bounds
+The chip must therefore bring ``axi_clk`` to its pin no more than 30.9 ps
+after ``clk`` and no more than 45.7 ps before it, at every corner. Both bounds
 come from hold at FF. The block's own AXI tree is already delayed to the core
 tree's mean arrival, so route ``clk`` and the divider's output to the two pins
 with matched delays.
@@ -237,5 +237,5 @@ Time scan shift on the netlist and the SPEF with ``constraints/shift.sdc``
 inputs, since a driver's delay would enter every arc of its port, the clock
 ports' included. The constraints files keep the ``BUFx4_ASAP7_75t_R``
 drivers and the 10 fF loads of the block's own constraints. The sessions that
-wrote the views read the final layout at +5.07 ps of setup at SS and
-+6.06 ps of hold at FF.
+wrote the views read the final layout at +2.57 ps of setup at SS and
++5.64 ps of hold at FF.
