@@ -1001,6 +1001,72 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 78,754, 52%
      - victim_order.rst
+   * - rtl-33
+     - 20a5127
+     - GDS; the counted victim guess, placement from rtl-26's registers
+     - 101,454
+     - -29.01 (-28.11 on the kit's parasitics)
+     - -0.041 (-0.039)
+     - +5.18 ps (+5.03 ps)
+     - 295
+     - 0
+     - n/m
+     - guess_in_flight.rst
+   * - rtl-34
+     - none
+     - repair after the timing ECO with copies moved below their buffers, stopped before the kit stage
+     - 101,454
+     - -15.06
+     - -0.052
+     - +5.08 ps
+     - 295
+     - 0
+     - 78,580, 52%
+     - guess_in_flight.rst
+   * - rtl-35
+     - none
+     - GDS; placement from rtl-32's registers
+     - 101,454
+     - -12.07 (-9.91 on the kit's parasitics)
+     - -0.068 (-0.043)
+     - +6.27 ps (+6.00 ps)
+     - 166
+     - 0
+     - n/m
+     - guess_in_flight.rst
+   * - rtl-36
+     - none
+     - GDS; rtl-35 with every gate copy that meets taking moved registers
+     - 101,454
+     - -10.70 (-8.07 on the kit's parasitics)
+     - -0.026 (-0.009)
+     - +6.31 ps (+5.99 ps)
+     - 166
+     - 0
+     - n/m
+     - guess_in_flight.rst
+   * - rtl-37
+     - f5025c2
+     - GDS; rtl-36 with a copy that meets delayed only where its registers can take it
+     - 101,454
+     - +1.34 (+2.72 on the kit's parasitics)
+     - 0 (0)
+     - +6.28 ps (+5.99 ps)
+     - 166
+     - 0
+     - 79,334, 53%
+     - guess_in_flight.rst
+   * - rtl-38
+     - 9cb9ccb
+     - GDS; rtl-37 with the port registers kept within 30 ps of the mean clock arrival
+     - 101,454
+     - +0.52 (+1.87 on the kit's parasitics)
+     - 0 (0)
+     - +5.02 ps (+5.59 ps)
+     - 166
+     - 0
+     - 79,325, 52%
+     - guess_in_flight.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
