@@ -1232,6 +1232,28 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_tenth.rst
+   * - signoff-37
+     - f5025c2 (rtl-37)
+     - whole sign-off, stopped after the rtl check, before the layout checks
+     - 101,454
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_eleventh.rst
+   * - signoff-38
+     - 9cb9ccb (rtl-38)
+     - whole sign-off; SIGNOFF FAIL (clocks: clock slew at TT, 72.4 ps on the worst of 15 pins, against 60)
+     - 101,454
+     - +2.6 at SS, no end misses
+     - 0
+     - +5.6 ps
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_eleventh.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
