@@ -146,12 +146,12 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin port_wind
   }
   set missing [lsort -unique $missing]
   # Clock arrivals of the registers at the slow corner, midway between early and late, as the port budgets count them
+  set sinks [dict get [::clock_arrival::sinks clk] slow]
+  set mean_arrival [::clock_arrival::mean $sinks]
   set arrivals {}
-  dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+  dict for {pin time} $sinks {
     dict set arrivals [get_full_name $pin] $time
   }
-  set mean_arrival [tcl::mathfunc::double [tcl::mathop::+ {*}[dict values $arrivals]]]
-  set mean_arrival [expr {$mean_arrival / [dict size $arrivals]}]
   puts "Gate copies: [llength $missing] within $gate_margin ps of missing from input pins: $missing"
   # Plan each copy on the timing before the edits
   set plans {}
