@@ -18,7 +18,18 @@ source flow/gate_copies.tcl
 # 2,105 tracks (-245 ps before repair) with the registers at the pins and their inverters left behind, and by 893 tracks with
 # the registers 40 um from the pins and their inverters beside them.
 set gate_pull_depth 40.0
-set gate_leaf_share 4
+# The pulled registers of each copy that meets take their clock from a gate copy of their own beside it, on the same
+# clock and enables, through a branch buffer and leaf buffers of at most gate_leaf_share registers each. On rtl-38
+# they hung on that copy's nearest leaves themselves, four a leaf for each missing copy, so that one leaf buffer
+# (BUFx8) drove up to 46 registers: sign-off read 72.4 ps of clock slew at TT on the pulled registers (run
+# signoff-38), against the 60 ps limit, and OpenROAD's reading with the typical views 73.8 ps. New leaf buffers on the
+# net that feeds the copy's leaves (rtl-39) slowed that net by 3.6 ps, and a branch off the copy's own output
+# (rtl-40, rtl-41) slowed the copy's output by 5.6 to 7.0 ps; the copy's response outputs then ended 1.0 to 1.5 ps
+# short in OpenROAD's final reading at SS. With a gate copy of their own (rtl-42) the copy that meets keeps its
+# loads, and the copy that goes takes a gate load off the enables.
+set gate_branch_cell BUFx12f_ASAP7_75t_SL
+set gate_leaf_share 12
+set gate_leaf_cell BUFx8_ASAP7_75t_SL
 # A copy that meets takes moved registers, and one within gate_margin of missing takes its margin only where its
 # registers can launch that much later. On rtl-35 the copy by the pins stood at +2.9 ps and its registers could
 # launch 9.1 ps later, where the shortest delay adds 22.2 ps, and the far copy's port registers could launch only
@@ -31,7 +42,8 @@ set gate_launch_margin -15.0
 set gate_port_window 30.0
 set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 begin_routed_edits
-if {[mend_gate_copies $gate_pull_depth $gate_leaf_share $gate_margin $gate_launch_margin $gate_port_window \
+if {[mend_gate_copies $gate_pull_depth $gate_branch_cell $gate_leaf_share $gate_leaf_cell \
+      $gate_margin $gate_launch_margin $gate_port_window \
       $gate_delay_cells]} {
   set edits [finish_routed_edits $extract_args]
   puts "Gate copies: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\

@@ -123,12 +123,12 @@ proc clock_arrival {pin} {
 # Mend the copies of gates that an input pin opens and misses
 # Everything is timed before the first edit. A copy takes its clock later by a buffer, by at least what its enable
 # misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
-# delay move next to their pins, with the buffers and inverters after them, onto the tree of a copy that meets;
-# its other registers may end up to launch_margin short, for the repair that follows. A port register also moves
+# delay move next to their pins, with the buffers and inverters after them, and take their clock from a gate copy of
+# their own beside a copy that meets; its other registers may end up to launch_margin short, for the repair that follows. A port register also moves
 # where the delay would set its clock more than port_window after the registers' mean arrival. A copy whose registers all
 # move goes, with its tree. A copy that meets within gate_margin is delayed only where all its registers can
 # launch that much later.
-proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin port_window delay_cells} {
+proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin launch_margin port_window delay_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -166,7 +166,7 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin port_wind
       lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $cell/GCLK]]]] sib_registers sib_leaves sib_buffers
       foreach leaf $sib_leaves {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
-        lappend home_leaves [list $leaf {*}[cell_xy [get_full_name $driver]]]
+        lappend home_leaves [list $leaf {*}[cell_xy [get_full_name $driver]] $cell]
       }
     }
     lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]] registers leaves buffers
@@ -258,43 +258,108 @@ proc mend_gate_copies {pull_depth leaf_share gate_margin launch_margin port_wind
     }
     lappend moves [list $gate $kept $pulls $buffers $home_leaves]
   }
-  # Pull the port registers, and take away the copies left without registers
+  # Pull the port registers of every copy to their pins, and group them by the copy that meets whose leaf is nearest
+  set groups {}
   foreach move $moves {
     lassign $move gate kept pulls buffers home_leaves
-    set added {}
     foreach entry $pulls {
       lassign $entry register bterm chain
       set box [$bterm getBBox]
       set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set ty [expr {$py < ([$die yMax] / 2.0 / $dbu) ? $py + $pull_depth : $py - $pull_depth}]
-      # The nearest leaf of a copy that meets, each taking a few registers at most
       set best ""
       set best_distance 1e9
       foreach leaf_entry $home_leaves {
-        lassign $leaf_entry leaf lx ly
-        if {[dict exists $added $leaf] && [dict get $added $leaf] >= $leaf_share} {
-          continue
-        }
+        lassign $leaf_entry leaf lx ly home
         set distance [expr {abs($lx - $px) + abs($ly - $ty)}]
         if {$distance < $best_distance} {
-          set best $leaf
+          set best $home
           set best_distance $distance
         }
       }
-      dict incr added $best
       lassign [cell_xy $register] rx ry
-      disconnect_pin [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] $register/CLK
-      connect_pin $best $register/CLK
       # The register and the buffers and inverters after it go next to the pin; the port's buffer stays there
       foreach cell [concat [list $register] $chain] {
         set inst [$block findInst $cell]
         $inst setLocation [expr {round($px * $dbu)}] [expr {round($ty * $dbu)}]
         $inst setPlacementStatus PLACED
       }
-      puts [format "Gate copies: %s from (%.1f, %.1f) to its pin %s at (%.1f, %.1f) with %d cells after it, clocked by %s" \
+      dict lappend groups $best [list $register $px $ty]
+      puts [format "Gate copies: %s from (%.1f, %.1f) to its pin %s at (%.1f, %.1f) with %d cells after it, beside %s" \
         $register $rx $ry [$bterm getName] $px $py [llength $chain] $best]
     }
+  }
+  # Each group takes a gate copy of its own beside its copy that meets, on the same clock and enables, and under it a
+  # branch buffer amid the group and leaf buffers of at most leaf_share registers each. The copy that meets keeps its
+  # tree and its loads as they were, and the copies that go take as many gate loads off the enables.
+  dict for {home members} $groups {
+    set master [get_property [get_cells $home] ref_name]
+    regsub -all {[^A-Za-z0-9]+} $home _ stem
+    set copy pull_$stem
+    make_instance $copy $master
+    foreach pin {CLK ENA SE} {
+      connect_pin [get_full_name [get_nets -of_objects [get_pins $home/$pin]]] $copy/$pin
+    }
+    set source pull_clock_$stem
+    make_net $source
+    [$block findNet $source] setSigType CLOCK
+    connect_pin $source $copy/GCLK
+    lassign [[$block findInst $home] getLocation] x y
+    set inst [$block findInst $copy]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells $copy]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      lassign $member register x y
+      disconnect_pin [get_full_name [get_nets -of_objects [get_pins $register/CLK]]] $register/CLK
+      connect_pin $source $register/CLK
+      lappend pins [get_pins $register/CLK]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set branch [get_full_name [insert_buffer -buffer_cell $branch_cell -load_pins $pins \
+      -location [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]] -buffer_name pull_branch]]
+    set_dont_touch [get_cells $branch]
+    puts [format "Gate copies: %s beside %s, and %s at (%.1f, %.1f) under it, for %d pulled registers" \
+      $copy $home $branch {*}[cell_xy $branch] [llength $members]]
+    # Cut the group along its longer side into runs of nearly equal size
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lappend xs [lindex $member 1]
+      lappend ys [lindex $member 2]
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set members [lsort -real -index $axis $members]
+    set runs [expr {([llength $members] + $leaf_share - 1) / $leaf_share}]
+    set size [expr {([llength $members] + $runs - 1) / $runs}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set run [lrange $members $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach member $run {
+        lassign $member register x y
+        lappend pins [get_pins $register/CLK]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $run]}]
+      set cy [expr {$sy / [llength $run]}]
+      set buffer [get_full_name [insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list $cx $cy] \
+        -buffer_name pull_leaf]]
+      set_dont_touch [get_cells $buffer]
+      puts [format "Gate copies: %s at (%.1f, %.1f) under %s clocks %d pulled registers" $buffer $cx $cy $branch [llength $run]]
+    }
+  }
+  # Take away the copies left without registers
+  foreach move $moves {
+    lassign $move gate kept pulls buffers home_leaves
     if {[llength $kept]} {
       continue
     }
