@@ -5,7 +5,7 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit 9cb9ccb (run rtl-38), final stage,
+The figures come from the build of commit 571dab9 (run rtl-42), final stage,
 unless a row says otherwise.
 
 Views
@@ -158,8 +158,8 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 340.8 ps
-     - 224.8 ps
+     - 340.6 ps
+     - 224.7 ps
    * - ``axi_clk``
      - 356.3 ps
      - 223.8 ps
@@ -190,11 +190,11 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 187.1 ps
+     - 187.2 ps
      - 58.6 ps
    * - ``clk`` to ``axi_clk``
      - FF
-     - 388.8 ps
+     - 388.9 ps
      - 30.9 ps
    * - ``axi_clk`` to ``clk``
      - SS
