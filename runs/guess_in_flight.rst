@@ -58,6 +58,36 @@ seven threads from commit 20a5127 and later.
      - as rtl-35
      - GDS at +0.52 ps, hold +5.02 ps (kit's parasitics +1.87 ps, hold
        +5.59 ps), 0 violations; response port registers up to +31.5 ps
+   * - rtl-39
+     - rtl-38's timing ECO; the pulled registers on new leaf buffers
+       (BUFx8, 12 registers at most) on the net that feeds the nearest
+       leaf of the copy that meets
+     - as rtl-35
+     - as rtl-35
+     - +1.86 ps on the kit's parasitics, -1.04 ps on the router's
+       extraction at a response output of the copy that meets, whose
+       feeding net it slowed by 3.6 ps
+   * - rtl-40
+     - as rtl-39, the leaf buffers under a branch buffer (BUFx12f) on the
+       output of the copy that meets
+     - as rtl-35
+     - as rtl-35
+     - +1.97 ps on the kit's parasitics, -1.46 ps on the router's
+       extraction: the copy's output 7.0 ps slower; register clock slew
+       at most 39.4 ps in OpenROAD's reading with the typical views
+   * - rtl-41
+     - as rtl-40 with a BUFx8 branch buffer
+     - as rtl-35
+     - as rtl-35
+     - +2.48 ps on the kit's parasitics, -1.53 ps on the router's
+       extraction: the copy's output 5.6 ps slower
+   * - rtl-42
+     - as rtl-40, the branch under a gate copy of its own beside the copy
+       that meets
+     - as rtl-35
+     - as rtl-35
+     - GDS at +1.09 ps, hold +5.14 ps (kit's parasitics +2.42 ps, hold
+       +5.79 ps), 0 violations; response port registers -7.7 to +16.7 ps
 
 The response output gate
 ------------------------
@@ -99,8 +129,36 @@ violation. The response port registers then stood between +1.7 and +31.5 ps
 from the mean at SS, 1.5 ps beyond the 30 ps that the mend aimed at on the
 router's timing before the edits.
 
-Results of rtl-38
------------------
+The clock of the pulled registers
+---------------------------------
+
+The whole sign-off run on rtl-38 (signoff-38) failed its clocks check: the
+clock slew at TT reached 72.4 ps, against the 60 ps limit, at the response
+port registers that the repair moved to their pins. The repair hung them on
+the nearest leaves of the copy by the pins and counted its limit of four a
+leaf for each missing copy apart, so three leaves took seven or eight, and
+one BUFx8 leaf buffer drove 46 registers. OpenROAD's timer, with the typical
+views read for the slow corner on rtl-38's routed design (a query, not part
+of the flow), read 73.8 ps at the same register and 15 registers over 60 ps,
+as sign-off did.
+
+rtl-39 to rtl-42 restart from rtl-38's timing ECO and give the 67 pulled
+registers leaf buffers of their own, twelve registers at most each. Where
+those hang sets the copy's timing. On the net that feeds the copy's leaves
+(rtl-39) they slowed that net by 3.6 ps; under a branch buffer on the copy's
+output they slowed the output by 7.0 ps (rtl-40, BUFx12f) or 5.6 ps (rtl-41,
+BUFx8). The copy clocks 458 response port registers whose outputs had little
+to spare, and one ended 1.0 to 1.5 ps short in the router's final reading
+while the kit's parasitics read +1.9 to +2.5 ps. rtl-42 gives the branch a
+gate copy of its own beside the copy that meets, on the same clock and
+enables: that copy keeps its loads, and the far copy whose registers all
+move takes one gate load off the enables. The register clock slew in
+OpenROAD's typical reading fell to 39.4 ps at worst on rtl-40 and rtl-42, and
+the response port registers of rtl-42 stand between -7.7 and +16.7 ps from
+the mean clock arrival at SS.
+
+Results of rtl-38 and rtl-42
+----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -108,24 +166,32 @@ Results of rtl-38
    * - Figure
      - rtl-32
      - rtl-38
+     - rtl-42
    * - Setup slack, kit's parasitics / router's extraction
      - +2.64 / +1.38 ps
      - +1.87 / +0.52 ps
+     - +2.42 / +1.09 ps
    * - Hold slack, kit's parasitics / router's extraction
      - +7.53 / +7.70 ps
      - +5.59 / +5.02 ps
+     - +5.79 / +5.14 ps
    * - Global routing overflow
      - 260 tracks
      - 166 tracks
+     - 166 tracks (rtl-38's)
    * - Router's rule violations
+     - 0
      - 0
      - 0
    * - Response port registers from the mean clock arrival, SS
      - -8.2 to +28.4 ps
      - +1.7 to +31.5 ps
+     - -7.7 to +16.7 ps
    * - SLVT share
      - 26.7%
      - 26.0%
+     - 25.9%
    * - Design area after the last repair
      - 78,754 um2, 52% utilization
      - 79,325 um2, 52% utilization
+     - 79,327 um2, 53% utilization

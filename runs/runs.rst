@@ -1067,6 +1067,50 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,325, 52%
      - guess_in_flight.rst
+   * - rtl-39
+     - none
+     - GDS; rtl-38's timing ECO, pulled registers on leaf buffers of their own on the net feeding the copy's leaves
+     - 101,454
+     - -1.04 (+1.86 on the kit's parasitics)
+     - -0.001 (0)
+     - +5.54 ps (+5.98 ps)
+     - 166
+     - 0
+     - 79,334, 53%
+     - guess_in_flight.rst
+   * - rtl-40
+     - none
+     - GDS; as rtl-39, the leaf buffers under a BUFx12f branch on the copy's output
+     - 101,454
+     - -1.46 (+1.97 on the kit's parasitics)
+     - -0.001 (0)
+     - +6.31 ps (+6.01 ps)
+     - 166
+     - 0
+     - 79,336, 53%
+     - guess_in_flight.rst
+   * - rtl-41
+     - none
+     - GDS; as rtl-40 with a BUFx8 branch
+     - 101,454
+     - -1.53 (+2.48 on the kit's parasitics)
+     - -0.002 (0)
+     - +6.16 ps (+5.98 ps)
+     - 166
+     - 0
+     - 79,332, 53%
+     - guess_in_flight.rst
+   * - rtl-42
+     - 571dab9
+     - GDS; as rtl-40, the branch under a gate copy of its own beside the copy that meets
+     - 101,454
+     - +1.09 (+2.42 on the kit's parasitics)
+     - 0 (0)
+     - +5.14 ps (+5.79 ps)
+     - 166
+     - 0
+     - 79,327, 53%
+     - guess_in_flight.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
