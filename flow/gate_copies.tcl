@@ -124,10 +124,10 @@ proc clock_arrival {pin} {
 # Everything is timed before the first edit. A copy takes its clock later by a buffer, by at least what its enable
 # misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
 # delay move next to their pins, with the buffers and inverters after them, and take their clock from a gate copy of
-# their own beside a copy that meets; its other registers may end up to launch_margin short, for the repair that follows. A port register also moves
-# where the delay would set its clock more than port_window after the registers' mean arrival. A copy whose registers all
-# move goes, with its tree. A copy that meets within gate_margin is delayed only where all its registers can
-# launch that much later.
+# their own beside a copy that meets; its other registers may end up to launch_margin short, for the repair that
+# follows. A port register also moves where the delay would set its clock more than port_window after the registers'
+# mean arrival. A copy whose registers all move goes, with its tree. A copy that meets within gate_margin is delayed
+# only where all its registers can launch that much later.
 proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin launch_margin port_window delay_cells} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -292,7 +292,7 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
   }
   # Each group takes a gate copy of its own beside its copy that meets, on the same clock and enables, and under it a
   # branch buffer amid the group and leaf buffers of at most leaf_share registers each. The copy that meets keeps its
-  # tree and its loads as they were, and the copies that go take as many gate loads off the enables.
+  # tree and its loads as they were, and a copy that goes takes its gate load off the enables.
   dict for {home members} $groups {
     set master [get_property [get_cells $home] ref_name]
     regsub -all {[^A-Za-z0-9]+} $home _ stem
@@ -354,7 +354,8 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
       set buffer [get_full_name [insert_buffer -buffer_cell $leaf_cell -load_pins $pins -location [list $cx $cy] \
         -buffer_name pull_leaf]]
       set_dont_touch [get_cells $buffer]
-      puts [format "Gate copies: %s at (%.1f, %.1f) under %s clocks %d pulled registers" $buffer $cx $cy $branch [llength $run]]
+      puts [format "Gate copies: %s at (%.1f, %.1f) under %s clocks %d pulled registers" \
+        $buffer $cx $cy $branch [llength $run]]
     }
   }
   # Take away the copies left without registers
