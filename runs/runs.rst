@@ -1298,6 +1298,17 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_eleventh.rst
+   * - signoff-42
+     - 571dab9 (rtl-42)
+     - whole sign-off; SIGNOFF PASS
+     - 101,454
+     - +2.5 at SS, no end misses
+     - 0
+     - +5.7 ps
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_twelfth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.
