@@ -8,26 +8,23 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-38](runs/layout_route.png)
+![Routed layout, run rtl-42](runs/layout_route.png)
 
-The picture shows run rtl-38 after detailed routing, the timing ECO and the
+The picture shows run rtl-42 after detailed routing, the timing ECO and the
 last repair on the kit's parasitics, with the M8 and M9 supply mesh left out:
 bank 0 macros along the north edge, bank 1 along the south edge, the central
 region between the two halves and the spine between the tiers, with the M7
-straps and routing over all. The current layout is **not signed off**: the
-whole sign-off run signoff-38 on rtl-38 gave SIGNOFF FAIL on one check,
-clocks, where the clock slew at TT reaches 72.4 ps, against 60 ps, on 15
-clock pins, the worst at a response port register that the repair after the
-timing ECO moved to its pin. Every other check that applies passes, timing
-in both modes (`func`, `shift`) at the slow and fast corners among them:
-setup is met by +2.6 ps at worst, at request inputs at the functional SS
-corner, and hold by +5.6 ps at FF. The last layout that passed, rtl-32
-(signoff-32), was of the RTL before the counted victim guess. The SRAM
-macros have a view at the typical corner only, which the constraints use at
-every corner with the macro delays derated by 10%, so slack on paths to and
-from the SRAMs is an estimate, and so are the macros' power and drop. The
-items that remain open beside sign-off, the 56% outline among them, are listed
-in [signoff/pending](signoff/pending).
+straps and routing over all. The whole sign-off run signoff-42 on rtl-42, of
+commit 571dab9, gave **SIGNOFF PASS**: every check that applies passes,
+timing in both modes (`func`, `shift`) at the slow, typical and fast corners
+among them. Setup is met by +2.5 ps at worst, at request inputs at the
+functional SS corner, and hold by +5.7 ps at FF; the clock slew at TT reaches
+40.2 ps against 60 ps. The SRAM macros have a view at the typical corner
+only, which the constraints use at every corner with the macro delays
+derated by 10%, so slack on paths to and from the SRAMs is an estimate, and
+so are the macros' power and drop. The items that remain open beside
+sign-off, the 56% outline among them, are listed in
+[signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -37,20 +34,20 @@ in [signoff/pending](signoff/pending).
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
 | Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back | testbench `workload`, `same_row` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | +1.87 ps (estimate, SRAM paths as in every row), every end met, on OpenROAD's extraction with the kit's rules read into the router's timer; +0.52 ps on the router's own extraction | rtl-38 |
-| Setup slack, sign-off's reading | 0 | rtl-38: +2.6 ps at SS at request inputs, every end met in both modes and at every corner, SRAM paths as estimates; rtl-32: +5.1 ps (signoff-32) | signoff-38 |
-| Hold slack at FF | 0 | rtl-38: +5.6 ps at request inputs in sign-off's reading; +5.02 ps on the router's extraction, +5.59 ps on the kit's in the router's timer | signoff-38; rtl-38 |
-| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -4.7 to +14.3 ps, response +1.7 to +31.5 ps, victim -9.7 to +14.7 ps at SS; sign-off reads 31.5 ps at worst and passes its port skew items | `make layout-figures` on rtl-38; signoff-38 |
-| Synthesized cells | about 80,000; the size check allows 1.5 times | 101,454 (the freeze's 101,034 with the later RTL changes carried in) | rtl-38 |
-| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.5% after routing | outline-56, route-2, rtl-38 |
-| SLVT share | at most 32% of cells | 26.0% of 154,094 logic cells | `make layout-figures` on rtl-38 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-38 | rtl-38; signoff-38 |
-| Static IR drop | 3% per rail | VDD 2.23% (15.6 mV), VSS 2.35% (16.4 mV), ir passes, macro power estimated | signoff-38 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-38; `make check` |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-38; `make check` |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-38's 1,564 windows | signoff-38 |
-| Clock slew at TT | 60 ps | 72.4 ps on the worst of 15 pins, at response port registers moved to their pins; fails | signoff-38 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl-38 (clocks); SIGNOFF PASS on rtl-32 of the RTL before the counted guess | signoff-38; signoff-32 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | +2.42 ps (estimate, SRAM paths as in every row), every end met, on OpenROAD's extraction with the kit's rules read into the router's timer; +1.09 ps on the router's own extraction | rtl-42 |
+| Setup slack, sign-off's reading | 0 | +2.5 ps at SS at request inputs, every end met in both modes and at every corner, SRAM paths as estimates; response outputs +45.1 ps | signoff-42 |
+| Hold slack at FF | 0 | +5.7 ps at request inputs in sign-off's reading; +5.14 ps on the router's extraction, +5.79 ps on the kit's in the router's timer | signoff-42; rtl-42 |
+| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -4.6 to +14.5 ps, response -7.7 to +16.7 ps, victim -9.6 to +14.8 ps at SS; sign-off reads 17.5 ps at worst and passes its port skew items | `make layout-figures` on rtl-42; signoff-42 |
+| Synthesized cells | about 80,000; the size check allows 1.5 times | 101,454 (the freeze's 101,034 with the later RTL changes carried in) | rtl-42 |
+| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.5% after routing | outline-56, route-2, rtl-42 |
+| SLVT share | at most 32% of cells | 25.9% of 154,130 logic cells | `make layout-figures` on rtl-42 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-42 | rtl-42; signoff-42 |
+| Static IR drop | 3% per rail | VDD 2.16% (15.1 mV), VSS 2.35% (16.4 mV), ir passes, macro power estimated | signoff-42 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-42; `make check` |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-42; `make check` |
+| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-42's 1,564 windows | signoff-42 |
+| Clock slew at TT | 60 ps | 40.2 ps, no clock pin over | signoff-42 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-42 | signoff-42 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -58,7 +55,8 @@ The passes to GDS are recorded in
 flow changes that its layouts called for in
 [runs/rtl_change.rst](runs/rtl_change.rst), the victim order change and the
 layouts that took it to GDS in [runs/victim_order.rst](runs/victim_order.rst),
-the counted victim guess and its layouts in
+the counted victim guess and its layouts, with the clock of the response
+port registers moved to their pins, in
 [runs/guess_in_flight.rst](runs/guess_in_flight.rst),
 the clock tree and repair margin
 runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study
@@ -73,8 +71,9 @@ the sign-off runs in
 [runs/signoff_seventh.rst](runs/signoff_seventh.rst),
 [runs/signoff_eighth.rst](runs/signoff_eighth.rst),
 [runs/signoff_ninth.rst](runs/signoff_ninth.rst),
-[runs/signoff_tenth.rst](runs/signoff_tenth.rst) and
-[runs/signoff_eleventh.rst](runs/signoff_eleventh.rst), the power grid in
+[runs/signoff_tenth.rst](runs/signoff_tenth.rst),
+[runs/signoff_eleventh.rst](runs/signoff_eleventh.rst) and
+[runs/signoff_twelfth.rst](runs/signoff_twelfth.rst), the power grid in
 [runs/power_grid.rst](runs/power_grid.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -92,19 +91,14 @@ detailed routing without violations, a scripted timing ECO on the routed
 database with a last repair on the parasitics that sign-off reads,
 three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
-In the whole run signoff-38 on rtl-38 every check that applies passes but
-clocks (SRAM timing an estimate), and the project's own scan shift,
-four-state reset and layout figure checks pass on its final netlist and
-layout.
+In the whole run signoff-42 on rtl-42 every check that applies passes (SRAM
+timing an estimate), and the project's own scan shift, four-state reset and
+layout figure checks pass on its final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Sign-off's clocks check fails rtl-38: the repair after the timing ECO hangs
-  the response port registers that it moves to their pins on the nearest
-  leaves of a gate copy, up to eight on a leaf, and does not buffer those
-  leaf nets again, so 15 clock pins reach 72.4 ps of slew at TT against
-  60 ps.
-- Setup and hold margins are thin in sign-off's reading (+2.6 ps of setup at request inputs and +5.6 ps of hold at FF).
+- Setup and hold margins are thin in sign-off's reading (+2.5 ps of setup at
+  request inputs and +5.7 ps of hold at FF, signoff-42).
 - Port budgets count from the register nearest the mean clock arrival, and
   the router's timer and sign-off may choose different ones. The kit stage
   keeps 4 ps on input paths, and output paths have no such guard.
@@ -112,16 +106,13 @@ Open, each listed in [signoff/pending](signoff/pending):
   inverter pairs hide some response and victim registers from it. A walk of
   eight cells (runs rtl-16 and rtl-25) pulled them, but those placements
   missed by more everywhere, so the walk stays at four cells.
-- Global routing ends with 166 tracks of overflow (rtl-38), and small changes
-  to the netlist or the placement move it a great deal: the victim order
-  change placed afresh left 7,109 tracks (rtl-27). Placement therefore starts
-  from the registers of rtl-32, and detailed routing leaves no violation.
-  The repair after the timing ECO moves 67 response port registers to their
-  pins, and the global routing of those edits overflows by 5,128 tracks,
-  which detailed routing clears.
-- The response port registers reach +31.5 ps from the mean clock arrival in
-  OpenROAD's reading (rtl-38), above the plan's 30 ps and within sign-off's
-  35.45 ps.
+- Global routing ends with 166 tracks of overflow (rtl-42, as rtl-38), and
+  small changes to the netlist or the placement move it a great deal: the
+  victim order change placed afresh left 7,109 tracks (rtl-27). Placement
+  therefore starts from the registers of rtl-32, and detailed routing leaves
+  no violation. The repair after the timing ECO moves 67 response port
+  registers to their pins, and the global routing of those edits overflows
+  by 5,834 tracks, which detailed routing clears.
 - The 56% starting outline does not route (48,540 tracks of overflow on the
   freeze's netlist, run outline-56), so the fixed core holds 48%.
 - Four mutants survive, none of them visible within the specification.
@@ -141,7 +132,7 @@ routes. The equivalence check proves the netlist against the RTL.
 |---|---|
 | Synthesized cells | 101,454 (101,034 at the freeze) |
 | Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,548.9 um2 with the change and the taps that the floorplan counts |
-| Placed utilization | 51% of the flow's core (52.5% after routing, rtl-38) |
+| Placed utilization | 51% of the flow's core (52.5% after routing, rtl-42) |
 | Outline at 56% and 3:1 | core 623.1 x 207.9 um, die 625.2 x 210.1 um (131,355 um2); does not route (outline-56) |
 | Outline of the flow | core 673.4 x 224.4 um, die 675.6 x 226.5 um (153,042 um2), 48% of the cells and macros |
 
@@ -184,7 +175,7 @@ router's rule violations, negative setup slack, or setup slack worse than
 the figure of a router_slack row in [signoff/pending](signoff/pending) where
 one stands, and any negative hold), then the final stage, the hand-off views
 and the pin order check with its self-test. It passed 12 of 12 steps from a
-clean clone of commit adbe66b in 2,212 s, and that build's GDS is rtl-38's,
+clean clone of commit 571dab9 in 2,564 s, and that build's GDS is rtl-42's,
 byte for byte.
 
     make signoff
