@@ -19,14 +19,9 @@ source flow/gate_copies.tcl
 # the registers 40 um from the pins and their inverters beside them.
 set gate_pull_depth 40.0
 # The pulled registers of each copy that meets take their clock from a gate copy of their own beside it, on the same
-# clock and enables, through a branch buffer and leaf buffers of at most gate_leaf_share registers each. On rtl-38
-# they hung on that copy's nearest leaves themselves, four a leaf for each missing copy, so that one leaf buffer
-# (BUFx8) drove up to 46 registers: sign-off read 72.4 ps of clock slew at TT on the pulled registers (run
-# signoff-38), against the 60 ps limit, and OpenROAD's reading with the typical views 73.8 ps. New leaf buffers on the
-# net that feeds the copy's leaves (rtl-39) slowed that net by 3.6 ps, and a branch off the copy's own output
-# (rtl-40, rtl-41) slowed the copy's output by 5.6 to 7.0 ps; the copy's response outputs then ended 1.0 to 1.5 ps
-# short in OpenROAD's final reading at SS. With a gate copy of their own (rtl-42) the copy that meets keeps its
-# loads, and the copy that goes takes a gate load off the enables.
+# clock and enables, through a branch buffer and leaf buffers of at most gate_leaf_share registers each. The copy
+# that meets keeps its loads, and so its timing, and its leaves keep their slew; sign-off allows 60 ps of clock slew
+# at TT. The run records of rtl-38 to rtl-42 give the readings behind this.
 set gate_branch_cell BUFx12f_ASAP7_75t_SL
 set gate_leaf_share 12
 set gate_leaf_cell BUFx8_ASAP7_75t_SL
