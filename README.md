@@ -175,7 +175,7 @@ router's rule violations, negative setup slack, or setup slack worse than
 the figure of a router_slack row in [signoff/pending](signoff/pending) where
 one stands, and any negative hold), then the final stage, the hand-off views
 and the pin order check with its self-test. It passed 12 of 12 steps from a
-clean clone of commit 571dab9 in 2,564 s, and that build's GDS is rtl-42's,
+clean clone of commit 64c42ca in 1,850 s, and that build's GDS is rtl-42's,
 byte for byte.
 
     make signoff
