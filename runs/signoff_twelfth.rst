@@ -10,6 +10,12 @@ of 571dab9 rebuilds the same GDS in the clean-clone check of that commit,
 which ran beside the sign-off run for part of its time, as did the hand-off
 views and a rerun of the repair after the timing ECO.
 
+Commit 64c42ca changes only a comment in the repair after the timing ECO. The
+test command on a clean clone of it passed 12 of 12 steps in 1,850 s, and its
+GDS has the same MD5 as rtl-42's (728e14460814f65306801d8d76b61864), so this
+record stands for it. The routed databases were not compared, since rtl-42's
+build was no longer on the machine.
+
 signoff-42: whole run on rtl-42
 -------------------------------
 
