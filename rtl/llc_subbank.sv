@@ -112,11 +112,15 @@ module llc_subbank
   logic ta_valid;
   logic ta_read;
   logic ta_store;
-  logic [1:0] ta_row_writes;
-  logic [1:0] ta_other_writes;
+  logic [PENDING-2:0] ta_flight_stores;
+  logic [PENDING-2:0] ta_flight_others;
+  logic [3:0] ta_flight_sizes [3];
+  logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1];
   logic ta_written_other;
   logic ta_written_line;
   logic [2:0] stage_writes;
+  logic [2:0] stage_stores;
+  logic [3:0] stage_sizes [3];
   logic [TAG_BITS+1:0] stage_tag_line [3];
   logic rd_may_victim;
   logic [COLUMNS:0] ta_bank;
@@ -293,8 +297,10 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
-    .ta_row_writes(ta_row_writes),
-    .ta_other_writes(ta_other_writes),
+    .ta_flight_stores(ta_flight_stores),
+    .ta_flight_others(ta_flight_others),
+    .ta_flight_sizes(ta_flight_sizes),
+    .ta_flight_tags(ta_flight_tags),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),
     .ta_bank_copies(ta_bank),
@@ -319,6 +325,8 @@ module llc_subbank
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
     .stage_writes(stage_writes),
+    .stage_stores(stage_stores),
+    .stage_sizes(stage_sizes),
     .stage_tag_line(stage_tag_line),
     .al_to_a1(al_to_a1),
     .hold(hold),
@@ -433,8 +441,11 @@ module llc_subbank
     .ta_valid(ta_valid),
     .ta_read(ta_read),
     .ta_store(ta_store),
-    .ta_row_writes(ta_row_writes),
-    .ta_other_writes(ta_other_writes),
+    .ta_flight_stores(ta_flight_stores),
+    .ta_flight_others(ta_flight_others),
+    .ta_flight_sizes(ta_flight_sizes),
+    .ta_flight_tags(ta_flight_tags),
+    .c3_size(compressed_size),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),
     .ta_line_address(ta_line_address),
@@ -515,6 +526,8 @@ module llc_subbank
     .a2_valid(a2_valid),
     .a2_row_index(a2_row_index),
     .stage_writes(stage_writes),
+    .stage_stores(stage_stores),
+    .stage_sizes(stage_sizes),
     .stage_tag_line(stage_tag_line),
     .hold(hold),
     .booked(booked),

@@ -29,8 +29,10 @@ module pipeline_control
   output logic ta_valid,
   output logic ta_read,
   output logic ta_store,
-  output logic [1:0] ta_row_writes,
-  output logic [1:0] ta_other_writes,
+  output logic [PENDING-2:0] ta_flight_stores,
+  output logic [PENDING-2:0] ta_flight_others,
+  output logic [3:0] ta_flight_sizes [3],
+  output logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1],
   output logic ta_written_other,
   output logic ta_written_line,
   output logic [COLUMNS:0] ta_bank_copies,
@@ -59,6 +61,8 @@ module pipeline_control
   input  logic a2_valid,
   input  logic [ROW_INDEX_BITS-1:0] a2_row_index,
   input  logic [2:0] stage_writes,
+  input  logic [2:0] stage_stores,
+  input  logic [3:0] stage_sizes [3],
   input  logic [TAG_BITS+1:0] stage_tag_line [3],
   input  logic al_to_a1,
   input  logic hold,
@@ -138,13 +142,6 @@ module pipeline_control
   output logic signed [6:0] segments_delta_event,
   output logic signed [5:0] lines_delta_event
 );
-
-  // Count row writes in flight, up to three
-  function automatic logic [1:0] count_to_three(input logic [PENDING-1:0] flags);
-    int total;
-    total = $countones(flags);
-    return total > 3 ? 2'd3 : 2'(total);
-  endfunction
 
   // read side sideband fields
   localparam int SIDE_LINE = 0;
@@ -259,6 +256,7 @@ module pipeline_control
   logic [PENDING-1:0] block_matches;
   logic [PENDING-1:0] line_matches;
   logic [PENDING-1:0] pending_writes;
+  logic [PENDING-1:0] pending_stores;
   logic [TAG_BITS+1:0] pending_tag_line [PENDING];
   logic read_row_match;
   logic victim_row_match;
@@ -297,6 +295,7 @@ module pipeline_control
   assign read_flight_row[3] = checked_side[SIDE_LINE + 2 +: ROW_INDEX_BITS];
 
   assign pending_writes = {stage_writes, rd_opcode == OP_WRITE, ta_opcode == OP_WRITE};
+  assign pending_stores = {stage_stores, rd_opcode != OP_INVALIDATE, ta_opcode != OP_INVALIDATE};
   assign pending_tag_line[0] = {ta_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], ta_line_address[1:0]};
   assign pending_tag_line[1] = {rd_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], rd_line_address[1:0]};
   assign pending_tag_line[2] = stage_tag_line[0];
@@ -418,8 +417,17 @@ module pipeline_control
   always_ff @(posedge ta_clk) begin
     ta_read <= ~candidate_write;
     ta_store <= ~candidate_internal & ((head_opcode == OP_FILL) | (head_opcode == OP_WRITE));
-    ta_row_writes <= count_to_three(row_matches);
-    ta_other_writes <= count_to_three(row_matches & ~block_matches);
+
+    // Note the fills and writes of the row in flight from RD to A2
+    // A row write never issues behind one in TA. The line size of the one in
+    // RD comes from C3 during TA.
+    ta_flight_stores <= row_matches[PENDING-1:1] & pending_stores[PENDING-1:1];
+    ta_flight_others <= row_matches[PENDING-1:1] & pending_stores[PENDING-1:1] & ~block_matches[PENDING-1:1];
+    ta_flight_sizes <= stage_sizes;
+    for (int stage = 1; stage < PENDING; stage++) begin
+      ta_flight_tags[stage-1] <= pending_tag_line[stage][TAG_BITS+1:2];
+    end
+
     ta_written_other <= |(row_matches & pending_writes & ~block_matches);
     ta_written_line <= |(row_matches & pending_writes & line_matches);
     ta_write <= candidate_write;

@@ -33,6 +33,8 @@ module segment_allocator
   output logic a2_valid,
   output logic [ROW_INDEX_BITS-1:0] a2_row_index,
   output logic [2:0] stage_writes,
+  output logic [2:0] stage_stores,
+  output logic [3:0] stage_sizes [3],
   output logic [TAG_BITS+1:0] stage_tag_line [3],
   output logic hold,
   output logic [1:0] booked,
@@ -986,6 +988,10 @@ module segment_allocator
 
   assign a2_row_index = a2_line_address[2 +: ROW_INDEX_BITS];
   assign stage_writes = {a2_opcode == OP_WRITE, a1_opcode == OP_WRITE, al_opcode == OP_WRITE};
+  assign stage_stores = {a2_opcode != OP_INVALIDATE, a1_opcode != OP_INVALIDATE, al_opcode != OP_INVALIDATE};
+  assign stage_sizes[0] = new_size;
+  assign stage_sizes[1] = a1_size;
+  assign stage_sizes[2] = a2_size;
   assign stage_tag_line[0] = {al_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], al_line_address[1:0]};
   assign stage_tag_line[1] = {a1_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], a1_line_address[1:0]};
   assign stage_tag_line[2] = {a2_line_address[LINE_ADDR_BITS-1 -: TAG_BITS], a2_line_address[1:0]};

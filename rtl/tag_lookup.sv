@@ -14,8 +14,11 @@ module tag_lookup
   input  logic ta_valid,
   input  logic ta_read,
   input  logic ta_store,
-  input  logic [1:0] ta_row_writes,
-  input  logic [1:0] ta_other_writes,
+  input  logic [PENDING-2:0] ta_flight_stores,
+  input  logic [PENDING-2:0] ta_flight_others,
+  input  logic [3:0] ta_flight_sizes [3],
+  input  logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1],
+  input  logic [3:0] c3_size,
   input  logic ta_written_other,
   input  logic ta_written_line,
   input  logic [LINE_ADDR_BITS-1:0] ta_line_address,
@@ -83,30 +86,45 @@ module tag_lookup
   // that holds a dirty line, and it evicts only when S needs a super-tag and
   // none is free, or when its line does not fit in the row's segments. The
   // row read at TA misses the row writes of its row that were in flight at
-  // issue, which come as counts and flags from issue: each of them adds at
-  // most one line's segments to the row and takes at most one free
-  // super-tag, and only a write makes a line dirty, in its own super-block;
-  // three or more of them count as a full row.
+  // issue. Of these, only a fill or write adds segments, at most its line's
+  // size, and it takes a free super-tag only if its super-block is not in the
+  // row read at TA. Only a write makes a line dirty, in its own super-block.
   // So an invalidate also guesses a victim behind a write of its own line in
   // flight, and a fill or write guesses one where another super-block may be
-  // dirty and the row may run out of room after the writes in flight: a line
-  // that ends beyond segment 24 less a line's segments for each of them, or
-  // fewer free super-tags than the writes in flight of other super-blocks,
-  // and S, if it is not present, need. Issue stops on this guess until A1
-  // knows, so that no later request of the row gets its response ahead of
-  // the victim.
+  // dirty and the row may run out of room: a line that ends at or beyond
+  // segment 24 less the sizes in flight, or fewer free super-tags than S, if
+  // it is not present, and the other super-blocks in flight that are not
+  // present need. Issue stops on this guess until A1 knows, so that no later
+  // request of the row gets its response ahead of the victim.
+  localparam int ROOM_LIMIT = ROW_SEGS - LINE_SEGS;
+
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
-  logic [SUPER_TAGS-1:0] late_lines [3];
+  logic [SUPER_TAGS-1:0] late_lines [ROOM_LIMIT+1];
+  logic [ROOM_LIMIT:0] row_late;
+  logic [5:0] flight_segments;
+  logic [ROOM_LIMIT:0] room_select;
+  logic room_full;
+  logic [TAG_BITS-1:0] claim_tag [2];
+  logic [SUPER_TAGS-1:0] claim_match [2];
+  logic [1:0] claim_valid;
+  logic [1:0] claims;
+  logic claims_full;
   logic other_dirty;
-  logic segments_tight;
-  logic tags_tight;
   logic [2:0] free_tags;
-  logic [2:0] other_tags;
   logic rd_store;
   logic rd_other_dirty;
-  logic rd_row_tight;
+  logic [ROOM_LIMIT:0] rd_row_late;
+  logic [ROOM_LIMIT:0] rd_room_select;
+  logic rd_room_full;
+  logic rd_owned;
+  logic [2:0] rd_free_tags;
+  logic [1:0] rd_claims;
+  logic rd_claims_full;
+  logic [2:0] rd_needed_tags;
+  logic rd_segments_tight;
+  logic rd_tags_tight;
   logic rd_written_line;
   logic [2:0] rd_size_field;
 
@@ -123,36 +141,72 @@ module tag_lookup
       assign line_last[line] = 6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3]);
     end
 
-    // Lines whose last segment is at or beyond 24, 16 and 8
-    for (genvar writes = 0; writes < 3; writes++) begin : late_check
+    // Lines whose last segment is at or beyond each segment up to 24
+    for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : late_check
       logic [3:0] line_late;
 
       for (genvar line = 0; line < 4; line++) begin : line_late_check
-        assign line_late[line] = line_valid[line] & (line_last[line] >= 6'(ROW_SEGS - LINE_SEGS * (writes + 1)));
+        assign line_late[line] = line_valid[line] & (line_last[line] >= 6'(segment));
       end
 
-      assign late_lines[writes][index] = |line_late;
+      assign late_lines[segment][index] = |line_late;
     end
 
     assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
     assign present[index] = |line_valid;
     assign dirty_lines[index] = |dirty_valid;
+
+    // Super-blocks in flight that are present
+    for (genvar claim = 0; claim < 2; claim++) begin : claim_check
+      assign claim_match[claim][index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == claim_tag[claim]) & present[index];
+    end
   end
 
-  // Register the terms apart, so that the tag compare only selects at the end
+  for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : row_late_check
+    assign row_late[segment] = |late_lines[segment];
+  end
+
+  // Add up the sizes of the fills and writes in flight
+  always_comb begin
+    flight_segments = ta_flight_stores[0] ? 6'(c3_size) : 6'd0;
+    for (int stage = 1; stage < PENDING - 1; stage++) begin
+      if (ta_flight_stores[stage]) begin
+        flight_segments = flight_segments + 6'(ta_flight_sizes[stage-1]);
+      end
+    end
+  end
+
+  // Pick the segment at which a line end leaves no room
+  for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : room_check
+    assign room_select[segment] = flight_segments == 6'(ROOM_LIMIT - segment);
+  end
+
+  assign room_full = flight_segments > 6'(ROOM_LIMIT);
+
+  // Pick the first and last fills or writes in flight of other super-blocks
+  // Three or more of them count as no free super-tag, so two tag compares are enough.
+  always_comb begin
+    claim_tag[0] = '0;
+    claim_tag[1] = '0;
+    for (int stage = PENDING - 2; stage >= 0; stage--) begin
+      if (ta_flight_others[stage]) begin
+        claim_tag[0] = ta_flight_tags[stage];
+      end
+    end
+    for (int stage = 0; stage < PENDING - 1; stage++) begin
+      if (ta_flight_others[stage]) begin
+        claim_tag[1] = ta_flight_tags[stage];
+      end
+    end
+  end
+
+  assign claim_valid = {$countones(ta_flight_others) >= 2, |ta_flight_others};
+  assign claims_full = $countones(ta_flight_others) >= 3;
+  assign claims = {claim_valid[1] & ~|claim_match[1], claim_valid[0] & ~|claim_match[0]};
+
+  // Collect the other terms
   assign other_dirty = |(dirty_lines & ~owner) | ta_written_other;
   assign free_tags = 3'($countones(~present));
-  assign other_tags = 3'(ta_other_writes);
-  assign tags_tight = |(owner & present) ? (free_tags < other_tags) : (free_tags <= other_tags);
-
-  always_comb begin
-    case (ta_row_writes)
-      2'd0: segments_tight = |late_lines[0];
-      2'd1: segments_tight = |late_lines[1];
-      2'd2: segments_tight = |late_lines[2];
-      default: segments_tight = 1'b1;
-    endcase
-  end
 
   // Stage RD registers
   clock_gate u_rd_gate (
@@ -175,7 +229,13 @@ module tag_lookup
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
     rd_other_dirty <= other_dirty;
-    rd_row_tight <= segments_tight | tags_tight;
+    rd_row_late <= row_late;
+    rd_room_select <= room_select;
+    rd_room_full <= room_full;
+    rd_owned <= |(owner & present);
+    rd_free_tags <= free_tags;
+    rd_claims <= claims;
+    rd_claims_full <= claims_full;
     rd_written_line <= ta_written_line;
     rd_dirty <= hit_field[1];
     rd_start <= hit_field[6:2];
@@ -187,7 +247,10 @@ module tag_lookup
 
   // Finish the size and victim guess after the register
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
-  assign rd_may_victim = rd_store ? (rd_other_dirty & rd_row_tight) : ((rd_hit & rd_dirty) | rd_written_line);
+  assign rd_segments_tight = rd_room_full | |(rd_row_late & rd_room_select);
+  assign rd_needed_tags = 3'(rd_claims[0]) + 3'(rd_claims[1]) + {2'd0, ~rd_owned};
+  assign rd_tags_tight = rd_claims_full | (rd_free_tags < rd_needed_tags);
+  assign rd_may_victim = rd_store ? (rd_other_dirty & (rd_segments_tight | rd_tags_tight)) : ((rd_hit & rd_dirty) | rd_written_line);
 
   // Posted LRU buffer of each bank
   // A buffered word also holds bits of super-tag 3, so it is dropped as soon as
