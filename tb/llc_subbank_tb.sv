@@ -1818,15 +1818,16 @@ module llc_subbank_tb;
 
       // Write a line, then evict its super-block by a fill one to three cycles later and fill the row again
       // Three raw lines and the written raw line fill the row, so the fill must evict the written line's super-block
-      // whatever the LRU order.
-      for (int variant = 0; variant < 6; variant++) begin
+      // whatever the LRU order. The third set of variants takes both victim slots first, as above.
+      for (int variant = 0; variant < 9; variant++) begin
         gap = variant % 3;
         blocked = variant >= 3;
-        channel = "open";
-        if (blocked) begin
-          channel = "blocked";
-        end
-        where = $sformatf("write and an evicting fill at +%0d, victim channel %s", gap + 1, channel);
+        case (variant / 3)
+          0: channel = "victim channel open";
+          1: channel = "victim channel blocked";
+          default: channel = "victim slots full";
+        endcase
+        where = $sformatf("write and an evicting fill at +%0d, %s", gap + 1, channel);
         progress(where);
         row = fresh_row();
         tags[0] = fresh_tag();
@@ -1836,18 +1837,30 @@ module llc_subbank_tb;
             fill_line(line_address(tags[0], row, line), line_of_size(8));
           end
         end
+        if (variant >= 6) begin
+          for (int index = 0; index < 2; index++) begin
+            others[index] = line_address(fresh_tag(), fresh_row(), index);
+            write_line(others[index], line_of_size(5));
+          end
+        end
         wait_idle();
         clear_marks();
         target = line_address(tags[0], row, 1);
         if (blocked) begin
           vic_mode = READY_LOW;
         end
+        if (variant >= 6) begin
+          invalidate_line(others[0]);
+          invalidate_line(others[1]);
+          wait_requests_sent();
+          cycles(20);
+        end
         write_line(target, line_of_size(8));
         fill_line(line_address(tags[1], row, 0), line_of_size(2), gap);
         push_request(OP_FILL, line_address(tags[1], row, 1), line_of_size(3), 0, 2);
         wait_requests_sent();
         if (blocked) begin
-          cycles(40);
+          cycles(variant >= 6 ? 120 : 40);
           vic_mode = READY_HIGH;
         end
         wait_idle();
@@ -1859,6 +1872,77 @@ module llc_subbank_tb;
     //--------------------------------------------------------------------------
     // fill_rate
     //--------------------------------------------------------------------------
+
+    // One request of a rate stream on a row, where size 0 stands for 1 or 2 segments at random
+    typedef struct {
+      logic [1:0] opcode;
+      int block;
+      int line;
+      int size;
+    } row_request_t;
+
+    task automatic push_row_request(input row_request_t request, input logic [28:0] tags [4], input int row,
+                                    input int mark);
+      push_request(request.opcode, line_address(tags[request.block], row, request.line),
+                   line_of_size(request.size > 0 ? request.size : random_range(1, 2)), 0, mark);
+    endtask
+
+    // Set up 40 rows alike, then push the measured requests of every row back to back and time them
+    task automatic time_row_stream(input string stream, input row_request_t setup [$], input row_request_t measured [$],
+                                   input bit spread);
+      int rows [$];
+      logic [28:0] tags [4];
+      real interval;
+      string order;
+      string kind;
+
+      order = spread ? "spread over the rows" : "one row after the other";
+      kind = measured[0].opcode == OP_WRITE ? "writes" : "fills";
+      progress($sformatf("%s, %s", stream, order));
+      watchdog_cycles = cycle + 20000;
+      flush_lines();
+      foreach (tags[block]) begin
+        tags[block] = fresh_tag();
+      end
+
+      // Set up every row
+      for (int index = 0; index < 40; index++) begin
+        rows.push_back(2 * index + index % 2);
+        foreach (setup[step]) begin
+          push_row_request(setup[step], tags, rows[index], 0);
+        end
+      end
+      wait_idle();
+
+      // Push the measured requests row by row or spread over the rows
+      clear_marks();
+      for (int step = 0; step < rows.size() * measured.size(); step++) begin
+        if (spread) begin
+          push_row_request(measured[step / rows.size()], tags, rows[step % rows.size()], 1);
+        end
+        else begin
+          push_row_request(measured[step % measured.size()], tags, rows[step / measured.size()], 1);
+        end
+      end
+      wait_idle();
+      expect_marks(1, rows.size() * measured.size(), stream);
+
+      // Check that nothing was evicted
+      foreach (rows[index]) begin
+        foreach (setup[step]) begin
+          expect_known(line_address(tags[setup[step].block], rows[index], setup[step].line), 1, stream);
+        end
+        foreach (measured[step]) begin
+          expect_known(line_address(tags[measured[step].block], rows[index], measured[step].line), 1, stream);
+        end
+      end
+
+      interval = mean_interval(mark_accepts[1]);
+      progress($sformatf("%0d %s taken one every %0.3f cycles", rows.size() * measured.size(), kind, interval));
+      if (interval > 2.0) begin
+        fail($sformatf("%s, %s, taken one every %0.3f cycles, not 2", stream, order, interval));
+      end
+    endtask
 
     task automatic test_fill_rate();
       int row;
@@ -1872,6 +1956,9 @@ module llc_subbank_tb;
       string bank;
       string limit;
       string stream;
+      row_request_t setup [$];
+      row_request_t measured [$];
+      logic [28:0] block_tags [4];
 
       watchdog_cycles = cycle + 20000;
       tags = '{fresh_tag(), fresh_tag()};
@@ -2004,6 +2091,75 @@ module llc_subbank_tb;
       if (latency != 10) begin
         fail($sformatf("read of row %0d taken three cycles after two writes into row %0d answered in %0d cycles, not 10",
                        rows[0], row, latency));
+      end
+
+      // Time fills and writes behind dirty lines and into full tag rows, in both orders
+      for (int variant = 0; variant < 5; variant++) begin
+        setup.delete();
+        measured.delete();
+        case (variant)
+          0, 1, 2: begin
+            for (int line = 0; line < 2; line++) begin
+              setup.push_back('{OP_WRITE, 0, line, variant == 1 ? 8 : 4});
+            end
+            for (int line = 0; line < 4; line++) begin
+              measured.push_back('{variant == 2 ? OP_WRITE : OP_FILL, 1, line, 0});
+            end
+            stream = variant == 2 ? "writes" : "fills";
+            stream = $sformatf("%s of four lines of a new super-block into 40 rows with two %0d-segment dirty lines",
+                               stream, variant == 1 ? 8 : 4);
+          end
+          3: begin
+            setup = '{'{OP_WRITE, 0, 0, 5}, '{OP_FILL, 2, 0, 2}, '{OP_FILL, 3, 0, 2}, '{OP_FILL, 1, 0, 1}};
+            for (int line = 1; line < 4; line++) begin
+              measured.push_back('{OP_FILL, 1, line, 0});
+            end
+            stream = "fills of lines 1 to 3 of a clean super-block into 40 rows with a full tag row";
+          end
+          default: begin
+            setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
+            for (int line = 1; line < 4; line++) begin
+              measured.push_back('{OP_FILL, 1, line, 1});
+              measured.push_back('{OP_FILL, 2, line, 1});
+            end
+            stream = "fills of lines 1 to 3 of two clean super-blocks in turn into 40 rows with a full tag row";
+          end
+        endcase
+        for (int spread = 0; spread < 2; spread++) begin
+          time_row_stream(stream, setup, measured, spread);
+        end
+      end
+
+      // Read a row of the other bank three cycles after fills into two clean super-blocks of a full tag row
+      progress("read of the other bank three cycles after fills into two clean super-blocks of a full tag row");
+      watchdog_cycles = cycle + 20000;
+      flush_lines();
+      foreach (block_tags[block]) begin
+        block_tags[block] = fresh_tag();
+      end
+      write_line(line_address(block_tags[0], rows[0], 0), line_of_size(1));
+      for (int block = 1; block < 4; block++) begin
+        fill_line(line_address(block_tags[block], rows[0], 0), line_of_size(1));
+      end
+      fill_line(line_address(block_tags[0], rows[1], 0), line_of_size(1));
+      wait_idle();
+      clear_marks();
+      push_request(OP_FILL, line_address(block_tags[1], rows[0], 1), line_of_size(1), 0, 2);
+      push_request(OP_FILL, line_address(block_tags[2], rows[0], 1), line_of_size(1), 0, 2);
+      read_line(line_address(block_tags[0], rows[1], 0), 2, 3);
+      wait_idle();
+      expect_marks(2, 2, "two fills into a full tag row");
+      expect_marks(3, 1, "read behind two fills");
+      distance = int'(mark_accepts[3][0] - mark_accepts[2][1]);
+      latency = mark_latencies[3][0];
+      progress($sformatf("fills taken at +0 and +%0d, read of row %0d at +%0d after the second, answered in %0d cycles",
+                         mark_accepts[2][1] - mark_accepts[2][0], rows[1], distance, latency));
+      if (distance != 3) begin
+        fail($sformatf("bench: read taken %0d cycles after the second fill, not 3", distance));
+      end
+      if (latency != 10) begin
+        fail($sformatf("read of row %0d taken three cycles after two fills into full tag row %0d answered in %0d cycles, not 10",
+                       rows[1], rows[0], latency));
       end
     endtask
 
