@@ -209,9 +209,9 @@ the specification and the design as it stood.
 Cases found after the freeze
 ----------------------------
 
-Three more cases were found in the frozen RTL by working request sequences
-through it. The change that mends them was worked through the same cases in
-the pipeline model and the testbench before its layout.
+More cases were found in the frozen RTL after the freeze. The change that
+mends them was worked through the same cases in the pipeline model and the
+testbench before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +269,22 @@ the pipeline model and the testbench before its layout.
        dirty.
      - ``same_row`` (four fills or writes a row, the read behind two
        writes), ``evictions`` (victim order steps)
+   * - DR-23
+     - Fills and writes that follow one another into one row still wait
+       for the victim guess where no victim can come. Counted as whole
+       lines, two row writes in flight make a row whose lines end at
+       segment 8 or later look full, and counted as new super-tags, row
+       writes of super-blocks that are already in the row make a full tag
+       row look short of one. Four fills a row of a new super-block behind
+       two dirty lines of four segments are taken one every 2.48 cycles,
+       fills of two clean super-blocks of a full tag row in turn one every
+       3.64, and a read of the other bank three cycles after such fills
+       answers in 12.
+     - medium
+     - Each fill or write in flight counts at its line size, and takes a
+       super-tag only if its super-block is not in the tag row read at TA.
+       An invalidate in flight counts for neither. TA registers the terms
+       and RD makes the guess.
+     - ``same_row`` (streams of fills and writes into one row, the read
+       behind two fills), ``evictions`` (victim order steps), pipeline
+       model (victim order property)

@@ -276,10 +276,11 @@ reasons below holds.
        writes, and a fill or write that may meet a dirty line of another
        super-block (in the tag row, or from a write in flight) and may
        evict, because its row may run out of super-tags (fewer are free
-       than the row writes in flight of other super-blocks and its own
-       super-block, if new, need) or of segments (a line's last segment is
-       segment 24 or later, less eight segments for each row write in
-       flight, and three or more in flight count as a full row)
+       than its own super-block, if new, and the fills and writes in flight
+       of other super-blocks that are not in the row need, and three or more
+       of those count as none free) or of segments (a line's last segment is
+       at or beyond segment 24 less the line sizes of the fills and writes
+       in flight)
      - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank

@@ -381,24 +381,32 @@ follows an uncorrectable error is an internal request, issued ahead of new
 requests, that takes the row write path.
 
 Until A1 knows whether a row write sends victims, no request issues in the
-row write's RD and AL cycles when the guess made at TA says that it may. An
+row write's RD and AL cycles when its victim guess says that it may. An
 invalidate may send its line when the tag row read at TA has it dirty. A fill
 or write of super-block S may send a victim only if it evicts another
 super-tag that holds a dirty line, and it evicts only if S needs a super-tag
 and none is free, or if its line does not fit in the row's segments.
 
 The tag row read at TA lacks the row writes of its row that were in flight at
-issue. Issue therefore records how many of them there are, how many are of
-other super-blocks, whether one of those others is a write, and whether one
-is a write of the request's own line. Each row write adds at most one line of
-eight segments and takes at most one free super-tag, and only a write makes
-a line dirty, in its own super-block. An invalidate also guesses a victim
-behind a write of its own line. A fill or write guesses one where another
-super-block may hold a dirty line (in the tag row, or from a write in flight)
-and the row may run out of room: a line's last segment is segment 24, 16 or 8
-or later behind none, one or two row writes in flight (three or more count as
-a full row), or fewer super-tags are free than the row writes in flight of other
-super-blocks and S, if not present, need.
+issue. Issue therefore records, for each of them, whether it is a fill or
+write, whether it is of another super-block, its tag and its line size, and
+whether one of the others is a write and whether one is a write of the
+request's own line. The size of a row write that was in RD at issue comes
+from C3 during the request's TA. An invalidate in flight adds no segments
+and takes no super-tag. A fill or write in flight adds at most its line size
+to the row, and takes a free super-tag only if its super-block is not in the
+tag row read at TA. Only a write makes a line dirty, in its own super-block.
+
+An invalidate also guesses a victim behind a write of its own line. A fill or
+write guesses one where another super-block may hold a dirty line (in the
+tag row, or from a write in flight) and the row may run out of room. It may
+run out of segments when a line's last segment is at or beyond segment 24
+less the sizes of the fills and writes in flight, or when those sizes add up
+to more than 24. It may run out of super-tags when fewer are free than S, if not
+present, and the fills and writes in flight of other super-blocks that are
+not present need. Three or more fills and writes in flight of other
+super-blocks count as no free super-tag. TA registers these terms and RD
+makes the guess, because the tag row arrives late in TA.
 
 Posted LRU updates
 ~~~~~~~~~~~~~~~~~~
