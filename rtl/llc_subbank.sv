@@ -115,7 +115,8 @@ module llc_subbank
   logic [PENDING-2:0] ta_flight_stores;
   logic [PENDING-2:0] ta_flight_others;
   logic [3:0] ta_flight_sizes [3];
-  logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1];
+  logic [PENDING-2:0] ta_claim_stages [2];
+  logic [TAG_BITS-1:0] ta_claim_tags [2];
   logic ta_written_other;
   logic ta_written_line;
   logic [2:0] stage_writes;
@@ -300,7 +301,8 @@ module llc_subbank
     .ta_flight_stores(ta_flight_stores),
     .ta_flight_others(ta_flight_others),
     .ta_flight_sizes(ta_flight_sizes),
-    .ta_flight_tags(ta_flight_tags),
+    .ta_claim_stages(ta_claim_stages),
+    .ta_claim_tags(ta_claim_tags),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),
     .ta_bank_copies(ta_bank),
@@ -444,7 +446,8 @@ module llc_subbank
     .ta_flight_stores(ta_flight_stores),
     .ta_flight_others(ta_flight_others),
     .ta_flight_sizes(ta_flight_sizes),
-    .ta_flight_tags(ta_flight_tags),
+    .ta_claim_stages(ta_claim_stages),
+    .ta_claim_tags(ta_claim_tags),
     .c3_size(compressed_size),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),

@@ -32,7 +32,8 @@ module pipeline_control
   output logic [PENDING-2:0] ta_flight_stores,
   output logic [PENDING-2:0] ta_flight_others,
   output logic [3:0] ta_flight_sizes [3],
-  output logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1],
+  output logic [PENDING-2:0] ta_claim_stages [2],
+  output logic [TAG_BITS-1:0] ta_claim_tags [2],
   output logic ta_written_other,
   output logic ta_written_line,
   output logic [COLUMNS:0] ta_bank_copies,
@@ -257,6 +258,9 @@ module pipeline_control
   logic [PENDING-1:0] line_matches;
   logic [PENDING-1:0] pending_writes;
   logic [PENDING-1:0] pending_stores;
+  logic [PENDING-2:0] store_stages;
+  logic [PENDING-2:0] claim_stages [2];
+  logic [TAG_BITS-1:0] claim_tags [2];
   logic [TAG_BITS+1:0] pending_tag_line [PENDING];
   logic read_row_match;
   logic victim_row_match;
@@ -312,6 +316,36 @@ module pipeline_control
   end
 
   assign write_row_match = |row_matches;
+
+  // Pick the first and last stages from RD to A2 that hold a fill or write
+  // The tag lookup compares their tags with the row read at TA.
+  assign store_stages = pending_valid[PENDING-1:1] & pending_stores[PENDING-1:1];
+
+  always_comb begin
+    claim_stages[0] = '0;
+    claim_stages[1] = '0;
+    for (int stage = PENDING - 2; stage >= 0; stage--) begin
+      if (store_stages[stage]) begin
+        claim_stages[0] = '0;
+        claim_stages[0][stage] = 1'b1;
+      end
+    end
+    for (int stage = 0; stage < PENDING - 1; stage++) begin
+      if (store_stages[stage]) begin
+        claim_stages[1] = '0;
+        claim_stages[1][stage] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int claim = 0; claim < 2; claim++) begin
+      claim_tags[claim] = '0;
+      for (int stage = 0; stage < PENDING - 1; stage++) begin
+        claim_tags[claim] = claim_tags[claim] | (pending_tag_line[stage+1][TAG_BITS+1:2] & {TAG_BITS{claim_stages[claim][stage]}});
+      end
+    end
+  end
 
   always_comb begin
     read_row_match = 1'b0;
@@ -424,9 +458,8 @@ module pipeline_control
     ta_flight_stores <= row_matches[PENDING-1:1] & pending_stores[PENDING-1:1];
     ta_flight_others <= row_matches[PENDING-1:1] & pending_stores[PENDING-1:1] & ~block_matches[PENDING-1:1];
     ta_flight_sizes <= stage_sizes;
-    for (int stage = 1; stage < PENDING; stage++) begin
-      ta_flight_tags[stage-1] <= pending_tag_line[stage][TAG_BITS+1:2];
-    end
+    ta_claim_stages <= claim_stages;
+    ta_claim_tags <= claim_tags;
 
     ta_written_other <= |(row_matches & pending_writes & ~block_matches);
     ta_written_line <= |(row_matches & pending_writes & line_matches);

@@ -17,7 +17,8 @@ module tag_lookup
   input  logic [PENDING-2:0] ta_flight_stores,
   input  logic [PENDING-2:0] ta_flight_others,
   input  logic [3:0] ta_flight_sizes [3],
-  input  logic [TAG_BITS-1:0] ta_flight_tags [PENDING-1],
+  input  logic [PENDING-2:0] ta_claim_stages [2],
+  input  logic [TAG_BITS-1:0] ta_claim_tags [2],
   input  logic [3:0] c3_size,
   input  logic ta_written_other,
   input  logic ta_written_line,
@@ -101,12 +102,11 @@ module tag_lookup
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
-  logic [SUPER_TAGS-1:0] late_lines [ROOM_LIMIT+1];
-  logic [ROOM_LIMIT:0] row_late;
+  logic [SUPER_TAGS-1:0] late_lines;
   logic [5:0] flight_segments;
-  logic [ROOM_LIMIT:0] room_select;
+  logic [5:0] room_limit;
   logic room_full;
-  logic [TAG_BITS-1:0] claim_tag [2];
+  logic segments_tight;
   logic [SUPER_TAGS-1:0] claim_match [2];
   logic [1:0] claim_valid;
   logic [1:0] claims;
@@ -115,56 +115,15 @@ module tag_lookup
   logic [2:0] free_tags;
   logic rd_store;
   logic rd_other_dirty;
-  logic [ROOM_LIMIT:0] rd_row_late;
-  logic [ROOM_LIMIT:0] rd_room_select;
-  logic rd_room_full;
+  logic rd_segments_tight;
   logic rd_owned;
   logic [2:0] rd_free_tags;
   logic [1:0] rd_claims;
   logic rd_claims_full;
   logic [2:0] rd_needed_tags;
-  logic rd_segments_tight;
   logic rd_tags_tight;
   logic rd_written_line;
   logic [2:0] rd_size_field;
-
-  for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
-    logic [3:0] line_valid;
-    logic [3:0] dirty_valid;
-    logic [5:0] line_last [4];
-
-    for (genvar line = 0; line < 4; line++) begin : line_check
-      localparam int FIELD_LSB = SUPER_TAG_BITS * index + TAG_BITS + LINE_STATE_BITS * line;
-
-      assign line_valid[line] = tag_row[FIELD_LSB];
-      assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
-      assign line_last[line] = 6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3]);
-    end
-
-    // Lines whose last segment is at or beyond each segment up to 24
-    for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : late_check
-      logic [3:0] line_late;
-
-      for (genvar line = 0; line < 4; line++) begin : line_late_check
-        assign line_late[line] = line_valid[line] & (line_last[line] >= 6'(segment));
-      end
-
-      assign late_lines[segment][index] = |line_late;
-    end
-
-    assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
-    assign present[index] = |line_valid;
-    assign dirty_lines[index] = |dirty_valid;
-
-    // Super-blocks in flight that are present
-    for (genvar claim = 0; claim < 2; claim++) begin : claim_check
-      assign claim_match[claim][index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == claim_tag[claim]) & present[index];
-    end
-  end
-
-  for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : row_late_check
-    assign row_late[segment] = |late_lines[segment];
-  end
 
   // Add up the sizes of the fills and writes in flight
   always_comb begin
@@ -176,32 +135,44 @@ module tag_lookup
     end
   end
 
-  // Pick the segment at which a line end leaves no room
-  for (genvar segment = 0; segment <= ROOM_LIMIT; segment++) begin : room_check
-    assign room_select[segment] = flight_segments == 6'(ROOM_LIMIT - segment);
-  end
-
+  // Find the segment at which a line end leaves no room
   assign room_full = flight_segments > 6'(ROOM_LIMIT);
+  assign room_limit = room_full ? 6'd0 : 6'(ROOM_LIMIT) - flight_segments;
 
-  // Pick the first and last fills or writes in flight of other super-blocks
-  // Three or more of them count as no free super-tag, so two tag compares are enough.
-  always_comb begin
-    claim_tag[0] = '0;
-    claim_tag[1] = '0;
-    for (int stage = PENDING - 2; stage >= 0; stage--) begin
-      if (ta_flight_others[stage]) begin
-        claim_tag[0] = ta_flight_tags[stage];
-      end
+  for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
+    logic [3:0] line_valid;
+    logic [3:0] dirty_valid;
+    logic [3:0] line_late;
+    logic [5:0] line_last [4];
+
+    for (genvar line = 0; line < 4; line++) begin : line_check
+      localparam int FIELD_LSB = SUPER_TAG_BITS * index + TAG_BITS + LINE_STATE_BITS * line;
+
+      assign line_valid[line] = tag_row[FIELD_LSB];
+      assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
+      assign line_last[line] = 6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3]);
+      assign line_late[line] = line_valid[line] & (line_last[line] >= room_limit);
     end
-    for (int stage = 0; stage < PENDING - 1; stage++) begin
-      if (ta_flight_others[stage]) begin
-        claim_tag[1] = ta_flight_tags[stage];
-      end
+
+    assign late_lines[index] = |line_late;
+    assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
+    assign present[index] = |line_valid;
+    assign dirty_lines[index] = |dirty_valid;
+
+    // Find the super-blocks in flight that are present
+    for (genvar claim = 0; claim < 2; claim++) begin : claim_check
+      assign claim_match[claim][index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == ta_claim_tags[claim]) & present[index];
     end
   end
 
-  assign claim_valid = {$countones(ta_flight_others) >= 2, |ta_flight_others};
-  assign claims_full = $countones(ta_flight_others) >= 3;
+  assign segments_tight = room_full | |late_lines;
+
+  // Count the fills and writes in flight of other super-blocks that are not present
+  // Issue picks the first and last of the stages that hold a fill or write. Any
+  // other one of another super-block counts as no free super-tag.
+  assign claim_valid[0] = |(ta_flight_others & ta_claim_stages[0]);
+  assign claim_valid[1] = |(ta_flight_others & ta_claim_stages[1] & ~ta_claim_stages[0]);
+  assign claims_full = |(ta_flight_others & ~(ta_claim_stages[0] | ta_claim_stages[1]));
   assign claims = {claim_valid[1] & ~|claim_match[1], claim_valid[0] & ~|claim_match[0]};
 
   // Collect the other terms
@@ -229,9 +200,7 @@ module tag_lookup
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
     rd_other_dirty <= other_dirty;
-    rd_row_late <= row_late;
-    rd_room_select <= room_select;
-    rd_room_full <= room_full;
+    rd_segments_tight <= segments_tight;
     rd_owned <= |(owner & present);
     rd_free_tags <= free_tags;
     rd_claims <= claims;
@@ -247,7 +216,6 @@ module tag_lookup
 
   // Finish the size and victim guess after the register
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
-  assign rd_segments_tight = rd_room_full | |(rd_row_late & rd_room_select);
   assign rd_needed_tags = 3'(rd_claims[0]) + 3'(rd_claims[1]) + {2'd0, ~rd_owned};
   assign rd_tags_tight = rd_claims_full | (rd_free_tags < rd_needed_tags);
   assign rd_may_victim = rd_store ? (rd_other_dirty & (rd_segments_tight | rd_tags_tight)) : ((rd_hit & rd_dirty) | rd_written_line);
