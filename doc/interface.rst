@@ -277,8 +277,9 @@ reasons below holds.
        super-block (in the tag row, or from a write in flight) and may
        evict, because its row may run out of super-tags (fewer are free
        than its own super-block, if new, and the fills and writes in flight
-       of other super-blocks that are not in the row need, and three or more
-       of those count as none free) or of segments (a line's last segment is
+       of other super-blocks that are not in the row need, and one that is
+       neither the first nor the last fill or write in flight counts as none
+       free) or of segments (a line's last segment is
        at or beyond segment 24 less the line sizes of the fills and writes
        in flight)
      - the row write's RD and AL cycles

@@ -389,10 +389,11 @@ and none is free, or if its line does not fit in the row's segments.
 
 The tag row read at TA lacks the row writes of its row that were in flight at
 issue. Issue therefore records, for each of them, whether it is a fill or
-write, whether it is of another super-block, its tag and its line size, and
-whether one of the others is a write and whether one is a write of the
-request's own line. The size of a row write that was in RD at issue comes
-from C3 during the request's TA. An invalidate in flight adds no segments
+write, whether it is of another super-block and its line size, whether one
+of the others is a write and whether one is a write of the request's own
+line, and the tags of the first and last stages from RD to A2 that hold a
+fill or write. The size of a row write that was in RD at issue comes from C3
+during the request's TA. An invalidate in flight adds no segments
 and takes no super-tag. A fill or write in flight adds at most its line size
 to the row, and takes a free super-tag only if its super-block is not in the
 tag row read at TA. Only a write makes a line dirty, in its own super-block.
@@ -404,8 +405,8 @@ run out of segments when a line's last segment is at or beyond segment 24
 less the sizes of the fills and writes in flight, or when those sizes add up
 to more than 24. It may run out of super-tags when fewer are free than S, if not
 present, and the fills and writes in flight of other super-blocks that are
-not present need. Three or more fills and writes in flight of other
-super-blocks count as no free super-tag. TA registers these terms and RD
+not present need. A fill or write in flight of another super-block in any
+other stage counts as no free super-tag. TA registers these terms and RD
 makes the guess, because the tag row arrives late in TA.
 
 Posted LRU updates
