@@ -26,23 +26,19 @@ proc report_kit_timing {title} {
 read_kit_parasitics
 report_kit_timing "routed design"
 
-# Repair setup, then hold
-# The scan enable stays free, as in the other routed repairs, so that the shift paths keep their hold.
-begin_routed_edits
-repair_timing -setup -setup_margin $kit_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-
 # Take hold buffers off the input paths within reach of missing
 # The port budgets count from the register nearest the mean clock arrival, which this tool and sign-off may choose
 # differently: on run rtl-23 sign-off's reference register stood 2.2 ps later than this tool's, and five request
 # inputs that read 0.05 to 0.72 ps here missed by up to 2.1 ps in sign-off, each behind three or four hold buffers
-# with 17 to 22 ps of hold at FF; on this stage's reading they had gone from 12 to 25 ps of setup and 10 to 14 ps
-# of hold before the repairs to 0.3 to 1.9 ps of setup and 17 to 22 ps of hold after them. Once hold is repaired,
-# input paths within input_setup_margin give up the hold buffers that they can spare, as in the timing ECO, and
-# then move the others to faster threshold flavours, keeping hold_keep ps at FF.
+# with 17 to 22 ps of hold at FF. Input paths within input_setup_margin give up the hold buffers that they can
+# spare, as in the timing ECO, and then move the others to faster threshold flavours, keeping hold_keep ps at FF.
+# This comes before the repairs, while every net has the kit's parasitics: the file holds the nets as they were
+# routed, and a net that a repair cuts keeps its old parasitics until the stage's last extraction. On run rtl-46,
+# where the repair came first, these steps left a request input 5.96 ps short of hold in that extraction.
 source flow/hold_spare.tcl
 set input_setup_margin 4.0
 set hold_keep 8.0
+begin_routed_edits
 set_case_analysis 0 [get_ports scan_en]
 set input_ends [input_path_ends $input_setup_margin]
 set spared_buffers [spare_hold_buffers $input_ends $hold_keep]
@@ -55,9 +51,29 @@ set faster_buffers [speed_hold_buffers $input_ends $hold_keep]
 unset_case_analysis [get_ports scan_en]
 puts "Kit parasitics: [llength $faster_buffers] hold buffers on [llength $input_ends] input paths within $input_setup_margin ps take a\
   faster flavour"
+
+# Repair setup, then hold
+# The scan enable stays free, as in the other routed repairs, so that the shift paths keep their hold. Hold is
+# repaired here only where it misses. The request inputs can hold less than eco_hold_margin where their setup cannot
+# spare more, and a repair to a margin then runs away: on run rtl-44 they stood at 3.7 to 5.0 ps here, and a repair
+# to 5 ps inserted 3,683 buffers without lifting them. Sign-off reads these same parasitics, and it read hold 0.1 ps
+# better than this stage on rtl-42.
+set kit_hold_margin 0
+repair_timing -setup -setup_margin $kit_setup_margin
+repair_timing -hold -hold_margin $kit_hold_margin
 set edits [finish_routed_edits $extract_args]
 puts "Kit parasitics: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
   [dict get $edits violations] violations"
+
+# Repair hold on the router's own extraction too
+# The routed check reads this extraction as well, and the two can part at the request inputs: on run rtl-47 the
+# kit's parasitics read +4.53 ps of hold after the repairs, and this extraction -5.65 ps at req_data[126].
+source flow/extracted_constraints.tcl
+begin_routed_edits
+repair_timing -hold -hold_margin $kit_hold_margin
+set edits [finish_routed_edits $extract_args]
+puts "Kit parasitics: hold on the router's extraction repaired, overflow [dict get $edits overflow] on\
+  [dict get $edits edges] edges, [dict get $edits violations] violations"
 
 # Time the edited design on the kit's parasitics again
 read_kit_parasitics

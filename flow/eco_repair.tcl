@@ -36,10 +36,17 @@ set gate_launch_margin -15.0
 # it, in OpenROAD's reading at SS.
 set gate_port_window 30.0
 set gate_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# A copy whose registers cannot take the shortest delay moves instead, to the best of the places that cut the way to
+# its enable's driver into gate_move_steps. On rtl-44 the copy in the central region, 120 um from rsp_ready, missed by
+# 10.5 ps, and the shortest delay (19.9 ps) would have set 54 of its port registers beyond gate_port_window. On
+# estimated wires each 15 um towards the pin gained its enable about 6 ps and cost its registers 2 to 8 ps, but on
+# rtl-45 the 24 um that the search chose gained the enable only 0.35 ps on the router's extraction, since the copy's
+# clock pin came 3 ps earlier as well.
+set gate_move_steps 10
 begin_routed_edits
 if {[mend_gate_copies $gate_pull_depth $gate_branch_cell $gate_leaf_share $gate_leaf_cell \
       $gate_margin $gate_launch_margin $gate_port_window \
-      $gate_delay_cells]} {
+      $gate_delay_cells $gate_move_steps]} {
   set edits [finish_routed_edits $extract_args]
   puts "Gate copies: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
     [dict get $edits violations] violations"

@@ -128,7 +128,8 @@ proc clock_arrival {pin} {
 # follows. A port register also moves where the delay would set its clock more than port_window after the registers'
 # mean arrival. A copy whose registers all move goes, with its tree. A copy that meets within gate_margin is delayed
 # only where all its registers can launch that much later.
-proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin launch_margin port_window delay_cells} {
+proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin launch_margin port_window delay_cells
+    move_steps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -189,6 +190,7 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
   }
   # Delay each copy's clock while the timing is whole, and choose the registers that move
   set moves {}
+  set stuck {}
   foreach plan $plans {
     lassign $plan gate slack launches ports offsets buffers home_leaves
     set need [expr {$gate_margin - $slack}]
@@ -237,8 +239,9 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
     }
     if {[llength $short]} {
       remove_buffers {*}[list $delay]
-      puts [format "Gate copies: %s needs %.2f ps later, which %d registers that stay cannot take: left as it is" \
+      puts [format "Gate copies: %s needs %.2f ps later, which %d registers that stay cannot take: it moves instead" \
         $gate $chosen_added [llength $short]]
+      lappend stuck [list $gate $slack [dict keys $launches] [tcl::mathfunc::min {*}[dict values $launches]]]
       continue
     }
     # A copy that meets takes its margin only where every register launches that much later in time
@@ -374,6 +377,44 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
       delete_instance $cell
     }
     puts "Gate copies: $gate goes with the [llength $buffers] buffers of its tree, its [llength $pulls] registers at their pins"
+  }
+  # Move each copy that no delay can mend towards the driver of its enable
+  # The copy's enable wire gets shorter and its tree's wire longer. The search times each place on estimated wires,
+  # which read the copy of run rtl-44 about 15 ps worse than its extraction, so it adds the changes it finds to the
+  # extracted slacks.
+  foreach entry $stuck {
+    lassign $entry gate slack registers launch
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/SE]] \
+      -filter "direction == output"]]
+    lassign [cell_xy $gate] gx gy
+    lassign [cell_xy [get_full_name $driver]] dx dy
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] ox oy
+    estimate_parasitics -placement
+    set base_slack [gate_slack $gate]
+    set base_launch [worst_launch $registers]
+    set best_share 0.0
+    set best_margin [expr {min($slack, $launch)}]
+    for {set step 1} {$step < $move_steps} {incr step} {
+      set share [expr {double($step) / $move_steps}]
+      $inst setLocation [expr {round($ox + $share * ($dx - $gx) * $dbu)}] [expr {round($oy + $share * ($dy - $gy) * $dbu)}]
+      estimate_parasitics -placement
+      set moved_slack [expr {$slack + [gate_slack $gate] - $base_slack}]
+      set moved_launch [expr {$launch + [worst_launch $registers] - $base_launch}]
+      puts [format "Gate copies: %s %.0f%% of the way to %s: enable %.2f ps, registers launch at %.2f ps" \
+        $gate [expr {100 * $share}] [get_full_name $driver] $moved_slack $moved_launch]
+      if {min($moved_slack, $moved_launch) > $best_margin} {
+        set best_share $share
+        set best_margin [expr {min($moved_slack, $moved_launch)}]
+      }
+    }
+    $inst setLocation [expr {round($ox + $best_share * ($dx - $gx) * $dbu)}] [expr {round($oy + $best_share * ($dy - $gy) * $dbu)}]
+    $inst setPlacementStatus PLACED
+    if {$best_share > 0} {
+      lappend moves [list $gate [list $gate] {} {} {}]
+    }
+    puts [format "Gate copies: %s stays %.0f%% of the way to %s, at (%.1f, %.1f), where the lesser of its slacks is %.2f ps" \
+      $gate [expr {100 * $best_share}] [get_full_name $driver] {*}[cell_xy $gate] $best_margin]
   }
   unset_case_analysis [get_ports scan_en]
   return [llength $moves]
