@@ -20,11 +20,9 @@ const
   COUNT_RANGE: 16;
   IDLE: 23;
 
-  -- Issue counts the row writes in flight up to two, where the RTL counts
-  -- up to three. Two of them and the new line may need six units of the
-  -- row's four, and two of other super-blocks and the new one three
-  -- super-tags of two, so the top count is tight in both terms, as in the RTL.
-  FLIGHT_LIMIT: 2;
+  -- At most three row writes of one row are in flight when a row write
+  -- issues, in RD, AL and A1 or A2
+  FLIGHT_LIMIT: 3;
 
 type
   -- rows 0 and 1 in bank 0, row 2 in bank 1
@@ -42,6 +40,7 @@ type
   -- Row writes done so far, which the RTL counts modulo COUNT_RANGE
   WriteCount: 0..REQUEST_BUDGET;
   FlightCount: 0..FLIGHT_LIMIT;
+  FlightSize: 0..FLIGHT_LIMIT*2;
 
   -- Menu entries 0 to 19 go to row 0. Entries 20 and 21 read rows 1 and 2,
   -- and entry 22 writes row 1.
@@ -74,10 +73,11 @@ type
   end;
 
   -- Row writes of the head's row in flight from TA to A2, as issue
-  -- registers them for the victim guess
+  -- registers them for the victim guess. Stores are the fills and writes,
+  -- counted by super-block, with the sum of their sizes.
   Flight: record
-    writes: FlightCount;
-    other_writes: FlightCount;
+    stores: array [Block] of FlightCount;
+    size: FlightSize;
     written_other: boolean;
     written_line: boolean;
   end;
@@ -206,6 +206,11 @@ begin
     & state.tag[index].block = block;
 end;
 
+function row_holds(state: RowState; block: Block): boolean;
+begin
+  return tag_holds(state, 0, block) | tag_holds(state, 1, block);
+end;
+
 function used_size(state: RowState): Size;
 var
   total: Size;
@@ -271,6 +276,15 @@ begin
     | (stage_a2.valid & stage_a2.request.row = row);
 end;
 
+function invalidate_pending(row: RowIndex): boolean;
+begin
+  return (stage_ta.valid & stage_ta.request.row = row & stage_ta.request.op = INVALIDATE)
+    | (stage_rd.valid & stage_rd.request.row = row & stage_rd.request.op = INVALIDATE)
+    | (stage_al.valid & stage_al.request.row = row & stage_al.request.op = INVALIDATE)
+    | (stage_a1.valid & stage_a1.request.row = row & stage_a1.request.op = INVALIDATE)
+    | (stage_a2.valid & stage_a2.request.row = row & stage_a2.request.op = INVALIDATE);
+end;
+
 -- Tell whether a request of the row after seq is in TA, RD or AL
 function later_row_write(row: RowIndex; seq: Seq): boolean;
 begin
@@ -321,8 +335,10 @@ end;
 
 procedure clear_flight(var flight: Flight);
 begin
-  flight.writes := 0;
-  flight.other_writes := 0;
+  for block: Block do
+    flight.stores[block] := 0;
+  end;
+  flight.size := 0;
   flight.written_other := false;
   flight.written_line := false;
 end;
@@ -333,16 +349,12 @@ begin
   if !valid then
     return;
   end;
-  if pending.row != request.row then
+  if pending.row != request.row | pending.op = INVALIDATE then
     return;
   end;
-  if flight.writes < FLIGHT_LIMIT then
-    flight.writes := flight.writes + 1;
-  end;
+  flight.stores[pending.block] := flight.stores[pending.block] + 1;
+  flight.size := flight.size + size_of(pending.value);
   if pending.block != request.block then
-    if flight.other_writes < FLIGHT_LIMIT then
-      flight.other_writes := flight.other_writes + 1;
-    end;
     if pending.op = WRITE then
       flight.written_other := true;
     end;
@@ -367,18 +379,69 @@ begin
   return flight;
 end;
 
+-- Tell whether a store may find no free super-tag for its super-block
+-- A store in flight takes a free super-tag only if its super-block is not
+-- in the row read at TA. Only two tags in flight are compared with the
+-- row, so three or more stores of other super-blocks leave none free.
+function tags_tight(var state: RowState; request: Request; flight: Flight): boolean;
+var
+  free_tags: 0..2;
+  others: 0..FLIGHT_LIMIT;
+  needed: 0..FLIGHT_LIMIT+1;
+begin
+  free_tags := 0;
+  for index: SuperTag do
+    if tag_free(state, index) then
+      free_tags := free_tags + 1;
+    end;
+  end;
+  others := 0;
+  needed := 0;
+  for block: Block do
+    if block != request.block then
+      others := others + flight.stores[block];
+      if !row_holds(state, block) then
+        needed := needed + flight.stores[block];
+      end;
+    end;
+  end;
+  if !row_holds(state, request.block) then
+    needed := needed + 1;
+  end;
+  return others >= 3 | free_tags < needed;
+end;
+
+-- Tell whether a store may find too few segments for its line
+-- Lines are packed from the row start, so the RTL's end of the last line
+-- plus the largest line and the stores in flight is here the units in use.
+function segments_tight(var state: RowState; flight: Flight): boolean;
+begin
+  return used_size(state) + size_of(1) + flight.size > ROW_CAPACITY;
+end;
+
+-- Tell whether a super-block other than the store's own may be dirty
+function dirty_other(var state: RowState; request: Request; flight: Flight): boolean;
+begin
+  if flight.written_other then
+    return true;
+  end;
+  for index: SuperTag do
+    if !tag_free(state, index) & !tag_holds(state, index, request.block) then
+      for slot: Slot do
+        if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Tag lookup's guess at TA that the row write may send a victim
 -- The row read at TA lacks the row writes of its row in flight at issue.
--- Each of them adds at most one line of at most size_of(1) units and takes
--- at most one free super-tag, and only a write makes a line dirty.
+-- A fill or write in flight adds its own line and may take a super-tag, an
+-- invalidate only frees room, and only a write makes a line dirty.
 function may_victim(var state: RowState; request: Request; flight: Flight): boolean;
-var
-  dirty_other: boolean;
-  owned: boolean;
-  free_tags: 0..2;
-  needed_tags: 0..FLIGHT_LIMIT+1;
-  segments_tight: boolean;
-  tags_tight: boolean;
 begin
   -- Invalidate of a dirty line, or behind a write of its line
   if request.op = INVALIDATE then
@@ -393,34 +456,39 @@ begin
   end;
 
   -- Fill or write that may evict a dirty super-tag
-  dirty_other := flight.written_other;
-  owned := false;
+  return dirty_other(state, request, flight)
+    & (segments_tight(state, flight) | tags_tight(state, request, flight));
+end;
+
+-- Guess of the wider rule, in which every store in flight takes a largest
+-- line and every one of another super-block takes a free super-tag
+function wide_guess(var state: RowState; request: Request; flight: Flight): boolean;
+var
+  stores: 0..FLIGHT_LIMIT;
+  others: 0..FLIGHT_LIMIT;
+  free_tags: 0..2;
+  needed: 0..FLIGHT_LIMIT+1;
+begin
+  stores := 0;
+  others := 0;
   free_tags := 0;
+  for block: Block do
+    stores := stores + flight.stores[block];
+    if block != request.block then
+      others := others + flight.stores[block];
+    end;
+  end;
   for index: SuperTag do
     if tag_free(state, index) then
       free_tags := free_tags + 1;
-    elsif tag_holds(state, index, request.block) then
-      owned := true;
-    else
-      for slot: Slot do
-        if state.tag[index].line[slot].valid & state.tag[index].line[slot].dirty then
-          dirty_other := true;
-        end;
-      end;
     end;
   end;
-
-  -- Lines are packed from the row start, so the RTL's lines that end beyond
-  -- segment 24 less eight segments for each row write in flight are here a
-  -- row using more than ROW_CAPACITY less the largest line for the request
-  -- and for each of them.
-  segments_tight := used_size(state) + (flight.writes + 1) * size_of(1) > ROW_CAPACITY;
-  needed_tags := flight.other_writes;
-  if !owned then
-    needed_tags := needed_tags + 1;
+  needed := others;
+  if !row_holds(state, request.block) then
+    needed := needed + 1;
   end;
-  tags_tight := free_tags < needed_tags;
-  return dirty_other & (segments_tight | tags_tight);
+  return dirty_other(state, request, flight)
+    & (used_size(state) + (stores + 1) * size_of(1) > ROW_CAPACITY | free_tags < needed);
 end;
 
 procedure clear_tag(var state: RowState; index: SuperTag);
@@ -701,6 +769,7 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
     new_ta: EarlyStage;
     flight: Flight;
     reduced: Flight;
+    held_other: boolean;
     victims_before: 0..READOUT_DEPTH;
     new_a1: LateStage;
     moved: boolean;
@@ -816,10 +885,8 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         new_ta.from_copy := false;
 
         -- Cover the guesses that the row writes in flight turn on
-        -- The count of other super-blocks never turns one on alone here. The
-        -- segment term is tight behind one row write in flight unless the row
-        -- is empty, and behind two always, and an empty row has a super-tag
-        -- free for that row write and one for the new super-block.
+        -- No reached state has three stores of one row in flight at issue,
+        -- so the count of three or more other super-blocks has no cover.
         clear_flight(reduced);
         cover "victim guess from a row write in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
@@ -832,9 +899,37 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         cover "victim guess only from a write of another super-block in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
         reduced := flight;
-        reduced.writes := 0;
-        cover "victim guess only from the segments of the row writes in flight"
+        reduced.size := 0;
+        cover "victim guess only from the sizes of the stores in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
+        reduced := flight;
+        for block: Block do
+          reduced.stores[block] := 0;
+        end;
+        cover "victim guess only from the super-tags of the stores in flight"
+          new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
+
+        -- Cover the guesses that the narrower rule leaves off
+        held_other := false;
+        for block: Block do
+          if block != head.block & flight.stores[block] > 0
+             & row_holds(macro[head.row], block) then
+            held_other := true;
+          end;
+        end;
+        cover "no victim guess behind a store of a super-block in the row"
+          held_other & head.op != INVALIDATE & !new_ta.may_victim
+          & wide_guess(macro[head.row], head, flight);
+        cover "no victim guess behind stores of lines smaller than the largest"
+          !held_other & head.op != INVALIDATE & !new_ta.may_victim
+          & wide_guess(macro[head.row], head, flight);
+        if invalidate_pending(head.row) then
+          reduced := flight;
+          reduced.size := flight.size + size_of(1);
+          cover "no victim guess behind an invalidate of its row"
+            head.op != INVALIDATE & !new_ta.may_victim
+            & may_victim(macro[head.row], head, reduced);
+        end;
       end;
     end;
 
