@@ -52,10 +52,11 @@ part of the target. Run it by hand with ``REQUEST_BUDGET`` set to 3.
 Results
 -------
 
-The figures come from ``make model MODEL_THREADS=4`` on commit 73c26f9, on
-the 15-core build machine with Rumur v2025.02.02. Times vary with the load of
-the machine. The last row is a run by hand of the model file of that commit,
-derived as the section above says and checked on one thread.
+The figures come from ``make model MODEL_THREADS=4`` on commit
+5f6cd6f, on the 15-core build machine with Rumur v2025.02.02.
+Times vary with the load of the machine. The last row is a run by hand of
+the model file of that commit, derived as the section above says and checked
+on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +70,12 @@ derived as the section above says and checked on one thread.
      - no error
      - 11,206,871
      - 39,739,892
-     - 55 s
+     - 59 s
    * - ``llc_pipeline``
      - no error
-     - 3,077,664
-     - 8,991,843
-     - 42 s
+     - 3,082,986
+     - 8,998,367
+     - 51 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
@@ -84,7 +85,7 @@ derived as the section above says and checked on one thread.
      - fails as expected
      - 9,212
      - 20,436
-     - 1 s
+     - 0 s
    * - ``pipeline_copy_write_edge``
      - fails as expected
      - 5,061
@@ -94,19 +95,19 @@ derived as the section above says and checked on one thread.
      - fails as expected
      - 5,692
      - 10,572
-     - 1 s
+     - 0 s
    * - ``pipeline_guess_ignores_flight``
      - fails as expected
      - 152,793
      - 383,143
-     - 7 s
+     - 9 s
    * - ``COPY_AT_AL`` false, by hand
      - fails as expected
      - 106,955
      - 247,322
-     - 4 s
+     - 6 s
 
-The whole target took 3 minutes 23 seconds, most of it compiling the
+The whole target took 4 minutes 11 seconds, most of it compiling the
 generated C. Every cover statement of both models was reached, so the
 scenarios below really occur in the explored states.
 
@@ -213,14 +214,17 @@ write a posted LRU word if its bank's port is free.
        a line that does not move to A1
    * - Early victim guess
      - the tag lookup's guess, taken at issue from the row read at TA and
-       from the row writes of the same row between TA and A2, as the next
-       table gives
+       from the fills and writes of the same row between TA and A2, as the
+       next table gives
 
 The row read at TA lacks the row writes of its row that are in flight at
-issue. Issue therefore counts them, and counts those of other super-blocks,
-and notes whether one of the others is a write and whether one is a write of
-the request's own line. Each row write in flight adds at most one line and
-takes at most one free super-tag, and only a write makes a line dirty.
+issue. Issue therefore counts the fills and writes in flight for each
+super-block and adds up the sizes of their lines. It also notes whether a
+write of another super-block and whether a write of the request's own line
+is in flight. A fill or write in flight adds its line at its own size, and
+it takes a free super-tag only if its super-block is not in the row read at
+TA. An invalidate in flight can only free room, so it is not counted. Only a
+write makes a line dirty.
 
 .. list-table::
    :header-rows: 1
@@ -231,25 +235,43 @@ takes at most one free super-tag, and only a write makes a line dirty.
      - its line is dirty in the row read at TA, or a write of that line is
        in flight
    * - Fill or write of super-block S
-     - another super-block may be dirty and the row may run out of room.
-       Another super-block may be dirty when a super-tag that does not hold
-       S has a dirty line in the row read at TA, or when a write of another
-       super-block is in flight. The row may run out of room when the units
-       in use plus two for the request and two for each row write in flight
-       exceed four, or when fewer super-tags are free than the row writes of
-       other super-blocks in flight need, plus one if S is not in the row.
+     - another super-block may be dirty and the row may run out of segments
+       or of super-tags. Another super-block may be dirty when a super-tag
+       that does not hold S has a dirty line in the row read at TA, or when
+       a write of another super-block is in flight. The row may run out of
+       segments when the units in use, plus two for the request and the size
+       of each fill and write in flight, exceed four. It may run out of
+       super-tags when fewer are free than needed. One is needed for each
+       fill or write in flight of another super-block that is not in the
+       row, and one for S if it is not in the row. Three or more fills and
+       writes in flight of other super-blocks leave none free.
    * - Read
      - never
 
 The units stand for the RTL's segments. The RTL packs lines without gaps,
 and a line fits while the end of the last line plus its size stays within
 the row's 32 segments. The largest line takes eight, so the RTL counts the
-row as tight when a line ends at or beyond segment 24, 16 or 8 behind none,
-one or two row writes in flight, and always behind three. The model has no
-segments and its lines take one or two of four units, so it adds two units
-for the request and two for each row write in flight. Two row writes in
-flight already fill the model's row, in units and in super-tags, so its
-counts stop at two where the RTL's stop at three.
+row as tight when a line ends at or beyond segment 24 less the sizes of the
+fills and writes in flight. The model has no segments and its lines take one
+or two of four units, so it adds two units for the request and the size of
+each fill and write in flight to the units in use.
+
+The RTL compares the tags of the first and last fills or writes in flight
+with the row, and counts one of another super-block in any other stage as
+no free super-tag. This differs from the model's rule only when three fills
+or writes are in flight, which the model does not reach with four or five
+requests (see the findings below).
+
+Cover statements show that each term for the row writes in flight turns
+the guess on alone in some state. These terms are a write of the request's
+own line, a write of another super-block, the sizes and the super-tags of
+the fills and writes. Other covers show that the narrower counts matter. A
+wider count takes each fill or write in flight as a largest line, each one
+of another super-block as a new super-tag, and an invalidate as a largest
+line. A fill or write then guesses a victim where the model's rule does not
+in three cases: behind a fill or write of another super-block that the row
+holds, behind lines smaller than the largest, and behind an invalidate of
+its row.
 
 A further eviction pass goes from A2 back to A1 and works on the copy that
 its pass before left, as in the RTL. A fill of super-block 2 into the full
@@ -558,9 +580,10 @@ Findings for the specification and the RTL
   compressor (run by hand).
 * The victim order check needs the early hold and every term of its guess
   that the model can decide. Each run by hand below changes one thing in
-  the model file of commit 73c26f9. The runs that fail use one thread and
+  the model file of commit 5f6cd6f. The runs that fail use one thread and
   the runs that pass use four. The last run adds a check that every pass
-  that sends a victim had its guess on.
+  that sends a victim had its guess on, and carries the guess through A1
+  and A2 for it.
 
   .. list-table::
      :header-rows: 1
@@ -584,7 +607,7 @@ Findings for the specification and the RTL
      * - guess without the write of its own line in flight
        - 4
        - fails with the variant's three requests
-       - 1,649,791
+       - 1,650,007
        - 12 edges
      * - guess without the writes of other super-blocks in flight
        - 4
@@ -593,34 +616,67 @@ Findings for the specification and the RTL
          grows the line of super-block 0 issues behind it. The second write
          finds super-block 1 clean in the row it read and evicts it with
          the line that the first write made dirty.
-       - 2,230,806
+       - 2,233,574
        - 14 edges
-     * - guess without the count in units
+     * - guess without the sizes of the fills and writes in flight
        - 4
-       - fails: the same invalidate and write of super-block 1, then a
-         write that grows the other line of super-block 1. It finds two
-         units in use in the row it read, guesses that its line fits, and
-         evicts the dirty line of super-block 0.
-       - 2,233,351
+       - fails: the same invalidate, then a write that grows the line of
+         super-block 0 and a write of the invalidated line. The second
+         write finds two units in use in the row it read, guesses that its
+         line fits, and evicts super-block 0 with its dirty line.
+       - 2,228,617
        - 14 edges
-     * - guess without the count in super-tags
+     * - guess without the super-tags of the fills and writes in flight
        - 4
-       - no error, in the same states as the real model
-       - 3,077,664
+       - no property fails. The only error is the cover of that term, which
+         is no longer reached.
+       - 3,082,994
        - none
      * - full guess, every pass with a victim checked against it
        - 4
        - no error, so the guess misses no victim in any reached state
-       - 3,178,361
+       - 3,182,175
        - none
 
-* The model cannot tell whether the guess needs the count of row writes of
-  other super-blocks in flight. At its sizes that count never turns the
-  guess on alone. Behind one row write in flight the unit term is tight
-  unless the row is empty, and an empty row has a free super-tag for that
-  write and one for the request. Behind two the unit term is always tight.
-  The RTL's row has four super-tags and room for four of the largest
-  lines, so the count can decide there. The model does not check that case.
+* With five requests the model shows that the guess needs the super-tags
+  of the fills and writes in flight, which four requests cannot show. By
+  the rule above, that term turns the guess on alone only when the row read
+  at TA has at most one unit in use. Emptying the start row that far takes
+  two requests, so with four requests the request that the term holds back
+  is the last one.
+  The runs by hand below set ``REQUEST_BUDGET`` to 5 in the model file of
+  commit 5f6cd6f.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run by hand
+       - Outcome
+       - States
+       - Time
+       - Trace
+     * - real guess, with covers added for fills and writes in flight
+       - no property fails. Two of other super-blocks in flight are
+         reached, three fills or writes of one row are not.
+       - 31,643,539
+       - 558 s on four threads
+       - none
+     * - guess without the super-tags of the fills and writes in flight
+       - fails: two invalidates leave only the dirty line of super-block 0,
+         and a fill brings super-block 1 back. A fill of super-block 2
+         issues while that fill is in A2, finds a super-tag free in the row
+         it read and guesses no victim. It evicts super-block 0 with its
+         dirty line while a later fill of the row is in TA.
+       - 21,379,315
+       - 1,480 s on one thread
+       - 16 edges
+
+* Three fills or writes of one row are never in flight when a row write
+  issues, with four requests or with five. The model therefore exercises
+  neither its rule for three or more of other super-blocks nor the RTL's
+  choice of the first and last, and that case is left to the benches. The
+  RTL's row also has four super-tags and room for four of the largest
+  lines, so its terms can decide in rows that the model does not build.
 
 What the models leave out
 -------------------------
@@ -650,10 +706,13 @@ the booking take a port that a row write uses, row writes without the
 two-stage rule break that invariant, and a read that never issues trips the
 deadlock check. Without the wait at RQ for an unaccepted victim, a fill
 issues behind the victim of an invalidate and breaks the victim order check
-at issue (two requests, 3,234 states, a run by hand on commit 73c26f9).
+at issue (two requests, 3,234 states, a run by hand on commit 5f6cd6f).
 Without the early hold it breaks at A1, as the findings above give. For the
 pipeline model's copy checks, a row write that enters A1 while A1 moves on
 breaks the two-stage invariant, a copy loaded with the wrong row breaks the
 A2 invariant, row writes issued during a hold break the held-compressor
 check, and with that check removed they overwrite a row write waiting at AL,
-and with that check removed too they take the wrong line from C3.
+and with that check removed too they take the wrong line from C3. Apart from
+the runs without the wait at RQ and without the early hold, these broken
+copies were made from model files older than commit 5f6cd6f and were not
+made again for it.
