@@ -1111,6 +1111,83 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,327, 53%
      - guess_in_flight.rst
+   * - rtl-43
+     - 07f7e81
+     - global routing; the line-size guess with a flag for each segment, stopped
+     - 102,912
+     - -207.4
+     - -15.6
+     - +1.91 ps after repair
+     - 906
+     - n/m
+     - 78,847, 52%
+     - guess_sizes.rst
+   * - rtl-44
+     - 725d691
+     - GDS; each line compared in TA with the limit that the sizes in flight leave
+     - 102,274
+     - -12.00 (-11.29 on the kit's parasitics before the kit stage)
+     - -0.027
+     - -11.59 ps (+3.74 ps before the kit stage)
+     - 194
+     - 0
+     - 79,402, 53%
+     - guess_sizes.rst
+   * - split-1
+     - none
+     - repair after the timing ECO, stopped; rtl-44's routed design, gate copies split over two levels
+     - 102,274
+     - -110.07 after the timing ECO
+     - -1.20
+     - +1.81 ps
+     - 194
+     - n/m
+     - n/m
+     - guess_sizes.rst
+   * - rtl-45
+     - none
+     - GDS; rtl-44's timing ECO, a gate copy that no delay mends moves, kit stage hold margin 3 ps
+     - 102,274
+     - -10.76 (-8.75 on the kit's parasitics)
+     - -0.013
+     - -5.79 ps (+4.53 ps)
+     - 194
+     - 0
+     - 79,306, 52%
+     - guess_sizes.rst
+   * - rtl-46
+     - none
+     - GDS; as rtl-45, kit stage repairs hold only where it misses
+     - 102,274
+     - -10.09 (-8.75 on the kit's parasitics)
+     - -0.021
+     - -5.96 ps (+4.53 ps)
+     - 194
+     - 0
+     - 79,219, 52%
+     - guess_sizes.rst
+   * - rtl-47
+     - none
+     - GDS; as rtl-46, input paths spared before the kit stage's repairs
+     - 102,274
+     - -10.09 (-8.75 on the kit's parasitics)
+     - -0.073
+     - -5.65 ps (+4.53 ps)
+     - 194
+     - 0
+     - 79,223, 52%
+     - guess_sizes.rst
+   * - rtl-48
+     - c2bf399
+     - GDS; as rtl-47, hold repaired once more on the router's extraction
+     - 102,274
+     - -10.11 (-11.43 on the kit's parasitics of the final layout)
+     - -0.076
+     - +5.52 ps (+4.75 ps)
+     - 194
+     - 0
+     - 79,231, 52%
+     - guess_sizes.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
