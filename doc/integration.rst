@@ -5,7 +5,7 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit 571dab9 (run rtl-42), final stage,
+The figures come from the build of commit ef6948c (run rtl-49), final stage,
 unless a row says otherwise.
 
 Views
@@ -87,13 +87,13 @@ east edges.
      - 338.384 to 387.792
    * - North
      - victim channel (``vic_*``)
-     - 287.824 to 387.228
+     - 287.824 to 387.792
    * - West
      - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite slave (``s_axi_*``)
      - 85.116 to 100.048
    * - East
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 85.116 to 114.128
+     - 85.116 to 118.608
 
 The spans on the south and north edges count from the west edge, those on the
 west and east edges from the south edge. The request and response pins
@@ -158,11 +158,11 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 340.6 ps
-     - 224.7 ps
+     - 330.1 ps
+     - 219.0 ps
    * - ``axi_clk``
-     - 356.3 ps
-     - 223.8 ps
+     - 320.2 ps
+     - 197.3 ps
 
 The port budgets of each clock count from the register whose clock arrives
 nearest that mean, so a register on the chip side that talks to the block
@@ -190,23 +190,23 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 187.2 ps
-     - 58.6 ps
+     - 174.2 ps
+     - 50.4 ps
    * - ``clk`` to ``axi_clk``
      - FF
-     - 388.9 ps
-     - 30.9 ps
+     - 373.6 ps
+     - 32.5 ps
    * - ``axi_clk`` to ``clk``
      - SS
-     - 194.8 ps
-     - 143.9 ps
+     - 212.3 ps
+     - 129.3 ps
    * - ``axi_clk`` to ``clk``
      - FF
-     - 454.4 ps
-     - 45.7 ps
+     - 462.9 ps
+     - 29.5 ps
 
-The chip must therefore bring ``axi_clk`` to its pin no more than 30.9 ps
-after ``clk`` and no more than 45.7 ps before it, at every corner. Both bounds
+The chip must therefore bring ``axi_clk`` to its pin no more than 32.5 ps
+after ``clk`` and no more than 29.5 ps before it, at every corner. Both bounds
 come from hold at FF. The block's own AXI tree is already delayed to the core
 tree's mean arrival, so route ``clk`` and the divider's output to the two pins
 with matched delays.
@@ -237,5 +237,6 @@ Time scan shift on the netlist and the SPEF with ``constraints/shift.sdc``
 inputs, since a driver's delay would enter every arc of its port, the clock
 ports' included. The constraints files keep the ``BUFx4_ASAP7_75t_R``
 drivers and the 10 fF loads of the block's own constraints. The sessions that
-wrote the views read the final layout at +2.57 ps of setup at SS and
-+5.64 ps of hold at FF.
+wrote the views read the final layout at -11.43 ps of setup at SS, at the
+enable of the response output gate's copy in the central region, and
++4.75 ps of hold at FF.

@@ -63,6 +63,11 @@ a full tag row answered in 12 cycles before and 10 after.
      - as rtl-44
      - GDS at -10.11 ps, hold +5.52 ps on the router's extraction; -11.43
        ps and +4.75 ps on the kit's parasitics of the final layout
+   * - rtl-49
+     - as rtl-48, and SLVT cells with more than 120 ps of setup slack take
+       the LVT flavour (commit ef6948c)
+     - as rtl-44
+     - as rtl-48, with 27.0% of the cells SLVT instead of 36.7%
 
 The guess in TA
 ---------------
@@ -115,6 +120,14 @@ copy's clock pin came 3 ps earlier as well. A larger pin buffer read worse
 no other size of the gate gained. The copy stays the worst setup
 end of rtl-48, listed as router_slack in signoff/pending.
 
+On rtl-48's final layout (the router's timer on the kit's parasitics of
+``make views``) the central copy's 111 registers, 55 of them port registers
+that the port register walk missed, are clocked 9.3 to 25.2 ps after the
+registers' mean arrival, and the copy by the pins holds 470 port registers
+between +2.4 and +15.8 ps. The shortest delay would therefore set the central
+copy's port registers up to 45 ps after the mean, beyond the plan's 30 ps and
+sign-off's 35.45 ps, so a mend needs those registers at their pins first.
+
 Hold after the kit stage
 ------------------------
 
@@ -152,6 +165,32 @@ kit's parasitics extracted afresh (``make views``) reads:
    worst slack min 17.96
    worst slack max 71.58      (fast)
    worst slack min 4.75
+
+The SLVT share
+--------------
+
+The project's layout figures of rtl-48 read 36.7% of 149,880 logic cells
+SLVT, over the specification's 32% (rtl-42: 25.9% of 154,130). The netlist
+placed at 22.2%, and the repairs at the clock trees and global routing,
+which aim at +75 ps, took it to 37.1% by the routed repair on a placement
+that read -272.1 ps at global routing before repair. A query with the
+router's power recovery at 100% and footprints kept swapped no cell, and a
+query that moved every SLVT cell with more than 40 ps of setup slack to LVT
+at once took setup to -84.1 ps. Moved in rounds from the largest slack down,
+with clock tree and fixed cells left as they were, the cells with more than
+120 ps took the share to 24.6% in a query on the kit's parasitics with setup
+and hold unchanged. The kit stage of rtl-49 does this on the router's
+extraction:
+
+.. code-block:: text
+
+   SLVT: 54965 of 149880 cells (36.7%) before the swap
+   SLVT: 221 cells with more than 250 ps of setup slack take the LVT flavour
+   SLVT: 3158 cells with more than 180 ps of setup slack take the LVT flavour
+   SLVT: 11116 cells with more than 120 ps of setup slack take the LVT flavour
+   SLVT: 40470 of 149880 cells (27.0%) after the swap
+
+Every slack reading of the stage stayed as on rtl-48.
 
 Results of rtl-48
 -----------------

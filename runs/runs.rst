@@ -1188,6 +1188,17 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,231, 52%
      - guess_sizes.rst
+   * - rtl-49
+     - ef6948c
+     - GDS; as rtl-48, SLVT cells with more than 120 ps of setup slack take the LVT flavour
+     - 102,274
+     - -10.11 (-24.59 on the kit stage's reading of cut nets)
+     - -0.076
+     - +5.52 ps (+4.53 ps)
+     - 194
+     - 0
+     - 79,231, 52%
+     - guess_sizes.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
