@@ -1944,6 +1944,34 @@ module llc_subbank_tb;
       end
     endtask
 
+    // Take a read of another row three cycles after the second of two stores on consecutive edges, and time it
+    task automatic time_read_behind_stores(input logic [1:0] opcode, input logic [45:0] first, input logic [45:0] second,
+                                           input int size, input logic [45:0] read_address, input string stored);
+      int distance;
+      int latency;
+      string kind;
+
+      kind = opcode == OP_WRITE ? "writes" : "fills";
+      clear_marks();
+      push_request(opcode, first, line_of_size(size), 0, 2);
+      push_request(opcode, second, line_of_size(size), 0, 2);
+      read_line(read_address, 2, 3);
+      wait_idle();
+      expect_marks(2, 2, $sformatf("two %s %s", kind, stored));
+      expect_marks(3, 1, $sformatf("read behind two %s", kind));
+      distance = int'(mark_accepts[3][0] - mark_accepts[2][1]);
+      latency = mark_latencies[3][0];
+      progress($sformatf("%s taken at +0 and +%0d, read of row %0d at +%0d after the second, answered in %0d cycles",
+                         kind, mark_accepts[2][1] - mark_accepts[2][0], address_row(read_address), distance, latency));
+      if (distance != 3) begin
+        fail($sformatf("bench: read taken %0d cycles after the second of two %s, not 3", distance, kind));
+      end
+      if (latency != 10) begin
+        fail($sformatf("read of row %0d taken three cycles after two %s %s answered in %0d cycles, not 10",
+                       address_row(read_address), kind, stored, latency));
+      end
+    endtask
+
     task automatic test_fill_rate();
       int row;
       int rows [$];
@@ -2074,24 +2102,8 @@ module llc_subbank_tb;
       progress("read of the other bank three cycles after two writes into an empty row");
       watchdog_cycles = cycle + 20000;
       row = 401;
-      clear_marks();
-      push_request(OP_WRITE, line_address(tags[0], row, 0), line_of_size(2), 0, 2);
-      push_request(OP_WRITE, line_address(tags[0], row, 1), line_of_size(2), 0, 2);
-      read_line(line_address(tags[1], rows[0], 0), 2, 3);
-      wait_idle();
-      expect_marks(2, 2, "two writes into an empty row");
-      expect_marks(3, 1, "read behind two writes");
-      distance = int'(mark_accepts[3][0] - mark_accepts[2][1]);
-      latency = mark_latencies[3][0];
-      progress($sformatf("writes taken at +0 and +%0d, read of row %0d at +%0d after the second, answered in %0d cycles",
-                         mark_accepts[2][1] - mark_accepts[2][0], rows[0], distance, latency));
-      if (distance != 3) begin
-        fail($sformatf("bench: read taken %0d cycles after the second write, not 3", distance));
-      end
-      if (latency != 10) begin
-        fail($sformatf("read of row %0d taken three cycles after two writes into row %0d answered in %0d cycles, not 10",
-                       rows[0], row, latency));
-      end
+      time_read_behind_stores(OP_WRITE, line_address(tags[0], row, 0), line_address(tags[0], row, 1), 2,
+                              line_address(tags[1], rows[0], 0), $sformatf("into row %0d", row));
 
       // Time fills and writes behind dirty lines and into full tag rows, in both orders
       for (int variant = 0; variant < 5; variant++) begin
@@ -2143,24 +2155,8 @@ module llc_subbank_tb;
       end
       fill_line(line_address(block_tags[0], rows[1], 0), line_of_size(1));
       wait_idle();
-      clear_marks();
-      push_request(OP_FILL, line_address(block_tags[1], rows[0], 1), line_of_size(1), 0, 2);
-      push_request(OP_FILL, line_address(block_tags[2], rows[0], 1), line_of_size(1), 0, 2);
-      read_line(line_address(block_tags[0], rows[1], 0), 2, 3);
-      wait_idle();
-      expect_marks(2, 2, "two fills into a full tag row");
-      expect_marks(3, 1, "read behind two fills");
-      distance = int'(mark_accepts[3][0] - mark_accepts[2][1]);
-      latency = mark_latencies[3][0];
-      progress($sformatf("fills taken at +0 and +%0d, read of row %0d at +%0d after the second, answered in %0d cycles",
-                         mark_accepts[2][1] - mark_accepts[2][0], rows[1], distance, latency));
-      if (distance != 3) begin
-        fail($sformatf("bench: read taken %0d cycles after the second fill, not 3", distance));
-      end
-      if (latency != 10) begin
-        fail($sformatf("read of row %0d taken three cycles after two fills into full tag row %0d answered in %0d cycles, not 10",
-                       rows[1], rows[0], latency));
-      end
+      time_read_behind_stores(OP_FILL, line_address(block_tags[1], rows[0], 1), line_address(block_tags[2], rows[0], 1), 1,
+                              line_address(block_tags[0], rows[1], 0), $sformatf("into full tag row %0d", rows[0]));
     endtask
 
     //--------------------------------------------------------------------------
