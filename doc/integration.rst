@@ -111,8 +111,10 @@ M8, M7, M6 and M5 down to the M1 and M2 rails, and the SRAMs join it on M4 and
 M5. Drop your bumps or your Pad layer grid onto these M9 straps through V9.
 The drop analysis of the block feeds each net from bumps on a 50 um lattice,
 the ``VSS`` lattice offset by half a pitch in both directions. On that feed,
-sign-off run signoff-42 on run rtl-42 read a static drop of 2.16% on ``VDD``
-and 2.35% on ``VSS``, against the specification's 3%.
+sign-off run signoff-48 on run rtl-48 read a static drop of 2.33% on ``VDD``
+and 2.66% on ``VSS``, against the specification's 3%. rtl-49 differs from
+rtl-48 only in the threshold flavour of 14,495 cells, and its drop was not
+analysed.
 
 Clocks and resets
 -----------------

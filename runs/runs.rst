@@ -1397,6 +1397,17 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_twelfth.rst
+   * - signoff-48
+     - d213d2b (rtl-48)
+     - whole sign-off; SIGNOFF FAIL (slack: setup at SS, -11.4 ps at the central gate copy's enable, 51 ends)
+     - 102,274
+     - -11.4 at SS, 51 endpoints
+     - -0.086
+     - +4.7 ps
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_thirteenth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

@@ -8,23 +8,26 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-42](runs/layout_route.png)
+![Routed layout, run rtl-48](runs/layout_route.png)
 
-The picture shows run rtl-42 after detailed routing, the timing ECO and the
-last repair on the kit's parasitics, with the M8 and M9 supply mesh left out:
-bank 0 macros along the north edge, bank 1 along the south edge, the central
-region between the two halves and the spine between the tiers, with the M7
-straps and routing over all. The whole sign-off run signoff-42 on rtl-42, of
-commit 571dab9, gave **SIGNOFF PASS**: every check that applies passes,
-timing in both modes (`func`, `shift`) at the slow, typical and fast corners
-among them. Setup is met by +2.5 ps at worst, at request inputs at the
-functional SS corner, and hold by +5.7 ps at FF; the clock slew at TT reaches
-40.2 ps against 60 ps. The SRAM macros have a view at the typical corner
-only, which the constraints use at every corner with the macro delays
-derated by 10%, so slack on paths to and from the SRAMs is an estimate, and
-so are the macros' power and drop. The items that remain open beside
-sign-off, the 56% outline among them, are listed in
-[signoff/pending](signoff/pending).
+The picture shows run rtl-48 after detailed routing, the timing ECO and the
+last repairs, with the M8 and M9 supply mesh left out: bank 0 macros along
+the north edge, bank 1 along the south edge, the central region between the
+two halves and the spine between the tiers, with the M7 straps and routing
+over all. The RTL carries the line-size victim guess (DR-23), and the flow of
+commit ef6948c builds its layout as run rtl-49, which is rtl-48 with 14,495
+SLVT cells moved to the LVT flavour and every slack reading alike. The layout
+misses setup by 11.4 ps at SS, at the enable of the response output gate's
+copy in the central region, and by up to 3.7 ps at request inputs, 51 ends
+in all. The whole sign-off run signoff-48 on rtl-48 therefore ends with
+**SIGNOFF FAIL**, on slack alone: the other 28 checks that apply pass. The
+last layout that sign-off passed is rtl-42 of commit 571dab9, with the RTL
+before the line-size guess (signoff-42, SIGNOFF PASS).
+The SRAM macros have a view at the typical corner only, which the
+constraints use at every corner with the macro delays derated by 10%, so
+slack on paths to and from the SRAMs is an estimate, and so are the macros'
+power and drop. The items that remain open, the setup miss and the 56%
+outline among them, are listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -32,22 +35,22 @@ sign-off, the 56% outline among them, are listed in
 |---|---|---|---|
 | Hit latency, request pin to response pin | 10 cycles, constant | 10, every uncontended hit | testbench `workload` |
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
-| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back | testbench `workload`, `same_row` |
+| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back; 1.983 to 1.992 for fills and writes that follow one another into a row behind dirty lines or into a full tag row, row by row or spread over the rows | testbench `workload`, `same_row` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | +2.42 ps (estimate, SRAM paths as in every row), every end met, on OpenROAD's extraction with the kit's rules read into the router's timer; +1.09 ps on the router's own extraction | rtl-42 |
-| Setup slack, sign-off's reading | 0 | +2.5 ps at SS at request inputs, every end met in both modes and at every corner, SRAM paths as estimates; response outputs +45.1 ps | signoff-42 |
-| Hold slack at FF | 0 | +5.7 ps at request inputs in sign-off's reading; +5.14 ps on the router's extraction, +5.79 ps on the kit's in the router's timer | signoff-42; rtl-42 |
-| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -4.6 to +14.5 ps, response -7.7 to +16.7 ps, victim -9.6 to +14.8 ps at SS; sign-off reads 17.5 ps at worst and passes its port skew items | `make layout-figures` on rtl-42; signoff-42 |
-| Synthesized cells | about 80,000; the size check allows 1.5 times | 101,454 (the freeze's 101,034 with the later RTL changes carried in) | rtl-42 |
-| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.5% after routing | outline-56, route-2, rtl-42 |
-| SLVT share | at most 32% of cells | 25.9% of 154,130 logic cells | `make layout-figures` on rtl-42 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-42 | rtl-42; signoff-42 |
-| Static IR drop | 3% per rail | VDD 2.16% (15.1 mV), VSS 2.35% (16.4 mV), ir passes, macro power estimated | signoff-42 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, four survivors listed | signoff-42; `make check` |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-42; `make check` |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-42's 1,564 windows | signoff-42 |
-| Clock slew at TT | 60 ps | 40.2 ps, no clock pin over | signoff-42 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on rtl-42 | signoff-42 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -10.11 ps at the enable of the response output gate's copy in the central region, and request inputs down to -4.15 ps, on the router's own extraction; -11.43 ps at the same enable on OpenROAD's timing of the kit's parasitics (`make views`); SRAM paths estimates, as in every row | rtl-49 |
+| Setup slack, sign-off's reading | 0 | -11.4 ps at SS at the same enable, request inputs down to -3.7 ps, 51 of 49,856 ends missing by 85.6 ps in all; met in the shift mode and at the other corners | signoff-48 |
+| Hold slack at FF | 0 | +4.7 ps at request inputs in sign-off's reading; +5.52 ps on the router's extraction, +4.75 ps on the kit's parasitics (`make views`) | signoff-48; rtl-49 |
+| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -2.4 to +23.0 ps, response +2.5 to +20.6 ps, victim -9.4 to +17.7 ps at SS; sign-off reads 24.7 ps at worst on rtl-48 and passes its port skew items | `make layout-figures` on rtl-49; signoff-48 |
+| Synthesized cells | about 80,000; the size check allows 1.5 times | 102,274 (the freeze's 101,034 with the later RTL changes carried in) | rtl-49 |
+| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.4% after routing | outline-56, route-2, rtl-49 |
+| SLVT share | at most 32% of cells | 27.0% of 149,880 logic cells (36.7% before the kit stage gives SLVT cells with more than 120 ps of setup slack the LVT flavour, rtl-48) | `make layout-figures` on rtl-49 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-48 | rtl-49; signoff-48 |
+| Static IR drop | 3% per rail | VDD 2.33% (16.3 mV), VSS 2.66% (18.6 mV), ir passes, macro power estimated, on rtl-48 | signoff-48 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, the same four survivors, listed | signoff-48; `make check` |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-48; `make check` |
+| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-48's 1,564 windows | signoff-48 |
+| Clock slew at TT | 60 ps | 58.1 ps on rtl-48, at a request entry register, no clock pin over | signoff-48 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on rtl-48 (slack: the setup misses above); SIGNOFF PASS on rtl-42, before the line-size guess | signoff-48; signoff-42 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -57,8 +60,9 @@ flow changes that its layouts called for in
 layouts that took it to GDS in [runs/victim_order.rst](runs/victim_order.rst),
 the counted victim guess and its layouts, with the clock of the response
 port registers moved to their pins, in
-[runs/guess_in_flight.rst](runs/guess_in_flight.rst),
-the clock tree and repair margin
+[runs/guess_in_flight.rst](runs/guess_in_flight.rst), the line-size victim
+guess and its layouts, with the SLVT cells given back, in
+[runs/guess_sizes.rst](runs/guess_sizes.rst), the clock tree and repair margin
 runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study
 and the outline trial at 56% in [runs/congestion.rst](runs/congestion.rst),
 the sign-off runs in
@@ -72,8 +76,9 @@ the sign-off runs in
 [runs/signoff_eighth.rst](runs/signoff_eighth.rst),
 [runs/signoff_ninth.rst](runs/signoff_ninth.rst),
 [runs/signoff_tenth.rst](runs/signoff_tenth.rst),
-[runs/signoff_eleventh.rst](runs/signoff_eleventh.rst) and
-[runs/signoff_twelfth.rst](runs/signoff_twelfth.rst), the power grid in
+[runs/signoff_eleventh.rst](runs/signoff_eleventh.rst),
+[runs/signoff_twelfth.rst](runs/signoff_twelfth.rst) and
+[runs/signoff_thirteenth.rst](runs/signoff_thirteenth.rst), the power grid in
 [runs/power_grid.rst](runs/power_grid.rst), and
 [runs/runs.rst](runs/runs.rst) has the table of all runs.
 
@@ -88,17 +93,23 @@ port registers pulled to their pins (but those that the walk misses, below),
 scan insertion with 16 chains, clock trees with useful skew for both clocks
 and the AXI tree brought to the core tree's mean arrival, global and
 detailed routing without violations, a scripted timing ECO on the routed
-database with a last repair on the parasitics that sign-off reads,
+database with a last repair on the parasitics that sign-off reads and the
+SLVT cells that timing does not need given back,
 three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
-In the whole run signoff-42 on rtl-42 every check that applies passes (SRAM
-timing an estimate), and the project's own scan shift, four-state reset and
-layout figure checks pass on its final netlist and layout.
+In the whole run signoff-48 on rtl-48 every check that applies passes but
+slack (SRAM timing an estimate), and the project's own scan shift,
+four-state reset and layout figure checks pass on rtl-49's final netlist and
+layout, with 27.0% of the cells SLVT.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Setup and hold margins are thin in sign-off's reading (+2.5 ps of setup at
-  request inputs and +5.7 ps of hold at FF, signoff-42).
+- Setup misses by 11.4 ps at SS in sign-off's reading of rtl-48, at the
+  enable of the response output gate's copy in the central region, and by
+  up to 3.7 ps at request inputs (signoff-48, and router_slack in the list).
+  The copy's registers, 55 of them port registers that the walk missed, are
+  clocked 9 to 25 ps after the mean arrival, so no clock delay fits the port
+  window. Hold is met by +4.7 ps at FF.
 - Port budgets count from the register nearest the mean clock arrival, and
   the router's timer and sign-off may choose different ones. The kit stage
   keeps 4 ps on input paths, and output paths have no such guard.
@@ -106,23 +117,29 @@ Open, each listed in [signoff/pending](signoff/pending):
   inverter pairs hide some response and victim registers from it. A walk of
   eight cells (runs rtl-16 and rtl-25) pulled them, but those placements
   missed by more everywhere, so the walk stays at four cells.
-- Global routing ends with 166 tracks of overflow (rtl-42, as rtl-38), and
-  small changes to the netlist or the placement move it a great deal: the
-  victim order change placed afresh left 7,109 tracks (rtl-27). Placement
-  therefore starts from the registers of rtl-32, and detailed routing leaves
-  no violation. The repair after the timing ECO moves 67 response port
-  registers to their pins, and the global routing of those edits overflows
-  by 5,834 tracks, which detailed routing clears.
+- Global routing ends with 194 tracks of overflow (rtl-44; 166 on rtl-42),
+  and small changes to the netlist or the placement move it a great deal:
+  the victim order change placed afresh left 7,109 tracks (rtl-27).
+  Placement therefore starts from the registers of rtl-32, and detailed
+  routing leaves no violation. On rtl-42 the repair after the timing ECO
+  moved 67 response port registers to their pins, and the global routing of
+  those edits overflowed by 5,834 tracks, which detailed routing cleared; on
+  rtl-48 it moved none, since no copy of the response output gate met.
 - The 56% starting outline does not route (48,540 tracks of overflow on the
   freeze's netlist, run outline-56), so the fixed core holds 48%.
 - Four mutants survive, none of them visible within the specification.
+- The victim guess counts a fill or write of another super-block in flight
+  outside the first and last stages as no free super-tag. Neither the bench
+  nor the pipeline model reaches that case.
 
 ### RTL freeze and later changes
 
-The RTL was frozen at commit a99e68f. Four faults found after the freeze
-(DR-19 to DR-22: the order of a victim behind a row write in flight, the fill
+The RTL was frozen at commit a99e68f. Five faults found after the freeze
+(DR-19 to DR-23: the order of a victim behind a row write in flight, the fill
 rate behind dirty rows, the LRU order of fills and writes, and the rate of
-fills and writes behind row writes of their row) are mended in the RTL. The flow synthesizes the RTL of the freeze from a patch
+fills and writes behind row writes of their row, first where any of them
+and then where each as a whole line and a new super-tag could evict) are
+mended in the RTL. The flow synthesizes the RTL of the freeze from a patch
 (`eco/frozen_rtl.patch`, written by `make frozen-patch`), carries the changes
 into that netlist, and starts placement from the registers of rtl-32
 (`flow/register_places.txt`), so that the layout keeps the arrangement that
@@ -130,9 +147,9 @@ routes. The equivalence check proves the netlist against the RTL.
 
 | Figure | Value |
 |---|---|
-| Synthesized cells | 101,454 (101,034 at the freeze) |
-| Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,548.9 um2 with the change and the taps that the floorplan counts |
-| Placed utilization | 51% of the flow's core (52.5% after routing, rtl-42) |
+| Synthesized cells | 102,274 (101,034 at the freeze) |
+| Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,694.1 um2 with the later changes and the taps that the floorplan counts (rtl-49) |
+| Placed utilization | 51% of the flow's core (52.4% after routing, rtl-49) |
 | Outline at 56% and 3:1 | core 623.1 x 207.9 um, die 625.2 x 210.1 um (131,355 um2); does not route (outline-56) |
 | Outline of the flow | core 673.4 x 224.4 um, die 675.6 x 226.5 um (153,042 um2), 48% of the cells and macros |
 
@@ -175,7 +192,7 @@ router's rule violations, negative setup slack, or setup slack worse than
 the figure of a router_slack row in [signoff/pending](signoff/pending) where
 one stands, and any negative hold), then the final stage, the hand-off views
 and the pin order check with its self-test. It passed 12 of 12 steps from a
-clean clone of commit 64c42ca in 1,850 s, and that build's GDS is rtl-42's,
+clean clone of commit 56d79d3 in 2,423 s, and that build's GDS is rtl-49's,
 byte for byte.
 
     make signoff
