@@ -48,9 +48,59 @@ if {[llength $spared_buffers]} {
 }
 set input_ends [input_path_ends $input_setup_margin]
 set faster_buffers [speed_hold_buffers $input_ends $hold_keep]
-unset_case_analysis [get_ports scan_en]
 puts "Kit parasitics: [llength $faster_buffers] hold buffers on [llength $input_ends] input paths within $input_setup_margin ps take a\
   faster flavour"
+
+# Pad the input paths that are near setup again in SLVT
+# Sign-off's reference register for the port budgets can stand later than this tool's: on rtl-49, whose slack readings
+# are rtl-48's, OpenROAD read the request inputs at -0.26 ps on the kit's parasitics of the final layout, and sign-off
+# read rtl-48's at -3.7 ps (run signoff-48), while hold at FF read +4.6 and +4.7 ps. The reference register also
+# changes with the edits: on rtl-51 req_data[271], more than 8 ps from missing before the kit stage, read -1.29 ps
+# after its first round. The input paths within repad_margin ps of setup therefore trade their hold buffers for SLVT
+# ones (flow/hold_spare.tcl says why that gains setup), and take up to repad_count SLVT buffers back where hold at FF
+# falls under eco_hold_margin.
+set repad_margin 30.0
+set repad_cell BUFx2_ASAP7_75t_SL
+set repad_count 4
+set input_ends [input_path_ends $repad_margin]
+lassign [repad_input_paths $input_ends $eco_hold_margin $repad_cell $repad_count] swapped pads
+puts "Kit parasitics: $swapped hold buffers on [llength $input_ends] input paths within $repad_margin ps take SLVT, and $pads\
+  $repad_cell pads go in"
+set input_ends [input_path_ends 0.0]
+puts "Kit parasitics: [llength $input_ends] input path ends miss setup after the padding"
+
+# Hold the enable nets of the gate copies
+# The repair after the timing ECO leaves the copies of the response output gate on one enable net from rsp_ready's
+# buffer, whose wire to the central copy loads the copies by the pins. On run rtl-50 the kit stage's setup repair
+# buffered that wire for the copies by the pins, from +0.15 to +9.9 ps, and took the central copy from +6.15 to
+# -7.32 ps on the kit's parasitics of the final layout, since the new buffer stood 86 um from it. The nets that reach
+# the gate copies' enables from input pins therefore stay as routed here.
+set held_nets {}
+foreach cell [get_cells -quiet {eco_split_* pull_eco_split_*}] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set pin [get_pins [get_full_name $cell]/SE]
+  set starts [get_fanin -to $pin -startpoints_only -trace_arcs all]
+  if {[llength [get_ports -quiet [get_full_name $starts]]]} {
+    lappend held_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set held_nets [lsort -unique $held_nets]
+if {[llength $held_nets]} {
+  set_dont_touch [get_nets $held_nets]
+}
+puts "Kit parasitics: [llength $held_nets] enable nets of gate copies held: $held_nets"
+
+# Mend the last misses from registers
+# On run rtl-52 a few ends stayed within the setup margin after the first round's repairs: response port registers
+# behind a longer scan wire, at -4.36 ps on the kit's parasitics, which SDFHx4 took to +19.7 ps, and
+# rd_segments_tight from the tag macros at -6.07 ps, whose own paths launched with 166 ps to spare.
+source flow/last_ends.tcl
+lassign [mend_last_ends $kit_setup_margin {SDFHx2_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL SDFHx4_ASAP7_75t_SL} BUFx2_ASAP7_75t_SL \
+  $eco_hold_margin 10.0] resized delayed
+puts "Kit parasitics: $resized flip-flops resized and $delayed register clocks delayed at the last ends"
+unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold
 # The scan enable stays free, as in the other routed repairs, so that the shift paths keep their hold. Hold is
@@ -140,6 +190,7 @@ read_kit_parasitics
 report_kit_timing "after repair"
 
 # Fill, check, save and report
-set stage_name eco
-set design_name 8_eco
+# The stage runs twice, the second time on the parasitics that the kit's rules give the first one's layout.
+set stage_name $::env(KIT_STAGE)
+set design_name $::env(KIT_DESIGN)
 source flow/routed_finish.tcl

@@ -18,15 +18,15 @@ source flow/gate_copies.tcl
 # 2,105 tracks (-245 ps before repair) with the registers at the pins and their inverters left behind, and by 893 tracks with
 # the registers 40 um from the pins and their inverters beside them.
 set gate_pull_depth 40.0
-# The pulled registers of each copy that meets take their clock from a gate copy of their own beside it, on the same
-# clock and enables, through a branch buffer and leaf buffers of at most gate_leaf_share registers each. The copy
-# that meets keeps its loads, and so its timing, and its leaves keep their slew; sign-off allows 60 ps of clock slew
-# at TT. The run records of rtl-38 to rtl-42 give the readings behind this.
+# The pulled registers take their clock from a gate copy of their own beside a home copy, on the same clock and
+# enables, through a branch buffer and leaf buffers of at most gate_leaf_share registers each. The home copy keeps its
+# loads, and so its timing, and its leaves keep their slew; sign-off allows 60 ps of clock slew at TT. The run records of rtl-38 to rtl-42 give the readings behind this.
 set gate_branch_cell BUFx12f_ASAP7_75t_SL
 set gate_leaf_share 12
 set gate_leaf_cell BUFx8_ASAP7_75t_SL
-# A copy that meets takes moved registers, and one within gate_margin of missing takes its margin only where its
-# registers can launch that much later. On rtl-35 the copy by the pins stood at +2.9 ps and its registers could
+# A copy whose enable meets or misses by less than gate_margin is a home for moved registers, since the repair rounds
+# mend such enables (on rtl-49 the copy by the pins read -0.67 ps before the edits and met after them), and a copy
+# that meets within gate_margin takes its margin only where its registers can launch that much later. On rtl-35 the copy by the pins stood at +2.9 ps and its registers could
 # launch 9.1 ps later, where the shortest delay adds 22.2 ps, and the far copy's port registers could launch only
 # 5.9 ps later where it needed 25.9 ps.
 set gate_margin 5.0

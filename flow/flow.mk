@@ -102,10 +102,32 @@ $(ROUTE_DIR)/8_2_eco.spef: $(ROUTE_DIR)/8_2_eco.def flow/config.mk flow/kit_extr
 	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_2_kit.log || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
 	  mv $@.new $@ && $(call record,$@,$^); fi
 
-$(ECO_DB): $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl flow/hold_spare.tcl flow/eco_kit.tcl | $(ROUTE_DIR)
+# The kit stage runs twice: first on the parasitics of the repair after the ECO, then on those of its own first layout.
+KIT_STAGE_INPUTS := $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl \
+  flow/hold_spare.tcl flow/last_ends.tcl flow/eco_kit.tcl
+
+$(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "first repair on the kit's parasitics: inputs unchanged"; touch $@; else \
+	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef KIT_STAGE=eco_first KIT_DESIGN=8_3_kit; \
+	  $(call run_stage,first repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_3_kit.log,$<) && \
+	  grep -h "^Kit parasitics\|^Gate delays\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_3_kit.log && \
+	  $(call record,$@,$^); fi
+
+$(ROUTE_DIR)/8_3_kit.def: $(ROUTE_DIR)/8_3_kit.odb
+
+$(ROUTE_DIR)/8_3_kit.spef: $(ROUTE_DIR)/8_3_kit.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "second kit extraction: inputs unchanged"; touch $@; else \
+	  echo "second kit extraction: flow/kit_extract.tcl, log in $(ROUTE_DIR)/8_3_kit_extract.log"; \
+	  KIT_DEF=$< KIT_SPEF=$@.new $(KIT_EXTRACT) flow/kit_extract.tcl > $(ROUTE_DIR)/8_3_kit_extract.log 2>&1 \
+	    || { tail -n 30 $(ROUTE_DIR)/8_3_kit_extract.log; exit 1; }; \
+	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_3_kit_extract.log || { tail -n 30 $(ROUTE_DIR)/8_3_kit_extract.log; exit 1; }; \
+	  mv $@.new $@ && $(call record,$@,$^); fi
+
+$(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
-	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef; $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
-	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
+	  export KIT_SPEF=$(ROUTE_DIR)/8_3_kit.spef KIT_STAGE=eco KIT_DESIGN=8_eco; \
+	  $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
+	  grep -h "^Kit parasitics\|^Gate delays\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
 
 # Routed design against the stage checks, the router's rules and the pending list
 check-routed: $(ECO_DB)

@@ -124,10 +124,11 @@ proc clock_arrival {pin} {
 # Everything is timed before the first edit. A copy takes its clock later by a buffer, by at least what its enable
 # misses plus gate_margin. Its port registers, those whose outputs reach only their port, that cannot take that
 # delay move next to their pins, with the buffers and inverters after them, and take their clock from a gate copy of
-# their own beside a copy that meets; its other registers may end up to launch_margin short, for the repair that
-# follows. A port register also moves where the delay would set its clock more than port_window after the registers'
-# mean arrival. A copy whose registers all move goes, with its tree. A copy that meets within gate_margin is delayed
-# only where all its registers can launch that much later.
+# their own beside a home copy; its other registers may end up to launch_margin short, for the repair that follows.
+# A home copy is another copy on the same scan enable net whose enable meets or misses by less than gate_margin, which
+# the repair rounds after the edits mend. A port register also moves where the delay would set its clock more than
+# port_window after the registers' mean arrival. A copy whose registers all move goes, with its tree. A copy that
+# meets within gate_margin is delayed only where all its registers can launch that much later.
 proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin launch_margin port_window delay_cells
     move_steps} {
   set block [ord::get_db_block]
@@ -161,7 +162,8 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
     set home_leaves {}
     foreach pin [get_pins -of_objects [get_nets $se_net] -filter "direction == input"] {
       set cell [get_full_name [get_cells -of_objects $pin]]
-      if {$cell eq $gate || ![string match ICG* [get_property [get_cells $cell] ref_name]] || [gate_slack $cell] < 0} {
+      if {$cell eq $gate || ![string match ICG* [get_property [get_cells $cell] ref_name]]
+          || [gate_slack $cell] < -$gate_margin} {
         continue
       }
       lassign [tree_sinks [get_full_name [get_nets -of_objects [get_pins $cell/GCLK]]]] sib_registers sib_leaves sib_buffers
@@ -183,7 +185,7 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
       }
     }
     set slack [gate_slack $gate]
-    puts [format "Gate copies: %s at %.2f ps, %d registers (%d at ports), %d buffers, %d leaves of copies that meet;\
+    puts [format "Gate copies: %s at %.2f ps, %d registers (%d at ports), %d buffers, %d leaves of home copies;\
       its registers launch at %.2f ps at least" $gate $slack [llength $registers] [dict size $ports] [llength $buffers] \
       [llength $home_leaves] [tcl::mathfunc::min {*}[dict values $launches]]]
     lappend plans [list $gate $slack $launches $ports $offsets $buffers $home_leaves]
@@ -261,7 +263,7 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
     }
     lappend moves [list $gate $kept $pulls $buffers $home_leaves]
   }
-  # Pull the port registers of every copy to their pins, and group them by the copy that meets whose leaf is nearest
+  # Pull the port registers of every copy to their pins, and group them by the home copy whose leaf is nearest
   set groups {}
   foreach move $moves {
     lassign $move gate kept pulls buffers home_leaves
@@ -293,8 +295,8 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
         $register $rx $ry [$bterm getName] $px $py [llength $chain] $best]
     }
   }
-  # Each group takes a gate copy of its own beside its copy that meets, on the same clock and enables, and under it a
-  # branch buffer amid the group and leaf buffers of at most leaf_share registers each. The copy that meets keeps its
+  # Each group takes a gate copy of its own beside its home copy, on the same clock and enables, and under it a
+  # branch buffer amid the group and leaf buffers of at most leaf_share registers each. The home copy keeps its
   # tree and its loads as they were, and a copy that goes takes its gate load off the enables.
   dict for {home members} $groups {
     set master [get_property [get_cells $home] ref_name]
