@@ -94,13 +94,15 @@ $(ROUTE_DIR)/8_2_eco.odb: $(ROUTE_DIR)/8_1_eco.odb $(FLOW_SCRIPTS) flow/clocked_
 $(ROUTE_DIR)/8_2_eco.def: $(ROUTE_DIR)/8_2_eco.odb
 
 # Parasitics of the kit's rules, extracted by OpenROAD (flow/kit_extract.tcl says why)
+# $(call kit_extraction,NAME,LOG) in the rule of a SPEF whose first input is the DEF
+kit_extraction = if $(call fresh,$@,$^); then echo "$(1): inputs unchanged"; touch $@; else \
+  echo "$(1): flow/kit_extract.tcl, log in $(2)"; \
+  KIT_DEF=$< KIT_SPEF=$@.new $(KIT_EXTRACT) flow/kit_extract.tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
+  grep -q "^Parasitics written" $(2) || { tail -n 30 $(2); exit 1; }; \
+  mv $@.new $@ && $(call record,$@,$^); fi
+
 $(ROUTE_DIR)/8_2_eco.spef: $(ROUTE_DIR)/8_2_eco.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
-	@if $(call fresh,$@,$^); then echo "kit extraction: inputs unchanged"; touch $@; else \
-	  echo "kit extraction: flow/kit_extract.tcl, log in $(ROUTE_DIR)/8_2_kit.log"; \
-	  KIT_DEF=$< KIT_SPEF=$@.new $(KIT_EXTRACT) flow/kit_extract.tcl > $(ROUTE_DIR)/8_2_kit.log 2>&1 \
-	    || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
-	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_2_kit.log || { tail -n 30 $(ROUTE_DIR)/8_2_kit.log; exit 1; }; \
-	  mv $@.new $@ && $(call record,$@,$^); fi
+	@$(call kit_extraction,kit extraction,$(ROUTE_DIR)/8_2_kit.log)
 
 # The kit stage runs twice: first on the parasitics of the repair after the ECO, then on those of its own first layout.
 KIT_STAGE_INPUTS := $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl \
@@ -116,12 +118,7 @@ $(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(K
 $(ROUTE_DIR)/8_3_kit.def: $(ROUTE_DIR)/8_3_kit.odb
 
 $(ROUTE_DIR)/8_3_kit.spef: $(ROUTE_DIR)/8_3_kit.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
-	@if $(call fresh,$@,$^); then echo "second kit extraction: inputs unchanged"; touch $@; else \
-	  echo "second kit extraction: flow/kit_extract.tcl, log in $(ROUTE_DIR)/8_3_kit_extract.log"; \
-	  KIT_DEF=$< KIT_SPEF=$@.new $(KIT_EXTRACT) flow/kit_extract.tcl > $(ROUTE_DIR)/8_3_kit_extract.log 2>&1 \
-	    || { tail -n 30 $(ROUTE_DIR)/8_3_kit_extract.log; exit 1; }; \
-	  grep -q "^Parasitics written" $(ROUTE_DIR)/8_3_kit_extract.log || { tail -n 30 $(ROUTE_DIR)/8_3_kit_extract.log; exit 1; }; \
-	  mv $@.new $@ && $(call record,$@,$^); fi
+	@$(call kit_extraction,second kit extraction,$(ROUTE_DIR)/8_3_kit_extract.log)
 
 $(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
