@@ -5,7 +5,7 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit ef6948c (run rtl-49), final stage,
+The figures come from the build of commit 726a9f7 (run rtl-53), final stage,
 unless a row says otherwise.
 
 Views
@@ -160,8 +160,8 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 330.1 ps
-     - 219.0 ps
+     - 331.2 ps
+     - 219.6 ps
    * - ``axi_clk``
      - 320.2 ps
      - 197.3 ps
@@ -192,23 +192,23 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 174.2 ps
-     - 50.4 ps
+     - 173.9 ps
+     - 51.0 ps
    * - ``clk`` to ``axi_clk``
      - FF
      - 373.6 ps
-     - 32.5 ps
+     - 32.8 ps
    * - ``axi_clk`` to ``clk``
      - SS
-     - 212.3 ps
-     - 129.3 ps
+     - 212.9 ps
+     - 128.6 ps
    * - ``axi_clk`` to ``clk``
      - FF
-     - 462.9 ps
-     - 29.5 ps
+     - 463.1 ps
+     - 29.2 ps
 
-The chip must therefore bring ``axi_clk`` to its pin no more than 32.5 ps
-after ``clk`` and no more than 29.5 ps before it, at every corner. Both bounds
+The chip must therefore bring ``axi_clk`` to its pin no more than 32.8 ps
+after ``clk`` and no more than 29.2 ps before it, at every corner. Both bounds
 come from hold at FF. The block's own AXI tree is already delayed to the core
 tree's mean arrival, so route ``clk`` and the divider's output to the two pins
 with matched delays.
@@ -239,6 +239,6 @@ Time scan shift on the netlist and the SPEF with ``constraints/shift.sdc``
 inputs, since a driver's delay would enter every arc of its port, the clock
 ports' included. The constraints files keep the ``BUFx4_ASAP7_75t_R``
 drivers and the 10 fF loads of the block's own constraints. The sessions that
-wrote the views read the final layout at -11.43 ps of setup at SS, at the
-enable of the response output gate's copy in the central region, and
-+4.75 ps of hold at FF.
+wrote the views read the final layout at -1.32 ps of setup at SS, the
+figure of sign-off's slack check at req_data[254] into request entry 1,
+and +3.94 ps of hold at FF.

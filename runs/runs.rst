@@ -1199,6 +1199,50 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,231, 52%
      - guess_sizes.rst
+   * - rtl-50
+     - none
+     - GDS; rtl-49's routed design, the central gate copy's port registers moved beside the copy by the pins and its clock delayed
+     - 102,274
+     - -14.07 (-7.66 on the kit's parasitics of the final layout)
+     - -0.103
+     - +4.37 ps
+     - 194
+     - 0
+     - 79,274, 52%
+     - kit_rounds.rst
+   * - rtl-51
+     - none
+     - GDS; as rtl-50, the kit stage in two rounds, input paths within 8 ps padded again in SLVT, a longer clock delay for a gate copy that misses
+     - 102,274
+     - -12.12 (-6.84)
+     - -0.109
+     - +5.38 ps (+4.93 ps)
+     - 194
+     - 0
+     - 79,285, 52%
+     - kit_rounds.rst
+   * - rtl-52
+     - none
+     - GDS; as rtl-51, the gate copies' enable net held, no longer delay, input paths within 12 ps padded again
+     - 102,274
+     - -7.92
+     - -0.046
+     - +5.39 ps
+     - 194
+     - 0
+     - 79,293, 52%
+     - kit_rounds.rst
+   * - rtl-53
+     - 726a9f7
+     - GDS; as rtl-52, the last ends from registers mended, input paths within 30 ps padded again
+     - 102,274
+     - -0.59 (+0.76 on the kit's parasitics of the final layout)
+     - -0.001
+     - +4.17 ps (+3.93 ps)
+     - 194
+     - 0
+     - 79,355, 53%
+     - kit_rounds.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
@@ -1408,6 +1452,28 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_thirteenth.rst
+   * - slack-53
+     - 726a9f7 (rtl-53)
+     - slack check alone; FAIL (setup at SS, 4 ends)
+     - 102,274
+     - -1.32 at SS, 4 endpoints
+     - -0.003
+     - +3.9 ps
+     - n/m
+     - n/m
+     - n/m
+     - signoff_fourteenth.rst
+   * - signoff-53
+     - 726a9f7 (rtl-53)
+     - whole sign-off, stopped by the session's end after 17 checks passed
+     - 102,274
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_fourteenth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

@@ -1,0 +1,92 @@
+Sign-off runs on rtl-53
+=======================
+
+This record gives two sign-off runs on rtl-53, the layout that commit
+726a9f7 builds (runs/kit_rounds.rst). Both read the synthesized netlist and
+rtl-53's final DEF and GDS (MD5 3d4de9a26bd89f3e08aa6aa8073e8943), which a
+clean clone of commit 726a9f7 rebuilt byte for byte. The runs went side by
+side with that clean-clone check and with layout queries.
+
+slack-53: the slack check alone
+-------------------------------
+
+``signoff run signoff/llc_subbank.toml --only slack -j 4`` ran for 5,807 s:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 5807 s
+           fail setup/func/SS: -0.00132 ns (at least 0), req_data[254] to
+             u_request_stage.entry_store[1].data[254]$_DFF_P_/D; 4 of 49858
+             endpoints miss, by 0.003101 ns in all
+   figures: period_ns=0.709 setup_slack_ns=-0.00132 hold_slack_ns=0.003939
+
+The four ends that miss at SS in the functional mode, from the run's setup
+report:
+
+.. code-block:: text
+
+   -1.3 ps   req_data[254] -> u_request_stage.entry_store[1].data[254]
+   -0.8 ps   rsp_ready -> pull_eco_split_2_u_response_stage_u_output_gate_u_icg
+   -0.8 ps   rsp_ready -> eco_split_2_u_response_stage_u_output_gate_u_icg
+   -0.3 ps   req_data[50] -> u_request_stage.entry_store[1].data[50]
+
+Against signoff-48 on rtl-48 (-11.4 ps, 51 ends, 85.6 ps in all) the central
+gate copy's enable meets, and the misses left are the two copies by the pins
+and two request inputs. The port budgets count from
+u_row_aligner.out_segments[509], whose clock stands 2.1 ps later than that
+of the register the flow's sessions chose with both corners loaded, so
+OpenROAD read the same ends at +0.76 and +1.33 ps on the same kit's
+parasitics; the slow session of ``make views`` loads one corner and chose
+sign-off's register and figure (-1.32 ps). The setup report puts
+req_data[254] behind six hold buffers, three of them RVT: one from before
+the kit stage, one of the stage's own SLVT pads that a later repair changed
+to RVT, and one that a hold repair added after the padding. Hold is met by 3.9 ps
+at FF.
+
+signoff-53: the whole run
+-------------------------
+
+``signoff run signoff/llc_subbank.toml -j 6`` started at the same time as
+slack-53's second half. It had not ended when this record was written, and
+the session's end stops it; the checks that had ended read:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 186 s
+   PASS  coverage     4 of 4 items passed, 187 s
+   PASS  size         2 of 2 items passed, 205 s
+   PASS  bench        16 of 16 items passed, 261 s
+   PASS  structure    7 of 7 items passed, 284 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 716 s
+   PASS  gatesim      24 of 24 items passed, 1152 s
+   PASS  mutants      2 of 2 items passed, 1318 s
+   PASS  grid         7 of 7 items passed, 2092 s
+   PASS  rtl          7 of 7 items passed, 2160 s
+   PASS  crossings    5 of 5 items passed, 2280 s
+   PASS  lvs          7 of 7 items passed, 2536 s
+   PASS  placement    4 of 4 items passed, 2825 s
+   PASS  drc          3 of 3 items passed, 5545 s
+   PASS  macros       11 of 11 items passed, 5760 s
+   PASS  power        4 of 4 items passed, 5765 s
+
+Mutants: the same four survivors as signoff-48. The deck ran on 313 of the
+die's 1,564 windows, and its 305,625 markers lie in 16 rules that stock
+blocks break too. The checks electrical, parasitics, slack, corners,
+exceptions, clocks, constrained, sdc, ir, routing, goals and record had not
+ended, so the clock slew, port skew, static drop and power of rtl-53 are not
+read here; slack-53 gives the slack check.
+
+Own checks
+----------
+
+The project's checks on rtl-53's final netlist and layout (``make
+reset-check``, ``make scan-check`` and ``make layout-figures`` on the final
+stage's files) pass: the four-state reset check in six runs, the scan shift
+through all 16 chains, and the layout figures with every bar met (SLVT 28.4%
+of 151,114 logic cells, utilization 52.5%; port registers at SS request -1.1
+to +26.6 ps, response -21.2 to +21.8 ps, victim -9.6 to +17.6 ps from the
+mean arrival).
