@@ -1465,11 +1465,11 @@ in a scratch copy of the flow say so in their record.
      - signoff_fourteenth.rst
    * - signoff-53
      - 726a9f7 (rtl-53)
-     - whole sign-off, stopped by the session's end after 17 checks passed
+     - whole sign-off; failed slack and electrical (slew, 9 pins), 19 checks passed, the rest stopped by the session's end
      - 102,274
-     - n/m
-     - n/m
-     - n/m
+     - -1.32 at SS, 4 endpoints
+     - -0.003
+     - +3.9 ps
      - n/m
      - passed (313 windows)
      - n/m

@@ -48,7 +48,8 @@ signoff-53: the whole run
 
 ``signoff run signoff/llc_subbank.toml -j 6`` started at the same time as
 slack-53's second half. It had not ended when this record was written, and
-the session's end stops it; the checks that had ended read:
+the session's end stops it; the checks that had ended (in the order they
+ended) read:
 
 .. code-block:: text
 
@@ -72,13 +73,35 @@ the session's end stops it; the checks that had ended read:
    PASS  drc          3 of 3 items passed, 5545 s
    PASS  macros       11 of 11 items passed, 5760 s
    PASS  power        4 of 4 items passed, 5765 s
+   FAIL  electrical   11 of 13 items passed, 8696 s
+           fail slew/func/SS: 9 pins over; worst _148257_/A3 0.4244 ns (at
+             most 0.32), _148257_/A1 0.4244 ns (at most 0.32)
+           fail slew/shift/SS: 9 pins over; worst _148257_/A3 0.4244 ns (at
+             most 0.32), _148257_/A1 0.4244 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 8709 s
+   FAIL  slack        35 of 36 items passed, 8714 s
+           fail setup/func/SS: -0.00132 ns (at least 0), req_data[254] to
+             u_request_stage.entry_store[1].data[254]$_DFF_P_/D; 4 of 49858
+             endpoints miss, by 0.003101 ns in all
+   PASS  corners      11 of 11 items passed, 8715 s
 
-Mutants: the same four survivors as signoff-48. The deck ran on 313 of the
-die's 1,564 windows, and its 305,625 markers lie in 16 rules that stock
-blocks break too. The checks electrical, parasitics, slack, corners,
-exceptions, clocks, constrained, sdc, ir, routing, goals and record had not
-ended, so the clock slew, port skew, static drop and power of rtl-53 are not
-read here; slack-53 gives the slack check.
+Mutants: 26 of 30 caught over all modules and 20 of 20 in control logic,
+with the same four survivors as signoff-48. The deck ran on 313 of the die's
+1,564 windows, and its 305,625 markers lie in 16 rules that stock blocks
+break too. The slack check repeats slack-53's figures.
+
+The electrical check fails on slew, a miss that rtl-48 did not have. The 9
+pins lie on two nets in the central region, ``_011546_`` from
+``u_data_store.check_column[0].write_inverted[2]`` and ``_027943_`` after
+it, which route 104.7 and 128.2 um on rtl-53 against 34.4 and 40.9 um on
+rtl-49, with every cell where it was. The kit stage's first round routed its
+edits over 1,136 tracks of global routing overflow, and neither round
+repairs slew; OpenROAD's reading of rtl-49 on the kit's parasitics has no
+pin over the limit, and that of rtl-53 the same 9 pins.
+
+The checks exceptions, clocks, constrained, sdc, ir, routing, goals and
+record had not ended, so the clock slew, port skew, static drop and power of
+rtl-53 are not read here.
 
 Own checks
 ----------

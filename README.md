@@ -19,7 +19,9 @@ commit 726a9f7 builds rtl-53 (runs/kit_rounds.rst). Sign-off's slack check
 reads rtl-53 at -1.32 ps at SS, at a request input, with the enables of the
 response output gate's two copies by the pins at -0.8 ps: 4 of 49,858 ends
 miss, by 3.1 ps in all (rtl-48: -11.4 ps, 51 ends, 85.6 ps). The layout is
-therefore not signed off (**SIGNOFF FAIL** on slack). The last layout that
+therefore not signed off (**SIGNOFF FAIL**): the whole run signoff-53 also
+fails the electrical check on the slew of two nets that the last repairs
+rerouted (runs/signoff_fourteenth.rst). The last layout that
 sign-off passed is rtl-42 of commit 571dab9, with the RTL before the
 line-size guess (signoff-42, SIGNOFF PASS).
 The SRAM macros have a view at the typical corner only, which the
@@ -49,7 +51,7 @@ outline among them, are listed in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-53; `make check` |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-53's 1,564 windows | signoff-53 |
 | Clock slew at TT | 60 ps | 58.1 ps on rtl-48, at a request entry register, no clock pin over; not read on rtl-53 | signoff-48 |
-| Sign-off | SIGNOFF PASS | not signed off: on rtl-53 the slack check fails (slack-53, above), and the whole run signoff-53 passed its first 17 checks, drc, lvs, power and mutants among them, before the session ended it; SIGNOFF PASS on rtl-42, before the line-size guess | slack-53; signoff-53; signoff-42 |
+| Sign-off | SIGNOFF PASS | not signed off: on rtl-53 the whole run signoff-53 fails slack (the setup misses above) and electrical (slew at SS on 9 pins of two nets, up to 424.4 ps against 320 ps) and passed the 19 other checks that ended before the session did, drc, lvs, power and mutants among them; SIGNOFF PASS on rtl-42, before the line-size guess | slack-53; signoff-53; signoff-42 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -99,8 +101,9 @@ three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
 In the whole run signoff-48 on rtl-48 every check that applies passes but
 slack (SRAM timing an estimate). On rtl-53 the slack check misses by 1.32 ps
-(slack-53), the 17 checks of the whole run signoff-53 that ended before the
-session did pass, and the project's own scan shift, four-state reset and
+(slack-53) and the electrical check on slew, the other 19 checks of the
+whole run signoff-53 that ended before the session did pass, and the
+project's own scan shift, four-state reset and
 layout figure checks pass on its final netlist and layout, with 28.4% of the
 cells SLVT (runs/signoff_fourteenth.rst).
 
@@ -112,6 +115,10 @@ Open, each listed in [signoff/pending](signoff/pending):
   OpenROAD reads the same layout on the same kit's parasitics at +0.76 and
   +1.33 ps there; sign-off's port budgets count from a later reference
   register. Hold is met by +3.9 ps at FF.
+- Slew misses the 320 ps limit at SS on 9 pins of two nets in the central
+  region, up to 424.4 ps (signoff-53, kit_stage_slew in the list): the kit
+  stage's first round rerouted them three times longer around its edits,
+  and the kit stage repairs setup and hold but not slew.
 - Port budgets count from the register nearest the mean clock arrival, and
   the router's timer and sign-off may choose different ones: about 2.1 ps
   apart on rtl-53. The kit stage pads input paths within 30 ps of setup
