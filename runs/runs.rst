@@ -1465,7 +1465,7 @@ in a scratch copy of the flow say so in their record.
      - signoff_fourteenth.rst
    * - signoff-53
      - 726a9f7 (rtl-53)
-     - whole sign-off; failed slack and electrical (slew, 9 pins), 19 checks passed, the rest stopped by the session's end
+     - whole sign-off; failed slack and electrical (slew, 9 pins), 19 checks passed, stopped before the rest ended
      - 102,274
      - -1.32 at SS, 4 endpoints
      - -0.003

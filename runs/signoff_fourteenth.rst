@@ -47,9 +47,8 @@ signoff-53: the whole run
 -------------------------
 
 ``signoff run signoff/llc_subbank.toml -j 6`` started at the same time as
-slack-53's second half. It had not ended when this record was written, and
-the session's end stops it; the checks that had ended (in the order they
-ended) read:
+slack-53's second half. It was stopped before it ended, with the time left for
+this record; the checks that had ended (in the order they ended) read:
 
 .. code-block:: text
 

@@ -51,7 +51,7 @@ outline among them, are listed in [signoff/pending](signoff/pending).
 | Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-53; `make check` |
 | Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-53's 1,564 windows | signoff-53 |
 | Clock slew at TT | 60 ps | 58.1 ps on rtl-48, at a request entry register, no clock pin over; not read on rtl-53 | signoff-48 |
-| Sign-off | SIGNOFF PASS | not signed off: on rtl-53 the whole run signoff-53 fails slack (the setup misses above) and electrical (slew at SS on 9 pins of two nets, up to 424.4 ps against 320 ps) and passed the 19 other checks that ended before the session did, drc, lvs, power and mutants among them; SIGNOFF PASS on rtl-42, before the line-size guess | slack-53; signoff-53; signoff-42 |
+| Sign-off | SIGNOFF PASS | not signed off: on rtl-53 the whole run signoff-53 fails slack (the setup misses above) and electrical (slew at SS on 9 pins of two nets, up to 424.4 ps against 320 ps) and passed the 19 other checks that had ended when the run was stopped, drc, lvs, power and mutants among them; SIGNOFF PASS on rtl-42, before the line-size guess | slack-53; signoff-53; signoff-42 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -102,7 +102,7 @@ final DEF, netlist and GDS, and the hand-off views with the pin order.
 In the whole run signoff-48 on rtl-48 every check that applies passes but
 slack (SRAM timing an estimate). On rtl-53 the slack check misses by 1.32 ps
 (slack-53) and the electrical check on slew, the other 19 checks of the
-whole run signoff-53 that ended before the session did pass, and the
+whole run signoff-53 that had ended when the run was stopped pass, and the
 project's own scan shift, four-state reset and
 layout figure checks pass on its final netlist and layout, with 28.4% of the
 cells SLVT (runs/signoff_fourteenth.rst).
