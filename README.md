@@ -63,7 +63,10 @@ the counted victim guess and its layouts, with the clock of the response
 port registers moved to their pins, in
 [runs/guess_in_flight.rst](runs/guess_in_flight.rst), the line-size victim
 guess and its layouts, with the SLVT cells given back, in
-[runs/guess_sizes.rst](runs/guess_sizes.rst), the clock tree and repair margin
+[runs/guess_sizes.rst](runs/guess_sizes.rst), the home for the central gate
+copy's port registers and the kit stage's two rounds in
+[runs/kit_rounds.rst](runs/kit_rounds.rst), the sign-off runs on rtl-53 in
+[runs/signoff_fourteenth.rst](runs/signoff_fourteenth.rst), the clock tree and repair margin
 runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study
 and the outline trial at 56% in [runs/congestion.rst](runs/congestion.rst),
 the sign-off runs in
