@@ -66,9 +66,18 @@ planned).
 
 The repair after the ECO then left the central copy at +6.15 ps and the copies
 by the pins at +0.15 ps on the kit's parasitics. The kit stage's setup repair
-of rtl-50 put a BUFx12f on the enable net 37 um from rsp_ready's buffer, for
-the copies by the pins, and the central copy, 86 um beyond it, fell to
--7.32 ps. From rtl-52 the kit stage holds that net as routed.
+of rtl-50 put a BUFx12f on the enable net for the copies by the pins (on
+rtl-51 at (356.1, 37.9) um, 37 um north of rsp_ready's buffer and 86 um
+south of the central copy), and the central copy fell to -7.32 ps. A longer
+clock delay for it (rtl-51) found no delay cell that its registers, launching
+at +19.08 ps, could take with 5 ps to spare. From rtl-52 the kit stage holds
+that net as routed. Queries on rtl-53 found nothing better for the copies by
+the pins: other sizes of the gates and of rsp_ready's buffer read less, a
+buffer at rsp_ready's buffer for the central copy's branch took the copies
+by the pins to +13.8 ps and the central copy to -17.6 ps, a wider rule on the
+whole net read -9.1 and -6.3 ps after rerouting, and the copies moved 15% or
+30% of the way to rsp_ready's buffer read -5.9 and -1.2 ps (the router's
+extraction, where the copies by the pins read -0.81 ps before).
 
 The request inputs
 ------------------
