@@ -112,7 +112,7 @@ $(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(K
 	@if $(call fresh,$@,$^); then echo "first repair on the kit's parasitics: inputs unchanged"; touch $@; else \
 	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef KIT_STAGE=eco_first KIT_DESIGN=8_3_kit; \
 	  $(call run_stage,first repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_3_kit.log,$<) && \
-	  grep -h "^Kit parasitics\|^Gate delays\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_3_kit.log && \
+	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_3_kit.log && \
 	  $(call record,$@,$^); fi
 
 $(ROUTE_DIR)/8_3_kit.def: $(ROUTE_DIR)/8_3_kit.odb
@@ -124,7 +124,7 @@ $(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(KIT_STAGE_INPUTS
 	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
 	  export KIT_SPEF=$(ROUTE_DIR)/8_3_kit.spef KIT_STAGE=eco KIT_DESIGN=8_eco; \
 	  $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
-	  grep -h "^Kit parasitics\|^Gate delays\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
+	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
 
 # Routed design against the stage checks, the router's rules and the pending list
 check-routed: $(ECO_DB)
