@@ -117,6 +117,7 @@ module llc_subbank
   logic [3:0] ta_flight_sizes [3];
   logic [PENDING-2:0] ta_claim_stages [2];
   logic [TAG_BITS-1:0] ta_claim_tags [2];
+  logic [1:0] ta_claim_lines [2];
   logic ta_written_other;
   logic ta_written_line;
   logic [2:0] stage_writes;
@@ -303,6 +304,7 @@ module llc_subbank
     .ta_flight_sizes(ta_flight_sizes),
     .ta_claim_stages(ta_claim_stages),
     .ta_claim_tags(ta_claim_tags),
+    .ta_claim_lines(ta_claim_lines),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),
     .ta_bank_copies(ta_bank),
@@ -448,6 +450,7 @@ module llc_subbank
     .ta_flight_sizes(ta_flight_sizes),
     .ta_claim_stages(ta_claim_stages),
     .ta_claim_tags(ta_claim_tags),
+    .ta_claim_lines(ta_claim_lines),
     .c3_size(compressed_size),
     .ta_written_other(ta_written_other),
     .ta_written_line(ta_written_line),

@@ -34,6 +34,7 @@ module pipeline_control
   output logic [3:0] ta_flight_sizes [3],
   output logic [PENDING-2:0] ta_claim_stages [2],
   output logic [TAG_BITS-1:0] ta_claim_tags [2],
+  output logic [1:0] ta_claim_lines [2],
   output logic ta_written_other,
   output logic ta_written_line,
   output logic [COLUMNS:0] ta_bank_copies,
@@ -261,6 +262,7 @@ module pipeline_control
   logic [PENDING-2:0] store_stages;
   logic [PENDING-2:0] claim_stages [2];
   logic [TAG_BITS-1:0] claim_tags [2];
+  logic [1:0] claim_lines [2];
   logic [TAG_BITS+1:0] pending_tag_line [PENDING];
   logic read_row_match;
   logic victim_row_match;
@@ -318,7 +320,7 @@ module pipeline_control
   assign write_row_match = |row_matches;
 
   // Pick the first and last stages from RD to A2 that hold a fill or write
-  // The tag lookup compares their tags with the row read at TA.
+  // The tag lookup compares their tags and lines with the row read at TA.
   assign store_stages = pending_valid[PENDING-1:1] & pending_stores[PENDING-1:1];
 
   always_comb begin
@@ -341,8 +343,10 @@ module pipeline_control
   always_comb begin
     for (int claim = 0; claim < 2; claim++) begin
       claim_tags[claim] = '0;
+      claim_lines[claim] = '0;
       for (int stage = 0; stage < PENDING - 1; stage++) begin
         claim_tags[claim] = claim_tags[claim] | (pending_tag_line[stage+1][TAG_BITS+1:2] & {TAG_BITS{claim_stages[claim][stage]}});
+        claim_lines[claim] = claim_lines[claim] | (pending_tag_line[stage+1][1:0] & {2{claim_stages[claim][stage]}});
       end
     end
   end
@@ -460,6 +464,7 @@ module pipeline_control
     ta_flight_sizes <= stage_sizes;
     ta_claim_stages <= claim_stages;
     ta_claim_tags <= claim_tags;
+    ta_claim_lines <= claim_lines;
 
     ta_written_other <= |(row_matches & pending_writes & ~block_matches);
     ta_written_line <= |(row_matches & pending_writes & line_matches);

@@ -19,6 +19,7 @@ module tag_lookup
   input  logic [3:0] ta_flight_sizes [3],
   input  logic [PENDING-2:0] ta_claim_stages [2],
   input  logic [TAG_BITS-1:0] ta_claim_tags [2],
+  input  logic [1:0] ta_claim_lines [2],
   input  logic [3:0] c3_size,
   input  logic ta_written_other,
   input  logic ta_written_line,
@@ -89,32 +90,45 @@ module tag_lookup
   // row read at TA misses the row writes of its row that were in flight at
   // issue. Of these, only a fill or write adds segments, at most its line's
   // size, and it takes a free super-tag only if its super-block is not in the
-  // row read at TA. Only a write makes a line dirty, in its own super-block.
-  // So an invalidate also guesses a victim behind a write of its own line in
-  // flight, and a fill or write guesses one where another super-block may be
-  // dirty and the row may run out of room: a line that ends at or beyond
-  // segment 24 less the sizes in flight, or fewer free super-tags than S, if
-  // it is not present, and the other super-blocks in flight that are not
-  // present need. Issue stops on this guess until A1 knows, so that no later
+  // row read at TA. Lines are packed from the row start, so a fill or write of
+  // a line that the row read at TA holds at its new size or larger adds none;
+  // the first and last fills or writes in flight are checked for this. Only a
+  // write makes a line dirty, in its own super-block. So an invalidate also guesses
+  // a victim behind a write of its own line in flight, and a fill or write
+  // guesses one where another super-block may be dirty and the row may run
+  // out of room: a line that ends at or beyond segment 24 less the sizes in
+  // flight, or fewer free super-tags than S, if it is not present, and the
+  // other super-blocks in flight that are not present need, one for each
+  // super-block. Issue stops on this guess until A1 knows, so that no later
   // request of the row gets its response ahead of the victim.
   localparam int ROOM_LIMIT = ROW_SEGS - LINE_SEGS;
 
   logic [SUPER_TAGS-1:0] owner;
   logic [SUPER_TAGS-1:0] present;
   logic [SUPER_TAGS-1:0] dirty_lines;
-  logic [SUPER_TAGS-1:0] late_lines;
-  logic [5:0] flight_segments;
-  logic [5:0] room_limit;
-  logic room_full;
-  logic segments_tight;
+  logic [ROOM_LIMIT:0] late_lines [SUPER_TAGS];
+  logic [ROOM_LIMIT:0] late_at;
+  logic [3:0] stage_size [PENDING-1];
+  logic [5:0] flight_segments [4];
+  logic [4:0] room_limit [4];
+  logic [3:0] room_full;
   logic [SUPER_TAGS-1:0] claim_match [2];
+  logic [SUPER_TAGS-1:0] claim_covered [2];
+  logic [3:0] claim_size [2];
   logic [1:0] claim_valid;
   logic [1:0] claims;
+  logic [1:0] covered;
+  logic same_claim;
   logic claims_full;
   logic other_dirty;
   logic [2:0] free_tags;
   logic rd_store;
   logic rd_other_dirty;
+  logic [ROOM_LIMIT:0] rd_late_at;
+  logic [4:0] rd_room_limit [4];
+  logic [3:0] rd_room_full;
+  logic [3:0] rd_sum_tight;
+  logic [1:0] rd_covered;
   logic rd_segments_tight;
   logic rd_owned;
   logic [2:0] rd_free_tags;
@@ -126,23 +140,44 @@ module tag_lookup
   logic [2:0] rd_size_field;
 
   // Add up the sizes of the fills and writes in flight
+  // Sum m leaves out the first stage picked for the claims if m[0] is set and
+  // the last if m[1] is set, for the case that their lines are present in the
+  // row at their new size or larger. RD picks the sum once it knows. The sums
+  // come from registers, so TA finds each sum's limit early.
+  assign stage_size = '{c3_size, ta_flight_sizes[0], ta_flight_sizes[1], ta_flight_sizes[2]};
+
   always_comb begin
-    flight_segments = ta_flight_stores[0] ? 6'(c3_size) : 6'd0;
-    for (int stage = 1; stage < PENDING - 1; stage++) begin
-      if (ta_flight_stores[stage]) begin
-        flight_segments = flight_segments + 6'(ta_flight_sizes[stage-1]);
+    for (int sum = 0; sum < 4; sum++) begin
+      flight_segments[sum] = 6'd0;
+      for (int stage = 0; stage < PENDING - 1; stage++) begin
+        if (ta_flight_stores[stage] && !(sum[0] && ta_claim_stages[0][stage])
+            && !(sum[1] && ta_claim_stages[1][stage])) begin
+          flight_segments[sum] = flight_segments[sum] + 6'(stage_size[stage]);
+        end
       end
     end
   end
 
-  // Find the segment at which a line end leaves no room
-  assign room_full = flight_segments > 6'(ROOM_LIMIT);
-  assign room_limit = room_full ? 6'd0 : 6'(ROOM_LIMIT) - flight_segments;
+  // Find the line size of each claim's stage
+  always_comb begin
+    for (int claim = 0; claim < 2; claim++) begin
+      claim_size[claim] = '0;
+      for (int stage = 0; stage < PENDING - 1; stage++) begin
+        claim_size[claim] = claim_size[claim] | (stage_size[stage] & {4{ta_claim_stages[claim][stage]}});
+      end
+    end
+  end
+
+  // Find the segment at which a line end leaves no room, for each sum
+  for (genvar sum = 0; sum < 4; sum++) begin : room_check
+    assign room_full[sum] = flight_segments[sum] > 6'(ROOM_LIMIT);
+    assign room_limit[sum] = room_full[sum] ? 5'd0 : 5'(6'(ROOM_LIMIT) - flight_segments[sum]);
+  end
 
   for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
     logic [3:0] line_valid;
     logic [3:0] dirty_valid;
-    logic [3:0] line_late;
+    logic [ROOM_LIMIT:0] line_late [4];
     logic [5:0] line_last [4];
 
     for (genvar line = 0; line < 4; line++) begin : line_check
@@ -151,21 +186,35 @@ module tag_lookup
       assign line_valid[line] = tag_row[FIELD_LSB];
       assign dirty_valid[line] = tag_row[FIELD_LSB] & tag_row[FIELD_LSB + 1];
       assign line_last[line] = 6'(tag_row[FIELD_LSB + 2 +: 5]) + 6'(tag_row[FIELD_LSB + 7 +: 3]);
-      assign line_late[line] = line_valid[line] & (line_last[line] >= room_limit);
+      for (genvar limit = 0; limit <= ROOM_LIMIT; limit++) begin : limit_check
+        assign line_late[line][limit] = line_valid[line] & (line_last[line] >= 6'(limit));
+      end
     end
 
-    assign late_lines[index] = |line_late;
+    assign late_lines[index] = line_late[0] | line_late[1] | line_late[2] | line_late[3];
     assign owner[index] = tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == request_tag;
     assign present[index] = |line_valid;
     assign dirty_lines[index] = |dirty_valid;
 
-    // Find the super-blocks in flight that are present
+    // Find the super-blocks in flight that are present, and the lines in
+    // flight that are present at their new size or larger
     for (genvar claim = 0; claim < 2; claim++) begin : claim_check
+      logic [LINE_STATE_BITS-1:0] claim_field;
+
+      assign claim_field = tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*ta_claim_lines[claim]
+                                   +: LINE_STATE_BITS];
       assign claim_match[claim][index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == ta_claim_tags[claim]) & present[index];
+      assign claim_covered[claim][index] = claim_match[claim][index] & claim_field[0]
+                                           & ({1'b0, claim_field[9:7]} >= claim_size[claim] - 4'd1);
     end
   end
 
-  assign segments_tight = room_full | |late_lines;
+  // Tell for each segment up to the limit whether a line ends at or beyond it
+  // The tag row comes late in TA, so TA compares the line ends with fixed
+  // segments only, and RD picks the segment of the sum that applies.
+  assign late_at = late_lines[0] | late_lines[1] | late_lines[2] | late_lines[3];
+
+  assign covered = {|claim_covered[1], |claim_covered[0]};
 
   // Count the fills and writes in flight of other super-blocks that are not present
   // Issue picks the first and last of the stages that hold a fill or write. Any
@@ -173,7 +222,9 @@ module tag_lookup
   assign claim_valid[0] = |(ta_flight_others & ta_claim_stages[0]);
   assign claim_valid[1] = |(ta_flight_others & ta_claim_stages[1] & ~ta_claim_stages[0]);
   assign claims_full = |(ta_flight_others & ~(ta_claim_stages[0] | ta_claim_stages[1]));
-  assign claims = {claim_valid[1] & ~|claim_match[1], claim_valid[0] & ~|claim_match[0]};
+  // Two claims of one super-block need one super-tag
+  assign same_claim = ta_claim_tags[0] == ta_claim_tags[1];
+  assign claims = {claim_valid[1] & ~|claim_match[1] & ~(claim_valid[0] & same_claim), claim_valid[0] & ~|claim_match[0]};
 
   // Collect the other terms
   assign other_dirty = |(dirty_lines & ~owner) | ta_written_other;
@@ -200,7 +251,10 @@ module tag_lookup
     rd_hit <= lookup_hit;
     rd_store <= ta_store;
     rd_other_dirty <= other_dirty;
-    rd_segments_tight <= segments_tight;
+    rd_late_at <= late_at;
+    rd_room_limit <= room_limit;
+    rd_room_full <= room_full;
+    rd_covered <= covered;
     rd_owned <= |(owner & present);
     rd_free_tags <= free_tags;
     rd_claims <= claims;
@@ -218,6 +272,10 @@ module tag_lookup
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
   assign rd_needed_tags = 3'(rd_claims[0]) + 3'(rd_claims[1]) + {2'd0, ~rd_owned};
   assign rd_tags_tight = rd_claims_full | (rd_free_tags < rd_needed_tags);
+  for (genvar sum = 0; sum < 4; sum++) begin : sum_tight
+    assign rd_sum_tight[sum] = rd_room_full[sum] | rd_late_at[rd_room_limit[sum]];
+  end
+  assign rd_segments_tight = rd_sum_tight[rd_covered];
   assign rd_may_victim = rd_store ? (rd_other_dirty & (rd_segments_tight | rd_tags_tight)) : ((rd_hit & rd_dirty) | rd_written_line);
 
   // Posted LRU buffer of each bank

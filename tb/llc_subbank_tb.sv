@@ -2105,8 +2105,8 @@ module llc_subbank_tb;
       time_read_behind_stores(OP_WRITE, line_address(tags[0], row, 0), line_address(tags[0], row, 1), 2,
                               line_address(tags[1], rows[0], 0), $sformatf("into row %0d", row));
 
-      // Time fills and writes behind dirty lines and into full tag rows, in both orders
-      for (int variant = 0; variant < 5; variant++) begin
+      // Time fills and writes behind dirty lines, into full tag rows and into rows with free super-tags, in both orders
+      for (int variant = 0; variant < 8; variant++) begin
         setup.delete();
         measured.delete();
         case (variant)
@@ -2127,6 +2127,26 @@ module llc_subbank_tb;
               measured.push_back('{OP_FILL, 1, line, 0});
             end
             stream = "fills of lines 1 to 3 of a clean super-block into 40 rows with a full tag row";
+          end
+          5: begin
+            // Super-blocks A and C in the row leave two super-tags free for X and Y
+            setup = '{'{OP_WRITE, 0, 0, 0}, '{OP_FILL, 1, 0, 0}};
+            measured = '{'{OP_FILL, 2, 0, 0}, '{OP_FILL, 2, 1, 0}, '{OP_FILL, 3, 0, 0}, '{OP_FILL, 3, 1, 0}};
+            stream = "fills of lines 0 and 1 of two new super-blocks into 40 rows with two free super-tags";
+          end
+          6: begin
+            // A, C and D in the row leave one super-tag free for X
+            setup = '{'{OP_WRITE, 0, 0, 0}, '{OP_FILL, 1, 0, 0}, '{OP_FILL, 3, 0, 0}};
+            measured = '{'{OP_FILL, 2, 0, 0}, '{OP_FILL, 2, 1, 0}, '{OP_FILL, 1, 1, 0}, '{OP_FILL, 3, 1, 0}};
+            stream = "fills of lines 0 and 1 of a new super-block and line 1 of two others into 40 rows with one free super-tag";
+          end
+          7: begin
+            // A 2-segment dirty line and four 4-segment lines of C take 18 segments
+            setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 4}, '{OP_FILL, 1, 1, 4}, '{OP_FILL, 1, 2, 4}, '{OP_FILL, 1, 3, 4}};
+            for (int line = 0; line < 4; line++) begin
+              measured.push_back('{OP_FILL, 1, line, 4});
+            end
+            stream = "fills of the four 4-segment lines of a present super-block again into 40 rows of 18 segments";
           end
           default: begin
             setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
