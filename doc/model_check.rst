@@ -52,11 +52,13 @@ part of the target. Run it by hand with ``REQUEST_BUDGET`` set to 3.
 Results
 -------
 
-The figures come from ``make model MODEL_THREADS=4`` on commit
-5f6cd6f, on the 15-core build machine with Rumur v2025.02.02.
-Times vary with the load of the machine. The last row is a run by hand of
-the model file of that commit, derived as the section above says and checked
-on one thread.
+The figures come from ``make model MODEL_THREADS=4`` on the working tree
+of the change that counts two claims of one super-block once and credits
+present lines in the early victim guess, on the 15-core build machine with
+Rumur v2025.02.02. Times vary with the load of the machine, which ran a
+layout at the same time. The last row is a run by hand of the model file of
+that working tree, derived as the section above says and checked on one
+thread.
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +72,17 @@ on one thread.
      - no error
      - 11,206,871
      - 39,739,892
-     - 59 s
+     - 78 s
    * - ``llc_pipeline``
      - no error
-     - 3,082,986
-     - 8,998,367
-     - 51 s
+     - 3,083,584
+     - 8,998,439
+     - 59 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
      - 34,349
-     - 1 s
+     - 0 s
    * - ``messages_slice_waits``
      - fails as expected
      - 9,212
@@ -100,14 +102,14 @@ on one thread.
      - fails as expected
      - 152,793
      - 383,143
-     - 9 s
+     - 12 s
    * - ``COPY_AT_AL`` false, by hand
      - fails as expected
      - 106,955
      - 247,322
-     - 6 s
+     - 8 s
 
-The whole target took 4 minutes 11 seconds, most of it compiling the
+The whole target took 6 minutes 14 seconds, most of it compiling the
 generated C. Every cover statement of both models was reached, so the
 scenarios below really occur in the explored states.
 
@@ -218,13 +220,18 @@ write a posted LRU word if its bank's port is free.
        next table gives
 
 The row read at TA lacks the row writes of its row that are in flight at
-issue. Issue therefore counts the fills and writes in flight for each
-super-block and adds up the sizes of their lines. It also notes whether a
+issue. Issue therefore adds up the sizes of the fills and writes in flight
+and picks, as the RTL does, the first and last stages from RD to A2 that
+hold a fill or write of any row. The fills and writes of the request's row
+in these two stages are the claims. The row read at TA is then checked for
+the super-block and the line of each claim. Issue also notes whether a
 write of another super-block and whether a write of the request's own line
-is in flight. A fill or write in flight adds its line at its own size, and
-it takes a free super-tag only if its super-block is not in the row read at
-TA. An invalidate in flight can only free room, so it is not counted. Only a
-write makes a line dirty.
+is in flight. A fill or write in flight adds its line at its own size,
+unless it is a claim whose line the row read at TA holds at that size or
+larger. Lines are packed from the row start, so such a store adds nothing.
+A fill or write takes a free super-tag only if its super-block is not in the
+row read at TA. An invalidate in flight can only free room, so it is not
+counted. Only a write makes a line dirty.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +247,13 @@ write makes a line dirty.
        that does not hold S has a dirty line in the row read at TA, or when
        a write of another super-block is in flight. The row may run out of
        segments when the units in use, plus two for the request and the size
-       of each fill and write in flight, exceed four. It may run out of
+       of each fill and write in flight that is not a claim of a line the
+       row holds at its size or larger, exceed four. It may run out of
        super-tags when fewer are free than needed. One is needed for each
-       fill or write in flight of another super-block that is not in the
-       row, and one for S if it is not in the row. Three or more fills and
-       writes in flight of other super-blocks leave none free.
+       claim of another super-block that is not in the row, but two claims
+       of one super-block need one between them, and one is needed for S if
+       it is not in the row. A fill or write of another super-block in a
+       stage between the two claim stages leaves none free.
    * - Read
      - never
 
@@ -252,15 +261,21 @@ The units stand for the RTL's segments. The RTL packs lines without gaps,
 and a line fits while the end of the last line plus its size stays within
 the row's 32 segments. The largest line takes eight, so the RTL counts the
 row as tight when a line ends at or beyond segment 24 less the sizes of the
-fills and writes in flight. The model has no segments and its lines take one
-or two of four units, so it adds two units for the request and the size of
-each fill and write in flight to the units in use.
+fills and writes in flight, less those of the claims whose lines the row
+holds at their new size or larger. The RTL adds up four sums, with both
+claims, without the first, without the last and without both, and RD picks
+the sum once it knows which claims are covered. The model has no segments
+and its lines take one or two of four units, so it adds two units for the
+request and the counted sizes of the fills and writes in flight to the
+units in use.
 
-The RTL compares the tags of the first and last fills or writes in flight
-with the row, and counts one of another super-block in any other stage as
-no free super-tag. This differs from the model's rule only when three fills
-or writes are in flight, which the model does not reach with four or five
-requests (see the findings below).
+The model takes the claims from the same stages as the RTL, so it checks
+the same fills and writes against the row read at TA. The RTL picks the two
+stages among the fills and writes of every row, so a fill or write of
+another row can take a claim stage. Three fills or writes in flight are
+never reached at issue with four requests, of any rows, or with five, of
+the request's row, so the model never exercises the rule for a fill or
+write between the two claim stages (see the findings below).
 
 Cover statements show that each term for the row writes in flight turns
 the guess on alone in some state. These terms are a write of the request's
@@ -270,8 +285,12 @@ wider count takes each fill or write in flight as a largest line, each one
 of another super-block as a new super-tag, and an invalidate as a largest
 line. A fill or write then guesses a victim where the model's rule does not
 in three cases: behind a fill or write of another super-block that the row
-holds, behind lines smaller than the largest, and behind an invalidate of
-its row.
+holds, behind lines smaller than the largest with no claim credited, and
+behind an invalidate of its row. A further cover shows that the credit for
+a claim whose line the row holds at its size turns the guess off where
+the full sizes would turn it on. Two claims of one super-block are reached
+with four requests, but they cannot decide the guess in the model's rows,
+so that term has no cover (see the findings below).
 
 A further eviction pass goes from A2 back to A1 and works on the copy that
 its pass before left, as in the RTL. A fill of super-block 2 into the full
@@ -580,10 +599,14 @@ Findings for the specification and the RTL
   compressor (run by hand).
 * The victim order check needs the early hold and every term of its guess
   that the model can decide. Each run by hand below changes one thing in
-  the model file of commit 5f6cd6f. The runs that fail use one thread and
+  the model file of commit 5f6cd6f, whose guess counted every fill and write
+  in flight at its full size and each one of another super-block that the
+  row did not hold as one super-tag. The runs that fail use one thread and
   the runs that pass use four. The last run adds a check that every pass
   that sends a victim had its guess on, and carries the guess through A1
-  and A2 for it.
+  and A2 for it. Only that last run was repeated for the guess that counts
+  two claims of one super-block once and credits present lines, as the
+  next item gives.
 
   .. list-table::
      :header-rows: 1
@@ -638,6 +661,47 @@ Findings for the specification and the RTL
        - 3,182,175
        - none
 
+* The guess that counts two claims of one super-block once and credits
+  claims whose lines the row holds at their size keeps the victim order.
+  Besides ``make model`` above, the runs by hand below use the model file
+  of the working tree of that change, on four threads. The first adds the
+  pass check of the item above. The second sets ``REQUEST_BUDGET`` to 5 and
+  adds covers for the claims.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run by hand
+       - Requests
+       - Outcome
+       - States
+       - Time
+     * - full guess, every pass with a victim checked against it
+       - 4
+       - no error, so the guess misses no victim in any reached state
+       - 3,181,999
+       - 75 s
+     * - real guess, with covers added for the claims
+       - 5
+       - no property fails. A claim credited for a line that the row holds
+         is reached, and so are two claims of one super-block. Two claims of
+         one super-block never decide the guess, and a fill or write of
+         another super-block between the claim stages is not reached.
+       - 31,658,027
+       - 739 s
+
+* Counting two claims of one super-block once cannot change the guess in
+  any row that the model builds, whatever the number of requests. For that
+  term to decide, the two claims must be of a super-block that the row
+  does not hold, so neither is credited and they add at least two units.
+  With the two units for the request, the row read at TA must then be
+  empty, and another super-block may be dirty only through a write of
+  another super-block in flight. A write takes two units, so the fills and
+  writes in flight then add at least three and the row is tight on
+  segments anyway. The model therefore proves the victim order with the
+  credit for present lines, but not with the count of two claims as one,
+  which is left to the benches, whose rows have four super-tags.
+
 * With five requests the model shows that the guess needs the super-tags
   of the fills and writes in flight, which four requests cannot show. By
   the rule above, that term turns the guess on alone only when the row read
@@ -672,11 +736,14 @@ Findings for the specification and the RTL
        - 16 edges
 
 * Three fills or writes of one row are never in flight when a row write
-  issues, with four requests or with five. The model therefore exercises
-  neither its rule for three or more of other super-blocks nor the RTL's
-  choice of the first and last, and that case is left to the benches. The
-  RTL's row also has four super-tags and room for four of the largest
-  lines, so its terms can decide in rows that the model does not build.
+  issues, with four requests or with five. With four requests no three row
+  writes of any rows are in flight at issue either (a run by hand with
+  covers added, on the working tree of the change above). The model
+  follows the RTL's choice of the first and last stages, but never
+  exercises the rule for a fill or write between them, and that case is
+  left to the benches. The RTL's row also has four super-tags and room for
+  four of the largest lines, so its terms can decide in rows that the model
+  does not build.
 
 What the models leave out
 -------------------------

@@ -24,6 +24,9 @@ const
   -- issues, in RD, AL and A1 or A2
   FLIGHT_LIMIT: 3;
 
+  -- Stages that issue looks at for row writes in flight, TA to A2
+  FLIGHT_STAGES: 5;
+
 type
   -- rows 0 and 1 in bank 0, row 2 in bank 1
   RowIndex: 0..2;
@@ -41,6 +44,8 @@ type
   WriteCount: 0..REQUEST_BUDGET;
   FlightCount: 0..FLIGHT_LIMIT;
   FlightSize: 0..FLIGHT_LIMIT*2;
+  FlightStage: 0..FLIGHT_STAGES-1;
+  Claim: 0..1;
 
   -- Menu entries 0 to 19 go to row 0. Entries 20 and 21 read rows 1 and 2,
   -- and entry 22 writes row 1.
@@ -72,12 +77,27 @@ type
     data: array [SuperTag] of array [Slot] of Value;
   end;
 
+  -- A fill or write of another super-block of the head's row in the first
+  -- or last stage that holds a fill or write of any row
+  FlightClaim: record
+    valid: boolean;
+    block: Block;
+  end;
+
   -- Row writes of the head's row in flight from TA to A2, as issue
   -- registers them for the victim guess. Stores are the fills and writes,
-  -- counted by super-block, with the sum of their sizes.
+  -- counted by super-block. The size is the sum of the sizes that the
+  -- guess adds, and full_size that of every store. The claims are the
+  -- stores of other super-blocks in the first and last stages, same_claim
+  -- tells that both are of one super-block, and claims_full that a store
+  -- of another super-block is in a stage between them.
   Flight: record
     stores: array [Block] of FlightCount;
     size: FlightSize;
+    full_size: FlightSize;
+    claims: array [Claim] of FlightClaim;
+    same_claim: boolean;
+    claims_full: boolean;
     written_other: boolean;
     written_line: boolean;
   end;
@@ -339,22 +359,59 @@ begin
     flight.stores[block] := 0;
   end;
   flight.size := 0;
+  flight.full_size := 0;
+  for claim: Claim do
+    flight.claims[claim].valid := false;
+    undefine flight.claims[claim].block;
+  end;
+  flight.same_claim := false;
+  flight.claims_full := false;
   flight.written_other := false;
   flight.written_line := false;
 end;
 
--- Add the row write of one stage if it is of the request's row
-procedure note_flight(var flight: Flight; valid: boolean; pending: Request; request: Request);
+-- Tell whether the row read at TA holds a store's line at its new size or
+-- larger, so that the store adds no units
+function line_covered(var state: RowState; pending: Request): boolean;
 begin
-  if !valid then
-    return;
+  for index: SuperTag do
+    if tag_holds(state, index, pending.block)
+       & state.tag[index].line[pending.slot].valid
+       & !isundefined(state.data[index][pending.slot]) then
+      if size_of(state.data[index][pending.slot]) >= size_of(pending.value) then
+        return true;
+      end;
+    end;
   end;
+  return false;
+end;
+
+-- Add the row write of one stage if it is of the request's row
+-- A claim stage is the first or last stage that holds a fill or write of
+-- any row. A store in a claim stage adds no units if its line is covered,
+-- and one of another super-block is a claim. One of another super-block in
+-- any other stage leaves no super-tag free.
+procedure note_flight(var flight: Flight; var state: RowState; pending: Request;
+                      request: Request; first: boolean; last: boolean);
+begin
   if pending.row != request.row | pending.op = INVALIDATE then
     return;
   end;
   flight.stores[pending.block] := flight.stores[pending.block] + 1;
-  flight.size := flight.size + size_of(pending.value);
+  flight.full_size := flight.full_size + size_of(pending.value);
+  if !((first | last) & line_covered(state, pending)) then
+    flight.size := flight.size + size_of(pending.value);
+  end;
   if pending.block != request.block then
+    if first then
+      flight.claims[0].valid := true;
+      flight.claims[0].block := pending.block;
+    elsif last then
+      flight.claims[1].valid := true;
+      flight.claims[1].block := pending.block;
+    else
+      flight.claims_full := true;
+    end;
     if pending.op = WRITE then
       flight.written_other := true;
     end;
@@ -364,30 +421,78 @@ begin
 end;
 
 -- Sum up the row writes of the request's row in flight at issue
-function writes_in_flight(request: Request): Flight;
+-- The stages go from TA to A2, and TA holds no row write when a row write
+-- issues. As in the RTL, the first and last stages are picked among the
+-- fills and writes of every row, so a store of another row may take a
+-- claim stage and leave a store of this row in a stage between them.
+function writes_in_flight(var state: RowState; request: Request): Flight;
 var
   flight: Flight;
+  valid: array [FlightStage] of boolean;
+  pending: array [FlightStage] of Request;
+  found: boolean;
+  first: FlightStage;
+  last: FlightStage;
 begin
   clear_flight(flight);
-  if GUESS_IN_FLIGHT then
-    note_flight(flight, stage_ta.valid, stage_ta.request, request);
-    note_flight(flight, stage_rd.valid, stage_rd.request, request);
-    note_flight(flight, stage_al.valid, stage_al.request, request);
-    note_flight(flight, stage_a1.valid, stage_a1.request, request);
-    note_flight(flight, stage_a2.valid, stage_a2.request, request);
+  if !GUESS_IN_FLIGHT then
+    return flight;
   end;
+  valid[0] := stage_ta.valid;
+  valid[1] := stage_rd.valid;
+  valid[2] := stage_al.valid;
+  valid[3] := stage_a1.valid;
+  valid[4] := stage_a2.valid;
+  if stage_ta.valid then
+    pending[0] := stage_ta.request;
+  end;
+  if stage_rd.valid then
+    pending[1] := stage_rd.request;
+  end;
+  if stage_al.valid then
+    pending[2] := stage_al.request;
+  end;
+  if stage_a1.valid then
+    pending[3] := stage_a1.request;
+  end;
+  if stage_a2.valid then
+    pending[4] := stage_a2.request;
+  end;
+
+  -- Pick the first and last stages that hold a fill or write of any row
+  found := false;
+  for stage: FlightStage do
+    if valid[stage] then
+      if pending[stage].op != INVALIDATE then
+        if !found then
+          first := stage;
+          found := true;
+        end;
+        last := stage;
+      end;
+    end;
+  end;
+
+  for stage: FlightStage do
+    if valid[stage] then
+      note_flight(flight, state, pending[stage], request,
+                  found & stage = first, found & stage = last & stage != first);
+    end;
+  end;
+  flight.same_claim := flight.claims[0].valid & flight.claims[1].valid
+    & flight.claims[0].block = flight.claims[1].block;
   return flight;
 end;
 
 -- Tell whether a store may find no free super-tag for its super-block
 -- A store in flight takes a free super-tag only if its super-block is not
--- in the row read at TA. Only two tags in flight are compared with the
--- row, so three or more stores of other super-blocks leave none free.
+-- in the row read at TA. Only the claims are compared with the row, and
+-- two claims of one super-block need one super-tag. A store of another
+-- super-block in a stage between them leaves none free.
 function tags_tight(var state: RowState; request: Request; flight: Flight): boolean;
 var
   free_tags: 0..2;
-  others: 0..FLIGHT_LIMIT;
-  needed: 0..FLIGHT_LIMIT+1;
+  needed: 0..3;
 begin
   free_tags := 0;
   for index: SuperTag do
@@ -395,25 +500,25 @@ begin
       free_tags := free_tags + 1;
     end;
   end;
-  others := 0;
   needed := 0;
-  for block: Block do
-    if block != request.block then
-      others := others + flight.stores[block];
-      if !row_holds(state, block) then
-        needed := needed + flight.stores[block];
+  for claim: Claim do
+    if flight.claims[claim].valid & !(claim = 1 & flight.same_claim) then
+      if !row_holds(state, flight.claims[claim].block) then
+        needed := needed + 1;
       end;
     end;
   end;
   if !row_holds(state, request.block) then
     needed := needed + 1;
   end;
-  return others >= 3 | free_tags < needed;
+  return flight.claims_full | free_tags < needed;
 end;
 
 -- Tell whether a store may find too few segments for its line
 -- Lines are packed from the row start, so the RTL's end of the last line
 -- plus the largest line and the stores in flight is here the units in use.
+-- A claim whose line the row read at TA holds at its new size or larger
+-- adds nothing, and every other store in flight adds its whole size.
 function segments_tight(var state: RowState; flight: Flight): boolean;
 begin
   return used_size(state) + size_of(1) + flight.size > ROW_CAPACITY;
@@ -439,8 +544,12 @@ end;
 
 -- Tag lookup's guess at TA that the row write may send a victim
 -- The row read at TA lacks the row writes of its row in flight at issue.
--- A fill or write in flight adds its own line and may take a super-tag, an
--- invalidate only frees room, and only a write makes a line dirty.
+-- A fill or write in flight adds its own line unless the row holds it at
+-- its new size or larger, and takes a super-tag only if its super-block is
+-- not in the row. An invalidate only frees room, and only a write makes a
+-- line dirty. The model follows the RTL's pick of the first and last
+-- stages, so it checks the same stores against the row as the RTL does.
+-- Only its units stand in for the RTL's segments.
 function may_victim(var state: RowState; request: Request; flight: Flight): boolean;
 begin
   -- Invalidate of a dirty line, or behind a write of its line
@@ -880,13 +989,18 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         new_ta.request := head;
         new_ta.row := macro[head.row];
         new_ta.count := write_count;
-        flight := writes_in_flight(head);
+        flight := writes_in_flight(macro[head.row], head);
         new_ta.may_victim := may_victim(macro[head.row], head, flight);
         new_ta.from_copy := false;
 
         -- Cover the guesses that the row writes in flight turn on
-        -- No reached state has three stores of one row in flight at issue,
-        -- so the count of three or more other super-blocks has no cover.
+        -- No reached state has three fills or writes in flight at issue,
+        -- so a store between the claim stages has no cover. Two claims of
+        -- one super-block cannot decide the guess in the model's rows: they
+        -- add two units, so only an empty row leaves room, and a dirty
+        -- super-block then needs a write of two units in flight, which
+        -- makes the stores in flight add at least three.
+        -- That term has no cover either.
         clear_flight(reduced);
         cover "victim guess from a row write in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
@@ -903,9 +1017,11 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         cover "victim guess only from the sizes of the stores in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
         reduced := flight;
-        for block: Block do
-          reduced.stores[block] := 0;
+        for claim: Claim do
+          reduced.claims[claim].valid := false;
         end;
+        reduced.same_claim := false;
+        reduced.claims_full := false;
         cover "victim guess only from the super-tags of the stores in flight"
           new_ta.may_victim & !may_victim(macro[head.row], head, reduced);
 
@@ -921,8 +1037,13 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
           held_other & head.op != INVALIDATE & !new_ta.may_victim
           & wide_guess(macro[head.row], head, flight);
         cover "no victim guess behind stores of lines smaller than the largest"
-          !held_other & head.op != INVALIDATE & !new_ta.may_victim
-          & wide_guess(macro[head.row], head, flight);
+          !held_other & flight.size = flight.full_size & head.op != INVALIDATE
+          & !new_ta.may_victim & wide_guess(macro[head.row], head, flight);
+        reduced := flight;
+        reduced.size := flight.full_size;
+        cover "no victim guess behind a store of a line that the row holds at its size"
+          head.op != INVALIDATE & !new_ta.may_victim
+          & may_victim(macro[head.row], head, reduced);
         if invalidate_pending(head.row) then
           reduced := flight;
           reduced.size := flight.size + size_of(1);
