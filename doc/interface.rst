@@ -277,11 +277,12 @@ reasons below holds.
        super-block (in the tag row, or from a write in flight) and may
        evict, because its row may run out of super-tags (fewer are free
        than its own super-block, if new, and the fills and writes in flight
-       of other super-blocks that are not in the row need, and one that is
-       neither the first nor the last fill or write in flight counts as none
-       free) or of segments (a line's last segment is
-       at or beyond segment 24 less the line sizes of the fills and writes
-       in flight)
+       of other super-blocks that are not in the row need, one for each such
+       super-block, and one that is neither the first nor the last fill or
+       write in flight counts as none free) or of segments (a line's last
+       segment is at or beyond segment 24 less the line sizes of the fills
+       and writes in flight, of which the first or the last adds none when
+       the row holds its line at its new size or larger)
      - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank

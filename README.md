@@ -36,7 +36,7 @@ outline among them, are listed in [signoff/pending](signoff/pending).
 |---|---|---|---|
 | Hit latency, request pin to response pin | 10 cycles, constant | 10, every uncontended hit | testbench `workload` |
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
-| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back; 1.983 to 1.992 for fills and writes that follow one another into a row behind dirty lines or into a full tag row, row by row or spread over the rows | testbench `workload`, `same_row` |
+| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back; 1.983 to 1.992 for fills and writes that follow one another into a row behind dirty lines or into a full tag row, and 1.987 for fills of two lines each of new super-blocks into rows with one or two free super-tags and for refills of a present super-block's lines, row by row or spread over the rows (bench runs of commit 816cdc4) | testbench `workload`, `same_row` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
 | Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -0.59 ps on the router's own extraction; +0.76 ps at req_data[254] on OpenROAD's timing of the kit's parasitics of the final layout with both corners loaded, and -1.32 ps in `make views`, whose slow session loads one corner as sign-off does; SRAM paths estimates, as in every row | rtl-53 |
 | Setup slack, sign-off's reading | 0 | -1.32 ps at SS at req_data[254] into request entry 1, -0.8 ps at the enables of the response output gate's two copies by the pins, -0.3 ps at req_data[50]: 4 of 49,858 ends missing by 3.1 ps in all; met in the shift mode and at the other corners | slack-53 |
@@ -144,6 +144,15 @@ Open, each listed in [signoff/pending](signoff/pending):
 - The victim guess counts a fill or write of another super-block in flight
   outside the first and last stages as no free super-tag. Neither the bench
   nor the pipeline model reaches that case.
+- The victim guess credits a fill or write in flight whose line the row
+  already holds only in the first and last stages, and only where the line
+  does not grow: a refill that grows adds its whole new size, not its growth,
+  so refills that grow into a nearly full row may still wait two cycles. No
+  bench run times such a stream.
+- The pipeline model's row of four units and two super-tags never reaches a
+  state where two claims of one super-block counted as one super-tag decide
+  the guess, so only the bench's streams exercise that term; the model does
+  reach the credit of a present line (see Model checking of the sub-bank).
 
 ### RTL freeze and later changes
 
