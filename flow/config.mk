@@ -50,8 +50,10 @@ export PLATFORM_DIR LIB_FILES FAST_LIB_FILES MACRO_LIBS TECH_LEF SC_LEFS MACRO_L
 fresh = test -f $(1) && sha256sum $(2) | cmp -s - $(1).inputs
 record = sha256sum $(2) > $(1).inputs
 
-# OpenROAD, for the extraction with the kit's rules that the last routed repair times (flow/kit_extract.tcl)
+# OpenROAD, for the extraction with the kit's rules that the last routed repair times (flow/kit_extract.tcl), and for
+# the slow corner's reference registers that it counts the port budgets from (flow/port_reference.tcl)
 KIT_EXTRACT := openroad -no_splash -exit
+KIT_TIMER := openroad -no_splash -exit
 
 # Run a stage script and keep its log
 # $(call run_stage,NAME,SCRIPT,LOG,INPUT_DB)

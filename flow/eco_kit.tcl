@@ -1,6 +1,16 @@
 # Repair on the kit's parasitics
 
+# Count the port budgets from each corner's own reference registers
+# The make rule names two copies of the functional constraints that flow/port_reference.tcl wrote on the same netlist
+# and parasitics, each with the registers that a session of one corner alone counts the port budgets from, as
+# sign-off's setup check at SS and hold check at FF do. Steps that repair or judge setup read the slow corner's copy,
+# and those that repair or judge hold the fast corner's; steps that weigh both read the slow corner's.
+set ::env(SDC_FILE) $::env(KIT_SDC_SLOW)
 source flow/load_clocked.tcl
+proc use_reference {corner} {
+  set ::env(SDC_FILE) $::env(KIT_SDC_[string toupper $corner])
+  source flow/clocked_constraints.tcl
+}
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Read the kit's parasitics, then the constraints
@@ -10,17 +20,19 @@ set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 # Nets that the file lacks, those of cells that this stage adds, keep the layout tool's extraction.
 proc read_kit_parasitics {} {
   read_spef $::env(KIT_SPEF)
-  source flow/clocked_constraints.tcl
+  use_reference slow
 }
 
-# Report the functional mode
+# Report the functional mode, setup from the slow corner's references and hold from the fast corner's
 proc report_kit_timing {title} {
-  set_case_analysis 0 [get_ports scan_en]
   puts "Kit parasitics: $title"
+  set_case_analysis 0 [get_ports scan_en]
   report_worst_slack -max
-  report_worst_slack -min
   report_tns
-  unset_case_analysis [get_ports scan_en]
+  use_reference fast
+  set_case_analysis 0 [get_ports scan_en]
+  report_worst_slack -min
+  use_reference slow
 }
 
 read_kit_parasitics
@@ -92,6 +104,13 @@ if {[llength $held_nets]} {
 }
 puts "Kit parasitics: [llength $held_nets] enable nets of gate copies held: $held_nets"
 
+# Repair slew and capacitance
+# The round's routing may detour the nets that its edits cut: on run rtl-53 the first round routed two nets over 1,136
+# tracks of global routing overflow at three times their length, and nine of their pins went over sign-off's 320 ps
+# slew limit at SS (run signoff-53). The second round reads those lengths in the kit's parasitics of the first one's
+# layout, so each round repairs slew and capacitance on the parasitics it reads before it repairs setup.
+repair_design_all_ports $repair_slew_margin $repair_cap_margin
+
 # Mend the last misses from registers
 # On run rtl-52 a few ends stayed within the setup margin after the first round's repairs: response port registers
 # behind a longer scan wire, at -4.36 ps on the kit's parasitics, which SDFHx4 took to +19.7 ps, and
@@ -110,6 +129,7 @@ unset_case_analysis [get_ports scan_en]
 # better than this stage on rtl-42.
 set kit_hold_margin 0
 repair_timing -setup -setup_margin $kit_setup_margin
+use_reference fast
 repair_timing -hold -hold_margin $kit_hold_margin
 set edits [finish_routed_edits $extract_args]
 puts "Kit parasitics: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
@@ -121,6 +141,7 @@ puts "Kit parasitics: edits placed and routed, overflow [dict get $edits overflo
 source flow/extracted_constraints.tcl
 begin_routed_edits
 repair_timing -hold -hold_margin $kit_hold_margin
+use_reference slow
 set edits [finish_routed_edits $extract_args]
 puts "Kit parasitics: hold on the router's extraction repaired, overflow [dict get $edits overflow] on\
   [dict get $edits edges] edges, [dict get $edits violations] violations"
@@ -188,6 +209,9 @@ puts [format "SLVT: %d of %d cells (%.1f%%) after the swap" $slvt $cells [expr {
 # Time the edited design on the kit's parasitics again
 read_kit_parasitics
 report_kit_timing "after repair"
+
+# The stage report on the router's extraction reads hold from the fast corner's references
+use_reference fast
 
 # Fill, check, save and report
 # The stage runs twice, the second time on the parasitics that the kit's rules give the first one's layout.

@@ -104,13 +104,36 @@ kit_extraction = if $(call fresh,$@,$^); then echo "$(1): inputs unchanged"; tou
 $(ROUTE_DIR)/8_2_eco.spef: $(ROUTE_DIR)/8_2_eco.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
 	@$(call kit_extraction,kit extraction,$(ROUTE_DIR)/8_2_kit.log)
 
+# Constraints that name the reference registers of one corner, from the netlist and the kit's parasitics of a layout
+# (flow/port_reference.tcl says why)
+# $(call kit_reference,NAME,LOG,CORNER,LIBERTY) in the rule of an SDC whose first two inputs are the netlist and the SPEF
+kit_reference = if $(call fresh,$@,$^); then echo "$(1): inputs unchanged"; touch $@; else \
+  echo "$(1): flow/port_reference.tcl, log in $(2)"; \
+  REFERENCE_NETLIST=$< KIT_SPEF=$(word 2,$^) REFERENCE_CORNER=$(3) LIB_FILES="$(4)" REFERENCE_SDC=$@.new \
+    DESIGN_TOP=$(DESIGN_TOP) SDC_FILE=$(FUNC_SDC) $(KIT_TIMER) flow/port_reference.tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
+  if grep -q "$(VIEWS_SDC_NO_MATCH)" $(2); then grep "$(VIEWS_SDC_NO_MATCH)" $(2) | head -n 5; \
+    echo "$(1): a constraint matches nothing"; exit 1; fi; \
+  grep -h "^Reference register" $(2) && mv $@.new $@ && $(call record,$@,$^); fi
+
+KIT_REFERENCE_INPUTS := $(FUNC_SDC) flow/config.mk flow/port_reference.tcl flow/named_reference.tcl
+
+$(ROUTE_DIR)/8_2_eco_slow.sdc: $(ROUTE_DIR)/8_2_eco.v $(ROUTE_DIR)/8_2_eco.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,kit references at the slow corner,$(ROUTE_DIR)/8_2_reference_slow.log,slow,$(LIB_FILES))
+
+$(ROUTE_DIR)/8_2_eco_fast.sdc: $(ROUTE_DIR)/8_2_eco.v $(ROUTE_DIR)/8_2_eco.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,kit references at the fast corner,$(ROUTE_DIR)/8_2_reference_fast.log,fast,$(FAST_LIB_FILES))
+
+$(ROUTE_DIR)/8_2_eco.v: $(ROUTE_DIR)/8_2_eco.odb
+
 # The kit stage runs twice: first on the parasitics of the repair after the ECO, then on those of its own first layout.
 KIT_STAGE_INPUTS := $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl \
   flow/hold_spare.tcl flow/last_ends.tcl flow/eco_kit.tcl
 
-$(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(ROUTE_DIR)/8_2_eco_slow.sdc $(ROUTE_DIR)/8_2_eco_fast.sdc \
+  $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "first repair on the kit's parasitics: inputs unchanged"; touch $@; else \
-	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef KIT_STAGE=eco_first KIT_DESIGN=8_3_kit; \
+	  export KIT_SPEF=$(ROUTE_DIR)/8_2_eco.spef KIT_SDC_SLOW=$(ROUTE_DIR)/8_2_eco_slow.sdc KIT_SDC_FAST=$(ROUTE_DIR)/8_2_eco_fast.sdc \
+	    KIT_STAGE=eco_first KIT_DESIGN=8_3_kit; \
 	  $(call run_stage,first repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_3_kit.log,$<) && \
 	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_3_kit.log && \
 	  $(call record,$@,$^); fi
@@ -120,9 +143,19 @@ $(ROUTE_DIR)/8_3_kit.def: $(ROUTE_DIR)/8_3_kit.odb
 $(ROUTE_DIR)/8_3_kit.spef: $(ROUTE_DIR)/8_3_kit.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
 	@$(call kit_extraction,second kit extraction,$(ROUTE_DIR)/8_3_kit_extract.log)
 
-$(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
+$(ROUTE_DIR)/8_3_kit_slow.sdc: $(ROUTE_DIR)/8_3_kit.v $(ROUTE_DIR)/8_3_kit.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,second kit references at the slow corner,$(ROUTE_DIR)/8_3_reference_slow.log,slow,$(LIB_FILES))
+
+$(ROUTE_DIR)/8_3_kit_fast.sdc: $(ROUTE_DIR)/8_3_kit.v $(ROUTE_DIR)/8_3_kit.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,second kit references at the fast corner,$(ROUTE_DIR)/8_3_reference_fast.log,fast,$(FAST_LIB_FILES))
+
+$(ROUTE_DIR)/8_3_kit.v: $(ROUTE_DIR)/8_3_kit.odb
+
+$(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(ROUTE_DIR)/8_3_kit_slow.sdc $(ROUTE_DIR)/8_3_kit_fast.sdc \
+  $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "repair on the kit's parasitics: inputs unchanged"; touch $@; else \
-	  export KIT_SPEF=$(ROUTE_DIR)/8_3_kit.spef KIT_STAGE=eco KIT_DESIGN=8_eco; \
+	  export KIT_SPEF=$(ROUTE_DIR)/8_3_kit.spef KIT_SDC_SLOW=$(ROUTE_DIR)/8_3_kit_slow.sdc KIT_SDC_FAST=$(ROUTE_DIR)/8_3_kit_fast.sdc \
+	    KIT_STAGE=eco KIT_DESIGN=8_eco; \
 	  $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
 	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
 

@@ -47,10 +47,10 @@ run_corner = if $(call fresh,$@,$^); then echo "$(1) timing views: inputs unchan
   grep -h "^worst slack\|^Reference\|^Mean\|^Crossing\|^Offset" $(FINAL_DIR)/corner_$(1).log && \
   mv $@.new $@ && $(call record,$@,$^); fi
 
-$(VIEWS_LIB_SLOW): $(VIEWS_SPEF) $(FINAL_DEF) $(FUNC_SDC) flow/views_corner.tcl | $(FINAL_DIR)
+$(VIEWS_LIB_SLOW): $(VIEWS_SPEF) $(FINAL_DEF) $(FUNC_SDC) flow/views_corner.tcl flow/named_reference.tcl | $(FINAL_DIR)
 	@$(call run_corner,slow,$(LIB_FILES))
 
-$(VIEWS_LIB_FAST): $(VIEWS_SPEF) $(FINAL_DEF) $(FUNC_SDC) flow/views_corner.tcl | $(FINAL_DIR)
+$(VIEWS_LIB_FAST): $(VIEWS_SPEF) $(FINAL_DEF) $(FUNC_SDC) flow/views_corner.tcl flow/named_reference.tcl | $(FINAL_DIR)
 	@$(call run_corner,fast,$(FAST_LIB_FILES))
 
 $(VIEWS_SDC_SLOW): $(VIEWS_LIB_SLOW)
