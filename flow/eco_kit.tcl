@@ -128,9 +128,21 @@ unset_case_analysis [get_ports scan_en]
 # to 5 ps inserted 3,683 buffers without lifting them. Sign-off reads these same parasitics, and it read hold 0.1 ps
 # better than this stage on rtl-42.
 set kit_hold_margin 0
+# Hold buffers that the repairs add come in SLVT alone, which costs the least setup for the hold that they give at FF
+# (flow/hold_spare.tcl says why). On run rtl-54 the hold repairs of the second round, free to take RVT buffers,
+# put them on request inputs after the SLVT padding, and a one-corner timing of the final layout read req_data[148]
+# at -5.55 ps behind a BUFx2 and a BUFx4 in RVT; the same rounds with SLVT alone read +3.94 ps setup and +4.22 ps
+# hold at worst (run rtl-55).
+proc repair_hold_slvt {margin} {
+  set slower [get_lib_cells -quiet {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+  set_dont_use $slower
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $slower
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 repair_timing -setup -setup_margin $kit_setup_margin
 use_reference fast
-repair_timing -hold -hold_margin $kit_hold_margin
+repair_hold_slvt $kit_hold_margin
 set edits [finish_routed_edits $extract_args]
 puts "Kit parasitics: edits placed and routed, overflow [dict get $edits overflow] on [dict get $edits edges] edges,\
   [dict get $edits violations] violations"
@@ -140,7 +152,7 @@ puts "Kit parasitics: edits placed and routed, overflow [dict get $edits overflo
 # kit's parasitics read +4.53 ps of hold after the repairs, and this extraction -5.65 ps at req_data[126].
 source flow/extracted_constraints.tcl
 begin_routed_edits
-repair_timing -hold -hold_margin $kit_hold_margin
+repair_hold_slvt $kit_hold_margin
 use_reference slow
 set edits [finish_routed_edits $extract_args]
 puts "Kit parasitics: hold on the router's extraction repaired, overflow [dict get $edits overflow] on\
