@@ -91,9 +91,10 @@ module tag_lookup
   // issue. Of these, only a fill or write adds segments, at most its line's
   // size, and it takes a free super-tag only if its super-block is not in the
   // row read at TA. Lines are packed from the row start, so a fill or write of
-  // a line that the row read at TA holds at its new size or larger adds none;
-  // the first and last fills or writes in flight are checked for this. Only a
-  // write makes a line dirty, in its own super-block. So an invalidate also guesses
+  // a line that the row read at TA holds adds no more than its new size less
+  // its present size; the first and last fills or writes in flight are
+  // credited with the smaller of the two sizes. Only a write makes a line
+  // dirty, in its own super-block. So an invalidate also guesses
   // a victim behind a write of its own line in flight, and a fill or write
   // guesses one where another super-block may be dirty and the row may run
   // out of room: a line that ends at or beyond segment 24 less the sizes in
@@ -109,15 +110,15 @@ module tag_lookup
   logic [ROOM_LIMIT:0] late_lines [SUPER_TAGS];
   logic [ROOM_LIMIT:0] late_at;
   logic [3:0] stage_size [PENDING-1];
-  logic [5:0] flight_segments [4];
-  logic [4:0] room_limit [4];
-  logic [3:0] room_full;
+  logic [5:0] flight_segments;
+  logic [6:0] room_base;
   logic [SUPER_TAGS-1:0] claim_match [2];
-  logic [SUPER_TAGS-1:0] claim_covered [2];
+  logic [3:0] claim_credits [2][SUPER_TAGS];
   logic [3:0] claim_size [2];
+  logic [1:0] claim_stored;
   logic [1:0] claim_valid;
   logic [1:0] claims;
-  logic [1:0] covered;
+  logic [3:0] credit [2];
   logic same_claim;
   logic claims_full;
   logic other_dirty;
@@ -125,10 +126,9 @@ module tag_lookup
   logic rd_store;
   logic rd_other_dirty;
   logic [ROOM_LIMIT:0] rd_late_at;
-  logic [4:0] rd_room_limit [4];
-  logic [3:0] rd_room_full;
-  logic [3:0] rd_sum_tight;
-  logic [1:0] rd_covered;
+  logic [6:0] rd_room_base;
+  logic [3:0] rd_credit [2];
+  logic [6:0] rd_room_limit;
   logic rd_segments_tight;
   logic rd_owned;
   logic [2:0] rd_free_tags;
@@ -140,23 +140,26 @@ module tag_lookup
   logic [2:0] rd_size_field;
 
   // Add up the sizes of the fills and writes in flight
-  // Sum m leaves out the first stage picked for the claims if m[0] is set and
-  // the last if m[1] is set, for the case that their lines are present in the
-  // row at their new size or larger. RD picks the sum once it knows. The sums
-  // come from registers, so TA finds each sum's limit early.
+  // The sum comes from registers, so TA finds the room it leaves early. The
+  // credits of the first and last stages picked for the claims come from the
+  // tag row, and RD takes them off the sum.
   assign stage_size = '{c3_size, ta_flight_sizes[0], ta_flight_sizes[1], ta_flight_sizes[2]};
 
   always_comb begin
-    for (int sum = 0; sum < 4; sum++) begin
-      flight_segments[sum] = 6'd0;
-      for (int stage = 0; stage < PENDING - 1; stage++) begin
-        if (ta_flight_stores[stage] && !(sum[0] && ta_claim_stages[0][stage])
-            && !(sum[1] && ta_claim_stages[1][stage])) begin
-          flight_segments[sum] = flight_segments[sum] + 6'(stage_size[stage]);
-        end
+    flight_segments = 6'd0;
+    for (int stage = 0; stage < PENDING - 1; stage++) begin
+      if (ta_flight_stores[stage]) begin
+        flight_segments = flight_segments + 6'(stage_size[stage]);
       end
     end
   end
+
+  assign room_base = 7'(ROOM_LIMIT) - 7'(flight_segments);
+
+  // A claim gets a credit only at a stage that holds a fill or write, and the
+  // last claim only at a stage other than the first's
+  assign claim_stored[0] = |(ta_flight_stores & ta_claim_stages[0]);
+  assign claim_stored[1] = |(ta_flight_stores & ta_claim_stages[1] & ~ta_claim_stages[0]);
 
   // Find the line size of each claim's stage
   always_comb begin
@@ -166,12 +169,6 @@ module tag_lookup
         claim_size[claim] = claim_size[claim] | (stage_size[stage] & {4{ta_claim_stages[claim][stage]}});
       end
     end
-  end
-
-  // Find the segment at which a line end leaves no room, for each sum
-  for (genvar sum = 0; sum < 4; sum++) begin : room_check
-    assign room_full[sum] = flight_segments[sum] > 6'(ROOM_LIMIT);
-    assign room_limit[sum] = room_full[sum] ? 5'd0 : 5'(6'(ROOM_LIMIT) - flight_segments[sum]);
   end
 
   for (genvar index = 0; index < SUPER_TAGS; index++) begin : dirty_check
@@ -196,16 +193,18 @@ module tag_lookup
     assign present[index] = |line_valid;
     assign dirty_lines[index] = |dirty_valid;
 
-    // Find the super-blocks in flight that are present, and the lines in
-    // flight that are present at their new size or larger
+    // Find the super-blocks in flight that are present, and credit each claim
+    // whose line is present with the smaller of its present and new sizes
     for (genvar claim = 0; claim < 2; claim++) begin : claim_check
       logic [LINE_STATE_BITS-1:0] claim_field;
+      logic [3:0] present_size;
 
       assign claim_field = tag_row[SUPER_TAG_BITS*index + TAG_BITS + LINE_STATE_BITS*ta_claim_lines[claim]
                                    +: LINE_STATE_BITS];
       assign claim_match[claim][index] = (tag_row[SUPER_TAG_BITS*index +: TAG_BITS] == ta_claim_tags[claim]) & present[index];
-      assign claim_covered[claim][index] = claim_match[claim][index] & claim_field[0]
-                                           & ({1'b0, claim_field[9:7]} >= claim_size[claim] - 4'd1);
+      assign present_size = {1'b0, claim_field[9:7]} + 4'd1;
+      assign claim_credits[claim][index] = (present_size < claim_size[claim] ? present_size : claim_size[claim])
+                                           & {4{claim_match[claim][index] & claim_field[0]}};
     end
   end
 
@@ -214,7 +213,11 @@ module tag_lookup
   // segments only, and RD picks the segment of the sum that applies.
   assign late_at = late_lines[0] | late_lines[1] | late_lines[2] | late_lines[3];
 
-  assign covered = {|claim_covered[1], |claim_covered[0]};
+  // Tags of present super-tags are unique, so at most one credit of a claim is not zero
+  for (genvar claim = 0; claim < 2; claim++) begin : claim_credit
+    assign credit[claim] = (claim_credits[claim][0] | claim_credits[claim][1] | claim_credits[claim][2]
+                            | claim_credits[claim][3]) & {4{claim_stored[claim]}};
+  end
 
   // Count the fills and writes in flight of other super-blocks that are not present
   // Issue picks the first and last of the stages that hold a fill or write. Any
@@ -252,9 +255,8 @@ module tag_lookup
     rd_store <= ta_store;
     rd_other_dirty <= other_dirty;
     rd_late_at <= late_at;
-    rd_room_limit <= room_limit;
-    rd_room_full <= room_full;
-    rd_covered <= covered;
+    rd_room_base <= room_base;
+    rd_credit <= credit;
     rd_owned <= |(owner & present);
     rd_free_tags <= free_tags;
     rd_claims <= claims;
@@ -272,10 +274,10 @@ module tag_lookup
   assign rd_size = {1'b0, rd_size_field} + 4'd1;
   assign rd_needed_tags = 3'(rd_claims[0]) + 3'(rd_claims[1]) + {2'd0, ~rd_owned};
   assign rd_tags_tight = rd_claims_full | (rd_free_tags < rd_needed_tags);
-  for (genvar sum = 0; sum < 4; sum++) begin : sum_tight
-    assign rd_sum_tight[sum] = rd_room_full[sum] | rd_late_at[rd_room_limit[sum]];
-  end
-  assign rd_segments_tight = rd_sum_tight[rd_covered];
+  // The credits are no larger than the sizes of their stages, so the limit is
+  // at most the room limit, and below zero no room is left
+  assign rd_room_limit = rd_room_base + 7'(rd_credit[0]) + 7'(rd_credit[1]);
+  assign rd_segments_tight = rd_room_limit[6] | rd_late_at[rd_room_limit[4:0]];
   assign rd_may_victim = rd_store ? (rd_other_dirty & (rd_segments_tight | rd_tags_tight)) : ((rd_hit & rd_dirty) | rd_written_line);
 
   // Posted LRU buffer of each bank

@@ -2106,7 +2106,7 @@ module llc_subbank_tb;
                               line_address(tags[1], rows[0], 0), $sformatf("into row %0d", row));
 
       // Time fills and writes behind dirty lines, into full tag rows and into rows with free super-tags, in both orders
-      for (int variant = 0; variant < 8; variant++) begin
+      for (int variant = 0; variant < 10; variant++) begin
         setup.delete();
         measured.delete();
         case (variant)
@@ -2147,6 +2147,15 @@ module llc_subbank_tb;
               measured.push_back('{OP_FILL, 1, line, 4});
             end
             stream = "fills of the four 4-segment lines of a present super-block again into 40 rows of 18 segments";
+          end
+          8, 9: begin
+            // The four lines of C grow from 4 to 5 segments and leave the row at 22 segments
+            setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 4}, '{OP_FILL, 1, 1, 4}, '{OP_FILL, 1, 2, 4}, '{OP_FILL, 1, 3, 4}};
+            for (int line = 0; line < 4; line++) begin
+              measured.push_back('{variant == 9 ? OP_WRITE : OP_FILL, 1, line, 5});
+            end
+            stream = $sformatf("%s of the four 4-segment lines of a present super-block at 5 segments into 40 rows of 18 segments",
+                               variant == 9 ? "writes" : "fills");
           end
           default: begin
             setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
