@@ -53,12 +53,12 @@ Results
 -------
 
 The figures come from ``make model MODEL_THREADS=4`` on the working tree
-of the change that counts two claims of one super-block once and credits
-present lines in the early victim guess, on the 15-core build machine with
-Rumur v2025.02.02. Times vary with the load of the machine, which ran a
-layout at the same time. The last row is a run by hand of the model file of
-that working tree, derived as the section above says and checked on one
-thread.
+of the change that credits a present line in flight with the smaller of its
+present and new sizes in the early victim guess, on the 15-core build
+machine with Rumur v2025.02.02, while a layout ran. The last row is a run
+by hand of an earlier model file, that of the change that counts two claims
+of one super-block once (commit 254eaab), derived as the section above says
+and checked on one thread; it was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -72,12 +72,12 @@ thread.
      - no error
      - 11,206,871
      - 39,739,892
-     - 78 s
+     - 64 s
    * - ``llc_pipeline``
      - no error
      - 3,083,584
      - 8,998,439
-     - 59 s
+     - 50 s
    * - ``messages_victim_passes``
      - fails as expected
      - 13,399
@@ -102,7 +102,7 @@ thread.
      - fails as expected
      - 152,793
      - 383,143
-     - 12 s
+     - 7 s
    * - ``COPY_AT_AL`` false, by hand
      - fails as expected
      - 106,955
@@ -261,10 +261,10 @@ The units stand for the RTL's segments. The RTL packs lines without gaps,
 and a line fits while the end of the last line plus its size stays within
 the row's 32 segments. The largest line takes eight, so the RTL counts the
 row as tight when a line ends at or beyond segment 24 less the sizes of the
-fills and writes in flight, less those of the claims whose lines the row
-holds at their new size or larger. The RTL adds up four sums, with both
-claims, without the first, without the last and without both, and RD picks
-the sum once it knows which claims are covered. The model has no segments
+fills and writes in flight, less a credit for each claim whose line the row
+holds: the smaller of the line's present and new sizes. The RTL adds up the
+sizes in flight from registers, takes the credits from the tag row at TA,
+and RD takes them off the sum. The model has no segments
 and its lines take one or two of four units, so it adds two units for the
 request and the counted sizes of the fills and writes in flight to the
 units in use.
@@ -287,8 +287,10 @@ line. A fill or write then guesses a victim where the model's rule does not
 in three cases: behind a fill or write of another super-block that the row
 holds, behind lines smaller than the largest with no claim credited, and
 behind an invalidate of its row. A further cover shows that the credit for
-a claim whose line the row holds at its size turns the guess off where
-the full sizes would turn it on. Two claims of one super-block are reached
+a claim whose line the row holds turns the guess off where the full sizes
+would turn it on, and another that the credit of a line that grows turns it
+off where a credit only for lines held at their new size or larger would
+not. Two claims of one super-block are reached
 with four requests, but they cannot decide the guess in the model's rows,
 so that term has no cover (see the findings below).
 
@@ -661,10 +663,11 @@ Findings for the specification and the RTL
        - 3,182,175
        - none
 
-* The guess that counts two claims of one super-block once and credits
-  claims whose lines the row holds at their size keeps the victim order.
-  Besides ``make model`` above, the runs by hand below use the model file
-  of the working tree of that change, on four threads. The first adds the
+* The guess of the model file of commit 254eaab, which counted two claims
+  of one super-block once and credited only claims whose lines the row held
+  at their new size or larger, kept the victim order in the runs by hand
+  below, on four threads. They were not run again for the credit of lines
+  that grow, which ``make model`` above checks. The first adds the
   pass check of the item above. The second sets ``REQUEST_BUDGET`` to 5 and
   adds covers for the claims.
 

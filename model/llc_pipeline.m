@@ -87,7 +87,8 @@ type
   -- Row writes of the head's row in flight from TA to A2, as issue
   -- registers them for the victim guess. Stores are the fills and writes,
   -- counted by super-block. The size is the sum of the sizes that the
-  -- guess adds, and full_size that of every store. The claims are the
+  -- guess adds, full_size that of every store, and grown_credit the units
+  -- credited to claims whose lines grow. The claims are the
   -- stores of other super-blocks in the first and last stages, same_claim
   -- tells that both are of one super-block, and claims_full that a store
   -- of another super-block is in a stage between them.
@@ -95,6 +96,7 @@ type
     stores: array [Block] of FlightCount;
     size: FlightSize;
     full_size: FlightSize;
+    grown_credit: FlightSize;
     claims: array [Claim] of FlightClaim;
     same_claim: boolean;
     claims_full: boolean;
@@ -360,6 +362,7 @@ begin
   end;
   flight.size := 0;
   flight.full_size := 0;
+  flight.grown_credit := 0;
   for claim: Claim do
     flight.claims[claim].valid := false;
     undefine flight.claims[claim].block;
@@ -370,36 +373,46 @@ begin
   flight.written_line := false;
 end;
 
--- Tell whether the row read at TA holds a store's line at its new size or
--- larger, so that the store adds no units
-function line_covered(var state: RowState; pending: Request): boolean;
+-- Give the units of a store's line that the row read at TA holds, up to
+-- the store's new size, so that the store adds no more than its growth
+function line_credit(var state: RowState; pending: Request): FlightSize;
 begin
   for index: SuperTag do
     if tag_holds(state, index, pending.block)
        & state.tag[index].line[pending.slot].valid
        & !isundefined(state.data[index][pending.slot]) then
       if size_of(state.data[index][pending.slot]) >= size_of(pending.value) then
-        return true;
+        return size_of(pending.value);
+      else
+        return size_of(state.data[index][pending.slot]);
       end;
     end;
   end;
-  return false;
+  return 0;
 end;
 
 -- Add the row write of one stage if it is of the request's row
 -- A claim stage is the first or last stage that holds a fill or write of
--- any row. A store in a claim stage adds no units if its line is covered,
--- and one of another super-block is a claim. One of another super-block in
+-- any row. A store in a claim stage adds its size less the credit of its
+-- line, and one of another super-block is a claim. One of another super-block in
 -- any other stage leaves no super-tag free.
 procedure note_flight(var flight: Flight; var state: RowState; pending: Request;
                       request: Request; first: boolean; last: boolean);
+var
+  credit: FlightSize;
 begin
   if pending.row != request.row | pending.op = INVALIDATE then
     return;
   end;
   flight.stores[pending.block] := flight.stores[pending.block] + 1;
   flight.full_size := flight.full_size + size_of(pending.value);
-  if !((first | last) & line_covered(state, pending)) then
+  if first | last then
+    credit := line_credit(state, pending);
+    flight.size := flight.size + size_of(pending.value) - credit;
+    if credit > 0 & credit < size_of(pending.value) then
+      flight.grown_credit := flight.grown_credit + credit;
+    end;
+  else
     flight.size := flight.size + size_of(pending.value);
   end;
   if pending.block != request.block then
@@ -517,8 +530,9 @@ end;
 -- Tell whether a store may find too few segments for its line
 -- Lines are packed from the row start, so the RTL's end of the last line
 -- plus the largest line and the stores in flight is here the units in use.
--- A claim whose line the row read at TA holds at its new size or larger
--- adds nothing, and every other store in flight adds its whole size.
+-- A claim whose line the row read at TA holds adds its new size less its
+-- present size, or nothing, and every other store in flight adds its whole
+-- size.
 function segments_tight(var state: RowState; flight: Flight): boolean;
 begin
   return used_size(state) + size_of(1) + flight.size > ROW_CAPACITY;
@@ -1042,6 +1056,11 @@ ruleset choice: Choice; victim_ready: boolean; lru_write: boolean do
         reduced := flight;
         reduced.size := flight.full_size;
         cover "no victim guess behind a store of a line that the row holds at its size"
+          head.op != INVALIDATE & !new_ta.may_victim
+          & may_victim(macro[head.row], head, reduced);
+        reduced := flight;
+        reduced.size := flight.size + flight.grown_credit;
+        cover "no victim guess behind a store of a line that grows in the row"
           head.op != INVALIDATE & !new_ta.may_victim
           & may_victim(macro[head.row], head, reduced);
         if invalidate_pending(head.row) then
