@@ -4,6 +4,7 @@ include flow/config.mk
 
 FLOW_SCRIPTS := flow/config.mk flow/settings.tcl flow/load.tcl flow/port_buffers.tcl flow/port_registers.tcl $(FUNC_SDC) $(LAYOUT_HOOKS)
 ECO_DB := $(ROUTE_DIR)/8_eco.odb
+SWAP_DB := $(ROUTE_DIR)/8_4_swap.odb
 
 .PHONY: register-places floorplan place cts groute route eco final bus-timing early check-floorplan check-floorplan-selftest check-routed check-routed-selftest
 
@@ -159,6 +160,25 @@ $(ECO_DB): $(ROUTE_DIR)/8_3_kit.odb $(ROUTE_DIR)/8_3_kit.spef $(ROUTE_DIR)/8_3_k
 	  $(call run_stage,repair on the kit's parasitics,flow/eco_kit.tcl,$(ROUTE_DIR)/8_eco.log,$<) && \
 	  grep -h "^Kit parasitics\|^SLVT\|^Antenna\|^Wiring\|^worst slack\|^tns\|^Design area" $(ROUTE_DIR)/8_eco.log && $(call record,$@,$^); fi
 
+# Threshold swaps timed from the reference registers of the kit stage's own layout (flow/final_swap.tcl says why)
+$(ROUTE_DIR)/8_eco.def $(ROUTE_DIR)/8_eco.v: $(ECO_DB)
+
+$(ROUTE_DIR)/8_eco.spef: $(ROUTE_DIR)/8_eco.def flow/config.mk flow/kit_extract.tcl | $(ROUTE_DIR)
+	@$(call kit_extraction,final kit extraction,$(ROUTE_DIR)/8_eco_extract.log)
+
+$(ROUTE_DIR)/8_eco_slow.sdc: $(ROUTE_DIR)/8_eco.v $(ROUTE_DIR)/8_eco.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,final references at the slow corner,$(ROUTE_DIR)/8_eco_reference_slow.log,slow,$(LIB_FILES))
+
+$(ROUTE_DIR)/8_eco_fast.sdc: $(ROUTE_DIR)/8_eco.v $(ROUTE_DIR)/8_eco.spef $(KIT_REFERENCE_INPUTS) | $(ROUTE_DIR)
+	@$(call kit_reference,final references at the fast corner,$(ROUTE_DIR)/8_eco_reference_fast.log,fast,$(FAST_LIB_FILES))
+
+$(SWAP_DB): $(ECO_DB) $(ROUTE_DIR)/8_eco.spef $(ROUTE_DIR)/8_eco_slow.sdc $(ROUTE_DIR)/8_eco_fast.sdc $(FLOW_SCRIPTS) \
+  flow/clocked_constraints.tcl flow/load_clocked.tcl flow/final_swap.tcl | $(ROUTE_DIR)
+	@if $(call fresh,$@,$^); then echo "final threshold swaps: inputs unchanged"; touch $@; else \
+	  export KIT_SPEF=$(ROUTE_DIR)/8_eco.spef KIT_SDC_SLOW=$(ROUTE_DIR)/8_eco_slow.sdc KIT_SDC_FAST=$(ROUTE_DIR)/8_eco_fast.sdc; \
+	  $(call run_stage,final threshold swaps,flow/final_swap.tcl,$(ROUTE_DIR)/8_4_swap.log,$<) && \
+	  grep -h "^Final swap\|^SLVT\|^worst slack\|^tns" $(ROUTE_DIR)/8_4_swap.log && $(call record,$@,$^); fi
+
 # Routed design against the stage checks, the router's rules and the pending list
 check-routed: $(ECO_DB)
 	@scripts/check_routed.sh $(ROUTE_DIR)/8_eco.log $(ROUTE_DIR)/reports/eco_drc_final.rpt signoff/pending
@@ -172,7 +192,7 @@ check-routed-selftest:
 # Final views and GDS
 final: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ECO_DB) $(FLOW_SCRIPTS) flow/finish.tcl | $(FINAL_DIR)
+$(FINAL_GDS): $(SWAP_DB) $(FLOW_SCRIPTS) flow/finish.tcl | $(FINAL_DIR)
 	@if $(call fresh,$@,$^); then echo "final views: inputs unchanged"; touch $@; else \
 	  $(call run_stage,final views,flow/finish.tcl,$(FINAL_DIR)/finish.log,$<) && \
 	  grep -h "^GDS" $(FINAL_DIR)/finish.log && $(call record,$@,$^); fi
@@ -221,7 +241,7 @@ BUS_TIMING := $(ROUTE_DIR)/reports/bus_timing.txt
 
 bus-timing: $(BUS_TIMING)
 
-$(BUS_TIMING): $(ECO_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/bus_timing.tcl | $(ROUTE_DIR)
+$(BUS_TIMING): $(SWAP_DB) $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/bus_timing.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "bus timing: inputs unchanged"; cat $@; touch $@; else \
 	  $(call run_stage,bus timing,flow/bus_timing.tcl,$(ROUTE_DIR)/bus_timing.log,$<) && \
 	  cat $@ && $(call record,$@,$^); fi

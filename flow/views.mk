@@ -25,7 +25,7 @@ $(VIEWS_SPEF): $(FINAL_DEF) $(FINAL_GDS) flow/config.mk flow/kit_extract.tcl | $
 	  mv $@.new $@ && $(call record,$@,$^); fi
 
 # Abstract
-$(VIEWS_LEF): $(ECO_DB) $(FINAL_GDS) $(FLOW_SCRIPTS) flow/views_abstract.tcl | $(FINAL_DIR)
+$(VIEWS_LEF): $(SWAP_DB) $(FINAL_GDS) $(FLOW_SCRIPTS) flow/views_abstract.tcl | $(FINAL_DIR)
 	@if $(call fresh,$@,$^); then echo "abstract: inputs unchanged"; touch $@; else \
 	  export VIEW_LEF=$@; $(call run_stage,abstract,flow/views_abstract.tcl,$(FINAL_DIR)/abstract.log,$<) && \
 	  grep -h "^Abstract" $(FINAL_DIR)/abstract.log && $(call record,$@,$^); fi
