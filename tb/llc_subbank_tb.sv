@@ -2106,7 +2106,7 @@ module llc_subbank_tb;
                               line_address(tags[1], rows[0], 0), $sformatf("into row %0d", row));
 
       // Time fills and writes behind dirty lines, into full tag rows and into rows with free super-tags, in both orders
-      for (int variant = 0; variant < 10; variant++) begin
+      for (int variant = 0; variant < 11; variant++) begin
         setup.delete();
         measured.delete();
         case (variant)
@@ -2156,6 +2156,12 @@ module llc_subbank_tb;
             end
             stream = $sformatf("%s of the four 4-segment lines of a present super-block at 5 segments into 40 rows of 18 segments",
                                variant == 9 ? "writes" : "fills");
+          end
+          10: begin
+            // Lines 0 and 1 of C at 8 segments each, and lines 2 and 3 absent, leave the row at 18 segments
+            setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
+            measured = '{'{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
+            stream = "fills of the two 8-segment lines of a present super-block again into 40 rows of 18 segments";
           end
           default: begin
             setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
