@@ -383,9 +383,17 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
   # Move each copy that no delay can mend towards the driver of its enable
   # The copy's enable wire gets shorter and its tree's wire longer. The search times each place on estimated wires,
   # which read the copy of run rtl-44 about 15 ps worse than its extraction, so it adds the changes it finds to the
-  # extracted slacks.
+  # extracted slacks. A place is taken only where the copy's port registers stay within port_window of the
+  # registers' mean arrival: on run rtl-56 the copy by the response pins went 60% of the way to rsp_ready's buffer,
+  # its registers' clocks came 11 ps later, and 53 response registers stood beyond sign-off's 35.45 ps.
   foreach entry $stuck {
     lassign $entry gate slack registers launch
+    set port_registers {}
+    foreach register $registers {
+      if {[register_port $register] ne ""} {
+        lappend port_registers $register
+      }
+    }
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $gate/SE]] \
       -filter "direction == output"]]
     lassign [cell_xy $gate] gx gy
@@ -395,6 +403,10 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
     estimate_parasitics -placement
     set base_slack [gate_slack $gate]
     set base_launch [worst_launch $registers]
+    set base_clocks {}
+    foreach register $port_registers {
+      dict set base_clocks $register [clock_arrival $register/CLK]
+    }
     set best_share 0.0
     set best_margin [expr {min($slack, $launch)}]
     for {set step 1} {$step < $move_steps} {incr step} {
@@ -403,9 +415,16 @@ proc mend_gate_copies {pull_depth branch_cell leaf_share leaf_cell gate_margin l
       estimate_parasitics -placement
       set moved_slack [expr {$slack + [gate_slack $gate] - $base_slack}]
       set moved_launch [expr {$launch + [worst_launch $registers] - $base_launch}]
-      puts [format "Gate copies: %s %.0f%% of the way to %s: enable %.2f ps, registers launch at %.2f ps" \
-        $gate [expr {100 * $share}] [get_full_name $driver] $moved_slack $moved_launch]
-      if {min($moved_slack, $moved_launch) > $best_margin} {
+      set moved_offset -1e9
+      foreach register $port_registers {
+        set offset [expr {[dict get $arrivals $register/CLK] - $mean_arrival + [clock_arrival $register/CLK]
+                          - [dict get $base_clocks $register]}]
+        set moved_offset [expr {max($moved_offset, $offset)}]
+      }
+      puts [format "Gate copies: %s %.0f%% of the way to %s: enable %.2f ps, registers launch at %.2f ps, port registers\
+        up to %.2f ps after the mean arrival" $gate [expr {100 * $share}] [get_full_name $driver] $moved_slack \
+        $moved_launch $moved_offset]
+      if {min($moved_slack, $moved_launch) > $best_margin && $moved_offset <= $port_window} {
         set best_share $share
         set best_margin [expr {min($moved_slack, $moved_launch)}]
       }
