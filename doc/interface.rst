@@ -281,8 +281,9 @@ reasons below holds.
        super-block, and one that is neither the first nor the last fill or
        write in flight counts as none free) or of segments (a line's last
        segment is at or beyond segment 24 less the line sizes of the fills
-       and writes in flight, of which the first or the last adds none when
-       the row holds its line at its new size or larger)
+       and writes in flight, of which the first and the last add only
+       their new size less the present size, or none, when the row holds
+       their line)
      - the row write's RD and AL cycles
    * - every request to the bank
      - a booked row write of its bank

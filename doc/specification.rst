@@ -398,23 +398,25 @@ and takes no super-tag. A fill or write in flight adds at most its line size
 to the row, and takes a free super-tag only if its super-block is not in the
 tag row read at TA; two of one super-block take one. Lines are packed from
 the row start, so a fill or write of a line that the tag row read at TA holds
-at its new size or larger adds no segments; the guess gives this credit to
-the first and last stages that hold a fill or write, and counts any other at
-its line size. Only a write makes a line dirty, in its own super-block.
+adds no more than its new size less its present size, and none if the row
+holds it at its new size or larger. The guess credits the first and last
+stages that hold a fill or write with the smaller of the line's present and
+new sizes, and counts any other at its line size. Only a write makes a line dirty, in its own super-block.
 
 An invalidate also guesses a victim behind a write of its own line. A fill or
 write guesses one where another super-block may hold a dirty line (in the
 tag row, or from a write in flight) and the row may run out of room. It may
 run out of segments when a line's last segment is at or beyond segment 24
-less the sizes of the fills and writes in flight, or when those sizes add up
-to more than 24. It may run out of super-tags when fewer are free than S, if not
+less the sizes of the fills and writes in flight after their credits, or
+when those sizes add up to more than 24. It may run out of super-tags when fewer are free than S, if not
 present, and the fills and writes in flight of other super-blocks that are
 not present need, one for each such super-block. A fill or write in flight of
 another super-block in any other stage counts as no free super-tag. TA
 registers these terms and RD makes the guess, because the tag row arrives late
-in TA: TA forms the sums of the sizes in flight with and without each credit
-from registers, compares the line ends of the tag row with each segment up to
-24, and RD picks the segment of the sum that applies.
+in TA: TA forms the sum of the sizes in flight from registers, the credits of
+the first and last stages from the tag row, and compares the line ends of the
+tag row with each segment up to 24; RD takes the credits off the sum and picks
+the segment that applies.
 
 Posted LRU updates
 ~~~~~~~~~~~~~~~~~~
