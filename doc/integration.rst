@@ -5,7 +5,7 @@ The sub-bank ``llc_subbank`` is a hard block in ASAP7 that you place 512
 times on the chip, every copy with the same outline, pins and views. This page
 tells you which views the build hands over, what the outline and pins are, how
 to join the supply grid, and what the block expects of its clocks and resets.
-The figures come from the build of commit 726a9f7 (run rtl-53), final stage,
+The figures come from the build of commit 2480e1f (run rtl-57), final stage,
 unless a row says otherwise.
 
 Views
@@ -160,11 +160,11 @@ and ``views_clocks_fast.txt``.
      - Mean arrival at the registers, SS
      - Mean arrival at the registers, FF
    * - ``clk``
-     - 331.2 ps
-     - 219.6 ps
+     - 317.3 ps
+     - 209.7 ps
    * - ``axi_clk``
-     - 320.2 ps
-     - 197.3 ps
+     - 308.1 ps
+     - 195.1 ps
 
 The port budgets of each clock count from the register whose clock arrives
 nearest that mean, so a register on the chip side that talks to the block
@@ -192,23 +192,23 @@ and uncertainty already counted, are these, from the same reports.
      - Hold slack
    * - ``clk`` to ``axi_clk``
      - SS
-     - 173.9 ps
-     - 51.0 ps
+     - 182.7 ps
+     - 43.1 ps
    * - ``clk`` to ``axi_clk``
      - FF
-     - 373.6 ps
-     - 32.8 ps
+     - 384.1 ps
+     - 29.1 ps
    * - ``axi_clk`` to ``clk``
      - SS
-     - 212.9 ps
-     - 128.6 ps
+     - 198.5 ps
+     - 113.6 ps
    * - ``axi_clk`` to ``clk``
      - FF
-     - 463.1 ps
-     - 29.2 ps
+     - 455.6 ps
+     - 29.8 ps
 
-The chip must therefore bring ``axi_clk`` to its pin no more than 32.8 ps
-after ``clk`` and no more than 29.2 ps before it, at every corner. Both bounds
+The chip must therefore bring ``axi_clk`` to its pin no more than 29.1 ps
+after ``clk`` and no more than 29.8 ps before it, at every corner. Both bounds
 come from hold at FF. The block's own AXI tree is already delayed to the core
 tree's mean arrival, so route ``clk`` and the divider's output to the two pins
 with matched delays.
@@ -239,6 +239,8 @@ Time scan shift on the netlist and the SPEF with ``constraints/shift.sdc``
 inputs, since a driver's delay would enter every arc of its port, the clock
 ports' included. The constraints files keep the ``BUFx4_ASAP7_75t_R``
 drivers and the 10 fF loads of the block's own constraints. The sessions that
-wrote the views read the final layout at -1.32 ps of setup at SS, the
-figure of sign-off's slack check at req_data[254] into request entry 1,
-and +3.94 ps of hold at FF.
+wrote the views read the final layout at -0.32 ps of setup at SS and
++4.40 ps of hold at FF. They read the constraints without the drivers
+before the port budgets' reference registers are chosen, and add them
+afterwards; on rtl-56 that read setup 2.8 ps worse than sign-off's slack
+check, which reads the constraints as written (-2.28 against +0.538 ps).
