@@ -165,21 +165,7 @@ puts "Kit parasitics: hold on the router's extraction repaired, overflow [dict g
 # timed between rounds. Clock tree cells and fixed cells keep their flavour, since a clock cell's delay moves its
 # registers' arrival. On rtl-49 the rounds, timed on the router's extraction, took the share to 27.0% with every
 # slack reading of rtl-48 unchanged.
-proc slvt_count {} {
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-      continue
-    }
-    incr cells
-    if {$flavour eq "SL"} {
-      incr slvt
-    }
-  }
-  return [list $slvt $cells]
-}
+source flow/slvt_share.tcl
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -45,18 +45,25 @@ proc drives_clock {inst} {
   return 0
 }
 
+# The cells on a path, in path order, each once for each of its pins on the path
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![llength [get_ports -quiet [get_full_name $pin]]]} {
+      lappend cells [get_full_name [get_property $pin instance]]
+    }
+  }
+  return $cells
+}
+
 # The RVT and LVT cells on the worst setup path to each end within the margin
 proc swap_candidates {margin} {
   set block [ord::get_db_block]
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 5000 \
                       -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[llength [get_ports -quiet [get_full_name $pin]]]} {
-        continue
-      }
-      set name [get_full_name [get_property $pin instance]]
+    foreach name [path_cells $path_end] {
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [info exists ::settled($name)] || [$inst isDoNotTouch] || [drives_clock $inst]} {
         continue
@@ -75,12 +82,7 @@ proc hold_cells {hold_keep} {
   set cells {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_keep -group_path_count 5000 \
                       -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[llength [get_ports -quiet [get_full_name $pin]]]} {
-        continue
-      }
-      set name [get_full_name [get_property $pin instance]]
+    foreach name [path_cells $path_end] {
       if {[info exists swapped($name)]} {
         lappend cells $name
       }
@@ -127,18 +129,8 @@ for {set round 1} {$round <= $swap_rounds} {incr round} {
 puts "Final swap: [array size swapped] cells take a faster flavour"
 
 # Count the SLVT share
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
-    continue
-  }
-  incr cells
-  if {$flavour eq "SL"} {
-    incr slvt
-  }
-}
+source flow/slvt_share.tcl
+lassign [slvt_count] slvt cells
 puts [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 report_final_timing "after the swaps"
 

@@ -128,7 +128,7 @@ $(ROUTE_DIR)/8_2_eco.v: $(ROUTE_DIR)/8_2_eco.odb
 
 # The kit stage runs twice: first on the parasitics of the repair after the ECO, then on those of its own first layout.
 KIT_STAGE_INPUTS := $(FLOW_SCRIPTS) flow/clocked_constraints.tcl flow/load_clocked.tcl flow/stage_report.tcl flow/routed_finish.tcl \
-  flow/hold_spare.tcl flow/last_ends.tcl flow/eco_kit.tcl
+  flow/hold_spare.tcl flow/last_ends.tcl flow/eco_kit.tcl flow/slvt_share.tcl
 
 $(ROUTE_DIR)/8_3_kit.odb: $(ROUTE_DIR)/8_2_eco.odb $(ROUTE_DIR)/8_2_eco.spef $(ROUTE_DIR)/8_2_eco_slow.sdc $(ROUTE_DIR)/8_2_eco_fast.sdc \
   $(KIT_STAGE_INPUTS) | $(ROUTE_DIR)
@@ -173,7 +173,7 @@ $(ROUTE_DIR)/8_eco_fast.sdc: $(ROUTE_DIR)/8_eco.v $(ROUTE_DIR)/8_eco.spef $(KIT_
 	@$(call kit_reference,final references at the fast corner,$(ROUTE_DIR)/8_eco_reference_fast.log,fast,$(FAST_LIB_FILES))
 
 $(SWAP_DB): $(ECO_DB) $(ROUTE_DIR)/8_eco.spef $(ROUTE_DIR)/8_eco_slow.sdc $(ROUTE_DIR)/8_eco_fast.sdc $(FLOW_SCRIPTS) \
-  flow/clocked_constraints.tcl flow/load_clocked.tcl flow/final_swap.tcl | $(ROUTE_DIR)
+  flow/clocked_constraints.tcl flow/load_clocked.tcl flow/final_swap.tcl flow/slvt_share.tcl | $(ROUTE_DIR)
 	@if $(call fresh,$@,$^); then echo "final threshold swaps: inputs unchanged"; touch $@; else \
 	  export KIT_SPEF=$(ROUTE_DIR)/8_eco.spef KIT_SDC_SLOW=$(ROUTE_DIR)/8_eco_slow.sdc KIT_SDC_FAST=$(ROUTE_DIR)/8_eco_fast.sdc; \
 	  $(call run_stage,final threshold swaps,flow/final_swap.tcl,$(ROUTE_DIR)/8_4_swap.log,$<) && \
