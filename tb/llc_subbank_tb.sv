@@ -2106,7 +2106,7 @@ module llc_subbank_tb;
                               line_address(tags[1], rows[0], 0), $sformatf("into row %0d", row));
 
       // Time fills and writes behind dirty lines, into full tag rows and into rows with free super-tags, in both orders
-      for (int variant = 0; variant < 11; variant++) begin
+      for (int variant = 0; variant < 12; variant++) begin
         setup.delete();
         measured.delete();
         case (variant)
@@ -2162,6 +2162,12 @@ module llc_subbank_tb;
             setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
             measured = '{'{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
             stream = "fills of the two 8-segment lines of a present super-block again into 40 rows of 18 segments";
+          end
+          11: begin
+            // As above, twice each, so that the first and the last fill in flight both need their credit
+            setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
+            measured = '{'{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
+            stream = "fills of the two 8-segment lines of a present super-block twice each into 40 rows of 18 segments";
           end
           default: begin
             setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
