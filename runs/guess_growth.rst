@@ -45,12 +45,18 @@ victim order cases among them. The pipeline model follows the change, and a
 new cover shows the growth credit turning the guess off in 220 reached
 states (Model checking of the sub-bank).
 
-Sign-off's mutant draw on this RTL left a survivor that sets bit 1 of both
-claims' line numbers; the streams above refill all four lines at one size,
-so lines 0 and 2 give the same credit. Commit 97a4972 adds a stream that
-refills lines 0 and 1 of C at 8 segments into rows of 18 with lines 2 and 3
-absent: 1.975 cycles a fill in both orders, and 2.937 one row after the
-other with the mutation applied by hand, where the test fails.
+Sign-off's mutant draw on this RTL left a survivor that inverts bit 1 of
+the claims' line numbers in the logic of the last claim; the streams above
+refill all four lines at one size, so lines 0 and 2 give the same credit.
+Commit 97a4972 adds a stream that refills lines 0 and 1 of C at 8 segments
+into rows of 18 with lines 2 and 3 absent: 1.975 cycles a fill in both
+orders, and 2.937 one row after the other with bit 1 of both claims' line
+numbers set by hand, where the test fails. That stream has one fill of its
+row in flight at each TA, so sign-off's mutation of the last claim alone
+survived it too (signoff-57). Commit 9523b90 adds a stream that refills the
+two lines twice each: 1.987 cycles a fill in both orders, and 2.478 one row
+after the other with the last claim's bit 1 inverted by hand, where the test
+fails. Sign-off's mutant check has not run on that bench.
 
 A trial that took each claim's size field from the tag row at TA and formed
 the credit in RD instead was laid out up to the repair after the timing ECO

@@ -1243,6 +1243,61 @@ in a scratch copy of the flow say so in their record.
      - 0
      - 79,355, 53%
      - kit_rounds.rst
+   * - claims-1
+     - none (working tree of the victim guess's claims and credit, four compares at TA)
+     - repair after the timing ECO; not kept
+     - n/m
+     - -73.21 (router)
+     - -5.65
+     - n/m
+     - 5,300 (the repair's edits)
+     - n/m
+     - n/m
+     - guess_claims.rst
+   * - rtl-54
+     - 4d283e4
+     - GDS; the victim guess's claims and credit, one-corner port references and slew repair in the kit stage
+     - 103,364
+     - -10.25 (-7.50 in the one-corner timing of make views)
+     - n/m
+     - +5.19 ps (+4.72 ps)
+     - 247
+     - 0
+     - n/m
+     - guess_claims.rst
+   * - rtl-55
+     - 818e45a
+     - GDS; as rtl-54 from its repair after the ECO, SLVT hold buffers alone in the kit stage
+     - 103,364
+     - -26.37 (+3.94 in the one-corner timing of make views)
+     - n/m
+     - +3.62 ps (+3.05 ps)
+     - 247
+     - 0
+     - n/m, 52.6%
+     - guess_claims.rst
+   * - rtl-56
+     - 97a4972
+     - GDS; the victim guess's growth credit, final threshold swaps
+     - 103,275
+     - -1.66 (+0.53 after the final swaps, one-corner; sign-off +0.538)
+     - -0.003
+     - +4.92 ps (sign-off +3.647 ps)
+     - 481
+     - 0
+     - 79,280, 52.5%
+     - guess_growth.rst
+   * - rtl-57
+     - 2480e1f
+     - GDS; as rtl-56 from its timing ECO, the gate copy by the response pins kept within the port window
+     - 103,275
+     - -2.58 (-0.18 after the final swaps, one-corner)
+     - -0.003
+     - +4.65 ps (+4.41 ps)
+     - 481
+     - 0
+     - 79,228, 52.4%
+     - guess_growth.rst
    * - signoff-17
      - 892d2e1 (rtl-11)
      - whole sign-off; SIGNOFF OPEN (slack only)
@@ -1474,6 +1529,61 @@ in a scratch copy of the flow say so in their record.
      - passed (313 windows)
      - n/m
      - signoff_fourteenth.rst
+   * - signoff-54
+     - 4d283e4 (rtl-54)
+     - whole sign-off, stopped after 54 minutes; 13 checks had passed
+     - 103,364
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_fifteenth.rst
+   * - signoff-55
+     - 818e45a (rtl-55)
+     - whole sign-off, ended without a verdict after 8,438 s; slack (36 of 36 items) and 16 other checks had passed
+     - 103,364
+     - passed (figure not kept)
+     - n/m
+     - passed (figure not kept)
+     - n/m
+     - n/m
+     - n/m
+     - signoff_fifteenth.rst
+   * - slack-56
+     - 97a4972 (rtl-56)
+     - slack and electrical checks alone; both passed
+     - 103,275
+     - +0.538 at SS
+     - 0
+     - +3.647 ps
+     - n/m
+     - n/m
+     - n/m
+     - signoff_fifteenth.rst
+   * - signoff-56
+     - 192f18f (rtl-56)
+     - whole sign-off, stopped after 3,672 s; 14 checks had passed
+     - 103,275
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - signoff_fifteenth.rst
+   * - signoff-57
+     - 2480e1f (rtl-57)
+     - whole sign-off; FAIL on slack alone (setup at SS, 1 end), 28 checks passed
+     - 103,275
+     - -0.321 at SS, 1 endpoint
+     - -0.0003
+     - +4.401 ps
+     - n/m
+     - passed (313 windows)
+     - n/m
+     - signoff_fifteenth.rst
 
 Global placement overflow in place-6 was 0.099 at the end of timing-driven
 placement, 0.097 in place-7 and 0.099 in place-8; the routing overflow of later runs is the global router's.

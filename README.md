@@ -8,27 +8,25 @@ times on the chip with one outline and pin order. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed layout, run rtl-53](runs/layout_route.png)
+![Routed layout, run rtl-57](runs/layout_route.png)
 
-The picture shows run rtl-53 after detailed routing, the timing ECO and the
+The picture shows run rtl-57 after detailed routing, the timing ECO and the
 last repairs, with the M8 and M9 supply mesh left out: bank 0 macros along
 the north edge, bank 1 along the south edge, the central region between the
 two halves and the spine between the tiers, with the M7 straps and routing
-over all. The RTL carries the line-size victim guess (DR-23), and the flow of
-commit 726a9f7 builds rtl-53 (runs/kit_rounds.rst). Sign-off's slack check
-reads rtl-53 at -1.32 ps at SS, at a request input, with the enables of the
-response output gate's two copies by the pins at -0.8 ps: 4 of 49,858 ends
-miss, by 3.1 ps in all (rtl-48: -11.4 ps, 51 ends, 85.6 ps). The layout is
-therefore not signed off (**SIGNOFF FAIL**): the whole run signoff-53 also
-fails the electrical check on the slew of two nets that the last repairs
-rerouted (runs/signoff_fourteenth.rst). The last layout that
-sign-off passed is rtl-42 of commit 571dab9, with the RTL before the
-line-size guess (signoff-42, SIGNOFF PASS).
+over all. The RTL carries the victim guess that credits a present line in
+flight with the smaller of its present and new sizes (commit f24f9d8), and
+the flow of commit 2480e1f builds rtl-57 (runs/guess_growth.rst): the kit
+stage times setup and hold from the reference registers that one-corner
+sessions choose, repairs slew and adds SLVT hold buffers alone, a last stage
+swaps threshold flavours timed from the final layout's own reference
+registers, and the gate copy by the response pins keeps its port registers
+within 30 ps of the mean clock arrival. The whole sign-off run signoff-57 on rtl-57 reads SIGNOFF FAIL: 28 checks pass, and the slack check misses setup at SS by 0.321 ps on one of 49,949 ends, the enable of the response output gate's copy for the pulled port registers from rsp_ready (runs/signoff_fifteenth.rst); hold at FF meets by 4.401 ps, and slew, clocks, drop and the kit's rules pass.
 The SRAM macros have a view at the typical corner only, which the
 constraints use at every corner with the macro delays derated by 10%, so
 slack on paths to and from the SRAMs is an estimate, and so are the macros'
-power and drop. The items that remain open, the setup miss and the 56%
-outline among them, are listed in [signoff/pending](signoff/pending).
+power and drop. The items that remain open, the 56% outline among them, are
+listed in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -36,22 +34,22 @@ outline among them, are listed in [signoff/pending](signoff/pending).
 |---|---|---|---|
 | Hit latency, request pin to response pin | 10 cycles, constant | 10, every uncontended hit | testbench `workload` |
 | Hit interval | 1 cycle | 1.000 | testbench `workload` |
-| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back; 1.983 to 1.992 for fills and writes that follow one another into a row behind dirty lines or into a full tag row, and 1.987 for fills of two lines each of new super-blocks into rows with one or two free super-tags and for refills of a present super-block's lines, row by row or spread over the rows (bench runs of commit 816cdc4) | testbench `workload`, `same_row` |
+| Non-evicting fill interval | 2 cycles | 1.996; 1.990 for fills of new super-blocks into rows with a dirty line; 1.997 for four fills or writes a row, back to back; 1.983 to 1.992 for fills and writes that follow one another into a row behind dirty lines or into a full tag row, 1.987 for fills of two lines each of new super-blocks into rows with one or two free super-tags, for refills of a present super-block's lines at their own sizes, and for fills and for writes that grow them from 4 to 5 segments, and 1.975 for refills of two 8-segment lines, row by row or spread over the rows (bench runs of commit 97a4972) | testbench `workload`, `same_row` |
 | Words coded per cycle | 4 to 16 | 16 | testbench `workload` |
-| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -0.59 ps on the router's own extraction; +0.76 ps at req_data[254] on OpenROAD's timing of the kit's parasitics of the final layout with both corners loaded, and -1.32 ps in `make views`, whose slow session loads one corner as sign-off does; SRAM paths estimates, as in every row | rtl-53 |
-| Setup slack, sign-off's reading | 0 | -1.32 ps at SS at req_data[254] into request entry 1, -0.8 ps at the enables of the response output gate's two copies by the pins, -0.3 ps at req_data[50]: 4 of 49,858 ends missing by 3.1 ps in all; met in the shift mode and at the other corners | slack-53 |
-| Hold slack at FF | 0 | +3.9 ps in sign-off's reading; +4.17 ps on the router's extraction, +3.93 ps on the kit's parasitics | slack-53; rtl-53 |
-| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -1.1 to +26.6 ps, response -21.2 to +21.8 ps, victim -9.6 to +17.6 ps at SS; sign-off read 24.7 ps at worst on rtl-48 and passed its port skew items, which had not ended on rtl-53 | `make layout-figures` on rtl-53; signoff-48 |
-| Synthesized cells | about 80,000; the size check allows 1.5 times | 102,274 (the freeze's 101,034 with the later RTL changes carried in) | rtl-53 |
-| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.5% after routing | outline-56, route-2, rtl-53 |
-| SLVT share | at most 32% of cells | 28.4% of 151,114 logic cells | `make layout-figures` on rtl-53 |
-| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; sign-off's routing check passes rtl-48, and had not ended on rtl-53 | rtl-53; signoff-48 |
-| Static IR drop | 3% per rail | VDD 2.33% (16.3 mV), VSS 2.66% (18.6 mV), ir passes, macro power estimated, on rtl-48; not read on rtl-53 | signoff-48 |
-| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 and 20 of 20, the same four survivors, listed | signoff-53; `make check` |
-| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-53; `make check` |
-| Design rules (kit's deck) | no class beyond a stock block's | passed on 313 of rtl-53's 1,564 windows | signoff-53 |
-| Clock slew at TT | 60 ps | 58.1 ps on rtl-48, at a request entry register, no clock pin over; not read on rtl-53 | signoff-48 |
-| Sign-off | SIGNOFF PASS | not signed off: on rtl-53 the whole run signoff-53 fails slack (the setup misses above) and electrical (slew at SS on 9 pins of two nets, up to 424.4 ps against 320 ps) and passed the 19 other checks that had ended when the run was stopped, drc, lvs, power and mutants among them; SIGNOFF PASS on rtl-42, before the line-size guess | slack-53; signoff-53; signoff-42 |
+| Setup slack at 709 ps, SS, 5% OCV, 21 ps uncertainty | 0 | -0.18 ps in the final threshold swaps' one-corner timing on the kit's parasitics, at the enable of the response output gate's copy for the pulled port registers, from rsp_ready; -2.58 ps on the router's own extraction, within the routed check's -30 ps bar; SRAM paths estimates, as in every row | rtl-57 |
+| Setup slack, sign-off's reading | 0 | -0.321 ps at SS, 1 of 49,949 ends (rsp_ready to the enable of pull_eco_split_1, the gate copy for the pulled response port registers): a miss | signoff-57 |
+| Hold slack at FF | 0 | +4.401 ps; +4.41 ps in the final threshold swaps' timing, +4.65 ps on the router's extraction | signoff-57; rtl-57 |
+| Port registers from the mean clock arrival | within about 30 ps (sign-off: 35.45 ps) | request -5.9 to +7.1 ps, response -12.3 to +30.6 ps, victim -9.3 to +6.8 ps at SS | `make layout-figures` on rtl-57; signoff-57 |
+| Synthesized cells | about 80,000; the size check allows 1.5 times | 103,275 (the freeze's 101,034 with the later RTL changes carried in) | rtl-57 |
+| Outline | 3:1, 56% starting utilization | 56% does not route (48,540 tracks of global routing overflow on the freeze's netlist); core fixed at 673.4 x 224.4 um, 48% of the synthesized cells and macros, 52.4% after routing | outline-56, route-2, rtl-57 |
+| SLVT share | at most 32% of cells | 29.4% of 150,382 logic cells | `make layout-figures` on rtl-57 |
+| Signal layers | M1 to M7, M8 and M9 for power | M2 to M7 routed, pins on M1; routing check passed | rtl-57; signoff-57 |
+| Static IR drop | 3% per rail | 2.59% (18.1 mV), check passed | signoff-57 |
+| Mutants caught | 85% of 30 over all modules, 70% of 20 in control logic | 26 of 30 over all modules, 20 of 20 in control logic; 4 survivors (one of them, the last claim's line number, killed by a bench stream added after the run) | signoff-57; `make check` |
+| Line and branch coverage | 90% | check passed, one exclusion (counter saturation arm) | signoff-57; `make check` |
+| Design rules (kit's deck) | no class beyond a stock block's | passed (313 of 1,564 windows) | signoff-57 |
+| Clock slew at TT | 60 ps | 41.2 ps; clocks check passed, port registers within 35.45 ps | signoff-57 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack, -0.321 ps on one end); 28 checks passed | signoff-57 |
 
 The passes to GDS are recorded in
 [runs/routing_passes.rst](runs/routing_passes.rst), the timing ECO in
@@ -66,7 +64,13 @@ guess and its layouts, with the SLVT cells given back, in
 [runs/guess_sizes.rst](runs/guess_sizes.rst), the home for the central gate
 copy's port registers and the kit stage's two rounds in
 [runs/kit_rounds.rst](runs/kit_rounds.rst), the sign-off runs on rtl-53 in
-[runs/signoff_fourteenth.rst](runs/signoff_fourteenth.rst), the clock tree and repair margin
+[runs/signoff_fourteenth.rst](runs/signoff_fourteenth.rst), the victim
+guess's claims and credit and the layouts rtl-54 and rtl-55 in
+[runs/guess_claims.rst](runs/guess_claims.rst), its credit of lines that grow
+and the layouts rtl-56 and rtl-57 in
+[runs/guess_growth.rst](runs/guess_growth.rst), the sign-off runs on rtl-54
+to rtl-57 in
+[runs/signoff_fifteenth.rst](runs/signoff_fifteenth.rst), the clock tree and repair margin
 runs in [runs/clock_trees.rst](runs/clock_trees.rst), the congestion study
 and the outline trial at 56% in [runs/congestion.rst](runs/congestion.rst),
 the sign-off runs in
@@ -99,60 +103,60 @@ and the AXI tree brought to the core tree's mean arrival, global and
 detailed routing without violations, a scripted timing ECO on the routed
 database with two last rounds of repair on the parasitics that sign-off
 reads, input paths padded in SLVT and the SLVT cells that timing does not
-need given back,
+need given back, a last stage of threshold swaps timed from the final
+layout's own reference registers,
 three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
-In the whole run signoff-48 on rtl-48 every check that applies passes but
-slack (SRAM timing an estimate). On rtl-53 the slack check misses by 1.32 ps
-(slack-53) and the electrical check on slew, the other 19 checks of the
-whole run signoff-53 that had ended when the run was stopped pass, and the
-project's own scan shift, four-state reset and
-layout figure checks pass on its final netlist and layout, with 28.4% of the
-cells SLVT (runs/signoff_fourteenth.rst).
+Sign-off's checks but slack pass on rtl-57 (signoff-57): slew at SS, the port registers' clock offsets, drop, the kit's rules, LVS, equivalence and the rest.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
-- Setup misses by 1.32 ps at SS in sign-off's reading of rtl-53, at
-  req_data[254] into request entry 1, and by 0.8 ps at the enables of the
-  response output gate's two copies by the pins (router_slack in the list).
-  OpenROAD reads the same layout on the same kit's parasitics at +0.76 and
-  +1.33 ps there; sign-off's port budgets count from a later reference
-  register. Hold is met by +3.9 ps at FF.
-- Slew misses the 320 ps limit at SS on 9 pins of two nets in the central
-  region, up to 424.4 ps (signoff-53, kit_stage_slew in the list): the kit
-  stage's first round rerouted them three times longer around its edits,
-  and the kit stage repairs setup and hold but not slew.
-- Port budgets count from the register nearest the mean clock arrival, and
-  the router's timer and sign-off may choose different ones: about 2.1 ps
-  apart on rtl-53. The kit stage pads input paths within 30 ps of setup
-  again in SLVT, and keeps no margin for that offset.
+- Setup at SS misses by 0.321 ps on one end in sign-off's slack check of
+  rtl-57: rsp_ready into the enable of the response output gate's copy for
+  the pulled port registers. No threshold swap or size of rsp_ready's buffer
+  mends it on the routed layout (runs/guess_growth.rst), and rtl-56, which
+  met setup by 0.538 ps, put 53 response port registers beyond the clocks
+  check's 35.45 ps.
+- One mutant of the last claim's line number survived signoff-57; the bench
+  stream of commit 9523b90 kills it in a run by hand, but sign-off's mutant
+  check has not run on that bench.
+- Port budgets count from the register nearest the mean clock arrival. The
+  kit stage times them from the registers that one-corner sessions choose on
+  each round's input layout, and the round's own edits move sign-off's
+  choice on the final layout. The final threshold swaps time from the final
+  layout's own registers, but they change no wire, so an end whose cells are
+  all SLVT stays where the kit stage left it. `make views` chooses the
+  registers before it reads the constraints' drivers and reads setup up to
+  2.8 ps worse than sign-off (rtl-56).
 - The port register walk follows four cells from a pin, and repair's
   inverter pairs hide some response and victim registers from it. A walk of
   eight cells (runs rtl-16 and rtl-25) pulled them, but those placements
   missed by more everywhere, so the walk stays at four cells.
-- Global routing ends with 194 tracks of overflow (rtl-44; 166 on rtl-42),
+- Global routing ends with 481 tracks of overflow on rtl-56, whose routing
+  rtl-57 keeps up to the timing ECO (247 on rtl-54, 194 on rtl-44),
   and small changes to the netlist or the placement move it a great deal:
   the victim order change placed afresh left 7,109 tracks (rtl-27).
   Placement therefore starts from the registers of rtl-32, and detailed
   routing leaves no violation. On rtl-42 the repair after the timing ECO
   moved 67 response port registers to their pins, and the global routing of
   those edits overflowed by 5,834 tracks, which detailed routing cleared; on
-  rtl-53 it moved the central copy's 55 and overflowed by 433 tracks.
+  rtl-53 it moved the central copy's 55 and overflowed by 433 tracks, and on
+  rtl-57 the gate copies' edits and the kit stage's rounds routed over 126,
+  121 and 122 tracks of overflow.
 - The 56% starting outline does not route (48,540 tracks of overflow on the
   freeze's netlist, run outline-56), so the fixed core holds 48%.
-- Four mutants survive, none of them visible within the specification.
+- Three other mutants survive, none of them visible within the specification.
 - The victim guess counts a fill or write of another super-block in flight
   outside the first and last stages as no free super-tag. Neither the bench
   nor the pipeline model reaches that case.
 - The victim guess credits a fill or write in flight whose line the row
-  already holds only in the first and last stages, and only where the line
-  does not grow: a refill that grows adds its whole new size, not its growth,
-  so refills that grow into a nearly full row may still wait two cycles. No
-  bench run times such a stream.
+  already holds only in the first and last stages; one in a stage between
+  them adds its whole new size.
 - The pipeline model's row of four units and two super-tags never reaches a
   state where two claims of one super-block counted as one super-tag decide
   the guess, so only the bench's streams exercise that term; the model does
-  reach the credit of a present line (see Model checking of the sub-bank).
+  reach the credit of a present line, and of one that grows, deciding the
+  guess (see Model checking of the sub-bank).
 
 ### RTL freeze and later changes
 
@@ -161,7 +165,10 @@ The RTL was frozen at commit a99e68f. Five faults found after the freeze
 rate behind dirty rows, the LRU order of fills and writes, and the rate of
 fills and writes behind row writes of their row, first where any of them
 and then where each as a whole line and a new super-tag could evict) are
-mended in the RTL. The flow synthesizes the RTL of the freeze from a patch
+mended in the RTL, and so is the rate of fills that the victim guess slowed
+by counting two fills in flight of one super-block as two super-tags
+(commit 816cdc4) and a refill of a present line at its whole new size
+rather than its growth (commit f24f9d8). The flow synthesizes the RTL of the freeze from a patch
 (`eco/frozen_rtl.patch`, written by `make frozen-patch`), carries the changes
 into that netlist, and starts placement from the registers of rtl-32
 (`flow/register_places.txt`), so that the layout keeps the arrangement that
@@ -169,9 +176,9 @@ routes. The equivalence check proves the netlist against the RTL.
 
 | Figure | Value |
 |---|---|
-| Synthesized cells | 102,274 (101,034 at the freeze) |
-| Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,694.1 um2 with the later changes and the taps that the floorplan counts (rtl-53) |
-| Placed utilization | 51% of the flow's core (52.5% after routing, rtl-53) |
+| Synthesized cells | 103,275 (101,034 at the freeze) |
+| Synthesized area | 71,365.6 um2 of cells and macros at the freeze, 72,792.4 um2 with the later changes and the taps that the floorplan counts (rtl-57) |
+| Placed utilization | 51% of the flow's core (52.4% after routing, rtl-57) |
 | Outline at 56% and 3:1 | core 623.1 x 207.9 um, die 625.2 x 210.1 um (131,355 um2); does not route (outline-56) |
 | Outline of the flow | core 673.4 x 224.4 um, die 675.6 x 226.5 um (153,042 um2), 48% of the cells and macros |
 
@@ -214,11 +221,11 @@ router's rule violations, negative setup slack, or setup slack worse than
 the figure of a router_slack row in [signoff/pending](signoff/pending) where
 one stands, and any negative hold), then the final stage, the hand-off views
 and the pin order check with its self-test. From a clean clone of commit
-726a9f7 it passed 11 of 12 steps in 4,785 s, beside sign-off runs, and that
-build's GDS is rtl-53's, byte for byte; the routed check failed there, since
-the kit stage's reading after its repairs (-28.83 ps, on parasitics from
-before its edits) lay beyond the -25 ps of the router_slack row then. The row
-now gives -30 ps, and the routed check passes rtl-53's stage log.
+97a4972, with an empty home folder, it passed all 12 steps in 3,593 s,
+beside sign-off runs, and that build's GDS is rtl-56's, byte for byte (MD5
+1b0034c7b1cc473d01d442ab240aa6a0). The later commits change the gate copy's
+move (rtl-57) and the documents; the test command was not run from a clean
+clone of them.
 
     make signoff
 
