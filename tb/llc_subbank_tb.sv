@@ -2157,17 +2157,16 @@ module llc_subbank_tb;
             stream = $sformatf("%s of the four 4-segment lines of a present super-block at 5 segments into 40 rows of 18 segments",
                                variant == 9 ? "writes" : "fills");
           end
-          10: begin
-            // Lines 0 and 1 of C at 8 segments each, and lines 2 and 3 absent, leave the row at 18 segments
+          10, 11: begin
+            // Lines 0 and 1 of C at 8 segments each, and lines 2 and 3 absent, leave the row at 18 segments. Variant 11
+            // refills them twice each, so that the first and the last fill in flight both need their credit.
             setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
-            measured = '{'{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
-            stream = "fills of the two 8-segment lines of a present super-block again into 40 rows of 18 segments";
-          end
-          11: begin
-            // As above, twice each, so that the first and the last fill in flight both need their credit
-            setup = '{'{OP_WRITE, 0, 0, 2}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
-            measured = '{'{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}, '{OP_FILL, 1, 0, 8}, '{OP_FILL, 1, 1, 8}};
-            stream = "fills of the two 8-segment lines of a present super-block twice each into 40 rows of 18 segments";
+            for (int pass = 10; pass <= variant; pass++) begin
+              measured.push_back('{OP_FILL, 1, 0, 8});
+              measured.push_back('{OP_FILL, 1, 1, 8});
+            end
+            stream = variant == 11 ? "fills of the two 8-segment lines of a present super-block twice each into 40 rows of 18 segments"
+                                   : "fills of the two 8-segment lines of a present super-block again into 40 rows of 18 segments";
           end
           default: begin
             setup = '{'{OP_WRITE, 0, 0, 1}, '{OP_FILL, 1, 0, 1}, '{OP_FILL, 2, 0, 1}, '{OP_FILL, 3, 0, 1}};
