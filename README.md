@@ -21,7 +21,14 @@ stage times setup and hold from the reference registers that one-corner
 sessions choose, repairs slew and adds SLVT hold buffers alone, a last stage
 swaps threshold flavours timed from the final layout's own reference
 registers, and the gate copy by the response pins keeps its port registers
-within 30 ps of the mean clock arrival. The whole sign-off run signoff-57 on rtl-57 reads SIGNOFF FAIL: 28 checks pass, and the slack check misses setup at SS by 0.321 ps on one of 49,949 ends, the enable of the response output gate's copy for the pulled port registers from rsp_ready (runs/signoff_fifteenth.rst); hold at FF meets by 4.401 ps, and slew, clocks, drop and the kit's rules pass.
+within 30 ps of the mean clock arrival. The whole sign-off run signoff-57
+on rtl-57 reads **SIGNOFF FAIL**: 28 checks pass, and the slack check misses
+setup at SS by 0.321 ps on one of 49,949 ends, the enable of the response
+output gate's copy for the pulled port registers from rsp_ready
+(runs/signoff_fifteenth.rst); hold at FF meets by 4.401 ps, and slew,
+clocks, drop and the kit's rules pass. The last layout that sign-off passed
+is rtl-42 of commit 571dab9, with the RTL before the line-size guess
+(signoff-42, SIGNOFF PASS).
 The SRAM macros have a view at the typical corner only, which the
 constraints use at every corner with the macro delays derated by 10%, so
 slack on paths to and from the SRAMs is an estimate, and so are the macros'
@@ -107,7 +114,10 @@ need given back, a last stage of threshold swaps timed from the final
 layout's own reference registers,
 three-stage reset synchronizers that sign-off's crossing check accepts, the
 final DEF, netlist and GDS, and the hand-off views with the pin order.
-Sign-off's checks but slack pass on rtl-57 (signoff-57): slew at SS, the port registers' clock offsets, drop, the kit's rules, LVS, equivalence and the rest.
+Every check of sign-off but slack passes on rtl-57 (signoff-57): slew at
+SS, the port registers' clock offsets, drop, the kit's rules, LVS,
+equivalence and the rest, and the project's own scan shift, four-state
+reset and layout figure checks pass on its final netlist and layout.
 
 Open, each listed in [signoff/pending](signoff/pending):
 
